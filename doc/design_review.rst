@@ -1,0 +1,172 @@
+Design review
+=============
+
+Before design work the plan was reviewed against the requirements by working
+concrete cases through it, in ordinary operation, at limits and resets, and
+against its budgets. Each row below is a fault that was shown with a failing
+case, with its severity, the change made to the plan and the test or run that
+covers it. Rows S1 to S4 come from a second reading of the plan. Rows D1 to D3
+come from working the reset and handshake cases through the design while the
+specification was written. The recomputed budgets (cycle figure, read latency
+stages, port budgets, core area and pin counts) held, and the specification
+derives them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A 64x64 CU whose temporal candidate 0 has only its last subblock out of
+       the tile. Whether it is in the tile is known after all 64 subblock MVs
+       are scaled, but the short MV queue fills after a few, and the sequencer
+       cannot start the candidate. The job deadlocks.
+     - high
+     - A pre-pass through fetch and scaler keeps one in-tile flag a candidate,
+       and a second pass fills the MV queue with in-tile candidates only (320
+       cycles at 64x64, hidden under UMVE filtering).
+     - outoftile (lastsub at 32x32 and 64x64, watchdog)
+   * - O2
+     - A 16x16 candidate at 8 lanes with a fractional mv_x at tile column 40.
+       The second strip's rows follow the first strip's, the shuffle and SATD
+       need each row's strip and rotate offset, and the cost stage needs the
+       job's last row to release the result.
+     - medium
+     - The pipeline tag carries the strip index (4 bits), the rotate offset
+       (5 bits) and an end-of-job flag.
+     - workload, frac40
+   * - O3
+     - ``LANES`` = 6 on a 16x16 CU needs 3 strips a UMVE candidate and 2 a
+       temporal subblock, 3,360 cycles against 3,067, and 6-column strips cut
+       4x4 Hadamard blocks in two.
+     - medium
+     - ``LANES`` is 4 or 8, checked at elaboration.
+     - trial synthesis at 8 lanes (4 if the cell count needs it), workload
+       figure against 2,300
+   * - L1
+     - Reset asserted while the lanes are idle and their clock gate is off.
+       The synchronous reset never reaches the MV queue pointers, and the first
+       job after reset reads garbage.
+     - high
+     - Every gate enable is ORed with its domain's reset, and ``rst_n`` is held
+       at least three ``clk`` cycles with ``clk`` running.
+     - four-state reset simulation, core_reset (first job after reset
+       bit-exact)
+   * - L2
+     - ``rst_n`` falls between edges while ``job_ready`` and ``res_valid`` are
+       high. With a synchronous reset they stay high until the next edge, or
+       for good with ``clk`` stopped, so a port takes a beat in reset. A
+       synchronizer of scan flops has no asynchronous clear.
+     - high
+     - The synchronizer uses ``DFFASRHQNx1`` flops out of scan with a
+       ``test_mode`` bypass. Readies and output valids are gated with the
+       asynchronous reset, and ``ahb_hreadyout`` is high with OKAY during a
+       fabric reset.
+     - core_reset (``rst_n`` between edges), four-state reset simulation with
+       ``clk`` stopped
+   * - L3
+     - A two-stage synchronizer on ``hresetn`` holds the fabric side in reset
+       for two cycles after release, and the master's first transfer is lost.
+     - high
+     - ``hresetn`` is a synchronous reset used directly, timed as an AHB input.
+     - fabric_reset (accesses in the first and second ``hclk`` cycle)
+   * - L4
+     - ``hresetn`` asserted 0.1 ns after a register write is launched. The
+       fabric-side address and data registers clear while the core samples
+       them, giving a write of zero to the wrong register. The mirror case,
+       ``rst_n`` during a read, gives an OKAY read of zero.
+     - high
+     - The holding registers have no reset and load only on launch. Only the
+       request and acknowledge are reset.
+     - fabric_reset (``hresetn`` swept after a write launch), core_reset
+       (access during core reset ends with ERROR)
+   * - B1
+     - The O3 fault recomputed. 40 x ceil(16/L) x 23 + 20 x ceil(8/L) x 15
+       gives 3,360 at L = 7 and 6 against 2,629 and 3,067, and 4,280 at L = 5
+       against 3,680.
+     - high
+     - As O3, with 4 lanes as the area fallback (4,280 against 4,600).
+     - workload figure at the chosen ``LANES``
+   * - B2
+     - The original bank's clock pin at the north-east end of the macro row,
+       near (162, 169) um, lies 331 um from the clock pin. With RVT
+       ``BUFx12f`` repeaters on the default clock wire RC the path takes about
+       466 ps against 350. M7 is vertical only, so a trunk on M7 cannot run
+       east.
+     - medium
+     - The original bank moves to the west end of the row, no clock sink sits
+       in the north-east corner, the trunk runs on M6 and M7, and clock cells
+       are LVT or SLVT. The farthest SRAM is budgeted at about 270 ps.
+     - placement run, clock tree run (own insertion-delay script), SLVT share
+   * - S1
+     - An asynchronously asserted reset feeds synchronous registers, clock
+       gates and SRAM enables. ``rst_n`` falling just before an edge while a
+       window beat is written reaches some enable and data bits in time and
+       others not, which can corrupt an SRAM word or glitch a gate.
+     - high
+     - Registers, gates and SRAM enables take ``core_reset``, a flop after the
+       synchronizer, so assertion is synchronous too. The asynchronous reset
+       only gates port readies and valids.
+     - core_reset (window beat at the reset edge), four-state reset simulation
+   * - S2
+     - A job whose candidates all leave the tile. The last-of-job flag only
+       travelled with sample data, so the job never produced a result.
+     - high
+     - Every job ends with an end-of-job item that carries no samples. UMVE
+       index 0 with cost all ones and a temporal cost of all ones are returned.
+     - outoftile (allout)
+   * - S3
+     - A short core reset with an AHB request pending. The core executes the
+       stale request after the reset, and its acknowledge completes the next
+       access.
+     - high
+     - The core ignores the request after reset until it samples it low. The
+       fabric side waits for a low acknowledge, and its acknowledge
+       synchronizer is not reset.
+     - core_reset, fabric_reset
+   * - S4
+     - A RECIP write between the temporal pre-pass and the second pass of a
+       job. The in-tile flags no longer match the scaled MVs, so a candidate
+       can be filtered outside the tile.
+     - high
+     - LAMBDA and COL_DIST are captured at job acceptance. A RECIP write while
+       a job is unfinished ends with ERROR and has no effect.
+     - tables
+   * - D1
+     - ``rst_n`` rises and ``rst_async_n`` follows two edges later, one cycle
+       before ``core_reset`` falls. In that cycle ``job_ready`` (job queue not
+       full, gated with ``rst_async_n``) is high, and a job taken at the next
+       edge is cleared by the queue's synchronous reset. The job never gets a
+       result.
+     - high
+     - Readies and output valids are gated with ``rst_async_n`` and with the
+       inverse of ``core_reset``.
+     - core_reset (job in the first cycle after reset)
+   * - D2
+     - A read of register A is launched, ``hresetn`` is low for one ``hclk``
+       cycle right after, and the master reads register B in the first cycle
+       after release. With ``clk`` edges 40 ps after the launching ``hclk``
+       edge, the core executes A about 3 ns after launch. Its acknowledge is
+       still in the first synchronizer stage when the fabric side finds the
+       acknowledge low and raises B's request, and B then completes with A's
+       data.
+     - high
+     - After a fabric reset the fabric side raises no request before the
+       second ``hclk`` edge after the release edge, and then only with the
+       synchronized acknowledge low.
+     - fabric_reset (``hresetn`` swept after a read launch, then a read of
+       another register in the first ``hclk`` cycle after release)
+   * - D3
+     - A read is waiting for its acknowledge when ``rst_n`` is asserted for
+       three cycles, before the core has seen the request. After the reset the
+       core ignores the request until it is low. A fabric side that checks the
+       core-reset flag only when an access starts keeps the request high, so
+       ``ahb_hreadyout`` stays low and the bus hangs.
+     - high
+     - The fabric side watches the flag for the whole access. A waiting access
+       ends with ERROR and drops its request.
+     - core_reset (short core reset with a request pending)

@@ -1,0 +1,631 @@
+Drava interface
+===============
+
+The encoder core drives Drava through five valid/ready ports on the core clock
+``clk`` and an AHB-Lite slave on the fabric clock ``hclk``. A coding-unit (CU)
+job enters on the job port, and one result for it leaves on the result port.
+Three fill ports load the reference tile, the original block and the collocated
+motion field into the block's SRAM stores. Software reads the status and loads
+the rate weight and the temporal scaling tables over AHB. The scan ports serve
+production test and are driven by scan insertion.
+
+Ports
+-----
+
+Budgets are the part of the period spent outside the block. They count from
+the mean clock arrival at the block's registers, and the shortest delay
+outside is 0 for every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 7 9 12 22
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west, south-west corner
+     - clock, 1.0 ns
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - west, south-west corner
+     - asynchronous
+   * - ``job_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - input 400 ps
+   * - ``job_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - output 500 ps
+   * - ``job_data``
+     - in
+     - 128
+     - clk
+     - west
+     - input 400 ps
+   * - ``col_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - input 400 ps
+   * - ``col_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - output 500 ps
+   * - ``col_data``
+     - in
+     - 64
+     - clk
+     - west
+     - input 400 ps
+   * - ``win_valid``
+     - in
+     - 1
+     - clk
+     - north
+     - input 450 ps
+   * - ``win_ready``
+     - out
+     - 1
+     - clk
+     - north
+     - output 500 ps
+   * - ``win_addr``
+     - in
+     - 10
+     - clk
+     - north
+     - input 450 ps
+   * - ``win_data``
+     - in
+     - 128
+     - clk
+     - north
+     - input 450 ps
+   * - ``org_valid``
+     - in
+     - 1
+     - clk
+     - north
+     - input 450 ps
+   * - ``org_ready``
+     - out
+     - 1
+     - clk
+     - north
+     - output 500 ps
+   * - ``org_addr``
+     - in
+     - 8
+     - clk
+     - north
+     - input 450 ps
+   * - ``org_data``
+     - in
+     - 128
+     - clk
+     - north
+     - input 450 ps
+   * - ``res_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - output 500 ps
+   * - ``res_ready``
+     - in
+     - 1
+     - clk
+     - east
+     - input 400 ps
+   * - ``res_data``
+     - out
+     - 64
+     - clk
+     - east
+     - output 500 ps
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - clock, 2.5 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - south
+     - input 1.25 ns
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - hclk
+     - south
+     - input 1.25 ns
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - hclk
+     - south
+     - input 1.25 ns
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - hclk
+     - south
+     - input 1.25 ns
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - hclk
+     - south
+     - input 1.25 ns
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - hclk
+     - south
+     - input 1.25 ns
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - hclk
+     - south
+     - input 1.25 ns
+   * - ``ahb_hready``
+     - in
+     - 1
+     - hclk
+     - south
+     - input 1.25 ns
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - hclk
+     - south
+     - output 1.25 ns
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - hclk
+     - south
+     - output 1.25 ns
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - hclk
+     - south
+     - output 1.25 ns
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - static, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - static, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - clk (0 to 6), hclk (7)
+     - south
+     - shift mode, 10 ns
+   * - ``scan_out``
+     - out
+     - 8
+     - clk (0 to 6), hclk (7)
+     - south
+     - shift mode, 10 ns
+
+After 30 ps of setup uncertainty the block keeps 570 ps of the period for the
+job, collocated and ``res_ready`` inputs, 520 ps for the window and original
+fill inputs, 470 ps for every ``clk`` output and 1,220 ps each way for the AHB
+ports. Apart from the reset gating of readies, output valids and
+``ahb_hreadyout``, no output depends combinationally on an input. In the RTL
+``scan_out`` is tied low and ``scan_in`` is unused until scan insertion
+connects them.
+
+Transfers
+---------
+
+A beat moves at a rising edge of ``clk`` at which valid and ready are both
+high. Once valid is high, it stays high with its data unchanged until the beat
+moves. The block keeps this rule for ``res_valid``. Ready can rise and fall in
+any cycle and never waits for valid.
+
+Every accepted job produces exactly one result, and results leave in the order
+in which their jobs were accepted. The tag is returned unchanged and need not
+be unique. A job starts only when a result slot is free for it, so
+``res_ready`` can stay low for any time without loss or stall of the datapath.
+The job queue and the result queue have two entries each. The latency from job
+to result is not fixed, and the testbench must not rely on the number of jobs
+accepted while ``res_ready`` is low.
+
+Data formats
+------------
+
+Samples are unsigned 8-bit values (the top 8 bits of the source). In every
+128-bit fill word, sample k (k = 0 to 15) occupies bits 8k+7:8k, so bits 7:0
+hold the leftmost sample.
+
+Job
+~~~
+
+Sizes are w = 8 << width code and h = 8 << height code, so every CU from 8x8
+to 64x64 is allowed, square or not.
+
+=========  =================  ===================================================
+Bits       Field              Meaning
+=========  =================  ===================================================
+5:0        tag                returned in the result
+7:6        reserved           ignored
+9:8        width code         0, 1, 2, 3 for 8, 16, 32, 64 samples
+11:10      height code        same coding
+14:12      org_x              CU left edge in the original block, units of 8
+17:15      org_y              CU top edge in the original block, units of 8
+27:18      tile_x             signed, tile column of the CU's zero-motion
+                              top-left sample
+37:28      tile_y             signed, tile row of that sample
+46:38      col_x              CU left edge in the collocated region, 0 to 511
+55:47      col_y              CU top edge in the collocated region, 0 to 511
+71:56      mv0_x              base MV 0, signed, quarter samples
+87:72      mv0_y              base MV 0, signed, quarter samples
+88         mv0 valid          base MV 0 is present
+104:89     mv1_x              base MV 1, signed, quarter samples
+120:105    mv1_y              base MV 1, signed, quarter samples
+121        mv1 valid          base MV 1 is present
+127:122    dist_cur           current picture distance, unsigned
+=========  =================  ===================================================
+
+The original block wraps in both directions. Sample (x, y) of the CU is
+original sample ((8 org_x + x) mod 64, (8 org_y + y) mod 64).
+
+Window fill
+~~~~~~~~~~~
+
+The window store holds a 128x128 reference tile, eight words to a row. The
+sample at column c and row r of the tile is written as T[r][c].
+
+==================  ===========================================================
+Bits                Field
+==================  ===========================================================
+``win_addr[9:3]``   row r, 0 to 127
+``win_addr[2:0]``   word column, 0 to 7
+``win_data``        sample k is T[r][16 word column + k]
+==================  ===========================================================
+
+Original fill
+~~~~~~~~~~~~~
+
+The original store holds the 64x64 original block, four words to a row, in
+the same sample order.
+
+==================  ===========================================================
+Bits                Field
+==================  ===========================================================
+``org_addr[7:2]``   row, 0 to 63
+``org_addr[1:0]``   word column, 0 to 3
+``org_data``        sample k is original sample (16 word column + k, row)
+==================  ===========================================================
+
+Collocated fill
+~~~~~~~~~~~~~~~
+
+The collocated store holds one entry for each 16x16 block of a 512x512
+collocated region. Entry (ex, ey) belongs to the block whose top-left sample
+is (16 ex, 16 ey). Bits 33:0 are stored.
+
+==========  =========  ==========================================================
+Bits        Field      Meaning
+==========  =========  ==========================================================
+15:0        mv_x       signed, quarter samples
+31:16       mv_y       signed, quarter samples
+33:32       ref        reference code, 0 for no motion, 1 to 3 select COL_DIST
+38:34       ex         block column, 0 to 31
+43:39       ey         block row, 0 to 31
+63:44       reserved   ignored
+==========  =========  ==========================================================
+
+Store contents are undefined after power-up and are kept over every reset.
+
+Result
+~~~~~~
+
+==========  ==================  ================================================
+Bits        Field               Meaning
+==========  ==================  ================================================
+5:0         tag                 tag of the job
+11:6        UMVE index          best UMVE candidate, 0 to 39
+35:12       UMVE cost           its cost, 24-bit unsigned
+38:36       temporal index      best temporal candidate, 0 to 4
+62:39       temporal cost       its cost, 24-bit unsigned
+63          no_temporal         1 when no temporal candidate is present
+==========  ==================  ================================================
+
+Result computation
+------------------
+
+The result is bit-exact to the rules below. sat16(v) clamps v to -32768 to
+32767, and ALL_ONES is 2^24 - 1. Shifts of signed values are arithmetic.
+
+UMVE candidates
+~~~~~~~~~~~~~~~
+
+Candidate u = 20 base + 4 step + dir, with base 0 or 1, step 0 to 4 and dir 0
+to 3. The step gives the distance d = 1, 2, 4, 8 or 16 quarter samples, and dir
+gives the offset (d, 0), (-d, 0), (0, d) or (0, -d). Each MV component is
+sat16(base component + offset component). A candidate is present when its
+base MV is valid.
+
+Temporal candidates
+~~~~~~~~~~~~~~~~~~~
+
+Candidate t = 0 to 4 shifts the CU by (sx, sy) = (0, 0), (0, +8), (+8, 0),
+(0, -8) or (-8, 0) samples. It is present when 0 <= col_x + sx,
+col_x + sx + w <= 512, 0 <= col_y + sy and col_y + sy + h <= 512.
+
+A present candidate has one MV for each 8x8 subblock at (bx, by), bx = 0, 8,
+... w-8, by = 0, 8, ... h-8, taken in raster order (by outer, bx inner). The
+subblock reads entry (ex, ey) = ((col_x + sx + bx) >> 4, (col_y + sy + by) >> 4).
+An entry with ref 0 gives the MV (0, 0). For ref 1 to 3 the block computes
+
+* dist_col = COL_DIST field of that ref, R = RECIP[dist_col] (RECIP[0] = 0),
+* ratio = (R * dist_cur) << 1, 21 bits unsigned,
+* for each component m, p = m * ratio, mag = (\|p\| + 2^13) >> 14, and the
+  scaled component is sat16(sign(m) * mag).
+
+Interpolation
+~~~~~~~~~~~~~
+
+A UMVE candidate is one block of w x h samples at its MV with bx = by = 0. A
+temporal candidate is one 8x8 block for each subblock at that subblock's MV.
+For a block at MV (mvx, mvy), ix = mvx >> 2, iy = mvy >> 2, fx = mvx & 3,
+fy = mvy & 3, x0 = tile_x + bx + ix and y0 = tile_y + by + iy. The block is in
+the tile when x0 - 3 >= 0, x0 + w + 3 <= 127, y0 - 3 >= 0 and
+y0 + h + 3 <= 127, whatever the fraction. A UMVE candidate out of the tile, or
+a temporal candidate with any subblock out of the tile, costs ALL_ONES.
+
+The filter rows are
+
+::
+
+   C[0] = {  0, 0,   0, 64,  0,   0, 0,  0 }
+   C[1] = { -1, 4, -10, 57, 19,  -7, 3, -1 }
+   C[2] = { -1, 4, -11, 40, 40, -11, 4, -1 }
+   C[3] = { -1, 3,  -7, 19, 57, -10, 4, -1 }
+
+The horizontal pass keeps the full signed sum for rows r = -3 to h+3 and
+columns c = 0 to w-1, and the vertical pass gives the prediction for rows
+y = 0 to h-1, with k running from 0 to 7 in both sums.
+
+::
+
+   H[r][c] = sum C[fx][k] * T[y0 + r][x0 + c + k - 3]
+   P[y][c] = clip(0, 255, (sum C[fy][k] * H[y + k - 3][c] + 2048) >> 12)
+
+SATD and cost
+~~~~~~~~~~~~~
+
+The residual is D = O - P, where O is the original sample at CU position
+(bx + c, by + y) with the wrap given under Job. Each block is cut into 4x4
+blocks aligned to its own origin. For each, the coefficients are
+Hd * D4 * Hd^T with
+
+::
+
+   Hd = | 1  1  1  1 |
+        | 1 -1  1 -1 |
+        | 1  1 -1 -1 |
+        | 1 -1 -1  1 |
+
+and satd4 = (sum of \|coefficient\| + 1) >> 1. The SATD of a candidate is the
+sum of satd4 over all its blocks.
+
+The index bits are (1 when both base MVs are valid, else 0) + TU[step] + 2 for
+UMVE and TU[t] for temporal, with TU = {1, 2, 3, 4, 4}. The cost is
+min(ALL_ONES, SATD + ((lambda * bits) >> 4)), where lambda is the job's LAMBDA
+(unsigned 12.4). Absent and out-of-tile candidates cost ALL_ONES.
+
+The best UMVE candidate is the lowest u whose cost equals the minimum over
+u = 0 to 39, so a job without a filtered UMVE candidate returns index 0 and
+cost ALL_ONES. The best temporal candidate is chosen the same way over t = 0
+to 4. When no temporal candidate is present, no_temporal is 1 and the temporal
+index and cost are 0 and ALL_ONES.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte offsets of ``ahb_haddr``. Bits 1:0 of the
+address are ignored. Reserved bits read 0 and ignore writes. Every register
+belongs to the core domain, so a core reset clears it and a fabric reset keeps
+it.
+
+==============  ===========  ======  =======  ====================================
+Offset          Name         Access  Reset    Fields
+==============  ===========  ======  =======  ====================================
+0x000           STATUS       RO      0        [0] BUSY, an accepted job has no
+                                              result in the result queue yet
+0x004           JOB_COUNT    RO      0        [31:0] results that entered the
+                                              result queue since core reset,
+                                              wrapping
+0x008           LAMBDA       RW      0        [15:0] lambda, unsigned 12.4
+0x00C           COL_DIST     RW      0        [5:0] distance of ref 1,
+                                              [13:8] ref 2, [21:16] ref 3
+0x100           RECIP[0]     RO      0        reads 0
+0x100 + 4d      RECIP[d]     RW      0        [13:0] reciprocal for distance
+                                              d = 1 to 63, used as written
+                                              (software loads
+                                              floor(2^13 / d))
+other           unmapped     RO      0        reads 0
+==============  ===========  ======  =======  ====================================
+
+A job captures LAMBDA and COL_DIST when it is accepted. RECIP is not
+captured. It cannot change while any accepted job is unfinished, because the
+block refuses RECIP writes while STATUS.BUSY is 1.
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+A transfer is taken when ``ahb_hsel`` and ``ahb_hready`` are high and
+``ahb_htrans`` is NONSEQ or SEQ. The slave handles one transfer at a time. SEQ
+beats are treated as single transfers. The outcome of a taken transfer is the
+first matching row below.
+
+=================================================  =========  ===========================
+Transfer                                           Response   Effect
+=================================================  =========  ===========================
+``ahb_htrans`` IDLE or BUSY                        OKAY       none, no wait state
+``ahb_hsize`` other than 2 (word)                  ERROR      none
+core in reset                                      ERROR      none
+write to 0x100 to 0x1FC while STATUS.BUSY is 1     ERROR      none
+write to a read-only or unmapped offset            OKAY       none
+read of an unmapped offset                         OKAY       data 0
+any other read or write                            OKAY       register read or written
+=================================================  =========  ===========================
+
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
+``ahb_hresp`` high and the second with both high. An OKAY access to a
+register crosses to the core clock, so it has wait states. There are normally
+about five and never more than 16 (a design bound, not a measured figure). The
+testbench must accept any number up to that bound. ``ahb_hrdata`` is defined
+only in the last cycle of a read that ends OKAY.
+
+While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY,
+and no transfer is taken.
+
+Requests that meet
+------------------
+
+Where two requests meet on one address or resource, the outcome is as
+follows. "Free" means that either order can occur and both are correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A fill beat and a job read of one bank in one cycle
+     - The read is served. The beat waits in its port's queue and is written in
+       the first cycle in which its bank is not read. Which content the job
+       sees follows the next rows.
+   * - Two fill beats to one address
+     - They are written in acceptance order, so the word holds the later beat.
+       A word is never written in part.
+   * - Fill beats accepted before a job, or at the same clock edge, on any of
+       the three fill ports
+     - Every such beat is written before the job starts, so the job sees all of
+       them.
+   * - A fill beat accepted after a job was accepted
+     - Free. The job reads each word whole, either before or after the beat is
+       written. The encoder must not overwrite words that an accepted,
+       unfinished job uses.
+   * - An original fill beat while a job is filtering
+     - The beat waits until no job is filtering, because the original store is
+       read every filter cycle. ``org_ready`` can stay low for the rest of the
+       running jobs.
+   * - A job waiting to start while a fill queue holds beats
+     - That fill port keeps its ready low until its queue is empty, and the job
+       then starts.
+   * - A LAMBDA or COL_DIST write and a job
+     - A job accepted after the write's response uses the new value. A job
+       accepted before the write's address phase uses the old value. A job
+       accepted in between uses either (free).
+   * - A RECIP write while a job is unfinished
+     - ERROR and no effect. The core executes a register write only in a cycle
+       in which no job is accepted, so a RECIP write that meets a job
+       acceptance ends with ERROR too.
+   * - A STATUS or JOB_COUNT read and a job event
+     - The value is sampled when the core executes the read, at some cycle
+       between the address phase and the response (free within that window).
+   * - A read after a write to one register
+     - The read returns the written value.
+   * - ``res_ready`` low
+     - The datapath never stalls. Jobs stop starting when both result slots
+       are taken, and ``job_ready`` falls when the job queue is full.
+
+Resets
+------
+
+The core reset ``rst_n`` and the fabric reset ``hresetn`` act alone. The core
+reset may be asserted at any time. It must stay low for at least three ``clk``
+cycles with ``clk`` running. The fabric asserts and releases ``hresetn`` as
+AHB-Lite requires. Every ready and every output valid of a valid/ready port is
+low from the moment ``rst_n`` falls, without waiting for a clock edge, so no
+beat moves at an edge while ``rst_n`` is low.
+
+Reset in the middle of a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Transfer
+     - Core reset
+     - Fabric reset
+   * - Job
+     - Every accepted job is dropped and produces no result. A job offered but
+       not accepted is not taken during the reset, and it can be accepted as a
+       new job afterwards.
+     - No effect.
+   * - Window, original or collocated fill
+     - Each beat accepted before the reset is either written whole or dropped.
+       Words that no beat addresses keep their contents.
+     - No effect.
+   * - Result
+     - A result that moved before ``rst_n`` fell is delivered. Results not yet
+       moved are lost.
+     - No effect, and results stay bit-exact.
+   * - AHB access to a register
+     - The access ends with ERROR and has no effect, or it ends OKAY when the
+       core executed it before the reset reached the fabric side (a read then
+       returns the value before the reset). In both cases every register holds
+       its reset value after the reset. An access that starts while the core
+       is in reset ends with ERROR and has no effect.
+     - The response is lost. A write that was cut is executed whole or not at
+       all, never twice. A read that was cut has no effect.
+   * - Register contents
+     - Cleared to the reset values.
+     - Kept.
+   * - Store contents
+     - Kept.
+     - Kept.
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` rises, readies and output valids stay low until after the third
+rising edge of ``clk``, or the fourth when ``rst_n`` rises close to an edge.
+From the first cycle in which a ready is high, that port works normally. A job
+accepted in that cycle gives a bit-exact result with the registers at their
+reset values, unless software wrote them first. A fill beat accepted in that
+cycle is written, and the stores keep what they held before the reset. An AHB
+access whose address phase starts later than 12 ns after ``rst_n`` rises
+completes normally. An earlier one can still end with ERROR and then has no
+effect.
+
+After ``hresetn`` is released, a transfer whose address phase is in the first
+``hclk`` cycle with ``hresetn`` high is taken and completes normally. The first
+register access after a fabric reset can have up to two more wait states
+than usual.

@@ -1,0 +1,566 @@
+Drava specification
+===================
+
+Drava is the UMVE and enhanced temporal (ETMVP) motion-vector predictor of an
+AVS3 encoder core. For each coding-unit (CU) job it builds 40 UMVE candidates
+and up to five temporal candidates, interpolates the prediction of each from a
+reference tile held in SRAM, measures the SATD against the original block and
+adds a rate term. It returns the best UMVE and the best temporal candidate of
+the job. The SoC holds two encoder cores with one Drava each.
+
+Drava is one flat hardened block, ``drava``, in ASAP7 at 1.0 GHz in the slow
+corner (SS, 0.63 V, 100 C). It holds about 52,000 placed cells and nine SRAM
+macros. The RTL is Verilog-2005 with one module per file. The parameter
+``LANES`` sets the number of interpolation lanes. It is 8, and 4 is the area
+fallback. Any other value stops elaboration.
+
+The ports, data formats, registers and the bit-exact rules of the result are
+given in the Drava interface specification. This document describes how the
+block meets them, and derives its sizes and margins.
+
+Data flow
+---------
+
+A job enters the job queue (two entries) and captures LAMBDA and COL_DIST. The
+candidate builder turns it into a stream of items for the predictor datapath.
+There is one item for each UMVE candidate that is present and in the tile,
+one for each subblock of each temporal candidate that is present and wholly in
+the tile, and an end-of-job item. The sequencer walks each item's block
+through the window store, the shuffle, the horizontal and vertical filters,
+the SATD stage and the cost stage. The best-of stage closes the job on the
+end-of-job tag and writes its result into the result queue (two entries).
+
+The datapath is the module ``drava_predictor``. It owns the window and
+original stores, the sequencer, the filter lanes, SATD, cost and the result
+queue. The rest of the block (top level, job queue, candidate builder,
+collocated store, scaler, AHB slave and register file) forms the other unit.
+The builder hands a job to the datapath on a start channel, which the
+sequencer accepts only when the previous job's end item has been issued, the
+window and original fill queues are empty and a result slot is free. Items
+follow on a second valid/ready channel.
+
+Stores
+~~~~~~
+
+Every SRAM is a single-port macro behind a wrapper (``drava_sram_256x128``,
+``drava_sram_256x34``) with read data one cycle after the enable.
+
+==========  ===========================  ==================  ======================
+Store       Macros                       Bank                Bank address
+==========  ===========================  ==================  ======================
+window      four ``fakeram_256x128``     {row[0], wc[0]}     {row[6:1], wc[2:1]}
+original    one ``fakeram_256x128``      single bank         ``org_addr``
+collocated  four ``fakeram7_256x34``     {ey[0], ex[0]}      {ey[4:1], ex[4:1]}
+==========  ===========================  ==================  ======================
+
+In the table wc is the window word column. The 15 samples that one filter
+strip needs start at any column and span two adjacent words of one row. The
+two words differ in word-column parity and share the row parity, so they
+always lie in two different banks. Each cycle of filtering therefore reads one
+bank of each word-column pair, and the two banks of the other row parity are
+free. Rows alternate in parity, so every window bank is free at least every
+other cycle during filtering.
+
+Reads have priority over fills. Each fill port has a queue of four beats, and
+the head beat is written in the first cycle in which its bank is not read, in
+acceptance order. The original bank is read in every cycle that produces an
+output row, so original beats are written in the seven lead-in rows of each
+strip or between jobs. A job starts only after every fill beat
+accepted before it has been written. A fill port holds its ready low while a
+job waits to start and that port's queue is not empty, which keeps a steady
+stream of beats from delaying the job.
+
+Candidates
+~~~~~~~~~~
+
+UMVE candidate u offsets one of the two base MVs in one of four directions by
+one of five distances (1, 2, 4, 8 and 16 quarter samples). Temporal candidate
+t takes the CU footprint in the collocated region, unshifted or shifted by
+eight samples in one of four directions. Each of its 8x8 subblocks takes the
+collocated entry of the 16x16 block that holds the subblock's top-left sample,
+and scales that MV by the ratio of picture distances through the reciprocal
+table (AVS3, motion vector scaling).
+
+A candidate whose interpolation footprint leaves the tile costs all ones and
+takes no filter cycles. For a temporal candidate this is known only after
+every subblock MV has been scaled. The builder therefore runs a pre-pass in
+which each subblock of each present temporal candidate is fetched and scaled
+once, and only one in-tile flag a candidate is kept. It then fetches and
+scales the in-tile candidates again into a short MV queue that the sequencer
+reads. The pre-pass costs one cycle a subblock (20 cycles for a 16x16 CU, 320
+for 64x64) and runs while the UMVE candidates are filtered, so the MV queue
+never holds a candidate that will be dropped. The pre-pass is hidden only
+while UMVE filtering lasts longer, so a job with few UMVE candidates in the
+tile waits for it.
+
+The builder issues UMVE candidates 0 to 39, then temporal candidates 0 to 4
+as their subblocks in raster order, then the end-of-job item. A job with no
+candidate to filter still sends its end-of-job item, so it always produces a
+result.
+
+Collocated fetch
+~~~~~~~~~~~~~~~~
+
+The fetch has eight subblock lanes, enough for one row of subblocks of a
+64-wide CU. Each lane presents one entry index a cycle to a crossbar onto the
+four collocated banks. A bank serves one address a cycle. Lanes that ask one
+bank for the same address are served together, and a lane that asks a busy
+bank for another address waits, lowest lane first. The builder stalls until
+all eight lanes are served. One shared scaler (two 16x21 multipliers,
+pipelined) turns one entry a cycle into a scaled MV pair. A row of eight
+subblocks spans 64 samples, so it touches at most three addresses of one bank
+and needs at most three fetch cycles against eight scaler cycles. Bank
+conflicts therefore stay hidden behind the scaler.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The sequencer walks each block in strips of ``LANES`` columns, strip s covering
+columns s*LANES to s*LANES+LANES-1. It reads rows -3 to h+3 of a strip from top
+to bottom, one window read a cycle, with no gap between strips or blocks.
+The shuffle rotates the two words of a read to the LANES+7 samples of the
+strip. Each lane computes the horizontal 8-tap sum at full 16-bit precision
+and keeps its last seven horizontal outputs in a shift register, which is the
+line store of the vertical pass. The vertical 8-tap pass rounds and clips to 8
+bits. With the AVS3 luma filters this one path is exact for whole, horizontal,
+vertical and two-dimensional fractions. The zero-fraction filter is a single
+tap of 64, and (64 s + 2048) >> 12 equals the one-dimensional rounding
+(s + 32) >> 6.
+
+Nothing in the datapath stalls. Every pipeline register carries the tag of
+its data, made of kind and candidate, subblock, strip index (4 bits), rotate
+offset (5 bits), fraction, row, first and last flags and the end-of-job flag.
+
+SATD and cost
+~~~~~~~~~~~~~
+
+Each lane subtracts its prediction from the original sample. The 4x4 Hadamard
+transform works on rows as they arrive and on columns after four rows. The
+SATD of each 4x4 block is accumulated per candidate, across subblocks for a
+temporal candidate. The cost stage adds the rate term, lambda times the index
+bits, and clamps to 24 bits. The best-of stage keeps the best UMVE and the
+best temporal candidate, the lower index on a tie. Strips of 4 or 8 columns
+hold whole 4x4 blocks, which is why ``LANES`` is limited to those values.
+
+Read latency
+~~~~~~~~~~~~
+
+The horizontal output follows the window read address by seven cycles, c0 to
+c6. The estimates are at SS and include the 5% derate, the 10% derate on the
+typical-only SRAM view and 30 ps of setup uncertainty. They assume ``LANES`` =
+8.
+
+=====  ==================================================  ======================  ==========
+Cycle  Work                                                Place                   Estimate
+=====  ==================================================  ======================  ==========
+c0     bank address and enable registers drive the macro   beside each macro       160 ps
+       pins (60 ps clock to output, 20 ps wire, 50 ps
+       macro setup)
+c1     macro read (218 ps, 240 ps derated), row-parity     channel of each bank    350 ps
+       select of each bank pair, capture register          pair
+c2     two 128-bit words travel about 60 um to the         buffered wire to the    250 ps
+       transport register at the filter array              centre
+c3     rotate of two words to LANES+7 samples, four        filter array            550 ps
+       levels of 2:1 selection under a select that fans
+       out to 120 bits
+c4     coefficient select by the horizontal fraction       each lane               350 ps
+c5     partial sums                                        each lane               350 ps
+c6     final 16-bit sum                                    each lane               350 ps
+=====  ==================================================  ======================  ==========
+
+The vertical pass adds three stages of the same kind, and the residual,
+Hadamard, accumulation, cost and best-of stages follow.
+
+Throughput
+~~~~~~~~~~
+
+A block of w x h samples takes w/LANES strips of h+7 rows. For a 16x16 CU at
+``LANES`` = 8 a UMVE candidate takes 2 x 23 = 46 cycles and a temporal subblock
+takes 1 x 15 = 15 cycles. With all 45 candidates filtered:
+
+* UMVE, 40 x 2 x 23 = 1,840 cycles,
+* temporal, 5 x 4 x 15 = 300 cycles,
+* total 2,140 cycles against the limit of 2,300, a margin of 160 cycles a CU.
+
+The limit scales as 2,300 x 8 / LANES. At ``LANES`` = 4 the same CU takes
+40 x 4 x 23 + 20 x 2 x 15 = 4,280 cycles against 4,600. At 5, 6 and 7 lanes a
+16-wide block needs 4, 3 and 3 strips and an 8-wide subblock needs 2, which
+gives 4,280, 3,360 and 3,360 cycles against 3,680, 3,067 and 2,629. Those
+widths also cut 4x4 Hadamard blocks across strips.
+
+Window and collocated fills overlap filtering. The original fill of the next
+CTU does not, because the original bank is read in every filter cycle. Its 256
+beats cost at least 16 cycles a CU of a 16-CU CTU, and the pipeline drain
+before the fill adds about 2 more (estimate), so the sustained figure is
+expected near 2,160. The margin of 160 cycles a CU is 2,560 cycles a CTU, so
+the original fill may arrive at one beat every 9 cycles on average before the
+limit is reached.
+
+Clocks, resets and test
+-----------------------
+
+======  ========  ==================================================================
+Clock   Period    Use
+======  ========  ==================================================================
+clk     1.0 ns    core, every store and the datapath
+hclk    2.5 ns    AHB slave and the fabric side of the register handshake,
+                  asynchronous to clk
+both    10 ns     scan shift (mode ``shift``, ``scan_en`` = 1, ``test_mode`` = 1)
+======  ========  ==================================================================
+
+The timing modes are ``func``, with both clocks at speed, and ``shift``.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` enters the reset synchronizer ``drava_reset_sync``. It is built from
+two ``DFFASRHQNx1`` flops that assert asynchronously and release over two
+edges, and it stays out of scan because ASAP7 scan flops have no asynchronous
+reset. Its output ``rst_async_n`` drives one ordinary flop, and that flop's
+output ``core_reset`` is the synchronous reset of every other core register.
+Reset assertion is therefore synchronous inside the core too. No asynchronous
+reset edge reaches data logic, SRAM enables or clock-gate enables, so a reset
+arriving between edges cannot write part of an SRAM word or glitch a gate.
+
+Only the readies and output valids of the valid/ready ports see the
+asynchronous reset. Each is gated with ``rst_async_n`` and with the inverse of
+``core_reset``. The first drops them as soon as ``rst_n`` falls. The second
+keeps them low for the cycle after release in which ``core_reset`` is still
+high, because a beat taken in that cycle would be cleared by the reset.
+
+Every clock gate (``drava_clock_gate``, an ASAP7 ICG cell with ``SE`` on
+``scan_en``) has its enable ORed with ``core_reset``, so gated registers reset
+like the rest even when their lanes are idle. A core reset alone drops every
+job, fill beat and result in flight and clears the registers. SRAM contents
+are kept.
+
+Fabric reset and the register handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric releases ``hresetn`` synchronously to ``hclk``, so the hclk domain
+uses it directly as a synchronous reset and serves a transfer in the first
+cycle after release. ``hresetn`` is timed as an AHB input. While it is low,
+``ahb_hreadyout`` is forced high and ``ahb_hresp`` to OKAY.
+
+All registers sit in the core domain. An AHB access reaches them through one
+four-phase handshake. The fabric side raises a request level, and the core
+answers with an acknowledge level. Each level crosses through a two-flop
+``drava_sync``. The address, write-data and write-flag holding registers on
+the fabric side, and the read-data and error holding register on the core
+side, have no reset and load only when a request or an acknowledge is
+launched. A reset on one side while the other samples therefore never turns
+into a write of zero or an OKAY read of zero. Only the request, the
+acknowledge and the core's armed flag are reset.
+
+=========================  =============  ============================================
+Signal                     Crossing       Method
+=========================  =============  ============================================
+``rst_n``                  pin to clk     ``drava_reset_sync``
+request                    hclk to clk    ``drava_sync``
+acknowledge                clk to hclk    ``drava_sync``, not reset
+core in reset              clk to hclk    ``drava_sync`` of ``core_reset``
+address, write data, flag  hclk to clk    held stable while the request is high
+read data, error           clk to hclk    held stable while the acknowledge is high
+=========================  =============  ============================================
+
+After a core reset the core ignores the request until it has sampled it low
+(armed), so a request left from before the reset is never executed late. The
+fabric side watches the synchronized core-reset flag during the whole access.
+An access that starts while the flag is set, or that is waiting when the flag
+rises, ends with ERROR and drops its request.
+
+After a fabric reset the fabric side raises no request before the second
+``hclk`` edge after the release edge, and then only while the synchronized
+acknowledge is low. The acknowledge synchronizer is not reset, so it keeps
+tracking the core through the fabric reset. The hold-off covers a request cut
+short by the reset. The core can still execute such a request up to three
+``clk`` cycles after it falls, and an acknowledge that the synchronizer catches
+is at its output after the second ``hclk`` edge that follows the first edge of
+the reset. The reset lasts at least one ``hclk`` cycle, so the first request
+decided after the hold-off sees that acknowledge and waits for it to fall. A fabric reset alone leaves
+the core running, and an access already handed to the core completes whole or
+not at all.
+
+Scan
+~~~~
+
+Scan is full. Every flop except the two of the reset synchronizer is replaced
+by an ``SDFH`` scan flop after the floorplan and stitched by location after the
+first global placement. Seven chains run on ``clk`` (``scan_in[6:0]``,
+``scan_out[6:0]``) and one on ``hclk`` (``scan_in[7]``, ``scan_out[7]``), so no
+chain crosses a domain. The clk chains hold about 1,700 flops each and the
+hclk chain under 100 (estimates). ``test_mode`` makes ``rst_async_n`` follow
+``rst_n`` directly, and ``scan_en`` opens every clock gate. The scan ports
+stand in the RTL with ``scan_out`` tied low.
+
+Floorplan
+---------
+
+The data flow runs from the north edge, where the fills arrive and the
+macros stand, to the centre, where the filter array works, and from the
+west, where jobs arrive, to the east, where results leave.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The first estimate is about 12,000 flops and 40,000 other cells. As ``SDFHx1``
+scan flops of 1.35 x 0.27 um they take about 4,400 um2, and the other cells
+about 4,600 um2, so the cells take about 9,000 um2 after scan insertion
+(estimate).
+
+=======================================  ===========
+Item                                     Area (um2)
+=======================================  ===========
+5 x ``fakeram_256x128``, 16.72 x 84.00   7,022.4
+4 x ``fakeram7_256x34``, 8.93 x 42.00    1,500.2
+standard cells (estimate)                9,000
+total                                    17,522.6
+core at 46% utilization                  38,092.7
+=======================================  ===========
+
+A 4:3 core of that area is sqrt(38,092.7 x 4 / 3) = 225.4 um wide and 169.0 um
+high. On the ASAP7 grid this is 4,174 sites of 0.054 um (225.40 um) by 626
+rows of 0.27 um (169.02 um). Utilization is low because the centre is
+wire-dominated. Outside the macros the cells fill only about 30% of the
+remaining 29,574 um2. The outline is fixed at RTL freeze from the measured
+cell area after scan insertion, keeping 46% and 4:3, and it then joins the
+limits.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro stands with its pin edge running north to south. The 256x128
+macros and the upper collocated banks touch the north core edge. All macro
+pins lie on one long edge in M4, so macros are never turned by 90 degrees. In ``R0`` the pins face west and in ``MY``
+they face east. Facing macros share a channel. Each macro keeps a 2 um halo.
+Coordinates are the lower-left corner in um from the core origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 14 24
+
+   * - Object
+     - Position (x, y)
+     - Orientation
+     - Pins face
+   * - collocated banks 0 and 2 (ex even)
+     - (2.00, 127.02) and (2.00, 85.02)
+     - MY
+     - east, channel 10.93 to 20.93
+   * - collocated banks 1 and 3 (ex odd)
+     - (20.93, 127.02) and (20.93, 85.02)
+     - R0
+     - west, same channel
+   * - original bank
+     - (31.86, 85.02)
+     - MY
+     - east, channel 48.58 to 60.58
+   * - window bank 0 (row even, wc even)
+     - (60.58, 85.02)
+     - MY
+     - east, channel 77.30 to 92.30
+   * - window bank 2 (row odd, wc even)
+     - (92.30, 85.02)
+     - R0
+     - west, same channel
+   * - window bank 1 (row even, wc odd)
+     - (113.02, 85.02)
+     - MY
+     - east, channel 129.74 to 144.74
+   * - window bank 3 (row odd, wc odd)
+     - (144.74, 85.02)
+     - R0
+     - west, same channel
+
+The macro row ends at x = 161.5 um. The rest of the block is placed by region.
+
+===========================================  ===========================================
+Logic                                        Region
+===========================================  ===========================================
+bank address and enable registers, capture   the channel of their bank or pair
+registers, row-parity select
+window and original fill queues              just south of the macro row, under their
+                                             channels
+job queue, candidate builder, crossbar,      west, below the collocated banks
+scaler, MV queue
+sequencer, shuffle, filter lanes, SATD       centre, under the window channels
+cost, best-of and result queue               east of centre, south half
+AHB slave, handshake, register file and      south-west, between the AHB pins and the
+tables                                       scaler
+===========================================  ===========================================
+
+The north-east corner east of the macro row (x above 163.5 um, y above
+85 um) is the farthest point from the clock pin. It holds no registers, only
+buffers and other cells without a clock pin.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+A ``fakeram_256x128`` has 269 pins (267 signal pins and two supply pins) on its
+84 um edge in M4. At the M4 pitch of 0.048 um that edge offers 1,750 tracks,
+so pin access does not set the channel width. The width is set by the wires
+that leave the channel at its south end and by the capture registers.
+
+A window channel passes the 128 selected read bits, the 128 write-data nets
+shared by both banks and about 14 address and control nets, about 270 wires
+running north to south. Half of the M3 and M5 tracks (27.8 and 20.8 tracks a
+um) give about 24 wires a um, so the wires need 11 um. Wires may cross the
+2 um halos, which only keep cells out. The window channel is 15 um, which
+leaves room for the M4 pin stubs that enter from both sides. The capture
+register with its select (128 scan flops and 128 2:1 cells, about 60 um2) and
+the 20 address and enable flops fill under 10% of the 11 um strip between the
+halos. The original channel carries about as many wires from pins on one side
+only and is 12 um. The collocated channel carries four 34-bit read buses, 34
+write-data nets and 40 address and enable nets, about 210 wires needing 9 um,
+and is 10 um.
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5 and M7, and on the east and west
+edges on M4 and M6. Signals route on M1 to M7. M1 to M4 are blocked over the
+macros, and M5 to M7 cross them. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 8 40
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+   * - north
+     - ``win_*`` (140), ``org_*`` (138)
+     - 278
+     - ``org_*`` x 30 to 75 um and ``win_*`` x 77 to 160 um, over the macros
+   * - west
+     - ``job_*`` (130), ``col_*`` (66), ``clk``, ``rst_n``
+     - 198
+     - ``clk`` at y 1.5 um on M6, ``rst_n`` at y 3 um, ``job_*`` y 10 to 55 um,
+       ``col_*`` y 60 to 84 um
+   * - east
+     - ``res_*`` (66)
+     - 66
+     - y 20 to 60 um
+   * - south
+     - AHB with ``hclk`` and ``hresetn`` (88), scan (18)
+     - 106
+     - AHB x 30 to 110 um, scan x 115 to 135 um
+
+The block has 648 pins. The densest span is ``org_*`` at 138 pins in 45 um, one
+pin every 0.33 um, against track pitches of 0.048 um (M5) and 0.064 um (M7).
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row, a lower mesh of M5 vertical and M6
+horizontal straps at a 10.8 um pitch that carries the via stacks, and M8
+horizontal and M9 vertical straps at a 21.6 um pitch. The M9 straps are the
+block's supply pins. Over the macros the M5 straps reach the SRAMs' M4 supply
+stripes. These widths and pitches are starting values, and the first IR run on
+the placed design sets the final strap pitch.
+
+The static IR drop must stay within 3% of the supply on each rail, 21 mV at
+the typical 0.70 V. This is the block's share. The encoder's grid above the
+block adds its own drop, which the integration notes budget, and the analysis
+feeds the block at the bump positions that those notes list. Inside the block
+the 21 mV is planned as follows.
+
+==============================================  ========
+Part                                            Share
+==============================================  ========
+M9 and M8 straps from the feed points           6 mV
+via stacks and the M5 and M6 mesh               8 mV
+M1 and M2 rails to the cells                    7 mV
+==============================================  ========
+
+The analysis counts 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeram7_256x34``, 26 mW for the nine macros. These SRAM power and IR
+figures are estimates, because the SRAM views are typical only. Cell power
+comes from the activity of the sustained workload run.
+
+Clock tree
+----------
+
+``clk`` enters at the south-west corner. A trunk of large buffers runs east on
+M6 and north on M7 (M6 is horizontal and M7 vertical in ASAP7) to a tap at the
+centre of the register mass, and a balanced tree spreads from there. The SRAM
+clock pins hang on the register tree, and each path holds one clock-gate level
+as the gated registers do. Clock buffers and gates are LVT or SLVT cells
+(about 700 cells, 1.3% of the total), and the tree builder uses the wire RC of
+M6 and M7. SLVT cells stay within 25% of all cells. ``hclk`` has a small tree
+of its own from the south edge.
+
+Insertion delay must stay within 350 ps and skew within 80 ps at every corner,
+to balance with the encoder's other blocks. The farthest sink is the clock pin
+of window bank 3 at (144.7, 168.6) um, about 310 um of wire from the clock
+pin. Its budget at SS, with the 5% derate, is as follows (estimates).
+
+=============================================  ========
+Segment                                        Delay
+=============================================  ========
+repeated trunk and branch, about 310 um        150 ps
+clock gate                                     30 ps
+two leaf levels                                90 ps
+total                                          270 ps
+margin to 350 ps                               80 ps
+=============================================  ========
+
+With RVT clock cells and the default clock wire RC the same path takes about
+460 ps. The port budgets count from the mean clock arrival, so registers on
+port paths must be clocked close to that mean (the sign-off bound for ASAP7 is
+5% of the period or 30 ps).
+
+Verification
+------------
+
+The specification and a bit-exact reference model come before the RTL. The
+model writes stimulus and expected results into ``tests/cases``. The
+self-checking testbench is written from the interface specification by an
+engineer other than the RTL's author. It drives the ports and compares every
+result bit for bit. Its runs are selected by ``+test=NAME``.
+
+=============  =====================================================================
+Run            Checks
+=============  =====================================================================
+workload       two CTUs of sixteen 16x16 jobs with the second CTU's fills, and the
+               cycle figure ``FIGURE cu_cycles``
+random         random CU sizes, positions and MVs with gaps on every valid
+backpressure   random back-pressure on ``res_ready`` and gaps on every fill valid
+conflicts      collocated bank conflicts in the fetch crossbar
+outoftile      candidates out of the tile, a temporal candidate whose last
+               subblock alone leaves it, and a job with every candidate out,
+               under a watchdog on job completion
+frac40         fractional horizontal MVs at tile column 40, and back-to-back
+               jobs of different sizes
+tables         register reset values and read-back, RECIP write while busy,
+               LAMBDA and COL_DIST writes during a job, non-word sizes and
+               unmapped offsets
+core_reset     ``rst_n`` between edges with valids high, core reset in
+               mid-traffic, AHB access during core reset, a short core reset
+               with a request pending, a window beat at the reset edge, and a job
+               in the first cycle after reset
+fabric_reset   ``hresetn`` alone in mid-traffic, accesses in the first and
+               second ``hclk`` cycle after release, ``hresetn`` swept over the
+               ``clk`` phase shortly after a write launch, and after a read
+               launch followed by a read of another register in the first
+               ``hclk`` cycle after release
+=============  =====================================================================
+
+The workload run also gives the switching activity for power. The sign-off
+command checks the testbench on the RTL and the netlists, coverage and
+mutants, equivalence, the clock-domain crossings, timing in both modes at the
+slow and fast corners, port budgets, the layout, the power grid and IR drop,
+and DRC and LVS. The project's own scripts cover the rest:
+
+* a scan shift simulation through all eight chains,
+* a four-state simulation in which no control output is unknown after reset,
+  also with ``clk`` stopped during reset,
+* a check of the placed design against this floorplan (utilization, halos,
+  the register-free corner, pin sides, macro orientation, chains and routing
+  layers),
+* insertion delay and skew at every corner after clock tree synthesis,
+* the SLVT share.
+
+No run has reported yet. Every figure above that is not a limit is an
+estimate until the runs measure it.
