@@ -1,0 +1,183 @@
+module drava_regs (
+    input             clk,
+    input             core_reset,
+
+    input             request,
+    input      [11:0] request_address,
+    input             request_write,
+    input      [31:0] request_wdata,
+    output reg        acknowledge,
+    output reg [31:0] response_rdata,
+    output reg        response_error,
+
+    output            claim_next,
+    input             job_accept,
+    input             job_done,
+
+    output     [15:0] lambda,
+    output     [17:0] col_dist,
+    input      [5:0]  recip_index,
+    output     [13:0] recip_value
+);
+
+    // request synchronizer and arming after reset
+    wire request_sync;
+    reg  armed;
+
+    drava_sync #(
+        .WIDTH (1)
+    ) u_request_sync (
+        .clk (clk),
+        .d   (request),
+        .q   (request_sync)
+    );
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            armed <= 1'b0;
+        end else if (~request_sync) begin
+            armed <= 1'b1;
+        end
+    end
+
+    // an access is claimed one cycle before it executes, so the top can hold job_ready low in the execute cycle
+    reg  claim;
+    wire execute;
+
+    assign claim_next = request_sync & armed & ~acknowledge & ~claim;
+    assign execute = claim;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            claim <= 1'b0;
+        end else begin
+            claim <= claim_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            acknowledge <= 1'b0;
+        end else if (execute) begin
+            acknowledge <= 1'b1;
+        end else if (~request_sync) begin
+            acknowledge <= 1'b0;
+        end
+    end
+
+    // job accounting
+    reg [2:0]  jobs_open;
+    reg [31:0] job_count;
+    wire       busy;
+
+    assign busy = (jobs_open != 3'd0);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            jobs_open <= 3'd0;
+        end else begin
+            jobs_open <= jobs_open + {2'd0, job_accept} - {2'd0, job_done};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            job_count <= 32'd0;
+        end else if (job_done) begin
+            job_count <= job_count + 32'd1;
+        end
+    end
+
+    // address decode
+    wire select_status;
+    wire select_count;
+    wire select_lambda;
+    wire select_dist;
+    wire select_recip;
+    wire [5:0] recip_slot;
+    wire write_recip;
+    wire recip_refused;
+
+    assign select_status = (request_address[11:2] == 10'h000);
+    assign select_count = (request_address[11:2] == 10'h001);
+    assign select_lambda = (request_address[11:2] == 10'h002);
+    assign select_dist = (request_address[11:2] == 10'h003);
+    assign select_recip = (request_address[11:8] == 4'h1);
+    assign recip_slot = request_address[7:2];
+    assign write_recip = execute & request_write & select_recip & (recip_slot != 6'd0);
+    assign recip_refused = busy;
+
+    // register file
+    reg [15:0] lambda_value;
+    reg [5:0]  dist1;
+    reg [5:0]  dist2;
+    reg [5:0]  dist3;
+    reg [13:0] recip [1:63];
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            lambda_value <= 16'd0;
+            dist1 <= 6'd0;
+            dist2 <= 6'd0;
+            dist3 <= 6'd0;
+        end else if (execute & request_write) begin
+            if (select_lambda) begin
+                lambda_value <= request_wdata[15:0];
+            end
+            if (select_dist) begin
+                dist1 <= request_wdata[5:0];
+                dist2 <= request_wdata[13:8];
+                dist3 <= request_wdata[21:16];
+            end
+        end
+    end
+
+    genvar d;
+    generate
+        for (d = 1; d < 64; d = d + 1) begin : table_entry
+            always @(posedge clk) begin
+                if (core_reset) begin
+                    recip[d] <= 14'd0;
+                end else if (write_recip & ~recip_refused & (recip_slot == d)) begin
+                    recip[d] <= request_wdata[13:0];
+                end
+            end
+        end
+    endgenerate
+
+    assign lambda = lambda_value;
+    assign col_dist = {dist3, dist2, dist1};
+
+    // table read ports, entry 0 reads zero
+    wire [13:0] recip_table [0:63];
+    wire [13:0] recip_read;
+
+    assign recip_table[0] = 14'd0;
+
+    generate
+        for (d = 1; d < 64; d = d + 1) begin : table_read
+            assign recip_table[d] = recip[d];
+        end
+    endgenerate
+
+    assign recip_value = recip_table[recip_index];
+    assign recip_read = recip_table[recip_slot];
+
+    // response holding register, loaded with the acknowledge
+    wire [31:0] read_data;
+
+    assign read_data = select_status ? {31'd0, busy}
+                     : select_count ? job_count
+                     : select_lambda ? {16'd0, lambda_value}
+                     : select_dist ? {10'd0, dist3, 2'd0, dist2, 2'd0, dist1}
+                     : select_recip ? {18'd0, recip_read}
+                     : 32'd0;
+
+    always @(posedge clk) begin
+        if (execute) begin
+            response_rdata <= read_data;
+            response_error <= write_recip & recip_refused;
+        end
+    end
+
+endmodule
