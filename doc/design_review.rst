@@ -155,9 +155,9 @@ derives them again.
        acknowledge low and raises B's request, and B then completes with A's
        data.
      - high
-     - After a fabric reset the fabric side raises no request before the
-       second ``hclk`` edge after the release edge, and then only with the
-       synchronized acknowledge low.
+     - After a fabric reset the fabric side raises its first request only
+       once the synchronized acknowledge has stayed low for eight ``hclk``
+       cycles, which is longer than a full round trip.
      - fabric_reset (``hresetn`` swept after a read launch, then a read of
        another register in the first ``hclk`` cycle after release)
    * - D3

@@ -497,7 +497,7 @@ Transfer                                           Response   Effect
 ``ahb_htrans`` IDLE or BUSY                        OKAY       none, no wait state
 ``ahb_hsize`` other than 2 (word)                  ERROR      none
 core in reset                                      ERROR      none
-write to 0x100 to 0x1FC while STATUS.BUSY is 1     ERROR      none
+write to 0x104 to 0x1FC while STATUS.BUSY is 1     ERROR      none
 write to a read-only or unmapped offset            OKAY       none
 read of an unmapped offset                         OKAY       data 0
 any other read or write                            OKAY       register read or written
@@ -510,8 +510,10 @@ about five and never more than 16 (a design bound, not a measured figure). The
 testbench must accept any number up to that bound. ``ahb_hrdata`` is defined
 only in the last cycle of a read that ends OKAY.
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY,
-and no transfer is taken.
+From the first ``hclk`` edge at which ``hresetn`` is low until it is released,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, and no transfer is taken.
+Both outputs come from registers, because a path from ``hresetn`` to them
+would take the whole ``hclk`` period with the 1.25 ns budgets at each end.
 
 Requests that meet
 ------------------
@@ -627,5 +629,6 @@ effect.
 
 After ``hresetn`` is released, a transfer whose address phase is in the first
 ``hclk`` cycle with ``hresetn`` high is taken and completes normally. The first
-register access after a fabric reset can have up to two more wait states
-than usual.
+register access after a fabric reset has at least eight wait states, because
+the fabric side first waits for the acknowledge to stay low for eight
+``hclk`` cycles.

@@ -269,15 +269,14 @@ fabric side watches the synchronized core-reset flag during the whole access.
 An access that starts while the flag is set, or that is waiting when the flag
 rises, ends with ERROR and drops its request.
 
-After a fabric reset the fabric side raises no request before the second
-``hclk`` edge after the release edge, and then only while the synchronized
-acknowledge is low. The acknowledge synchronizer is not reset, so it keeps
-tracking the core through the fabric reset. The hold-off covers a request cut
-short by the reset. The core can still execute such a request up to three
-``clk`` cycles after it falls, and an acknowledge that the synchronizer catches
-is at its output after the second ``hclk`` edge that follows the first edge of
-the reset. The reset lasts at least one ``hclk`` cycle, so the first request
-decided after the hold-off sees that acknowledge and waits for it to fall. A fabric reset alone leaves
+After a fabric reset the fabric side raises its first request only once the
+synchronized acknowledge has stayed low for eight consecutive ``hclk`` cycles.
+The acknowledge synchronizer is not reset, so it keeps tracking the core
+through the fabric reset. The hold-off covers a request cut short by the
+reset. The core can still execute such a request a few ``clk`` cycles after it
+falls, and its acknowledge reaches the synchronizer output at most about four
+``hclk`` cycles after the release edge when the reset lasts one ``hclk``
+cycle. Any acknowledge seen during the hold-off restarts the count. A fabric reset alone leaves
 the core running, and an access already handed to the core completes whole or
 not at all.
 
