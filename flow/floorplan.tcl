@@ -1,0 +1,196 @@
+source flow/settings.tcl
+source flow/kit.tcl
+set_thread_count $threads
+
+read_verilog $netlist
+link_design $top
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# area after scan insertion
+proc master_area {master} {
+    expr {[$master getWidth] * [$master getHeight]}
+}
+set cell_area 0
+set macro_area 0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        lappend macros $inst
+        continue
+    }
+    set name [$master getName]
+    foreach {plain scan} $scan_flop_map {
+        if {[string match ${plain}_* $name]} {
+            set master [$db findMaster [string map [list $plain $scan] $name]]
+            break
+        }
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+set cell_area [expr {$cell_area / double($dbu * $dbu)}]
+set macro_area [expr {$macro_area / double($dbu * $dbu)}]
+puts [format "floorplan: cells after scan %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# core and die
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {sqrt($core_area * $aspect_height / $aspect_width)}]
+set core_height [expr {round($core_height / $core_step_y) * $core_step_y}]
+set core_width [expr {round($core_height * $aspect_width / $aspect_height / $core_step_x) * $core_step_x}]
+set core_left $die_margin
+set core_bottom $die_margin
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+puts [format "floorplan: core %.3f x %.3f um, %.1f%% utilization" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_right + $die_margin}] [expr {$core_top + $die_margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $kit/openRoad/make_tracks.tcl
+
+# macros by role
+proc bank_number {inst} {
+    set found [regexp -all -inline {(\d+)\\?\]} [$inst getName]]
+    lindex $found end
+}
+set collocated {}
+set window {}
+set original {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {[string match $collocated_pattern $name]} {
+        dict set collocated [bank_number $inst] $inst
+    } elseif {[string match $window_pattern $name]} {
+        dict set window [bank_number $inst] $inst
+    } elseif {[string match $original_pattern $name]} {
+        set original $inst
+    }
+}
+if {[dict size $collocated] != 4 || [dict size $window] != 4 || $original eq ""} {
+    error "floorplan: expected 4 collocated, 4 window and 1 original bank, found [dict keys $collocated] / [dict keys $window] / $original"
+}
+
+proc micron {value} {
+    upvar dbu dbu
+    expr {round($value * $dbu)}
+}
+proc put_macro {inst x y orientation} {
+    upvar dbu dbu
+    $inst setOrient $orientation
+    $inst setLocation [micron $x] [micron $y]
+    $inst setPlacementStatus FIRM
+}
+proc macro_width {inst} {
+    upvar dbu dbu
+    expr {[[$inst getMaster] getWidth] / double($dbu)}
+}
+proc macro_height {inst} {
+    upvar dbu dbu
+    expr {[[$inst getMaster] getHeight] / double($dbu)}
+}
+
+# collocated banks, bank = {ey[0], ex[0]}: ex parity by column, ey parity by row, pins facing the shared channel
+set x $core_left
+foreach column {0 1} orientation {MY R0} {
+    foreach row {0 1} {
+        set inst [dict get $collocated [expr {$row * 2 + $column}]]
+        set y [expr {$core_top - ($row + 1) * [macro_height $inst]}]
+        put_macro $inst $x $y $orientation
+    }
+    set x [expr {$x + [macro_width $inst]}]
+    if {$column == 0} {
+        set x [expr {$x + $collocated_channel}]
+    }
+}
+
+# original bank beside them, pins toward the centre
+put_macro $original $x [expr {$core_top - [macro_height $original]}] MY
+set x [expr {$x + [macro_width $original] + $original_channel}]
+
+# window pairs by word-column parity, bank = {row[0], word_column[0]}, row parities facing a channel
+foreach parity {0 1} {
+    foreach row {0 1} orientation {MY R0} {
+        set inst [dict get $window [expr {$row * 2 + $parity}]]
+        put_macro $inst $x [expr {$core_top - [macro_height $inst]}] $orientation
+        set x [expr {$x + [macro_width $inst]}]
+        if {$row == 0} {
+            set x [expr {$x + $window_channel}]
+        }
+    }
+}
+set macro_row_east $x
+set macro_row_south [expr {$core_top - [macro_height $original]}]
+foreach inst $macros {
+    $inst setPlacementStatus FIRM
+}
+puts [format "floorplan: macro row from %.3f to %.3f um, south edge at %.3f um" $core_left $macro_row_east $macro_row_south]
+
+# no routing below m5 over the macros
+foreach inst $macros {
+    set box [$inst getBBox]
+    foreach layer $macro_route_block {
+        odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+# registers out of the north-east corner
+set corner_box [list [expr {$macro_row_east + $macro_halo}] [expr {$macro_row_south - $macro_halo}] $core_right $core_top]
+create_blockage -region $corner_box
+puts "floorplan: north-east keep-out $corner_box"
+
+# rows end at the corner, so no tap or cell stands there
+set corner_west [micron [lindex $corner_box 0]]
+set corner_south [micron [lindex $corner_box 1]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $corner_south || [$box xMax] <= $corner_west} continue
+    set site_master [$row getSite]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set sites [expr {($corner_west - $origin_x) / $spacing}]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site_master $origin_x $origin_y $orientation HORIZONTAL $sites $spacing
+}
+
+# rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins by side
+proc ports_matching {patterns} {
+    upvar block block
+    set names {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return $names
+}
+set die_width [expr {$core_right + $die_margin}]
+set die_height [expr {$core_top + $die_margin}]
+set corner_pins [ports_matching $pins_corner]
+set south_pins [ports_matching $pins_south]
+set west_pins [ports_matching $pins_west]
+set east_pins [ports_matching $pins_east]
+set north_pins [ports_matching $pins_north]
+set_io_pin_constraint -pin_names $corner_pins -region bottom:0-[expr {$core_left + $corner_pin_span}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_left + $corner_pin_span}]-$die_width
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_bottom + $corner_pin_span}]-[expr {$macro_row_south - $macro_halo}]
+set_io_pin_constraint -pin_names $east_pins -region right:0-[expr {$macro_row_south - $macro_halo}]
+set_io_pin_constraint -pin_names $north_pins -region top:0-$macro_row_east
+place_pins -hor_layers $layers_horizontal_pins -ver_layers $layers_vertical_pins
+
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def

@@ -1,0 +1,20 @@
+source flow/settings.tcl
+source flow/kit.tcl
+read_db $build/3_scan.odb
+set_thread_count $threads
+
+read_sdc constraints/func.sdc
+source $kit/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+write_db $build/4_place.odb
+write_def $build/4_place.def
+write_verilog $build/4_place.v

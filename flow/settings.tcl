@@ -1,0 +1,89 @@
+# paths
+set kit /opt/orfs/flow/platforms/asap7
+if {[info exists env(PLATFORM_DIR)]} {
+    set kit $env(PLATFORM_DIR)
+}
+set build build/flow
+set netlist $build/synth/drava.v
+if {[info exists env(NETLIST)]} {
+    set netlist $env(NETLIST)
+}
+set top drava
+set threads 8
+
+# libraries
+set corner SS
+set logic_vts {RVT LVT}
+set macro_masters {fakeram_256x128 fakeram7_256x34}
+set dont_use {*xp*_ASAP7* *x1p*_ASAP7* DFF*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN*_* DHL*_* DLL*_* SDFL*_* SDF*_ASAP7_75t_R}
+
+# floorplan
+set utilization 0.46
+set aspect_width 4
+set aspect_height 3
+set site asap7sc7p5t
+# die margin and core edges on a 0.432 um step, which both the 0.054 site and the 0.048 m4/m5 pitch divide,
+# and core height in steps of 2.16 um (8 rows) so that the north edge, and the macros flush with it, sit on m4 tracks
+set die_margin 4.32
+set core_step_x 0.432
+set core_step_y 2.16
+
+# macro channels: every pin on an edge that faces a channel gets one vertical m5 or m7 track across it
+set window_edge_pins 269
+set collocated_edge_pins 81
+set vertical_tracks_per_um [expr {1.0 / 0.048 + 1.0 / 0.064}]
+set window_channel [expr {ceil(2 * $window_edge_pins / $vertical_tracks_per_um)}]
+set original_channel [expr {ceil($window_edge_pins / $vertical_tracks_per_um)}]
+set collocated_channel [expr {ceil(2 * 2 * $collocated_edge_pins / $vertical_tracks_per_um)}]
+set macro_halo 2.0
+set macro_route_block {M1 M2 M3 M4}
+
+# macro roles by instance name, the bank number being the last index in it
+set collocated_pattern {*col_store*}
+set window_pattern {*g_bank*}
+set original_pattern {*original_sram*}
+
+# pins by side
+set pins_north {win_* org_*}
+set pins_west {job_* col_*}
+set pins_east {res_*}
+set pins_south {ahb_* hclk hresetn scan_* test_mode}
+set pins_corner {clk rst_n}
+set corner_pin_span 8.0
+set layers_horizontal_pins {M4 M6}
+set layers_vertical_pins {M5 M7}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+# straps as width, spacing, pitch and offset
+set mesh_m5 {0.12 0.072 10.8 0.3}
+set mesh_m6 {0.288 0.096 10.8 0.513}
+set strap_m7 {0.544 0.096 21.6 2.0}
+set strap_m8 {1.6 1.0 21.6 4.0}
+set strap_m9 {1.6 1.0 21.6 8.0}
+set macro_strap_m5 {0.12 0.072 2.16 1.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# scan
+set scan_chains_core 7
+set scan_chains_fabric 1
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_keep_out {*u_reset_sync*}
+set synchronizer_first_stage {*stage1*}
+set scan_enable_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# placement
+set place_density 0.60
+set place_seed 1
+set setup_margin 0
