@@ -15,6 +15,9 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
+# swapped scan flops and repair buffers join the supplies
+global_connect
+
 write_db $build/4_place.odb
 write_def $build/4_place.def
 write_verilog $build/4_place.v

@@ -36,7 +36,6 @@ input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-against = "mean"
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -45,7 +44,6 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-against = "mean"
 
 # clocks, the core reset and the test controls
 [[timing.port]]
@@ -62,4 +60,3 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-against = "mean"
