@@ -39,13 +39,40 @@ $(FLOW_BUILD)/reports/summary.txt: $(FLOW_BUILD)/4_place.odb flow/report.tcl $(S
 	mkdir -p $(FLOW_BUILD)/reports
 	$(PNR) -exit -log $(FLOW_BUILD)/logs/5_report.log flow/report.tcl
 
-.PHONY: synth floorplan pdn scan place flow-reports
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl $(SDC_FUNC)
+	$(PNR_COMMAND) flow/cts.tcl
+
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb flow/route.tcl
+	mkdir -p $(FLOW_BUILD)/reports
+	$(PNR_COMMAND) flow/route.tcl
+
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_route.odb flow/eco.tcl
+	$(PNR_COMMAND) flow/eco.tcl
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.odb flow/final.tcl
+	$(PNR_COMMAND) flow/final.tcl
+
+$(FLOW_BUILD)/5_cts.def: $(FLOW_BUILD)/5_cts.odb ;
+$(FLOW_BUILD)/6_route.def: $(FLOW_BUILD)/6_route.odb ;
+$(FLOW_BUILD)/7_eco.def: $(FLOW_BUILD)/7_eco.odb ;
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.sdc: $(FLOW_BUILD)/final.odb ;
+
+# insertion delay and skew of clk at three corners, on the tree or, with CLOCK_LAYOUT, a later database
+CLOCK_LAYOUT ?= $(FLOW_BUILD)/5_cts.odb
+clock-report: $(CLOCK_LAYOUT) scripts/clock_report.tcl
+	LAYOUT=$(CLOCK_LAYOUT) $(PNR) -exit -log $(FLOW_BUILD)/logs/clock_report.log scripts/clock_report.tcl
+
+.PHONY: synth floorplan pdn scan place flow-reports cts route eco final clock-report
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
 scan: $(FLOW_BUILD)/3_scan.odb
 place: $(FLOW_BUILD)/4_place.odb
 flow-reports: $(FLOW_BUILD)/reports/summary.txt
+cts: $(FLOW_BUILD)/5_cts.odb
+route: $(FLOW_BUILD)/6_route.odb
+eco: $(FLOW_BUILD)/7_eco.odb
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png
 
 # simulation, four-state, of the testbench on the rtl
 SIM_TOP ?= drava_tb
@@ -55,3 +82,16 @@ SIM_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) --top $(SIM_TOP)
 .PHONY: equivalence
 equivalence: $(FLOW_BUILD)/4_place.odb
 	sh tools/eqcheck/prove.sh $(FLOW_BUILD) $(RTL_FILES)
+
+# scan shift on a gate-level netlist, the file list and plusargs follow
+SCAN_SHIFT_SIM = $(SIM) sim --top scan_tb -f
+
+# reset from an unknown start, on the rtl
+RESET_X_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) tb/reset_x_tb.sv --top reset_x_tb
+
+# placement gate: check_setup, macros, supplies, then any constraint of either mode that matched nothing
+UNMATCHED_CONSTRAINT := STA-0(36[3-7]|471)
+check-place: $(FLOW_BUILD)/4_place.odb flow/check_place.tcl
+	$(PNR) -exit -log $(FLOW_BUILD)/logs/check_place.log flow/check_place.tcl
+	! grep -E '$(UNMATCHED_CONSTRAINT)' $(FLOW_BUILD)/logs/check_place.log
+.PHONY: check-place
