@@ -51,5 +51,44 @@ early: $(FLOW_BUILD)/4_place.odb
 # what continuous integration runs
 test: check-model check-cases sim ci-signoff flow-ci
 
+# layout stream with the kit's layer map and cell layouts, read in place
+KIT ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
+KLAYOUT ?= klayout
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x34.lef
+GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
+	$(KLAYOUT) -zz -rd lyt=$(KIT)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+		-rd allow_empty=fakeram -rd expected_macros=9 -rd def_file=$< -rd out=$@ -r flow/merge_gds.py \
+		> $(FLOW_BUILD)/logs/final_gds.log 2>&1 || (tail -5 $(FLOW_BUILD)/logs/final_gds.log; rm -f $@; false)
+	tail -1 $(FLOW_BUILD)/logs/final_gds.log
+
+# picture of the routed layout before fill
+$(FLOW_BUILD)/reports/routed.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/routed_png.log 2>&1
+
 clean:
 	rm -rf $(BUILD)/*
+
+# scan chains, reset and placement targets
+CHECKS := $(BUILD)/checks
+SCAN_NETLIST ?= $(FLOW_BUILD)/4_place.v
+SCAN_LOG ?=
+RESET_X_LOG ?= $(CHECKS)/reset/reset_x.log
+TARGETS_DEF ?= $(FLOW_BUILD)/4_place.def
+TARGETS_LIMITS ?=
+
+.PHONY: scan-shift reset-x check-targets
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan \
+		$(if $(SCAN_LOG),--scan-log $(SCAN_LOG)) --simulator '$(SCAN_SHIFT_SIM)'
+
+reset-x:
+	mkdir -p $(dir $(RESET_X_LOG))
+	$(RESET_X_RUN) > $(RESET_X_LOG) 2>&1 || (grep -v warning $(RESET_X_LOG) | tail -20; false)
+	grep -v warning $(RESET_X_LOG)
+	tail -1 $(RESET_X_LOG) | grep -qx 'BENCH PASS'
+
+check-targets:
+	$(PYTHON) scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LIMITS)

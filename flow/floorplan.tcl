@@ -98,7 +98,7 @@ set x $core_left
 foreach column {0 1} orientation {MY R0} {
     foreach row {0 1} {
         set inst [dict get $collocated [expr {$row * 2 + $column}]]
-        set y [expr {$core_top - ($row + 1) * [macro_height $inst]}]
+        set y [expr {$core_top - ($row + 1) * [macro_height $inst] - $row * $collocated_row_gap}]
         put_macro $inst $x $y $orientation
     }
     set x [expr {$x + [macro_width $inst]}]
@@ -106,6 +106,7 @@ foreach column {0 1} orientation {MY R0} {
         set x [expr {$x + $collocated_channel}]
     }
 }
+set x [expr {$x + $macro_gap}]
 
 # original bank beside them, pins toward the centre
 put_macro $original $x [expr {$core_top - [macro_height $original]}] MY
@@ -121,9 +122,12 @@ foreach parity {0 1} {
             set x [expr {$x + $window_channel}]
         }
     }
+    if {$parity == 0} {
+        set x [expr {$x + $macro_gap}]
+    }
 }
 set macro_row_east $x
-set macro_row_south [expr {$core_top - [macro_height $original]}]
+set macro_row_south [tcl::mathfunc::min {*}[lmap inst $macros { expr {[[$inst getBBox] yMin] / double($dbu)} }]]
 foreach inst $macros {
     $inst setPlacementStatus FIRM
 }

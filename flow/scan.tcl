@@ -236,7 +236,7 @@ while {[llength $loads] > $scan_enable_fanout} {
     set count 0
     foreach group [bisect $loads $scan_enable_fanout] {
         set name scan_enable_${level}_$count
-        set inst [odb::dbInst_create $block $buffer $name]
+        set inst [odb::dbInst_create $block $buffer ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         [$inst findITerm Y] connect $net
         set xs {}

@@ -36,6 +36,11 @@ set window_channel [expr {ceil(2 * $window_edge_pins / $vertical_tracks_per_um)}
 set original_channel [expr {ceil($window_edge_pins / $vertical_tracks_per_um)}]
 set collocated_channel [expr {ceil(2 * 2 * $collocated_edge_pins / $vertical_tracks_per_um)}]
 set macro_halo 2.0
+# the first pin of an upper collocated bank lies 48 nm above its south edge, and m4 asks 72 nm from it to the wide
+# obstruction of the bank below, so the two rows stand one 0.432 um step apart
+set collocated_row_gap 0.432
+# banks that meet back to back, without pins, stand apart so their obstructions keep the kit's spacing
+set macro_gap 0.864
 set macro_route_block {M1 M2 M3 M4}
 
 # macro roles by instance name, the bank number being the last index in it

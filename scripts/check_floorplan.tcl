@@ -99,7 +99,7 @@ foreach inst $macros {
     } else {
         pass "$name $kind bank $bank $actual"
     }
-    set top [expr {[$core yMax] - $tier * [[$inst getMaster] getHeight]}]
+    set top [expr {[$core yMax] - $tier * ([[$inst getMaster] getHeight] + round($collocated_row_gap * $dbu))}]
     if {[$box yMax] != $top} {
         fail [format "%s top edge at %.3f um, expected %.3f um" $name [um [$box yMax]] [um $top]]
     }

@@ -1,0 +1,153 @@
+source flow/settings.tcl
+set corners {SS FF}
+source flow/corners.tcl
+read_db $build/4_place.odb
+set_thread_count $threads
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+read_sdc constraints/func.sdc
+source $kit/setRC.tcl
+set_wire_rc -clock -layers {M6 M7}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock M6-M7
+
+# scan enable tree, kept as built
+proc scan_enable_cells {} {
+    upvar block block
+    llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] scan_enable_*]
+}
+set scan_enable_before [scan_enable_cells]
+
+# sram clock pins off the net, so that the tree sees registers alone
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm clk]
+        lappend sram_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# trees of clk and hclk
+# the tree builder repeats the wire from the corner pin up to a root near the centre of the registers, and it
+# balances the two clock gates (5,333 and 1,346 registers) against the free branches, which trees built below a
+# trunk of our own would not be
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx24_ASAP7_75t_L -max_skew 40
+
+# trunk from the pin to the first branching
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+proc loads_of {net} {
+    lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? "" : $iterm} }] {}
+}
+set net [$block findNet clk]
+while {[llength [set loads [loads_of $net]]] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] x y
+    puts [format "cts: trunk %s %s at (%.1f, %.1f) um" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set net [[$inst findITerm Y] getNet]
+}
+puts "cts: trunk ends in [llength $loads] branches"
+
+# leaf buffers of the ungated clk tree
+proc reaches_port {net port} {
+    while {[llength [$net getBTerms]] == 0} {
+        set inst [driver_of $net]
+        if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    expr {[[lindex [$net getBTerms] 0] getName] eq $port}
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers && [reaches_port [[$inst findITerm A] getNet] clk]} {
+        lappend leaves $inst
+    }
+}
+puts "cts: [llength $leaves] ungated leaf buffers on clk"
+
+# each sram gets a buffer of its own beside the nearest leaf and fed from the same net, so that it is clocked at
+# the depth of the registers around it
+set count 0
+set halo [expr {round($macro_halo * $dbu)}]
+foreach iterm $sram_pins {
+    set macro [$iterm getInst]
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set name clock_sram_$count
+    incr count
+    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set box [$macro getBBox]
+    if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMax] + $halo}]
+    } else {
+        set x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    puts [format "cts: %s clocked by %s beside %s, %.1f um away" [$macro getName] $name [$nearest getName] [expr {$best / double($dbu)}]]
+}
+detailed_placement
+
+if {[scan_enable_cells] != $scan_enable_before} {
+    error "cts: the scan enable tree had $scan_enable_before buffers and has [scan_enable_cells]"
+}
+
+# port budgets from the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+report_clock_latency -digits 1
+
+# setup, then hold with a margin at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+foreach scene $corners {
+    puts "cts: $scene setup [corner_slack $scene max] ps, hold [corner_slack $scene min] ps"
+}
+report_tns -digits 1
+report_tns -min -digits 1
+report_design_area
+
+write_db $build/5_cts.odb
+write_def $build/5_cts.def

@@ -1,0 +1,54 @@
+source flow/settings.tcl
+set corners {SS FF}
+source flow/corners.tcl
+read_db $build/7_eco.odb
+set_thread_count $threads
+set reports $build/reports
+
+# fill every gap in the rows, with fill of the threshold voltage of the cells beside it
+set fillers {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+check_placement
+
+# supplies of fillers and every cell added since the grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# decap cells came after the router, so their m1 is checked against its wires
+drt::check_drc -output_file $reports/final_drc.rpt
+check_antennas
+
+write_db $build/final.odb
+write_def $build/final.def
+
+# netlist without the cells that have no logic
+write_verilog -remove_cells [concat $fillers $tap_master] $build/final.v
+
+# timing of the final layout, with the port budgets from its extracted tree
+source $kit/setRC.tcl
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+write_sdc $build/final.sdc
+foreach scene $corners {
+    puts "final: $scene setup [corner_slack $scene max] ps, hold [corner_slack $scene min] ps"
+}
+report_tns -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_design_area
+
+# the flow's own drop analysis, at the cells' default activity
+# the kit gives m8 and m9 no resistance, which stops it, so they take the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4E-03
+set_layer_rc -layer M9 -resistance 8.9E-03
+analyze_power_grid -net VDD -corner SS
+analyze_power_grid -net VSS -corner SS
