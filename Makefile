@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG := signoff/drava.toml
 TESTS := workload random backpressure conflicts outoftile frac40 tables core_reset fabric_reset
-TB_FILES := tb/drava_tb.sv
+TB_FILES := tb/drava_tb_source.sv tb/drava_tb.sv
 MODEL_FILES := $(wildcard tb/models/*.v)
 
 .PHONY: all test cases check-model check-cases sim bench ci-signoff flow-ci check-floorplan early signoff clean

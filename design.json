@@ -51,6 +51,7 @@
   "bench": {
     "top": "drava_tb",
     "files": [
+      "tb/drava_tb_source.sv",
       "tb/drava_tb.sv"
     ],
     "inc": [],
@@ -62,7 +63,9 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
+      "+test=random +seed=2",
       "+test=backpressure",
+      "+test=backpressure +seed=3",
       "+test=conflicts",
       "+test=outoftile",
       "+test=frac40",

@@ -1,0 +1,66 @@
+Layout runs
+===========
+
+Each row is a run of the flow that decided something. Slack is in ps, setup
+at SS and hold at FF unless the column says otherwise, from the flow's own
+reports (placement estimates, or extraction after routing). Area is
+standard cells, taps and macros over the core. The records beside this
+table give the cause and fix of each decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router violations
+     - Area and utilization
+     - Record
+   * - R1, trial synthesis at ``LANES`` = 8
+     - synthesis
+     - -206.7 (ideal clocks, fan-out wires)
+     - -181,259
+     - not timed
+     - not routed
+     - not routed
+     - 44,664 cells, 10,607 registers, 15,223 um2 with SRAMs
+     - r01_trial_synthesis.rst
+   * - R2, first placement
+     - placement and global-route estimate
+     - +35.2
+     - 0
+     - +15.2 at SS (ideal clocks)
+     - 0
+     - not routed
+     - 46,539 cells, 47.3%
+     - r02_first_placement.rst
+   * - R3, first route
+     - detailed route, stopped
+     - +25.3 (estimates)
+     - 0
+     - +6.6
+     - 0
+     - 4 left (M4 spacing)
+     - 48%
+     - r03_collocated_spacing.rst
+   * - R4, route with the collocated gap
+     - final, GDS
+     - +30.6
+     - 0
+     - +13.95
+     - 0
+     - 0
+     - 52,587 cells, 17,030 um2, 48.7%
+     - r04_port_hold.rst
+   * - R5, supplies joined, macro gaps, scan-enable names
+     - final, GDS
+     - +48.6
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 17,120 um2, 49%
+     - r05_placement_gate.rst
