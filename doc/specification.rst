@@ -452,18 +452,41 @@ pin every 0.33 um, against track pitches of 0.048 um (M5) and 0.064 um (M7).
 Power grid
 ----------
 
-The grid has M1 and M2 rails on every row, a lower mesh of M5 vertical and M6
-horizontal straps at a 10.8 um pitch that carries the via stacks, and M8
-horizontal and M9 vertical straps at a 21.6 um pitch. The M9 straps are the
-block's supply pins. Over the macros the M5 straps reach the SRAMs' M4 supply
-stripes. These widths and pitches are starting values, and the first IR run on
-the placed design sets the final strap pitch.
+The grid has M1 and M2 rails on every row, a lower mesh that carries the via
+stacks from the rails, M7 straps, and M8 horizontal and M9 vertical straps at
+a 6.0 um pitch, which divides the bump pitch so that every bump lands on three
+straps of its own net. The M9 straps are the block's supply pins.
+
+==========  =====================  ========  ==========================================
+Layer       Width and spacing, um  Pitch     Purpose
+==========  =====================  ========  ==========================================
+M1, M2      0.018 rails            each row  cell rails
+M5          0.12 / 0.072           5.4       via stacks from the rails
+M6          0.288 / 0.096          5.4       lower mesh
+M7          0.544 / 0.096          21.6      up to M8, and in every channel between banks
+M8, M9      1.6 / 1.4              6.0       spread from the bumps, block pins on M9
+SRAM M5     0.12 / 0.072           2.16      across the SRAMs' M4 supply stripes
+SRAM M6     0.288 / 0.096          10.8      mesh over the banks
+SRAM M7     0.544 / 0.096          10.8      takes each bank's current straight to M8
+==========  =====================  ========  ==========================================
+
+The SRAM grids have no halo above and below, so the two stacked collocated
+banks, 0.432 um apart, do not trim each other's M5 straps and every supply
+stripe of every bank is joined. The M6 to M7 and M8 to M9 vias use cut
+pitches of 0.078 and 0.114 um, which keep the kit's cut spacing.
 
 The static IR drop must stay within 3% of the supply on each rail, 21 mV at
 the typical 0.70 V. This is the block's share. The encoder's grid above the
 block adds its own drop, which the integration notes budget, and the analysis
-feeds the block at the bump positions that those notes list. Inside the block
-the 21 mV is planned as follows.
+feeds the block at the bump positions that those notes list. Each rail has a
+square array of bumps at a 54 um pitch, the VSS array offset by half a pitch
+in x and y from the VDD array, so that the 216 x 162 um core holds 4 x 3
+bumps of each rail. VDD bumps stand at x = 17.82, 71.82, 125.82 and 179.82 um
+and y = 17.82, 71.82 and 125.82 um, VSS bumps at x = 44.82, 98.82, 152.82 and
+206.82 um and y = 44.82, 98.82 and 152.82 um, in die coordinates (the core
+starts 4.32 um in from the die edge). Each bump is a pad of about 16 um, entered as the
+nine points where its net's M8 and M9 straps cross under it. Inside the block
+the 21 mV was planned as follows.
 
 ==============================================  ========
 Part                                            Share

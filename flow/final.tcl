@@ -46,9 +46,34 @@ report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_design_area
 
-# the flow's own drop analysis, at the cells' default activity
+# the flow's own drop analysis, fed at sign-off's bump points with its sram power
 # the kit gives m8 and m9 no resistance, which stops it, so they take the extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4E-03
 set_layer_rc -layer M9 -resistance 8.9E-03
-analyze_power_grid -net VDD -corner SS
-analyze_power_grid -net VSS -corner SS
+set_power_activity -global -activity $ir_activity
+set config [open signoff/drava.limits.toml]
+set macro_power [regexp -all -inline -line {^macro_mw\.(\S+) = ([0-9.]+)} [read $config]]
+close $config
+if {$macro_power eq ""} {
+    error "final: no macro_mw in signoff/drava.limits.toml"
+}
+foreach {-> master milliwatts} $macro_power {
+    foreach inst [get_cells -filter "ref_name == $master"] {
+        set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$milliwatts / 1000.0}]
+    }
+}
+set config [open signoff/drava.toml]
+set sources [read $config]
+close $config
+foreach {net volts} [list VDD $ir_supply VSS 0] {
+    if {![regexp [format {sources\.%s = \[(.*?)\n\]} $net] $sources -> points]} {
+        error "final: no sources.$net in signoff/drava.toml"
+    }
+    set vsrc [open $build/$net.vsrc w]
+    foreach {-> x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $points] {
+        puts $vsrc "$x, $y, 1, $volts"
+    }
+    close $vsrc
+    analyze_power_grid -net $net -corner SS -vsrc $build/$net.vsrc \
+        -voltage_file $reports/ir_$net.csv -error_file $reports/ir_${net}_errors.rpt
+}

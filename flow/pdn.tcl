@@ -25,16 +25,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $cut_pitch_m6_m7 $cu
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cut_pitch_m8_m9]
 
-# sram grid: m5 straps across the m4 supply pins, up to the core mesh
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-foreach {layer strap} [list M5 $macro_strap_m5 M6 $mesh_m6] {
+# sram grid: m5 straps across the m4 supply stripes, m6 and m7 up to the core m8
+# the core m7 pitch misses the channels between banks, where pdngen adds m7 straps of its own
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo $macro_grid_halo
+foreach {layer strap} [list M5 $macro_strap_m5 M6 $macro_mesh_m6 M7 $macro_strap_m7] {
     lassign $strap width spacing pitch offset
     add_pdn_stripe -grid sram -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch [list $cut_pitch_m6_m7 $cut_pitch_m6_m7]
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 

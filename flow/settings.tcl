@@ -70,14 +70,25 @@ set tap_distance 25
 # power grid
 set rail_width 0.018
 # straps as width, spacing, pitch and offset
-set mesh_m5 {0.12 0.072 10.8 0.3}
-set mesh_m6 {0.288 0.096 10.8 0.513}
+set mesh_m5 {0.12 0.072 5.4 0.3}
+set mesh_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.096 21.6 2.0}
-set strap_m8 {1.6 1.0 21.6 4.0}
-set strap_m9 {1.6 1.0 21.6 8.0}
+# m8 and m9 pairs repeat every 6 um, a ninth of the bump pitch, so every 16 um bump pad lands on three straps of its net
+set strap_m8 {1.6 1.4 6.0 4.5}
+set strap_m9 {1.6 1.4 6.0 4.5}
 set macro_strap_m5 {0.12 0.072 2.16 1.0}
+set macro_mesh_m6 {0.288 0.096 10.8 0.513}
+set macro_strap_m7 {0.544 0.096 10.8 1.0}
+# no grid halo above and below the banks: the stacked collocated banks stand 0.432 um apart, and a halo there
+# cut the sram straps short of their end supply stripes
+set macro_grid_halo [list $macro_halo 0 $macro_halo 0]
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
+
+# drop analysis at the slow corner and its supply, with 0.2 transitions a cycle on every net but the clocks, twice
+# the tools' default, in place of the workload's activity
+set ir_activity 0.2
+set ir_supply 0.63
 
 # scan
 set scan_chains_core 7
