@@ -49,7 +49,7 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb flow/route.tcl
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_route.odb flow/eco.tcl
 	$(PNR_COMMAND) flow/eco.tcl
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.odb flow/final.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.odb flow/final.tcl signoff/drava.toml signoff/drava.limits.toml
 	$(PNR_COMMAND) flow/final.tcl
 
 $(FLOW_BUILD)/5_cts.def: $(FLOW_BUILD)/5_cts.odb ;
