@@ -64,6 +64,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
 		> $(FLOW_BUILD)/logs/final_gds.log 2>&1 || (tail -5 $(FLOW_BUILD)/logs/final_gds.log; rm -f $@; false)
 	tail -1 $(FLOW_BUILD)/logs/final_gds.log
 
+# small picture of the routed layout for the readme, committed
+doc/layout.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl
+	DEF=$< IMAGE=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/layout_png.log 2>&1
+
 # picture of the routed layout before fill
 $(FLOW_BUILD)/reports/routed.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/routed_png.log 2>&1

@@ -106,7 +106,7 @@ foreach iterm $sram_pins {
     }
     set name clock_sram_$count
     incr count
-    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]

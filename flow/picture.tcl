@@ -9,5 +9,9 @@ foreach master $macro_masters {
 }
 read_def $env(DEF)
 
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 0.25
+if {[info exists env(RESOLUTION)]} {
+    set resolution $env(RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/*Tap* false} $env(IMAGE)
