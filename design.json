@@ -69,6 +69,7 @@
       "+test=conflicts",
       "+test=outoftile",
       "+test=frac40",
+      "+test=fills",
       "+test=tables",
       "+test=core_reset",
       "+test=fabric_reset"

@@ -9,7 +9,8 @@ import drava_model as model
 from drava_model import Job, REG_COL_DIST, REG_LAMBDA, REG_RECIP
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
-CASE_NAMES = ("workload0", "workload1", "random", "outoftile", "lastsub", "allout", "conflicts", "frac40", "tables")
+CASE_NAMES = ("workload0", "workload1", "random", "outoftile", "lastsub", "allout", "conflicts", "frac40", "tables",
+              "edges")
 
 
 @dataclass
@@ -412,6 +413,116 @@ def tables_case():
     return Case("tables", writes, stores, jobs)
 
 
+# footprints on the tile edges
+
+EDGES_COL_DIST = (3, 5, 6)
+
+
+def collocated_component(ratio, shift, fraction):
+    # prefer entries of 128 to 500 quarter samples, where a wrong ratio bit moves the scaled value
+    choices = [value for value in range(-2000, 2001) if model.scale_component(value, ratio) >> 2 == shift]
+    return min(choices, key=lambda value: (not 128 <= abs(value) <= 500,
+                                           model.scale_component(value, ratio) & 3 != fraction, abs(value)))
+
+
+def edge_entry(job, tables, ref, x0, y0, fractions=(1, 2)):
+    ratio = model.scale_ratio(job, tables, ref)
+    return (ref,
+            collocated_component(ratio, y0 - job.tile_y, fractions[1]),
+            collocated_component(ratio, x0 - job.tile_x, fractions[0]))
+
+
+def set_shift_entries(collocated, job, centre, below, right):
+    # an 8x8 CU at (8, 8) mod 16 reads one entry for shifts 0, 3 and 4, another for 1 and another for 2
+    assert job.width == job.height == 8 and job.col_x % 16 == 8 and job.col_y % 16 == 8
+    collocated[model.collocated_index(job.col_x, job.col_y)] = centre
+    collocated[model.collocated_index(job.col_x, job.col_y + 8)] = below
+    collocated[model.collocated_index(job.col_x + 8, job.col_y)] = right
+
+
+def edges_case():
+    rng = random.Random(103)
+    tile = make_tile(107)
+    collocated = random_field(rng, 12, refs=(0, 1, 2, 3))
+    stores = model.Stores(tile, displaced_original(rng, tile, 40, 40, (-3, 2)), collocated)
+    writes = table_writes(0x0044, EDGES_COL_DIST)
+    tables = tables_of(writes)
+
+    # umve, base one sample left of and above the first in-tile position
+    set_region(collocated, 16, 16, 32, 32, (0, 300, -300))
+    left_top = Job(20, 8, 8, 0, 0, 20, 30, 24, 24, (4 * (2 - 20), 4 * (2 - 30)), True, (0, 0), False, 2)
+
+    # umve, bases exactly on the inner limits, odd tile position
+    inner = Job(21, 8, 8, 1, 1, 41, 57, 40, 40, (4 * (3 - 41) + 2, 4 * (3 - 57) + 1), True,
+                (4 * (116 - 41) + 3, 4 * (116 - 57) + 3), True, 2)
+
+    # umve 16x8, bases on the right and bottom limits and one column past the right, odd tile_y
+    right_bottom = Job(22, 16, 8, 2, 3, 60, 35, 200, 120, (4 * 48, 4 * 81), True, (4 * 49 + 1, 4 * (3 - 35)), True, 5)
+
+    # temporal, every subblock one column past the right limit, odd tile_x
+    past_right = Job(23, 8, 8, 3, 2, 43, 40, 72, 72, (0, 0), False, (0, 0), False, 3)
+    entry = edge_entry(past_right, tables, 1, 117, 20)
+    set_shift_entries(collocated, past_right, entry, entry, entry)
+
+    # temporal, every subblock on the left and bottom limits, odd tile position
+    left_limit = Job(24, 8, 8, 5, 1, 45, 51, 104, 72, (0, 0), False, (0, 0), False, 2)
+    entry = edge_entry(left_limit, tables, 2, 3, 116, (3, 0))
+    set_shift_entries(collocated, left_limit, entry, entry, entry)
+
+    # temporal 16x16 in the tile, scaled from large horizontal entries
+    scaled = Job(25, 16, 16, 4, 4, 56, 44, 160, 160, (0, 0), False, (0, 0), False, 2)
+    for py in range(144, 192, 16):
+        for px in range(144, 192, 16):
+            ref = rng.choice((1, 2))
+            magnitude = rng.randint(200, 280) if ref == 1 else rng.randint(300, 500)
+            collocated[model.collocated_index(px, py)] = (ref, rng.randint(-40, 40), rng.choice((-1, 1)) * magnitude)
+
+    # temporal, shifts on the top limit, one column short of the left and one row past the bottom
+    top_limit = Job(26, 8, 8, 6, 5, 70, 62, 136, 200, (5, -3), True, (0, 0), False, 5)
+    set_shift_entries(collocated, top_limit, edge_entry(top_limit, tables, 2, 116, 3),
+                      edge_entry(top_limit, tables, 1, 2, 60), edge_entry(top_limit, tables, 3, 60, 117))
+
+    # temporal, shifts one row above the top, on the left and bottom limits and one column past the right
+    mixed = Job(27, 8, 8, 7, 6, 47, 64, 264, 40, (0, 0), False, (0, 0), False, 3)
+    set_shift_entries(collocated, mixed, edge_entry(mixed, tables, 3, 50, 2),
+                      edge_entry(mixed, tables, 1, 3, 116), edge_entry(mixed, tables, 2, 117, 60))
+
+    jobs = [left_top, inner, right_bottom, past_right, left_limit, scaled, top_limit, mixed]
+    flags = {job.tag: [candidate.in_tile for candidate in model.job_candidates(job, stores, tables)] for job in jobs}
+    assert not any(flags[20][:40]) and all(flags[20][40:])
+    assert 0 < sum(flags[21][:40]) < 40 and 0 < sum(flags[22][:40]) < 40
+    assert not any(flags[23][40:]) and all(flags[24][40:]) and all(flags[25][40:])
+    assert flags[26][40:] == [True, False, False, True, True]
+    assert flags[27][40:] == [False, True, False, False, False]
+
+    # every limit is met exactly, in and out, by some block
+    positions = set()
+    for job in jobs:
+        for candidate in model.job_candidates(job, stores, tables):
+            for block in candidate.blocks:
+                x0, y0 = model.block_position(job, block.bx, block.by, block.mv)
+                positions.add(("x", x0 - 3, candidate.kind))
+                positions.add(("x", x0 + block.width + 3, candidate.kind))
+                positions.add(("y", y0 - 3, candidate.kind))
+                positions.add(("y", y0 + block.height + 3, candidate.kind))
+    for kind in ("umve", "temporal"):
+        for axis in ("x", "y"):
+            assert {(axis, 0, kind), (axis, -1, kind), (axis, 127, kind), (axis, 128, kind)} <= positions, (kind, axis)
+
+    # large entries scaled by ratios with bit 6 clear and set
+    ratio_bits = set()
+    for job in jobs[3:]:
+        for candidate in model.job_candidates(job, stores, tables)[40:]:
+            sx, sy = model.TEMPORAL_SHIFTS[candidate.index]
+            for block in candidate.blocks:
+                entry = collocated[model.collocated_index(job.col_x + sx + block.bx, job.col_y + sy + block.by)]
+                if entry[0] and 128 <= abs(entry[2]) <= 500:
+                    ratio_bits.add(model.scale_ratio(job, tables, entry[0]) >> 6 & 1)
+    assert ratio_bits == {0, 1}
+    assert sum(model.filter_cycles(job, stores, tables) for job in jobs) < 4000
+    return Case("edges", writes, stores, jobs)
+
+
 # output
 
 def build_cases():
@@ -425,6 +536,7 @@ def build_cases():
         conflicts_case(),
         frac40_case(),
         tables_case(),
+        edges_case(),
     ]
 
 

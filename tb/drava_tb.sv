@@ -994,8 +994,8 @@ module drava_tb;
 
     task automatic test_outoftile();
         bit ok;
-        string names[3];
-        names = '{"outoftile", "allout", "lastsub"};
+        string names[4];
+        names = '{"outoftile", "allout", "lastsub", "edges"};
         foreach (names[n]) begin
             start_case(names[n], n != 0, ok);
             if (!ok) return;
@@ -1019,6 +1019,95 @@ module drava_tb;
         if (!ok) return;
         run_case_jobs("frac40", 1'b0, 1'b0);
         run_case_jobs("frac40 reversed", 1'b1, 1'b0);
+    endtask
+
+    // original words read by a job, one bit each
+    function automatic logic [255:0] original_words(input logic [127:0] job);
+        logic [255:0] words;
+        int width;
+        int height;
+        int row;
+        int column;
+        words = '0;
+        width = 8 << job[9:8];
+        height = 8 << job[11:10];
+        for (int y = 0; y < height; y++) begin
+            row = (int'(job[17:15]) * 8 + y) % 64;
+            for (int x = 0; x < width; x += 8) begin
+                column = (int'(job[14:12]) * 8 + x) % 64;
+                words[row * 4 + column / 16] = 1'b1;
+            end
+        end
+        return words;
+    endfunction
+
+    task automatic test_fills();
+        bit ok;
+        bit stream_done;
+        int running;
+        int later;
+        int chosen[$];
+        int accepted_during;
+        logic [255:0] running_words;
+        logic [255:0] later_words;
+        longint accepted;
+        start_case("frac40", 1'b0, ok);
+        if (!ok) return;
+
+        // Eight beats of wrong data and then eight of the right data arrive while a job filters, for words that only
+        // a later job reads. That job is exact only if no beat was taken without being written.
+        running = 0;
+        later = 4;
+        running_words = original_words(case_job[running]);
+        later_words = original_words(case_job[later]);
+        for (int i = 0; i < 256 && chosen.size() < 8; i++) begin
+            if (later_words[i] && !running_words[i]) begin
+                chosen.push_back(i);
+            end
+        end
+        if (chosen.size() < 8) begin
+            fail("bench", $sformatf("frac40 job %0d reads only %0d original words that job %0d does not", later,
+                                    chosen.size(), running));
+            return;
+        end
+        accepted = jobs_total;
+        submit_job(running, 8'h00, 1'b0);
+        wait (jobs_total != accepted);
+        repeat (200) @(posedge clk);
+        accepted_during = u_org_source.accepted;
+        foreach (chosen[i]) begin
+            u_org_source.push({chosen[i][7:0], ~case_original[chosen[i]]});
+        end
+        foreach (chosen[i]) begin
+            u_org_source.push({chosen[i][7:0], case_original[chosen[i]]});
+        end
+        wait_results("job with original beats arriving");
+        accepted_during = u_org_source.accepted - accepted_during;
+        wait_fills("original beats after the job");
+        $display("original beats: %0d of %0d accepted before the job's result", accepted_during, 2 * chosen.size());
+        submit_job(later, 8'h00, 1'b0);
+        wait_results("job reading the words filled during the earlier job");
+
+        // collocated valid held high from before the jobs until the last result
+        stream_done = 1'b0;
+        fork
+            begin
+                submit_job(1, 8'h00, 1'b0);
+                submit_job(7, 8'h00, 1'b0);
+                submit_job(3, 8'h00, 1'b0);
+                wait_results("jobs under a steady collocated fill");
+                stream_done = 1'b1;
+            end
+            begin
+                while (!stream_done) begin
+                    if (u_col_source.pending() < 4) begin
+                        push_same_fills(0, 0, 4);
+                    end
+                    @(posedge clk);
+                end
+            end
+        join
+        wait_fills("steady collocated fill");
     endtask
 
     task automatic wait_busy(input string what, output bit busy);
@@ -1425,6 +1514,31 @@ module drava_tb;
         end
     endtask
 
+    // A 16x16 job filters its temporal candidates in its last 300 or so cycles. The reset lands there, after some
+    // temporal costs are known, and the next job has no temporal candidate, so it must report the full cost.
+    task automatic temporal_part_resets();
+        longint accepted;
+        for (int k = 0; k < 3; k++) begin
+            accepted = jobs_total;
+            submit_job(0, 8'h00, 1'b0);
+            wait (jobs_total != accepted);
+            repeat (1960 + 60 * k) @(posedge clk);
+            #(clk_period_ns * 0.6);
+            expect_true("reset", outstanding.size() == 1,
+                        $sformatf("job finished before the reset in its temporal part (%0d outstanding)", outstanding.size()));
+            rst_n = 1'b0;
+            repeat (4) @(posedge clk);
+            #(drive_ns);
+            rst_n = 1'b1;
+            wait_ready_after_reset("reset in the temporal part");
+            wait_core_visible("reset in the temporal part");
+            write_case_tables(1'b0);
+            submit_absent_job(6'(48 + k));
+            submit_job(1, 8'h00, 1'b0);
+            wait_results("jobs after a reset in the temporal part");
+        end
+    endtask
+
     task automatic test_core_reset();
         bit ok;
         start_case("workload0", 1'b0, ok);
@@ -1438,6 +1552,7 @@ module drava_tb;
         ahb_in_core_reset();
         pending_access_resets();
         fill_beat_resets(0);
+        temporal_part_resets();
     endtask
 
     task automatic fabric_reset_pulse(input real offset_ns, input int cycles);
@@ -1636,6 +1751,54 @@ module drava_tb;
         $display("fabric resets after a write: %0d writes took effect, %0d did not", became_new, stayed_old);
     endtask
 
+    // A read cut by a one-cycle hresetn can still be acknowledged by the core after the release. The read of
+    // another register in the first cycle after release must wait for that acknowledge to pass, not take it.
+    task automatic stale_acknowledge_sweep();
+        logic [31:0] first_value;
+        logic [31:0] second_value;
+        longint start_count;
+        int delay_cycles;
+        first_value = 32'h0000_6c1d;
+        second_value = 32'h0012_0304;
+        ahb_write(REG_LAMBDA, first_value, AHB_OKAY, "LAMBDA before the stale-acknowledge sweep");
+        ahb_write(REG_COL_DIST, second_value, AHB_OKAY, "COL_DIST before the stale-acknowledge sweep");
+        for (int i = 0; i < 20; i++) begin
+            delay_cycles = i / 2;
+
+            // odd passes start half a clk period later
+            if (i % 2 == 1) begin
+                @(posedge hclk);
+            end
+            ahb_setup(0, 1'b0, REG_LAMBDA, 32'h0, 3'd2, HTRANS_NONSEQ);
+            start_count = ahb_address_phases;
+            fork
+                ahb_run(1, 1'b0);
+                begin
+                    wait (ahb_address_phases != start_count);
+                    @(posedge hclk);
+                    repeat (delay_cycles) @(posedge hclk);
+                    #(ahb_drive_ns + 0.4);
+                    hresetn = 1'b0;
+                    @(posedge hclk);
+                    #(ahb_drive_ns);
+                    hresetn = 1'b1;
+                end
+            join
+            ahb_setup(0, 1'b0, REG_COL_DIST, 32'h0, 3'd2, HTRANS_NONSEQ);
+            ahb_run(1, 1'b1);
+            if (transfer_response[0] != AHB_OKAY) begin
+                fail("ahb", $sformatf("read of COL_DIST in the first cycle after hresetn (%0d cycles after a LAMBDA read) ended %s",
+                                      delay_cycles, response_name(transfer_response[0])));
+            end else begin
+                expect_true("registers", transfer_rdata[0] === second_value,
+                            $sformatf("read of COL_DIST in the first cycle after hresetn (%0d cycles after a LAMBDA read) gave %h, expected %h",
+                                      delay_cycles, transfer_rdata[0], second_value));
+            end
+            ahb_read_check(REG_LAMBDA, first_value, "LAMBDA after a read cut by hresetn");
+            ahb_read_check(REG_COL_DIST, second_value, "COL_DIST after a read cut by hresetn");
+        end
+    endtask
+
     task automatic test_fabric_reset();
         bit ok;
         logic [31:0] lambda;
@@ -1651,6 +1814,7 @@ module drava_tb;
         fabric_reset_in_traffic(lambda);
         first_cycle_accesses(distances);
         fabric_reset_sweep();
+        stale_acknowledge_sweep();
         write_case_tables(1'b0);
         submit_job(6, 8'h00, 1'b0);
         submit_job(7, 8'h00, 1'b0);
@@ -1705,6 +1869,7 @@ module drava_tb;
             "conflicts": test_conflicts();
             "outoftile": test_outoftile();
             "frac40": test_frac40();
+            "fills": test_fills();
             "tables": test_tables();
             "core_reset": test_core_reset();
             "fabric_reset": test_fabric_reset();
