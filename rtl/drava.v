@@ -139,7 +139,7 @@ module drava #(
     wire [1:0]   queue_count_next;
 
     assign job_ready = rst_async_n & queue_open;
-    assign job_accept = job_valid & job_ready;
+    assign job_accept = job_valid & queue_open;
     assign queue_count_next = queue_count + {1'b0, job_accept} - {1'b0, queue_pop};
 
     always @(posedge clk) begin

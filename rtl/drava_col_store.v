@@ -31,7 +31,7 @@ module drava_col_store (
     wire [2:0]  fill_count_next;
 
     assign col_ready = rst_async_n & fill_open;
-    assign fill_push = col_valid & col_ready;
+    assign fill_push = col_valid & fill_open;
     assign fill_count_next = fill_count + {2'd0, fill_push} - {2'd0, fill_write};
 
     always @(posedge clk) begin

@@ -117,9 +117,10 @@ module drava_predictor #(
     assign original_ready_internal = original_accept & ~job_startable & ~core_reset;
     assign fills_idle = window_empty & original_empty;
 
-    // port handshakes close as soon as reset is asserted
-    assign js_ready = rst_async_n & job_idle & slot_free & window_empty & original_empty;
-    assign it_ready = rst_async_n & item_ready;
+    // port handshakes close as soon as reset is asserted; the internal ones and every push stay off the
+    // asynchronous reset, which reaches no register input
+    assign js_ready = job_idle & slot_free & window_empty & original_empty;
+    assign it_ready = item_ready;
     assign win_ready = rst_async_n & window_ready_internal;
     assign org_ready = rst_async_n & original_ready_internal;
     assign res_valid = rst_async_n & result_valid;
