@@ -4,7 +4,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG := signoff/drava.toml
-TESTS := workload random backpressure conflicts outoftile frac40 tables core_reset fabric_reset
+TESTS := workload random backpressure conflicts outoftile frac40 fills tables core_reset fabric_reset
 TB_FILES := tb/drava_tb_source.sv tb/drava_tb.sv
 MODEL_FILES := $(wildcard tb/models/*.v)
 
@@ -96,3 +96,14 @@ reset-x:
 
 check-targets:
 	$(PYTHON) scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LIMITS)
+
+# sign-off of the routed design, then the project's own checks on it; every step runs, any failure fails
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/drava || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_LOG=$(FLOW_BUILD)/logs/3_scan.log || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FLOW_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status

@@ -36,10 +36,10 @@ set macro_area [expr {$macro_area / double($dbu * $dbu)}]
 puts [format "floorplan: cells after scan %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # core and die
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area * $aspect_height / $aspect_width)}]
-set core_height [expr {round($core_height / $core_step_y) * $core_step_y}]
-set core_width [expr {round($core_height * $aspect_width / $aspect_height / $core_step_x) * $core_step_x}]
+set sized_height [expr {sqrt(($cell_area + $macro_area) / $utilization * $aspect_height / $aspect_width)}]
+set sized_height [expr {round($sized_height / $core_step_y) * $core_step_y}]
+puts [format "floorplan: %.0f%% utilization would give a core %.3f um high, the frozen outline is %.3f um" \
+    [expr {100 * $utilization}] $sized_height $core_height]
 set core_left $die_margin
 set core_bottom $die_margin
 set core_right [expr {$core_left + $core_width}]

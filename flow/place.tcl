@@ -10,6 +10,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
+
+# every port meets a buffer of its own before any logic
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

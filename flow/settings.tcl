@@ -18,7 +18,11 @@ set macro_masters {fakeram_256x128 fakeram7_256x34}
 set dont_use {*xp*_ASAP7* *x1p*_ASAP7* DFF*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN*_* DHL*_* DLL*_* SDFL*_* SDF*_ASAP7_75t_R}
 
 # floorplan
+# outline frozen with the RTL: 7,661 um2 of cells after scan and 8,523 um2 of macros at 46% make 35,183 um2, and the
+# 4:3 core on the row and track steps below nearest to it is 216.0 x 162.0 um (34,992 um2, 46.2%)
 set utilization 0.46
+set core_width 216.0
+set core_height 162.0
 set aspect_width 4
 set aspect_height 3
 set site asap7sc7p5t

@@ -343,15 +343,22 @@ foreach bterm [$block getBTerms] {
     set layer [pin_layer $bterm]
     if {$layer ne "none" && [[$tech findLayer $layer] getRoutingLevel] > $top_level} { incr high_pins }
 }
+# signal wires, read from the nets section of the def, since a placed design has none
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+set stream [open $placed]
+set in_nets 0
+while {[gets $stream line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets} {
+        foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M\d)} $line] {
+            if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} { incr high_wires }
+        }
     }
 }
+close $stream
 if {$high_pins == 0 && $high_wires == 0} {
     pass "no signal pin or wire above $top_signal_layer"
 } else {

@@ -163,3 +163,24 @@ reason = "request and acknowledge levels of the register handshake and the core 
 scheme = "qualified"
 from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_wdata", "u_regs.response_rdata", "u_regs.response_error"]
 reason = "held stable from before the request or acknowledge is raised until the other side has seen it"
+
+# inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["job_data[6]", "job_data[7]"]
+reason = "reserved bits of the job word, ignored by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["col_data[44]", "col_data[45]", "col_data[46]", "col_data[47]", "col_data[48]", "col_data[49]", "col_data[50]", "col_data[51]", "col_data[52]", "col_data[53]", "col_data[54]", "col_data[55]", "col_data[56]", "col_data[57]", "col_data[58]", "col_data[59]", "col_data[60]", "col_data[61]", "col_data[62]", "col_data[63]"]
+reason = "bits above the collocated entry and its index, ignored by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "only word accesses are served, so the byte offset is unused, and SEQ is served as NONSEQ and BUSY as IDLE"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a bit above 21"
