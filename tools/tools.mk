@@ -95,3 +95,28 @@ check-place: $(FLOW_BUILD)/4_place.odb flow/check_place.tcl
 	$(PNR) -exit -log $(FLOW_BUILD)/logs/check_place.log flow/check_place.tcl
 	! grep -E '$(UNMATCHED_CONSTRAINT)' $(FLOW_BUILD)/logs/check_place.log
 .PHONY: check-place
+
+# hand-off views, each corner's timing model in a session of its own
+VIEWS := $(BUILD)/views
+VIEW_NAMES := ss tt ff
+VIEW_FILES := $(VIEWS)/drava.lef $(VIEWS)/drava.gds $(VIEWS)/drava.v \
+	$(foreach name,$(VIEW_NAMES),$(VIEWS)/drava_$(name).lib $(VIEWS)/drava_$(name).spef $(VIEWS)/drava_$(name).sdc)
+
+$(VIEWS)/drava_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl flow/corners.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
+	mkdir -p $(VIEWS)/logs
+	VIEW_CORNER=$$(echo $* | tr a-z A-Z) $(PNR) -exit -log $(VIEWS)/logs/views_$*.log flow/views.tcl
+
+$(VIEWS)/drava_%.spef $(VIEWS)/drava_%.sdc: $(VIEWS)/drava_%.lib ;
+$(VIEWS)/drava.lef: $(VIEWS)/drava_ss.lib ;
+
+$(VIEWS)/drava.gds: $(FLOW_BUILD)/final.gds
+	cp $< $@
+
+$(VIEWS)/drava.v: $(FLOW_BUILD)/final.v
+	cp $< $@
+
+check-views: $(VIEW_FILES) scripts/check_views.py
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --def $(FLOW_BUILD)/final.def
+
+.PHONY: views check-views
+views: $(VIEW_FILES)
