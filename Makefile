@@ -8,6 +8,8 @@ TESTS := workload random backpressure conflicts outoftile frac40 fills tables co
 TB_FILES := tb/drava_tb_source.sv tb/drava_tb.sv
 MODEL_FILES := $(wildcard tb/models/*.v)
 
+
+.PHONY: print-test-steps
 .PHONY: all test cases check-model check-cases sim bench ci-signoff flow-ci check-floorplan early signoff clean
 all: flow-reports
 
@@ -36,7 +38,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 # flow through global placement, and its checks
 flow-ci: flow-reports check-floorplan equivalence early
@@ -48,8 +50,13 @@ check-floorplan: $(FLOW_BUILD)/4_place.odb
 early: $(FLOW_BUILD)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(BUILD)/signoff/early
 
-# what continuous integration runs
-test: check-model check-cases sim ci-signoff flow-ci
+# what continuous integration runs, step by step
+TEST_STEPS := check-model check-cases ci-signoff synth place flow-reports check-place check-floorplan equivalence \
+	early reset-x scan-shift check-targets
+test: $(TEST_STEPS)
+
+print-test-steps:
+	@echo $(TEST_STEPS)
 
 # layout stream with the kit's layer map and cell layouts, read in place
 KIT ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)

@@ -302,37 +302,46 @@ west, where jobs arrive, to the east, where results leave.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The first estimate is about 12,000 flops and 40,000 other cells. As ``SDFHx1``
-scan flops of 1.35 x 0.27 um they take about 4,400 um2, and the other cells
-about 4,600 um2, so the cells take about 9,000 um2 after scan insertion
-(estimate).
+The plan started from about 12,000 flops and 40,000 other cells, some
+9,000 um2 after scan insertion, which gave a core near 225 x 169 um. The
+outline was fixed at RTL freeze from the measured area instead. Synthesis
+of the frozen RTL gives 44,655 cells, and with every flop but the reset
+synchronizer's swapped for its scan twin the cells take 7,661 um2.
 
 =======================================  ===========
 Item                                     Area (um2)
 =======================================  ===========
 5 x ``fakeram_256x128``, 16.72 x 84.00   7,022.4
 4 x ``fakeram7_256x34``, 8.93 x 42.00    1,500.2
-standard cells (estimate)                9,000
-total                                    17,522.6
-core at 46% utilization                  38,092.7
+standard cells after scan insertion      7,661
+total                                    16,184
+core at 46% utilization                  35,183
 =======================================  ===========
 
-A 4:3 core of that area is sqrt(38,092.7 x 4 / 3) = 225.4 um wide and 169.0 um
-high. On the ASAP7 grid this is 4,174 sites of 0.054 um (225.40 um) by 626
-rows of 0.27 um (169.02 um). Utilization is low because the centre is
-wire-dominated. Outside the macros the cells fill only about 30% of the
-remaining 29,574 um2. The outline is fixed at RTL freeze from the measured
-cell area after scan insertion, keeping 46% and 4:3, and it then joins the
-limits.
+The RTL is frozen, and from here on the floorplan keeps the outline below.
+An RTL change now needs a reason from a report, a review or a failing test.
+
+A 4:3 core of that area is 216.6 um wide and 162.4 um high. Rounded to the
+0.432 um step that both the 0.054 um site and the 0.048 um M4 pitch divide,
+and to whole groups of eight 0.27 um rows, the frozen core is 216.0 x
+162.0 um (34,992 um2, 46.2%). The die adds 4.32 um on every side and is
+224.64 x 170.64 um. The core's lower-left corner is at (4.32, 4.32) um. After
+clock tree, repair and routing the cells, taps and macros take about 49% of
+the core, fill aside. Utilization is low because the centre is
+wire-dominated.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Every macro stands with its pin edge running north to south. The 256x128
-macros and the upper collocated banks touch the north core edge. All macro
-pins lie on one long edge in M4, so macros are never turned by 90 degrees. In ``R0`` the pins face west and in ``MY``
-they face east. Facing macros share a channel. Each macro keeps a 2 um halo.
-Coordinates are the lower-left corner in um from the core origin.
+Every macro stands with its pin edge running north to south, and all
+macro pins lie on one long edge in M4, so macros are never turned by 90
+degrees. In ``R0`` the pins face west and in ``MY`` they face east. Facing
+macros share a channel. The upper row touches the north core edge. The two
+rows of collocated banks stand 0.432 um apart, because the lowest pin of an
+upper bank lies 48 nm above its edge and M4 needs 72 nm from it to the
+obstruction of the bank below. Banks that meet back to back without pins
+stand 0.864 um apart. Coordinates are the lower-left corner in um in die
+coordinates, as placed by the floorplan script.
 
 .. list-table::
    :header-rows: 1
@@ -343,35 +352,36 @@ Coordinates are the lower-left corner in um from the core origin.
      - Orientation
      - Pins face
    * - collocated banks 0 and 2 (ex even)
-     - (2.00, 127.02) and (2.00, 85.02)
+     - (4.32, 124.32) and (4.32, 81.888)
      - MY
-     - east, channel 10.93 to 20.93
+     - east, channel 13.25 to 22.25
    * - collocated banks 1 and 3 (ex odd)
-     - (20.93, 127.02) and (20.93, 85.02)
+     - (22.25, 124.32) and (22.25, 81.888)
      - R0
      - west, same channel
    * - original bank
-     - (31.86, 85.02)
+     - (32.044, 82.32)
      - MY
-     - east, channel 48.58 to 60.58
+     - east, channel 48.764 to 56.764
    * - window bank 0 (row even, wc even)
-     - (60.58, 85.02)
+     - (56.764, 82.32)
      - MY
-     - east, channel 77.30 to 92.30
+     - east, channel 73.484 to 88.484
    * - window bank 2 (row odd, wc even)
-     - (92.30, 85.02)
+     - (88.484, 82.32)
      - R0
      - west, same channel
    * - window bank 1 (row even, wc odd)
-     - (113.02, 85.02)
+     - (106.068, 82.32)
      - MY
-     - east, channel 129.74 to 144.74
+     - east, channel 122.788 to 137.788
    * - window bank 3 (row odd, wc odd)
-     - (144.74, 85.02)
+     - (137.788, 82.32)
      - R0
      - west, same channel
 
-The macro row ends at x = 161.5 um. The rest of the block is placed by region.
+The macro row ends at x = 154.508 um. The rest of the block is placed by
+timing-driven placement, which puts the logic as follows.
 
 ===========================================  ===========================================
 Logic                                        Region
@@ -388,9 +398,10 @@ AHB slave, handshake, register file and      south-west, between the AHB pins an
 tables                                       scaler
 ===========================================  ===========================================
 
-The north-east corner east of the macro row (x above 163.5 um, y above
-85 um) is the farthest point from the clock pin. It holds no registers, only
-buffers and other cells without a clock pin.
+The north-east corner east of the macro row (x above 156.508 um and y above
+79.888 um, in die coordinates) is the farthest point from the clock pin. A
+placement blockage keeps every cell out of it, registers included, and no
+row runs there.
 
 Channel widths
 ~~~~~~~~~~~~~~
@@ -409,9 +420,10 @@ leaves room for the M4 pin stubs that enter from both sides. The capture
 register with its select (128 scan flops and 128 2:1 cells, about 60 um2) and
 the 20 address and enable flops fill under 10% of the 11 um strip between the
 halos. The original channel carries about as many wires from pins on one side
-only and is 12 um. The collocated channel carries four 34-bit read buses, 34
-write-data nets and 40 address and enable nets, about 210 wires needing 9 um,
-and is 10 um.
+only. The floorplan script sizes it from one pin edge at one M5 and one M7
+track a pitch each, which gives 8 um. The collocated channel carries four
+34-bit read buses, 34 write-data nets and 40 address and enable nets, about
+210 wires needing 9 um, and is 9 um.
 
 Pins
 ~~~~
@@ -504,14 +516,18 @@ comes from the activity of the sustained workload run.
 Clock tree
 ----------
 
-``clk`` enters at the south-west corner. A trunk of large buffers runs east on
-M6 and north on M7 (M6 is horizontal and M7 vertical in ASAP7) to a tap at the
-centre of the register mass, and a balanced tree spreads from there. The SRAM
-clock pins hang on the register tree, and each path holds one clock-gate level
-as the gated registers do. Clock buffers and gates are LVT or SLVT cells
-(about 700 cells, 1.3% of the total), and the tree builder uses the wire RC of
-M6 and M7. SLVT cells stay within 25% of all cells. ``hclk`` has a small tree
-of its own from the south edge.
+``clk`` enters at the south-west corner. A ``BUFx24`` root at the pin drives
+one trunk wire on M6 and M7 (M6 is horizontal and M7 vertical in ASAP7) to a
+hub near the centre of the register mass, from which four branches and a
+balanced tree spread. The tree builder balances the two gated branches (the
+lanes with SATD, and the builder with the scaler) against the free one. The
+SRAM clock pins are taken off the net before the tree is built, and each then
+gets a buffer beside the macro, fed from the parent net of the nearest
+ungated leaf buffer, so the SRAMs sit on the register tree. Clock buffers and
+gates are LVT cells (``BUFx4`` to ``BUFx16f`` and the ``BUFx24`` root, about
+300 buffers), the tree builder uses the wire RC of M6 and M7, and its skew
+bound is 40 ps. No cell of the block is SLVT. ``hclk`` has a small tree of its
+own.
 
 Insertion delay must stay within 350 ps and skew within 80 ps at every corner,
 to balance with the encoder's other blocks. The farthest sink is the clock pin
@@ -529,7 +545,8 @@ margin to 350 ps                               80 ps
 =============================================  ========
 
 With RVT clock cells and the default clock wire RC the same path takes about
-460 ps. The port budgets count from the mean clock arrival, so registers on
+460 ps. The routed tree measures well inside both limits at every corner; the
+figures and their run are in the repository's table of targets. The port budgets count from the mean clock arrival, so registers on
 port paths must be clocked close to that mean (the sign-off bound for ASAP7 is
 5% of the period or 30 ps).
 
@@ -538,8 +555,8 @@ Verification
 
 The specification and a bit-exact reference model come before the RTL. The
 model writes stimulus and expected results into ``tests/cases``. The
-self-checking testbench is written from the interface specification by an
-engineer other than the RTL's author. It drives the ports and compares every
+self-checking testbench was written from the interface specification,
+separately from the RTL. It drives the ports and compares every
 result bit for bit. Its runs are selected by ``+test=NAME``.
 
 =============  =====================================================================
@@ -551,8 +568,11 @@ random         random CU sizes, positions and MVs with gaps on every valid
 backpressure   random back-pressure on ``res_ready`` and gaps on every fill valid
 conflicts      collocated bank conflicts in the fetch crossbar
 outoftile      candidates out of the tile, a temporal candidate whose last
-               subblock alone leaves it, and a job with every candidate out,
-               under a watchdog on job completion
+               subblock alone leaves it, a job with every candidate out, and
+               footprints exactly on every tile edge (case ``edges``), under a
+               watchdog on job completion
+fills          original beats beyond the queue's depth during a job, and a
+               steady collocated fill while jobs wait to start
 frac40         fractional horizontal MVs at tile column 40, and back-to-back
                jobs of different sizes
 tables         register reset values and read-back, RECIP write while busy,
@@ -584,5 +604,6 @@ and DRC and LVS. The project's own scripts cover the rest:
 * insertion delay and skew at every corner after clock tree synthesis,
 * the SLVT share.
 
-No run has reported yet. Every figure above that is not a limit is an
-estimate until the runs measure it.
+The measured figures, each with the run that made it, are in the table of
+targets of the repository's readme and in the run records. Figures in this
+document that are not limits or measurements are marked as estimates.

@@ -1,0 +1,378 @@
+Drava integration notes
+=======================
+
+Drava is delivered to the encoder core as a hard macro in ASAP7. The encoder
+places it as one block, connects its signal pins at the die edge on M4 to M7,
+feeds its supplies from the bump array above on the M9 pins, and times it with
+the Liberty models below. Ports, formats and registers are given in the Drava
+interface specification. Every figure in these notes was measured on the
+routed database of ``make final`` (``build/flow/final.odb``) or read from the
+report named beside it.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views`` from the routed database,
+and ``make check-views`` compares them with the layout.
+
+=====================  ===============================================================
+File                   Content
+=====================  ===============================================================
+``drava.gds``          layout, the flow's merged GDS (``final.gds``)
+``drava.lef``          abstract with pins, supply pins and obstructions
+``drava_ss.lib``       timing model at SS, 0.63 V, 100 C
+``drava_tt.lib``       timing model at TT, 0.70 V, 25 C
+``drava_ff.lib``       timing model at FF, 0.77 V, 0 C
+``drava.v``            netlist without fill, decap and tap cells
+``drava_CORNER.spef``  parasitics of the routed layout, one file a corner
+``drava_CORNER.sdc``   functional constraints of the block as read at that corner
+=====================  ===============================================================
+
+The views are written by ``flow/views.tcl``, once for each corner
+(``VIEW_CORNER`` = ``SS``, ``TT`` or ``FF``) in a session that loads only that
+corner's cell libraries. A model written with several corners loaded can take
+the slow corner's clock-to-output into the fast view, which hides hold
+violations at the top. Each session extracts the routed layout with the kit's
+rules, writes the SPEF, reads it back and then writes the model. The kit has
+one set of extraction rules, so the three SPEF files hold the same
+parasitics.
+
+The models are made from the functional constraints without their
+``set_driving_cell`` lines, because the model writer counts the driving cell
+of the clock port into every arc. The encoder's own drivers take that place.
+The OCV derates of the functional constraints (5% on cells and wires, 10% on
+the SRAMs) are part of every arc. The port budgets refer to the register
+nearest the mean clock arrival at each corner, so the resolved constraints
+differ between corners and are delivered once a corner. The models describe
+the functional mode only, with ``scan_en`` and ``test_mode`` at 0.
+
+The SRAM macros have a typical Liberty view only, which every corner uses.
+Every arc that passes an SRAM is therefore an estimate.
+
+Outline
+-------
+
+The origin is the lower-left corner of the die. The LEF has the die size and
+no offset.
+
+=============  ==================================  =====================
+Item           Extent (um)                         Size (um)
+=============  ==================================  =====================
+die            (0, 0) to (224.64, 170.64)          224.64 x 170.64
+core           (4.32, 4.32) to (220.32, 166.32)    216.00 x 162.00
+=============  ==================================  =====================
+
+Every routing layer from M1 to M9 is obstructed over the whole die, as are the
+threshold-voltage layers. Nothing of the encoder may be routed across the
+block. Its signals end at the pins on the die edge, and its supplies connect
+from above to the M9 pins.
+
+Pins
+----
+
+The 648 signal pins lie on the die edge. Pins on the north and south edges are
+on M5 and M7, and pins on the east and west edges on M4 and M6. Each pin shape
+is the router's own, 0.024 to 0.032 um wide and 0.069 to 0.084 um deep, so the
+encoder's wire must meet it at the edge on the same layer. Spans are the pin
+centres along the edge, as ``make check-views`` and the LEF give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 7 17 34
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span (um)
+   * - north
+     - ``org_*`` (138), ``win_*`` (140)
+     - 278
+     - M5 157, M7 121
+     - ``org_*`` x 47.3 to 81.2, ``win_*`` x 75.8 to 135.3
+   * - west
+     - ``job_*`` (130), ``col_*`` (66)
+     - 196
+     - M4 108, M6 88
+     - ``job_*`` y 24.3 to 56.5, ``col_*`` y 77.4 to 79.9
+   * - east
+     - ``res_*`` (66)
+     - 66
+     - M4 38, M6 28
+     - y 22.3 to 38.6
+   * - south
+     - ``clk``, ``rst_n``, ``hclk``, AHB with ``hresetn`` (87), scan and test
+       (18)
+     - 108
+     - M5 66, M7 42
+     - ``clk`` x 8.72 (M7), ``rst_n`` x 12.30 (M7), ``hclk`` x 70.09 (M5),
+       AHB x 67.5 to 97.1, ``scan_out`` x 28.2 to 29.0, ``scan_in`` x 223.3 to
+       223.8, ``test_mode`` x 25.9, ``scan_en`` x 55.3
+
+The inputs that the block never reads were placed away from their interfaces.
+``job_data[7:6]``, ``col_data[63:44]`` stand on the west edge at y 12.4 to
+13.5 um, and ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[29:22]``
+on the south edge at x 12.4 to 12.9 um. ``ahb_hwdata[31:30]`` stand at x
+223.2 um. These pins must still be driven at the top.
+
+Clocks
+------
+
+``clk`` enters on the south edge 8.72 um from the south-west corner, where the
+encoder's clock spine ends. ``hclk`` enters on the south edge at x = 70.09 um.
+The two clocks are asynchronous to each other.
+
+The clock report on the final layout (``make clock-report
+CLOCK_LAYOUT=build/flow/final.odb``) measured the latency of ``clk`` from its
+pin to all 10,528 rising-edge sinks, the nine SRAM clock pins among them. The
+latency of a sink is the midpoint of its early and late arrival.
+
+======  ========  =========  ========  =========  ===========
+Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
+======  ========  =========  ========  =========  ===========
+SS      223.7     230.1      253.0     29.2       239 to 253
+TT      167.1     174.3      188.5     21.4       181 to 188
+FF      135.4     143.1      153.3     18.0       148 to 153
+======  ========  =========  ========  =========  ===========
+
+The specification's limits are 350 ps of insertion delay and 80 ps of skew at
+every corner. The models carry the insertion delay as a clock tree path from
+the clock pin, for the encoder's tree to balance against. At a 20 ps
+transition on ``clk`` the late path is 252 ps (rise) at SS and 155 ps at FF,
+and on ``hclk`` 59 ps at SS and 38 ps at FF (``drava_ss.lib``,
+``drava_ff.lib``). The models also give the block's own minimum period.
+
+=====  ===========  ===========  ===========
+Clock  SS (ps)      TT (ps)      FF (ps)
+=====  ===========  ===========  ===========
+clk    967.2        684.8        532.9
+hclk   672.0        457.2        339.1
+=====  ===========  ===========  ===========
+
+Port budgets
+------------
+
+The port budgets of the interface specification count from the mean clock
+arrival at the block's registers, not from the clock pin. The block was closed
+with each input delay and output delay set against the register nearest that
+mean (``at_mean_arrival`` in the functional constraints). At SS that mean is
+about 230 ps after the ``clk`` pin (230.1 ps in the clock report above, whose
+sinks include the nine SRAM clock pins). The encoder's registers on a port
+path must therefore be clocked close to the block's mean arrival. The
+sign-off bound on the spread of port registers around the mean is 5% of the
+period or 30 ps.
+
+The models give every setup, hold and clock-to-output time from the clock pin,
+with the block's insertion delay included. The table lists the worst values of
+each interface, read from the models at 20 ps transitions and a 10 fF load.
+Setup is the largest, hold the largest and clock-to-output the range over the
+interface's outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 11 11 11 11 11 11
+
+   * - Interface
+     - Clock
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+     - Output SS (ps)
+     - Output FF (ps)
+   * - job inputs, ``job_ready``
+     - clk
+     - 175
+     - 129
+     - 67
+     - 97
+     - 442 to 500
+     - 248 to 285
+   * - collocated inputs, ``col_ready``
+     - clk
+     - 154
+     - 136
+     - 62
+     - 97
+     - 401 to 504
+     - 230 to 288
+   * - window inputs, ``win_ready``
+     - clk
+     - 116
+     - 144
+     - 61
+     - 104
+     - 429 to 586
+     - 248 to 330
+   * - original inputs, ``org_ready``
+     - clk
+     - 161
+     - 151
+     - 64
+     - 104
+     - 415 to 581
+     - 240 to 328
+   * - ``res_ready``, ``res_valid``, ``res_data``
+     - clk
+     - 94
+     - 83
+     - 25
+     - 69
+     - 357 to 546
+     - 209 to 313
+   * - AHB with ``hresetn``
+     - hclk
+     - 327
+     - -7
+     - 155
+     - 8
+     - 200 to 360
+     - 110 to 190
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clk
+     - -19
+     - 149
+     - -39
+     - 100
+     - 327 to 428
+     - 196 to 249
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - hclk
+     - 43
+     - 11
+     - 17
+     - 10
+     - 199 to 206
+     - 111 to 114
+
+Apart from the clocks, the inputs without arcs are ``scan_en`` and
+``test_mode``, held at 0 in the functional mode, and the 35 unread inputs
+listed above. Inputs on a ``clk`` interface may switch no earlier than the
+hold time after the ``clk`` edge at the block's pin, which the encoder's
+registers meet when they are clocked near the block's mean arrival.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 1.6 um wide and running the full
+core height (y = 4.311 to 166.329 um). VDD has 35 straps from x = 11.02 to
+216.62 um and VSS 36 straps from x = 8.02 to 219.62 um, every strap of a net
+6.0 um from the next, with the two nets alternating 3.0 um apart. M8 holds the
+crossing straps below them and is part of the obstruction.
+
+The block is fed by the encoder's bumps above it. Each rail has a square array
+at a 54 um pitch, and the VSS array is offset by half a pitch in x and y. The
+positions below are the pad centres in the block's own coordinates. The
+analysis took each pad of about 16 um as the nine crossings of its net's M8
+and M9 straps within 6 um of the centre (the ``[power]`` sources of the
+sign-off configuration). The drop figures below hold only with the bumps at
+these positions relative to the block's origin.
+
+=====  ===================================  ============================
+Rail   x (um)                               y (um)
+=====  ===================================  ============================
+VDD    17.82, 71.82, 125.82, 179.82         17.82, 71.82, 125.82
+VSS    44.82, 98.82, 152.82, 206.82         44.82, 98.82, 152.82
+=====  ===================================  ============================
+
+The static IR drop limit of the block is 3% of the supply on each rail,
+counted from the bump points on M9 to the cell rails (21 mV at the typical
+0.70 V). The specification's power grid section shares it out inside the
+block. The drop of the encoder's grid and bumps above M9 adds to the block's
+own and must be budgeted at the encoder level.
+
+The final stage's drop analysis (``build/flow/logs/final.log``) fed the block
+at those bump points at SS and 0.63 V, with 0.2 transitions a cycle on every
+net but the clocks, and with 4 mW for each ``fakeram_256x128`` and 1.5 mW for
+each ``fakeram7_256x34`` (26 mW for the nine SRAMs), 53.1 mW in all. These
+SRAM power and IR figures are estimates, because the SRAM views are typical
+only.
+
+=====  ================  ================
+Rail   Worst drop (mV)   Share of 0.63 V
+=====  ================  ================
+VDD    9.10              1.45%
+VSS    8.59              1.36%
+=====  ================  ================
+
+Resets
+------
+
+``rst_n`` may be asserted at any time, without reference to ``clk``. It must
+stay low for at least three ``clk`` cycles with ``clk`` running. Its release
+passes a two-stage synchronizer, and its spread into the block is bounded to
+one core period. In the models ``rst_n`` has a setup check against ``clk``
+(-39 ps at SS) and no hold check, and it reaches the five readies and output
+valids (``job_ready``, ``col_ready``, ``win_ready``, ``org_ready`` and
+``res_valid``) without a clock, in 214 to 289 ps at SS and 111 to 156 ps at
+FF. These five outputs fall as soon as ``rst_n`` falls.
+
+``hresetn`` must be asserted and released synchronously to ``hclk``, as
+AHB-Lite requires. The block uses it directly as a synchronous reset and
+times it as an AHB input with the 1.25 ns budget, so it has setup and hold
+checks against ``hclk`` in the models. The two resets act independently.
+
+Scan
+----
+
+Scan is full, with eight chains that each stay in one clock domain. The
+functional views hold ``scan_en`` and ``test_mode`` at 0. In scan shift both
+are 1, both clocks run at 10 ns, and the shift constraints
+(``constraints/shift.sdc``) give every port 4.0 ns of the period on each side.
+No timing model is delivered for the shift mode.
+
+The chains were traced and shifted on the delivered netlist
+(``scripts/scan_shift.py --netlist build/views/drava.v``). Every chain
+shifted 144 pattern bits without error. An odd chain inverts, so its
+``scan_out`` gives the complement of the bit shifted in.
+
+=====================  =====  ======  =========
+Chain                  Clock  Flops   Inversion
+=====================  =====  ======  =========
+0, 1, 3, 5             clk    1,502   even
+2, 4, 6                clk    1,503   odd
+7                      hclk   88      even
+=====================  =====  ======  =========
+
+The two flops of the reset synchronizer are the only flops outside the
+chains.
+
+Checks of the views
+-------------------
+
+``make check-views`` (``scripts/check_views.py``) compares the LEF with the
+layout's DEF and reads each model with OpenSTA. It passed on the views listed
+here.
+
+* The LEF has the die size, every one of the 650 ports as a pin of the same
+  direction, layer and shape as in the DEF, on the die edge of its layer's
+  direction, VDD and VSS only on M9 with the DEF's straps, and obstructions
+  on M1 to M8.
+* Each model reads in OpenSTA with the 648 signal ports, each with the
+  layout's direction. Every output has a clock-to-output arc from its clock,
+  and 497 inputs have setup and hold checks against theirs.
+* At a 10 fF load every clock-to-output time of the fast model is 0.50 to
+  0.60 times that of the slow model.
+
+The check was seen to fail on a copy of the LEF without the pin ``job_valid``,
+on a typical model with ``res_ready`` turned into an output, on the slow model
+given as the fast one, and on a truncated fast model.
+
+Not checked
+-----------
+
+* The models were not compared with flat timing of the netlist and SPEF at an
+  encoder level, and no level check of the sign-off command has run on them.
+* The sign-off command was not run on the layout that these views were written
+  from, so no sign-off figure is quoted here.
+* The LEF was compared with the DEF, not with the GDS.
+* Timing in the scan shift mode is not in the models, and the models leave out
+  path exceptions with ``-through`` or ``-to``. In the functional constraints
+  these are the exceptions between ``clk`` and ``hclk`` that bound the
+  crossings inside the block.
+* Every arc through an SRAM rests on its typical view, and the three SPEF
+  files come from one set of extraction rules.
+* The drop of the encoder's own grid and bumps was not analysed, and the
+  block's figures above assume its bumps at the listed positions.
+* The ``area`` of the models (16,791.7 um2 at SS) is the area of the block's
+  cells, not of its outline, which only the LEF gives.

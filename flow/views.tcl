@@ -1,0 +1,44 @@
+source flow/settings.tcl
+set corner $env(VIEW_CORNER)
+set corners [list $corner]
+source flow/corners.tcl
+read_db $build/final.odb
+set_thread_count 4
+
+set views build/views
+set work $views/work
+file mkdir $work
+set name [string tolower $corner]
+
+# parasitics of the routed layout
+source $kit/setRC.tcl
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $views/drava_$name.spef
+read_spef $views/drava_$name.spef
+
+# functional constraints without the boundary driver
+# write_timing_model counts the driving cell of the clock port into every arc, so the set_driving_cell lines are
+# dropped here and the integrator's own drivers take their place
+set file [open constraints/func.sdc]
+set lines [split [read $file] "\n"]
+close $file
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+if {[llength $kept] == [llength $lines]} {
+    error "views: no set_driving_cell line in constraints/func.sdc"
+}
+set sdc $work/func_$name.sdc
+set file [open $sdc w]
+puts $file [join $kept "\n"]
+close $file
+set ::clock_tree_built 1
+read_sdc $sdc
+
+puts "views: $corner setup [corner_slack $corner max] ps, hold [corner_slack $corner min] ps"
+
+write_timing_model -library_name drava_$name $views/drava_$name.lib
+write_sdc $views/drava_$name.sdc
+
+# the abstract once, with the slow view
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/drava.lef
+}
