@@ -64,3 +64,21 @@ table give the cause and fix of each decision.
      - 0
      - 17,120 um2, 49%
      - r05_placement_gate.rst
+   * - R6, power grid redesigned for the bump array
+     - final, GDS
+     - +45.6
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 49%
+     - r06_power_grid.rst
+   * - R7, crossings, port buffers and unread inputs fixed, RTL frozen
+     - final, GDS, whole sign-off
+     - +38.0 (sign-off, SS)
+     - 0
+     - +14.0 (sign-off, FF)
+     - 0
+     - 0
+     - 53,610 cells, 8,450 um2 of cells, 48.9%
+     - r07_signoff.rst
