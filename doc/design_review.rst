@@ -7,7 +7,7 @@ against its budgets. Each row below is a fault that was shown with a failing
 case, with its severity, the change made to the plan and the test or run that
 covers it. Rows S1 to S4 come from a second reading of the plan. Rows D1 to D3
 come from working the reset and handshake cases through the design while the
-specification was written. The recomputed budgets (cycle figure, read latency
+specification was written, and row D4 from the first sign-off run. The recomputed budgets (cycle figure, read latency
 stages, port budgets, core area and pin counts) held, and the specification
 derives them again.
 
@@ -170,3 +170,16 @@ derives them again.
      - The fabric side watches the flag for the whole access. A waiting access
        ends with ERROR and drops its request.
      - core_reset (short core reset with a request pending)
+   * - D4
+     - ``rst_n`` falls while ``job_valid`` is high. The job queue's push used
+       ``job_ready``, which is gated with the asynchronously asserted reset,
+       so the asynchronous edge reached the queue's pointer and entry
+       registers (and, through the internal job-start and item readies, the
+       builder's job registers) ahead of the synchronous reset, the hazard of
+       S1 by another route. The sign-off crossing check found 679 such
+       register inputs.
+     - high
+     - Pushes use the readies before the reset gating, and the internal
+       channels have none, so the asynchronous reset reaches only the port
+       readies and valids.
+     - the sign-off crossing check (run R7), core_reset

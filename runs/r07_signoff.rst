@@ -59,3 +59,10 @@ four-state reset simulation, the SLVT share (0 of 53,610 cells) and
 utilization (48.9%), the clock report (SS 223.7 to 253.0 ps with 29.2 ps
 skew, TT 188.5 ps at most, FF 153.3 ps at most, SRAM clock pins included),
 and the floorplan check.
+
+The worst setup path at SS, in ``signoff/worst_setup_func_ss.txt``, runs in a
+vertical filter from a line-store register through 27 cells of the tap
+product (full adders) to a tap register, with 38 ps to spare. The flow's own
+table of the ten worst paths after placement of this run is in
+``placement/worst_paths_table.txt``. All ten lie in the vertical filters,
+with 43.7 to 55.9 ps to spare.
