@@ -120,3 +120,6 @@ check-views: $(VIEW_FILES) scripts/check_views.py
 
 .PHONY: views check-views
 views: $(VIEW_FILES)
+
+# window read latency, on the rtl
+READ_LATENCY_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) tb/read_latency_tb.sv --top read_latency_tb
