@@ -52,7 +52,7 @@ early: $(FLOW_BUILD)/4_place.odb
 
 # what continuous integration runs, step by step
 TEST_STEPS := check-model check-cases ci-signoff synth place flow-reports check-place check-floorplan equivalence \
-	early reset-x scan-shift check-targets
+	early reset-x read-latency scan-shift check-targets
 test: $(TEST_STEPS)
 
 print-test-steps:
@@ -110,7 +110,18 @@ signoff: final
 	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/drava || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_LOG=$(FLOW_BUILD)/logs/3_scan.log || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory read-latency || status=1; \
 	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FLOW_BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(FLOW_BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
+
+# window read latency on the rtl, or on a changed copy named in RTL_FILES
+LATENCY_LOG ?= $(BUILD)/latency/read_latency.log
+
+.PHONY: read-latency
+read-latency:
+	mkdir -p $(dir $(LATENCY_LOG))
+	$(READ_LATENCY_RUN) > $(LATENCY_LOG) 2>&1 || (grep -v warning $(LATENCY_LOG) | tail -20; false)
+	grep -v warning $(LATENCY_LOG)
+	tail -1 $(LATENCY_LOG) | grep -qx 'BENCH PASS'

@@ -602,7 +602,9 @@ and DRC and LVS. The project's own scripts cover the rest:
   the register-free corner, pin sides, macro orientation, chains and routing
   layers),
 * insertion delay and skew at every corner after clock tree synthesis,
-* the SLVT share.
+* the SLVT share and utilization,
+* the read latency from the c0 bank address register to the horizontal
+  filter output, measured on the RTL on data checked against a hand sum.
 
 The measured figures, each with the run that made it, are in the table of
 targets of the repository's readme and in the run records. Figures in this
