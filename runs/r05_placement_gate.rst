@@ -18,3 +18,7 @@ Figures of this run: placed WNS +43.7 ps, routed and extracted SS setup
 utilization. The clock report on the final database gave insertion delay
 209 ps mean and 234 ps at most with 30.5 ps skew at SS, 175 ps and 22.9 ps
 at TT, 144 ps and 20.7 ps at FF, SRAM clock pins included.
+
+The gate was seen to fail on a bad input: with a copy of the functional
+constraints that adds a false path from a port that does not exist, the
+layout tool's log holds the messages that the gate refuses.
