@@ -66,3 +66,10 @@ product (full adders) to a tap register, with 38 ps to spare. The flow's own
 table of the ten worst paths after placement of this run is in
 ``placement/worst_paths_table.txt``. All ten lie in the vertical filters,
 with 43.7 to 55.9 ps to spare.
+
+``make signoff`` was then run once more on a clean checkout of commit
+4293ea1, with an empty build folder: it rebuilt the design from the RTL to
+GDS in its own build, and the sign-off command gave SIGNOFF PASS with 29
+checks passed, the record check among them (every recorded figure equal to
+``signoff.csv``), and every own check passed. The whole command took 30
+minutes on 15 cores.
