@@ -543,20 +543,22 @@ follows. "Free" means that either order can occur and both are correct.
        written. The encoder must not overwrite words that an accepted,
        unfinished job uses.
    * - An original fill beat while a job is filtering
-     - The beat waits until no job is filtering, because the original store is
-       read every filter cycle. ``org_ready`` can stay low for the rest of the
-       running jobs.
+     - The beat waits for a cycle in which the original store is not read,
+       which is one of the seven lead-in rows of each strip or a gap between
+       jobs. ``org_ready`` stays low while the original queue is full.
    * - A job waiting to start while a fill queue holds beats
-     - That fill port keeps its ready low until its queue is empty, and the job
-       then starts.
+     - Every fill port holds its ready low while a job waits to start, so the
+       queues drain and the job then starts. A steady stream of beats cannot
+       hold a job off.
    * - A LAMBDA or COL_DIST write and a job
      - A job accepted after the write's response uses the new value. A job
        accepted before the write's address phase uses the old value. A job
        accepted in between uses either (free).
    * - A RECIP write while a job is unfinished
-     - ERROR and no effect. The core executes a register write only in a cycle
-       in which no job is accepted, so a RECIP write that meets a job
-       acceptance ends with ERROR too.
+     - ERROR and no effect. The core holds ``job_ready`` low in the cycle in
+       which it executes a register access, so a write and a job acceptance
+       never fall in one cycle, and a RECIP write executed after a job's
+       acceptance ends with ERROR.
    * - A STATUS or JOB_COUNT read and a job event
      - The value is sampled when the core executes the read, at some cycle
        between the address phase and the response (free within that window).
