@@ -68,3 +68,8 @@ against = "mean"
 [[goal]]
 figure = "bench_cu_cycles"
 max = 2300
+
+# outline fixed at RTL freeze: a 4:3 core of 216.0 x 162.0 um at 46% utilization, in a die of 224.64 x 170.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 38333
