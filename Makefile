@@ -71,9 +71,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
 		> $(FLOW_BUILD)/logs/final_gds.log 2>&1 || (tail -5 $(FLOW_BUILD)/logs/final_gds.log; rm -f $@; false)
 	tail -1 $(FLOW_BUILD)/logs/final_gds.log
 
-# small picture of the routed layout for the readme, committed
-doc/layout.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl
-	DEF=$< IMAGE=$@ RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/layout_png.log 2>&1
+# floorplan picture of the final layout for the readme, committed
+doc/layout.png: $(FLOW_BUILD)/final.def scripts/layout_picture.py
+	mkdir -p $(FLOW_BUILD)/logs
+	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -r scripts/layout_picture.py \
+		> $(FLOW_BUILD)/logs/layout_png.log 2>&1 || (tail -5 $(FLOW_BUILD)/logs/layout_png.log; rm -f $@; false)
+	tail -1 $(FLOW_BUILD)/logs/layout_png.log
 
 # picture of the routed layout before fill
 $(FLOW_BUILD)/reports/routed.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl
