@@ -78,10 +78,13 @@ final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/rou
 SIM_TOP ?= drava_tb
 SIM_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) --top $(SIM_TOP)
 
-# equivalence of the placed netlist with the rtl
-.PHONY: equivalence
+# equivalence of the placed and the final netlist with the rtl
+.PHONY: equivalence equivalence-final
 equivalence: $(FLOW_BUILD)/4_place.odb
-	sh tools/eqcheck/prove.sh $(FLOW_BUILD) $(RTL_FILES)
+	sh tools/eqcheck/prove.sh $(FLOW_BUILD) 4_place $(RTL_FILES)
+
+equivalence-final: $(FLOW_BUILD)/final.odb
+	sh tools/eqcheck/prove.sh $(FLOW_BUILD) final $(RTL_FILES)
 
 # scan shift on a gate-level netlist, the file list and plusargs follow
 SCAN_SHIFT_SIM = $(SIM) sim --top scan_tb -f

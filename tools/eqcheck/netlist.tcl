@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/kit.tcl
-read_db $build/4_place.odb
+read_db $env(EQUIVALENCE_LAYOUT)
 set block [ord::get_db_block]
 
 # scan outputs are not part of the function
@@ -9,4 +9,14 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog $env(EQUIVALENCE_NETLIST)
+
+# fill and decap cells have no function
+set physical {}
+foreach master [[ord::get_db] getLibs] {
+    foreach cell [$master getMasters] {
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [$cell getName]]} {
+            lappend physical [$cell getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $env(EQUIVALENCE_NETLIST)

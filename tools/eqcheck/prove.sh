@@ -1,12 +1,13 @@
 #!/bin/sh
 set -e
 flow_build=$1
-shift
+stage=$2
+shift 2
 kit=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 libs=$kit/lib/NLDM
 
 # the checker refuses paths through links and inputs in its own folder
-work=$(realpath "$flow_build")/eqcheck
+work=$(realpath "$flow_build")/eqcheck/$stage
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -27,8 +28,9 @@ done
 gatesyn ref --top drava $lib_flags --remove-port scan_out --findings "$work/in/findings.txt" \
     -o "$work/in/reference.v" "$@"
 
-# placed netlist without the scan outputs
-EQUIVALENCE_NETLIST="$work/in/placed.v" laypnr -exit -log "$work/netlist.log" tools/eqcheck/netlist.tcl
+# layout's netlist without the scan outputs
+EQUIVALENCE_LAYOUT="$flow_build/$stage.odb" EQUIVALENCE_NETLIST="$work/in/layout.v" \
+    laypnr -exit -log "$work/netlist.log" tools/eqcheck/netlist.tcl
 cp -r "$(realpath "$flow_build")/synth/stages" "$work/in/stages"
 
 quoted=$(for file in $liberty; do printf "'%s', " "$file"; done | sed 's/, $//')
