@@ -46,6 +46,7 @@ flow-ci: flow-reports check-floorplan equivalence early
 check-floorplan: $(FLOW_BUILD)/4_place.odb
 	DEF=$(FLOW_BUILD)/4_place.def openroad -no_init -exit scripts/check_floorplan.tcl
 	sh tests/turned_macro.sh $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/tests
+	sh tests/split_bus.sh $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/tests
 
 early: $(FLOW_BUILD)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(BUILD)/signoff/early

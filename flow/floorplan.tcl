@@ -143,20 +143,50 @@ foreach inst $macros {
 }
 
 # registers out of the north-east corner
-set corner_box [list [expr {$macro_row_east + $macro_halo}] [expr {$macro_row_south - $macro_halo}] $core_right $core_top]
-create_blockage -region $corner_box
-puts "floorplan: north-east keep-out $corner_box"
+# a register farther from the clock corner than the farthest sram clock pin, in x + y, would lengthen the tree, so
+# cells stay out of that triangle east of the macro row, in steps of eight rows, and the rows stop at its edge
+set reach 0
+foreach inst $macros {
+    set box [[$inst findITerm $macro_clock_pin] getBBox]
+    set reach [expr {max($reach, [$box xMax] + [$box yMax])}]
+}
+puts [format "floorplan: farthest sram clock pin at x + y = %.3f um" [expr {$reach / double($dbu)}]]
+set step [micron $core_step_y]
+set corner_east [micron $core_right]
+set corner_north [micron $core_top]
+set corner_south [micron [expr {$macro_row_south - $macro_halo}]]
+set corner_west [micron [expr {$macro_row_east + $macro_halo}]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set keep_out {}
+for {set band_top $corner_north} {$band_top > $corner_south} {incr band_top -$step} {
+    set band_bottom [expr {max($band_top - $step, $corner_south)}]
+    set band_west [expr {max($corner_west, ($reach - $band_top) / $site_width * $site_width)}]
+    if {$band_west >= $corner_east} break
+    dict set keep_out $band_bottom [list $band_west $band_top]
+    create_blockage -region [lmap value [list $band_west $band_bottom $corner_east $band_top] { expr {$value / double($dbu)} }]
+}
+set keep_out_area 0.0
+dict for {band_bottom edges} $keep_out {
+    lassign $edges band_west band_top
+    set keep_out_area [expr {$keep_out_area + ($corner_east - $band_west) * double($band_top - $band_bottom) / $dbu / $dbu}]
+}
+puts [format "floorplan: north-east keep-out of %d steps, %.0f um2" [dict size $keep_out] $keep_out_area]
 
-# rows end at the corner, so no tap or cell stands there
-set corner_west [micron [lindex $corner_box 0]]
-set corner_south [micron [lindex $corner_box 1]]
+# rows end at the keep-out, so no tap or cell stands there
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $corner_south || [$box xMax] <= $corner_west} continue
+    set west ""
+    dict for {band_bottom edges} $keep_out {
+        lassign $edges band_west band_top
+        if {[$box yMin] < $band_top && [$box yMax] > $band_bottom} {
+            set west [expr {$west eq "" ? $band_west : min($west, $band_west)}]
+        }
+    }
+    if {$west eq "" || [$box xMax] <= $west} continue
     set site_master [$row getSite]
     set spacing [$row getSpacing]
     lassign [$row getOrigin] origin_x origin_y
-    set sites [expr {($corner_west - $origin_x) / $spacing}]
+    set sites [expr {($west - $origin_x) / $spacing}]
     set name [$row getName]
     set orientation [$row getOrient]
     odb::dbRow_destroy $row
@@ -167,34 +197,53 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins by side
-proc ports_matching {patterns} {
+# pins by side, every interface one group in bit order
+proc interface_pins {names} {
     upvar block block
-    set names {}
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend names $name
-                break
+    set pins {}
+    foreach name $names {
+        set bits {}
+        foreach bterm [$block getBTerms] {
+            set port [$bterm getName]
+            if {$port eq $name} {
+                lappend bits [list -1 $port]
+            } elseif {[regexp {^(.*)\[(\d+)\]$} $port -> base bit] && $base eq $name} {
+                lappend bits [list $bit $port]
             }
         }
+        if {$bits eq ""} {
+            error "floorplan: no port $name"
+        }
+        foreach item [lsort -integer -index 0 $bits] {
+            lappend pins [lindex $item 1]
+        }
     }
-    return $names
+    return $pins
 }
 set die_width [expr {$core_right + $die_margin}]
 set die_height [expr {$core_top + $die_margin}]
-set corner_pins [ports_matching $pins_corner]
-set south_pins [ports_matching $pins_south]
-set west_pins [ports_matching $pins_west]
-set east_pins [ports_matching $pins_east]
-set north_pins [ports_matching $pins_north]
-set_io_pin_constraint -pin_names $corner_pins -region bottom:0-[expr {$core_left + $corner_pin_span}]
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$core_left + $corner_pin_span}]-$die_width
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$core_bottom + $corner_pin_span}]-[expr {$macro_row_south - $macro_halo}]
-set_io_pin_constraint -pin_names $east_pins -region right:0-[expr {$macro_row_south - $macro_halo}]
-set_io_pin_constraint -pin_names $north_pins -region top:0-$macro_row_east
-place_pins -hor_layers $layers_horizontal_pins -ver_layers $layers_vertical_pins
+set edge_spans [list \
+    north top 0 $macro_row_east \
+    west left [expr {$core_bottom + $corner_pin_span}] [expr {$macro_row_south - $macro_halo}] \
+    east right 0 [expr {$macro_row_south - $macro_halo}] \
+    south bottom [expr {$core_left + $corner_pin_span}] $die_width]
+set_io_pin_constraint -pin_names [interface_pins $pins_corner] -region bottom:0-[expr {$core_left + $corner_pin_span}]
+
+# each interface takes a share of its edge in proportion to its pins, in the order listed
+foreach {edge side begin end} $edge_spans {
+    set groups [lmap interface [set pins_$edge] { interface_pins $interface }]
+    set total [tcl::mathop::+ {*}[lmap names $groups { llength $names }]]
+    set start $begin
+    foreach names $groups {
+        set stop [expr {$start + ($end - $begin) * [llength $names] / double($total)}]
+        set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $start $stop]
+        set_io_pin_constraint -pin_names $names -group -order
+        puts [format "floorplan: %s pins %s to %s on the %s edge from %.3f to %.3f um" \
+            [llength $names] [lindex $names 0] [lindex $names end] $edge $start $stop]
+        set start $stop
+    }
+}
+place_pins -hor_layers $layers_horizontal_pins -ver_layers $layers_vertical_pins -min_distance $pin_pitch
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

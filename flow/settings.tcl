@@ -40,6 +40,7 @@ set window_channel [expr {ceil(2 * $window_edge_pins / $vertical_tracks_per_um)}
 set original_channel [expr {ceil($window_edge_pins / $vertical_tracks_per_um)}]
 set collocated_channel [expr {ceil(2 * 2 * $collocated_edge_pins / $vertical_tracks_per_um)}]
 set macro_halo 2.0
+set macro_clock_pin clk
 # the first pin of an upper collocated bank lies 48 nm above its south edge, and m4 asks 72 nm from it to the wide
 # obstruction of the bank below, so the two rows stand one 0.432 um step apart
 set collocated_row_gap 0.432
@@ -52,13 +53,27 @@ set collocated_pattern {*col_store*}
 set window_pattern {*g_bank*}
 set original_pattern {*original_sram*}
 
-# pins by side
-set pins_north {win_* org_*}
-set pins_west {job_* col_*}
-set pins_east {res_*}
-set pins_south {ahb_* hclk hresetn scan_* test_mode}
+# pins by side, one ordered group an interface: its control bits, then each bus from bit 0 up
+# interfaces of an edge are listed west to east or south to north
+set pins_north {
+    {org_valid org_ready org_addr org_data}
+    {win_valid win_ready win_addr win_data}
+}
+set pins_west {
+    {job_valid job_ready job_data}
+    {col_valid col_ready col_data}
+}
+set pins_east {
+    {res_valid res_ready res_data}
+}
+set pins_south {
+    {scan_en test_mode scan_in scan_out}
+    {hclk hresetn ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_hwdata ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata}
+}
 set pins_corner {clk rst_n}
 set corner_pin_span 8.0
+# interface pins at a spacing that leaves room for their escape wires
+set pin_pitch 0.32
 set layers_horizontal_pins {M4 M6}
 set layers_vertical_pins {M5 M7}
 

@@ -126,19 +126,29 @@ if {$sequence eq {collocated original window0 window2 window1 window3}} {
 set west [tcl::mathfunc::min {*}[lmap inst $macros { [$inst getBBox] xMin }]]
 if {$west == [$core xMin]} { pass "macro row starts at the west core edge" } else { fail "macro row starts at [um $west] um" }
 
-# registers out of the north-east corner
+# registers out of the north-east corner, beyond the farthest sram clock pin in x + y
+set reach 0
+foreach inst $macros {
+    set box [[$inst findITerm $macro_clock_pin] getBBox]
+    set reach [expr {max($reach, [$box xMax] + [$box yMax])}]
+}
 set row_east [tcl::mathfunc::max {*}[lmap inst $macros { [$inst getBBox] xMax }]]
-set row_south [tcl::mathfunc::min {*}[lmap inst $macros { [$inst getBBox] yMin }]]
-set halo [expr {round($macro_halo * $dbu)}]
-set corner_box [list [expr {$row_east + $halo}] [expr {$row_south - $halo}] [$core xMax] [$core yMax]]
-set blocked 0
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMin] <= [lindex $corner_box 0] && [$box yMin] <= [lindex $corner_box 1] && [$box xMax] >= [lindex $corner_box 2] && [$box yMax] >= [lindex $corner_box 3]} {
-        set blocked 1
+set past_reach 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $row_east && [$box xMax] + [$box yMax] > $reach} {
+        incr past_reach
     }
 }
-if {$blocked} { pass "north-east corner has a placement blockage" } else { fail "north-east corner has no placement blockage" }
+set keep_out_area 0.0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= $row_east} {
+        set keep_out_area [expr {$keep_out_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+    }
+}
+set text [format "north-east keep-out: %.0f um2 of blockage, %d rows past x + y = %.3f um" $keep_out_area $past_reach [um $reach]]
+if {$past_reach == 0 && $keep_out_area > 0} { pass $text } else { fail $text }
 set inside 0
 set registers 0
 foreach inst [$block getInsts] {
@@ -146,15 +156,14 @@ foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
     incr registers
     set box [$inst getBBox]
-    if {[$box xMax] > [lindex $corner_box 0] && [$box yMax] > [lindex $corner_box 1]} {
+    if {[$box xMax] + [$box yMax] > $reach} {
         incr inside
     }
 }
-set text [format "registers in the north-east corner (%.1f %.1f to %.1f %.1f um): %d of %d" \
-    {*}[lmap value $corner_box { um $value }] $inside $registers]
+set text [format "registers past the farthest sram clock pin: %d of %d" $inside $registers]
 if {$inside == 0 && $registers > 0} { pass $text } else { fail $text }
 
-# pins by side and layer
+# pins by side and layer, every interface one group in bit order
 proc side_of {bterm} {
     global die
     set box [$bterm getBBox]
@@ -172,38 +181,73 @@ proc pin_layer {bterm} {
     }
     return none
 }
+proc position {bterm} {
+    set box [$bterm getBBox]
+    if {[side_of $bterm] in {west east}} {
+        return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc interface_pins {names} {
+    global block
+    set pins {}
+    foreach name $names {
+        set bits {}
+        foreach bterm [$block getBTerms] {
+            set port [$bterm getName]
+            if {$port eq $name} {
+                lappend bits [list -1 $bterm]
+            } elseif {[regexp {^(.*)\[(\d+)\]$} $port -> base bit] && $base eq $name} {
+                lappend bits [list $bit $bterm]
+            }
+        }
+        if {$bits eq ""} {
+            fail "no port $name"
+        }
+        foreach item [lsort -integer -index 0 $bits] {
+            lappend pins [lindex $item 1]
+        }
+    }
+    return $pins
+}
+set expected {}
+set groups {}
+foreach {side interfaces layers} [list north $pins_north $layers_vertical_pins west $pins_west $layers_horizontal_pins \
+        east $pins_east $layers_horizontal_pins south $pins_south $layers_vertical_pins] {
+    foreach interface $interfaces {
+        set pins [interface_pins $interface]
+        foreach bterm $pins {
+            dict set expected [$bterm getName] [list $side $layers]
+        }
+        lappend groups [list $side $interface $pins]
+    }
+}
+foreach bterm [interface_pins $pins_corner] {
+    dict set expected [$bterm getName] {corner {}}
+}
 set wrong 0
 set checked 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    set expected ""
-    foreach {side patterns layers} [list north $pins_north $layers_vertical_pins west $pins_west $layers_horizontal_pins \
-            east $pins_east $layers_horizontal_pins south $pins_south $layers_vertical_pins corner $pins_corner {}] {
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set expected $side
-                set allowed $layers
-            }
-        }
-    }
     incr checked
+    if {![dict exists $expected $name]} {
+        fail "$name has no side"
+        incr wrong
+        continue
+    }
+    lassign [dict get $expected $name] expected_side allowed
     set side [side_of $bterm]
     set layer [pin_layer $bterm]
     set box [$bterm getBBox]
-    if {$expected eq "corner"} {
-        set reach [expr {round(($die_margin + $corner_pin_span) * $dbu)}]
-        if {$side ni {south west} || [$box xMin] > $reach || [$box yMin] > $reach} {
+    if {$expected_side eq "corner"} {
+        set corner_reach [expr {round(($die_margin + $corner_pin_span) * $dbu)}]
+        if {$side ni {south west} || [$box xMin] > $corner_reach || [$box yMin] > $corner_reach} {
             fail "$name is not at the south-west corner"
             incr wrong
         }
-        continue
-    }
-    if {$expected eq ""} {
-        fail "$name has no side"
-        incr wrong
-    } elseif {$side ne $expected} {
-        fail "$name on the $side side, expected $expected"
+    } elseif {$side ne $expected_side} {
+        fail "$name on the $side side, expected $expected_side"
         incr wrong
     } elseif {$layer ni $allowed} {
         fail "$name on $layer, expected one of $allowed"
@@ -212,8 +256,36 @@ foreach bterm [$block getBTerms] {
 }
 if {$wrong == 0} { pass "pins: $checked on their sides and layers" }
 foreach bterm [$block getBTerms] {
-    if {[side_of $bterm] eq "north" && [[$bterm getBBox] xMax] > $row_east + $halo} {
+    if {[side_of $bterm] eq "north" && [[$bterm getBBox] xMax] > $row_east + round($macro_halo * $dbu)} {
         fail "[$bterm getName] lies in the north-east corner"
+    }
+}
+
+# a bus split or out of order can't be routed as one group
+foreach group $groups {
+    lassign $group side interface pins
+    set positions [lmap bterm $pins { position $bterm }]
+    set ordered 1
+    foreach previous [lrange $positions 0 end-1] next [lrange $positions 1 end] {
+        if {$next <= $previous} { set ordered 0 }
+    }
+    set low [tcl::mathfunc::min {*}$positions]
+    set high [tcl::mathfunc::max {*}$positions]
+    set strangers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [side_of $bterm] ne $side || $bterm in $pins} continue
+        set at [position $bterm]
+        if {$at > $low && $at < $high} { lappend strangers [$bterm getName] }
+    }
+    set layers [lsort -unique [lmap bterm $pins { pin_layer $bterm }]]
+    set text [format "%s %s: %d pins, %s %.2f to %.2f um on %s" $side [lindex $interface 0] [llength $pins] \
+        [expr {$side in {west east} ? "y" : "x"}] [um $low] [um $high] [join $layers ", "]]
+    if {!$ordered} {
+        fail "$text, not in bit order"
+    } elseif {[llength $strangers]} {
+        fail "$text, split by [lindex $strangers 0] and [expr {[llength $strangers] - 1}] more"
+    } else {
+        pass $text
     }
 }
 
