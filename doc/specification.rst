@@ -398,10 +398,18 @@ AHB slave, handshake, register file and      south-west, between the AHB pins an
 tables                                       scaler
 ===========================================  ===========================================
 
-The north-east corner east of the macro row (x above 156.508 um and y above
-79.888 um, in die coordinates) is the farthest point from the clock pin. A
-placement blockage keeps every cell out of it, registers included, and no
-row runs there.
+Registers are kept out of the north-east corner, the farthest point from the
+clock pin. What matters is the length of the tree, so the keep-out covers
+only the part of the core that lies farther from the south-west corner, in
+x + y, than the farthest SRAM clock pin. The SRAM clock pins lie near the
+north end of each bank's pin edge, and the farthest is that of window bank 3
+at (137.8, 165.9) um, x + y = 303.7 um. East of the macro row and its halo,
+a placement blockage covers every point beyond that line, in steps of eight
+rows (2.16 um), and the rows end at its edge. It covers 3,326 um2, 9.5% of
+the core. The placer has no keep-out for one kind of cell, so the blockage
+holds every cell out of the triangle. A register inside the line adds no
+insertion delay, and the floorplan script derives the line from the macros'
+clock pins, so it follows any change of the macro row.
 
 Channel widths
 ~~~~~~~~~~~~~~
@@ -428,38 +436,60 @@ track a pitch each, which gives 8 um. The collocated channel carries four
 Pins
 ~~~~
 
-Pins on the north and south edges are on M5 and M7, and on the east and west
-edges on M4 and M6. Signals route on M1 to M7. M1 to M4 are blocked over the
-macros, and M5 to M7 cross them. M8 and M9 carry power only.
+Each interface is one group of pins in bit order: its valid and ready, then
+each bus from bit 0 up, so that the encoder can route it as one ordered bus.
+The floorplan script gives every interface a share of its edge in proportion
+to its pins, in the order of the settings (west to east, south to north), and
+the pin placer puts the group inside that share at a spacing of 0.32 um.
+Unread inputs stand in their buses like the other bits. Pins on the north and
+south edges are on M5 or M7, and on the east and west edges on M4 or M6.
+Signals route on M1 to M7. M1 to M4 are blocked over the macros, and M5 to M7
+cross them. M8 and M9 carry power only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 42 8 40
+   :widths: 12 40 12 36
 
    * - Edge
-     - Ports
+     - Interface
      - Pins
-     - Span
+     - Span and layer
    * - north
-     - ``win_*`` (140), ``org_*`` (138)
-     - 278
-     - ``org_*`` x 30 to 75 um and ``win_*`` x 77 to 160 um, over the macros
+     - original fill, ``org_*``
+     - 138
+     - x 32.66 to 76.50 um, M7
+   * - north
+     - window fill, ``win_*``
+     - 140
+     - x 104.02 to 148.50 um, M7
    * - west
-     - ``job_*`` (130), ``col_*`` (66), ``clk``, ``rst_n``
-     - 198
-     - ``clk`` at y 1.5 um on M6, ``rst_n`` at y 3 um, ``job_*`` y 10 to 55 um,
-       ``col_*`` y 60 to 84 um
-   * - east
-     - ``res_*`` (66)
+     - CU job, ``job_*``
+     - 130
+     - y 15.70 to 56.98 um, M6
+   * - west
+     - collocated fill, ``col_*``
      - 66
-     - y 20 to 60 um
+     - y 58.90 to 79.70 um, M6
+   * - east
+     - result, ``res_*``
+     - 66
+     - y 19.22 to 40.02 um, M6
    * - south
-     - AHB with ``hclk`` and ``hresetn`` (88), scan (18)
-     - 106
-     - AHB x 30 to 110 um, scan x 115 to 135 um
+     - scan, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - x 24.98 to 30.42 um, M7
+   * - south
+     - AHB-Lite with ``hclk`` and ``hresetn``
+     - 88
+     - x 75.86 to 103.70 um, M7
+   * - south-west corner
+     - ``clk``, ``rst_n``
+     - 2
+     - x 12.16 um (M5) and 12.18 um (M7)
 
-The block has 648 pins. The densest span is ``org_*`` at 138 pins in 45 um, one
-pin every 0.33 um, against track pitches of 0.048 um (M5) and 0.064 um (M7).
+The block has 648 signal pins. The floorplan check holds every group to its
+edge and layers, and fails a group whose bits are out of order or split by
+another pin.
 
 Power grid
 ----------
@@ -531,13 +561,13 @@ own.
 
 Insertion delay must stay within 350 ps and skew within 80 ps at every corner,
 to balance with the encoder's other blocks. The farthest sink is the clock pin
-of window bank 3 at (144.7, 168.6) um, about 310 um of wire from the clock
+of window bank 3 at (137.8, 165.9) um, about 290 um of wire from the clock
 pin. Its budget at SS, with the 5% derate, is as follows (estimates).
 
 =============================================  ========
 Segment                                        Delay
 =============================================  ========
-repeated trunk and branch, about 310 um        150 ps
+repeated trunk and branch, about 290 um        150 ps
 clock gate                                     30 ps
 two leaf levels                                90 ps
 total                                          270 ps
