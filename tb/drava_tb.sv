@@ -1539,6 +1539,147 @@ module drava_tb;
         end
     endtask
 
+    // The delays span the time the core-reset flag takes to reach the fabric side, so some accesses are taken
+    // before the flag arrives there and some after. In the first 24 passes rst_n stays low until the response. The
+    // last 8 put the address phase in the first hclk cycle after a fabric reset, when the fabric side holds the
+    // access back for its acknowledge hold-off, and end the core reset within that hold-off.
+    task automatic address_phase_resets();
+        logic [31:0] value;
+        real delay;
+        bit write;
+        bit fabric;
+        bit access_done;
+        int errors;
+        int low_cycles[3];
+        errors = 0;
+        low_cycles = '{0, 0, 0};
+        value = 32'h0000_2b01;
+        ahb_write(REG_LAMBDA, value, AHB_OKAY, "LAMBDA before the address-phase resets");
+        for (int i = 0; i < 32; i++) begin
+            write = (i % 3) != 2;
+            fabric = i >= 24;
+            delay = fabric ? 0.2 + (i - 24) * 0.35 : 0.15 + i * 0.31;
+            ahb_setup(0, write, REG_LAMBDA, ~value & 32'h0000_ffff, 3'd2, HTRANS_NONSEQ);
+            access_done = 1'b0;
+            @(posedge hclk);
+            fork
+                begin
+                    #(3 * hclk_period_ns - delay);
+                    rst_n = 1'b0;
+                    if (fabric) begin
+                        repeat (4) @(posedge clk);
+                    end else begin
+                        wait (access_done);
+                        @(posedge clk);
+                    end
+                    #(drive_ns);
+                    rst_n = 1'b1;
+                end
+                begin
+                    if (fabric) begin
+                        #(ahb_drive_ns);
+                        hresetn = 1'b0;
+                        repeat (2) @(posedge hclk);
+                        #(ahb_drive_ns);
+                        hresetn = 1'b1;
+                    end
+                end
+                begin
+                    repeat (2) @(posedge hclk);
+                    #(ahb_drive_ns);
+                    ahb_run(1, 1'b1);
+                    access_done = 1'b1;
+                end
+            join
+            if (transfer_response[0] == AHB_ERROR) begin
+                errors++;
+                if (!fabric) begin
+                    low_cycles[(transfer_waits[0] > 2) ? 2 : transfer_waits[0] - 1]++;
+                end
+            end
+            expect_true("ahb", transfer_response[0] == AHB_ERROR,
+                        $sformatf("%s of LAMBDA with its address phase %0.2f ns after rst_n fell%s ended %s, expected ERROR",
+                                  write ? "write" : "read", delay, fabric ? ", first after hresetn," : "",
+                                  response_name(transfer_response[0])));
+            wait_ready_after_reset("address phase in core reset");
+            wait_core_visible("address phase in core reset");
+            ahb_read_check(REG_LAMBDA, 32'h0, $sformatf("LAMBDA after a %s %0.2f ns into a core reset%s",
+                                                        write ? "write" : "read", delay,
+                                                        fabric ? ", first after hresetn" : ""));
+            value = 32'h0000_2b01 + 32'(i * 61);
+            ahb_write(REG_LAMBDA, value, AHB_OKAY, "LAMBDA after an access in core reset");
+            ahb_read_check(REG_LAMBDA, value, "LAMBDA written after an access in core reset");
+        end
+        $display("accesses started in core reset: %0d of 32 ended ERROR, of the first 24 %0d with one cycle of hreadyout low, %0d with two, %0d with more",
+                 errors, low_cycles[0], low_cycles[1], low_cycles[2]);
+    endtask
+
+    // clk edges from the release of rst_n to the first one with a port ready high just before it
+    task automatic release_to_ready(output int cycles);
+        @(posedge clk);
+        #(drive_ns);
+        rst_n = 1'b1;
+        cycles = 0;
+        while (!(job_ready === 1'b1 || col_ready === 1'b1 || win_ready === 1'b1 || org_ready === 1'b1) && cycles < 16) begin
+            @(posedge clk_sample);
+            cycles++;
+        end
+    endtask
+
+    // Functional mode keeps test_mode at 0. This part raises it with scan_en at 0 to exercise the synchronizer
+    // bypass that scan shift uses, and compares the release with the one through the synchronizer.
+    task automatic test_mode_reset();
+        int synchronized;
+        int bypassed;
+        bit held;
+
+        // through the synchronizer
+        @(posedge clk);
+        #(clk_period_ns * 0.37);
+        rst_n = 1'b0;
+        repeat (4) @(posedge clk);
+        release_to_ready(synchronized);
+        wait_ready_after_reset("release through the synchronizer");
+
+        // bypassed, with a result held at the fall
+        @(posedge clk);
+        #(drive_ns);
+        test_mode = 1'b1;
+        res_mode = RES_HOLD;
+        submit_absent_job(6'd56);
+        held = 1'b0;
+        for (int i = 0; i < 2000 && !held; i++) begin
+            @(posedge clk_sample);
+            held = res_valid === 1'b1;
+        end
+        expect_true("reset", held, "no result held before the reset with test_mode high");
+        @(posedge clk);
+        #(clk_period_ns * 0.37);
+        rst_n = 1'b0;
+        res_mode = RES_ALWAYS;
+        repeat (4) @(posedge clk);
+        release_to_ready(bypassed);
+        wait_ready_after_reset("release with test_mode high");
+        repeat (4) @(posedge clk);
+        #(drive_ns);
+        test_mode = 1'b0;
+
+        $display("first port ready at clk edge %0d after rst_n rose through the synchronizer, %0d with test_mode high",
+                 synchronized, bypassed);
+        expect_true("reset", synchronized == 4 || synchronized == 5,
+                    $sformatf("first port ready at clk edge %0d after rst_n rose, expected low until after the third or fourth",
+                              synchronized));
+        expect_true("reset", bypassed == synchronized - 2,
+                    $sformatf("first port ready at clk edge %0d after rst_n rose with test_mode high, expected %0d",
+                              bypassed, synchronized - 2));
+
+        // functional mode again
+        wait_core_visible("after test_mode");
+        write_case_tables(1'b0);
+        submit_job(0, 8'h00, 1'b0);
+        wait_results("job after the release with test_mode high");
+    endtask
+
     task automatic test_core_reset();
         bit ok;
         start_case("workload0", 1'b0, ok);
@@ -1553,6 +1694,8 @@ module drava_tb;
         pending_access_resets();
         fill_beat_resets(0);
         temporal_part_resets();
+        address_phase_resets();
+        test_mode_reset();
     endtask
 
     task automatic fabric_reset_pulse(input real offset_ns, input int cycles);
