@@ -66,8 +66,8 @@ derives them again.
        ``test_mode`` bypass. Readies and output valids are gated with the
        asynchronous reset, and ``ahb_hreadyout`` is high with OKAY during a
        fabric reset.
-     - core_reset (``rst_n`` between edges), four-state reset simulation with
-       ``clk`` stopped
+     - core_reset (``rst_n`` between edges, release with ``test_mode``
+       high), four-state reset simulation with ``clk`` stopped
    * - L3
      - A two-stage synchronizer on ``hresetn`` holds the fabric side in reset
        for two cycles after release, and the master's first transfer is lost.
@@ -169,7 +169,8 @@ derives them again.
      - high
      - The fabric side watches the flag for the whole access. A waiting access
        ends with ERROR and drops its request.
-     - core_reset (short core reset with a request pending)
+     - core_reset (short core reset with a request pending, ``rst_n`` swept
+       before an address phase)
    * - D4
      - ``rst_n`` falls while ``job_valid`` is high. The job queue's push used
        ``job_ready``, which is gated with the asynchronously asserted reset,

@@ -580,8 +580,11 @@ tables         register reset values and read-back, RECIP write while busy,
                unmapped offsets
 core_reset     ``rst_n`` between edges with valids high, core reset in
                mid-traffic, AHB access during core reset, a short core reset
-               with a request pending, a window beat at the reset edge, and a job
-               in the first cycle after reset
+               with a request pending, a window beat at the reset edge, a job
+               in the first cycle after reset, ``rst_n`` swept over the ``hclk``
+               phase before an address phase, also in the first ``hclk`` cycle
+               after ``hresetn``, and a release with ``test_mode`` high compared
+               with one through the synchronizer
 fabric_reset   ``hresetn`` alone in mid-traffic, accesses in the first and
                second ``hclk`` cycle after release, ``hresetn`` swept over the
                ``clk`` phase shortly after a write launch, and after a read
