@@ -606,7 +606,9 @@ Reset in the middle of a transfer
        core executed it before the reset reached the fabric side (a read then
        returns the value before the reset). In both cases every register holds
        its reset value after the reset. An access that starts while the core
-       is in reset ends with ERROR and has no effect.
+       is in reset ends with ERROR and has no effect. The core counts as in
+       reset from the moment ``rst_n`` falls, even where the fabric side sees
+       the reset only after it has taken the address phase.
      - The response is lost. A write that was cut is executed whole or not at
        all, never twice. A read that was cut has no effect.
    * - Register contents
@@ -628,6 +630,12 @@ cycle is written, and the stores keep what they held before the reset. An AHB
 access whose address phase starts later than 12 ns after ``rst_n`` rises
 completes normally. An earlier one can still end with ERROR and then has no
 effect.
+
+With ``test_mode`` high the reset synchronizer is bypassed. Readies and output
+valids still fall with ``rst_n``, and after ``rst_n`` rises they stay low only
+until after the first rising edge of ``clk``, two edges earlier than with
+``test_mode`` low. Scan shift uses this, and the functional mode keeps
+``test_mode`` low.
 
 After ``hresetn`` is released, a transfer whose address phase is in the first
 ``hclk`` cycle with ``hresetn`` high is taken and completes normally. The first
