@@ -1,5 +1,9 @@
 source flow/settings.tcl
 set corner $env(VIEW_CORNER)
+set mode func
+if {[info exists env(VIEW_MODE)]} {
+    set mode $env(VIEW_MODE)
+}
 set corners [list $corner]
 source flow/corners.tcl
 read_db $build/final.odb
@@ -8,37 +12,47 @@ set_thread_count 4
 set views build/views
 set work $views/work
 file mkdir $work
-set name [string tolower $corner]
+set corner_name [string tolower $corner]
+set constraints constraints/$mode.sdc
+if {$mode eq "func"} {
+    set name $corner_name
+} elseif {$mode eq "shift"} {
+    set name shift_$corner_name
+} else {
+    error "views: unknown mode $mode"
+}
 
-# parasitics of the routed layout
-source $kit/setRC.tcl
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $views/drava_$name.spef
-read_spef $views/drava_$name.spef
+# parasitics of the routed layout, extracted in the functional session and read back in the shift one
+if {$mode eq "func"} {
+    source $kit/setRC.tcl
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $views/drava_$corner_name.spef
+}
+read_spef $views/drava_$corner_name.spef
 
-# functional constraints without the boundary driver
+# constraints of the mode without the boundary driver
 # write_timing_model counts the driving cell of the clock port into every arc, so the set_driving_cell lines are
 # dropped here and the integrator's own drivers take their place
-set file [open constraints/func.sdc]
+set file [open $constraints]
 set lines [split [read $file] "\n"]
 close $file
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
-    error "views: no set_driving_cell line in constraints/func.sdc"
+    error "views: no set_driving_cell line in $constraints"
 }
-set sdc $work/func_$name.sdc
+set sdc $work/${mode}_$corner_name.sdc
 set file [open $sdc w]
 puts $file [join $kept "\n"]
 close $file
 set ::clock_tree_built 1
 read_sdc $sdc
 
-puts "views: $corner setup [corner_slack $corner max] ps, hold [corner_slack $corner min] ps"
+puts "views: $corner $mode setup [corner_slack $corner max] ps, hold [corner_slack $corner min] ps"
 
 write_timing_model -library_name drava_$name $views/drava_$name.lib
 write_sdc $views/drava_$name.sdc
 
 # the abstract once, with the slow view
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views/drava.lef
 }

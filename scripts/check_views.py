@@ -2,6 +2,7 @@
 import argparse
 import bisect
 import collections
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -19,6 +20,9 @@ CLOCKS = {"clk", "hclk"}
 STATIC_INPUTS = {"scan_en", "test_mode"}
 ASYNC_RESET = "rst_n"
 LOAD_FF = 10.0
+TRANSITION_PS = 20.0
+CASE_VALUES = {"func": "0", "shift": "1"}
+STA_TIMEOUT = 900
 
 failures = []
 
@@ -222,6 +226,7 @@ def read_liberty(path):
         variables = re.findall(r"variable_\d : (\w+);", body)
         indices = [[float(v) for v in values.split(",")] for values in re.findall(r'index_\d\("([^"]*)"\)', body)]
         templates[name] = list(zip(variables, indices))
+    library = re.search(r'library \("?(\w+)"?\)', text)
     cell = re.search(r'cell \("?(\w+)"?\)', text)
     pins = {}
     for match in re.finditer(r'\n    pin\("([^"]+)"\) \{', text):
@@ -236,7 +241,8 @@ def read_liberty(path):
             kind = re.search(r"timing_type : (\w+);", arc)
             early = "sdf_cond" in arc
             tables = {}
-            for table, template, values in re.findall(r"(cell_rise|cell_fall)\((\w+)\) \{\s*values\(([^;]*)\);", arc):
+            for table, template, values in re.findall(
+                    r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\) \{\s*values\(([^;]*)\);", arc):
                 rows = [[float(v) for v in row.split(",")] for row in re.findall(r'"([^"]*)"', values)]
                 tables[table] = (template, rows)
             arcs.append({
@@ -246,7 +252,7 @@ def read_liberty(path):
                 "tables": tables,
             })
         pins[match.group(1)] = {"direction": direction.group(1) if direction else "", "arcs": arcs}
-    return cell.group(1) if cell else "", templates, pins
+    return library.group(1) if library else "", cell.group(1) if cell else "", templates, pins
 
 
 def interpolate(index, values, point):
@@ -265,6 +271,15 @@ def clock_to_output(templates, arc, table):
         if variable == "total_output_net_capacitance":
             return interpolate(index, row, LOAD_FF)
     raise SystemExit(f"check views: template {template} has no load axis")
+
+
+def lookup(templates, template, rows, transition=TRANSITION_PS, load=LOAD_FF):
+    axes = templates[template]
+    points = [load if variable == "total_output_net_capacitance" else transition for variable, _ in axes]
+    if len(axes) == 1:
+        return interpolate(axes[0][1], rows[0], points[0])
+    column = [interpolate(axes[1][1], row, points[1]) for row in rows]
+    return interpolate(axes[0][1], column, points[0])
 
 
 def opensta_ports(path):
@@ -298,9 +313,12 @@ def expected_clock(name):
 def check_timing(path, def_pins, unread):
     print(f"-- {os.path.basename(path)}")
     ports = opensta_ports(path)
-    cell, templates, pins = read_liberty(path)
+    library, cell, templates, pins = read_liberty(path)
     if cell != "drava":
         fail(f"{path} describes cell {cell!r}, expected drava")
+    stem = os.path.splitext(os.path.basename(path))[0]
+    if library != stem:
+        fail(f"{path} names its library {library!r}, expected {stem}")
     signals = {name: pin for name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")}
     if ports is not None:
         buses = {name.split("[")[0] for name in ports if "[" in name}
@@ -348,6 +366,44 @@ def check_timing(path, def_pins, unread):
     return templates, pins
 
 
+def scan_summary(timing):
+    templates, pins = timing
+    for clock, members in (("clk", [f"[{bit}]" for bit in range(7)]), ("hclk", ["[7]"])):
+        checks = collections.defaultdict(list)
+        outputs = []
+        for member in members:
+            for arc in pins.get("scan_in" + member, {"arcs": []})["arcs"]:
+                if arc["type"] in ("setup_rising", "hold_rising") and arc["related"] == clock:
+                    checks[arc["type"]] += [lookup(templates, *arc["tables"][table])
+                                            for table in ("rise_constraint", "fall_constraint") if table in arc["tables"]]
+            for arc in pins.get("scan_out" + member, {"arcs": []})["arcs"]:
+                if arc["type"] == "rising_edge" and arc["related"] == clock and not arc["early"]:
+                    outputs += [lookup(templates, *arc["tables"][table]) for table in ("cell_rise", "cell_fall")]
+        if not checks["setup_rising"] or not checks["hold_rising"] or not outputs:
+            fail(f"scan ports of {clock} lack setup, hold or clock-to-output arcs")
+            continue
+        print(f"scan ports of {clock} at {TRANSITION_PS:g} ps and {LOAD_FF:g} fF: setup up to "
+              f"{max(checks['setup_rising']):.1f} ps, hold up to {max(checks['hold_rising']):.1f} ps, "
+              f"clock-to-output {min(outputs):.1f} to {max(outputs):.1f} ps")
+
+
+def compare_modes(functional, shift, corner):
+    changed = 0
+    total = 0
+    for name, pin in functional[1].items():
+        others = shift[1].get(name, {"arcs": []})["arcs"]
+        for index, arc in enumerate(pin["arcs"]):
+            total += 1
+            other = others[index] if index < len(others) else None
+            if other is None or (other["type"], other["related"]) != (arc["type"], arc["related"]) or \
+                    {key: rows for key, (_, rows) in other["tables"].items()} != \
+                    {key: rows for key, (_, rows) in arc["tables"].items()}:
+                changed += 1
+    print(f"shift against functional at {corner}: {changed} of {total} arcs differ")
+    if not changed:
+        fail(f"the shift model of {corner} has the functional model's arcs")
+
+
 def compare_corners(slow, fast):
     slow_templates, slow_pins = slow
     fast_templates, fast_pins = fast
@@ -377,6 +433,207 @@ def compare_corners(slow, fast):
           f"({high[1]} {high[2]}, {high[3]:.1f} against {high[4]:.1f} ps)")
 
 
+# constraints of the views
+
+CONSTRAINT_SCRIPT = """source flow/settings.tcl
+set corners [list {corner}]
+# corners.tcl also reads the abstracts for the layout tool, and OpenSTA needs none
+proc read_lef {{path}} {{}}
+source flow/corners.tcl
+read_verilog {{{netlist}}}
+link_design drava
+read_spef {{{spef}}}
+puts "constraints: reading"
+read_sdc {{{sdc}}}
+puts "constraints: read"
+check_setup -verbose -no_input_delay -no_output_delay
+foreach port [all_inputs] {{
+    puts "constraints: input [get_full_name $port]"
+}}
+foreach port [all_outputs] {{
+    puts "constraints: output [get_full_name $port]"
+}}
+write_sdc -no_timestamp {{{normalized}}}
+puts "constraints: done"
+"""
+
+
+def run_sta(script, label):
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as file:
+        file.write(script)
+    try:
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", file.name], stdout=subprocess.PIPE,
+                             stderr=subprocess.STDOUT, text=True, timeout=STA_TIMEOUT)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, f"OpenSTA did not run on {label}: {error}"
+    finally:
+        os.unlink(file.name)
+    return run, ""
+
+
+def sdc_commands(path):
+    text = open(path).read().replace("\\\n", " ")
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+PORTS = r"\[get_ports (?:\{([^}]*)\}|([^\s\]]+))\]"
+
+
+def port_groups(command):
+    return [(braced or bare).split() for braced, bare in re.findall(PORTS, command)]
+
+
+def port_names(command):
+    return [name for group in port_groups(command) for name in group]
+
+
+def delay_corners(command):
+    edges = [edge for edge in ("rise", "fall") if f"-{edge}" in command.split()] or ["rise", "fall"]
+    sides = [side for side in ("min", "max") if f"-{side}" in command.split()] or ["min", "max"]
+    return {(edge, side) for edge in edges for side in sides}
+
+
+def read_constraints(path):
+    found = {"input": collections.defaultdict(set), "output": collections.defaultdict(set), "clock": {},
+             "case": {}, "bounded": set(), "hold_free": set()}
+    for command in sdc_commands(path):
+        word = command.split()[0]
+        if word in ("set_input_delay", "set_output_delay"):
+            groups = port_groups(command)
+            if not groups:
+                continue
+            for name in groups[-1]:
+                found[word[4:-6]][name] |= delay_corners(command)
+        elif word == "create_clock":
+            period = re.search(r"-period (\S+)", command)
+            for name in port_names(command):
+                found["clock"][name] = float(period.group(1)) if period else None
+        elif word == "set_case_analysis":
+            for name in port_names(command):
+                found["case"][name] = command.split()[1]
+        elif word in ("set_max_delay", "set_false_path"):
+            start = re.search(r"-from " + PORTS, command)
+            if not start:
+                continue
+            names = set((start.group(1) or start.group(2)).split())
+            if word == "set_max_delay":
+                found["bounded"] |= names
+            elif "-hold" in command.split() and "-to" not in command:
+                found["hold_free"] |= names
+    return found
+
+
+def check_constraints(views, corner, mode, sdc=None, layout_ports=None, work=None):
+    stem = f"drava_{corner}" if mode == "func" else f"drava_{mode}_{corner}"
+    sdc = sdc or os.path.join(views, stem + ".sdc")
+    netlist = os.path.join(views, "drava.v")
+    spef = os.path.join(views, f"drava_{corner}.spef")
+    label = os.path.basename(sdc)
+    messages = []
+
+    def problem(text):
+        messages.append(f"{label}: {text}")
+
+    for path in (sdc, netlist, spef):
+        if not os.path.isfile(path):
+            problem(f"{path} is missing")
+    if messages:
+        return messages, []
+    normalized = os.path.join(work or tempfile.gettempdir(), f"{stem}.{mode}.{os.getpid()}.read.sdc")
+    script = CONSTRAINT_SCRIPT.format(corner=corner.upper(), netlist=os.path.abspath(netlist),
+                                      spef=os.path.abspath(spef), sdc=os.path.abspath(sdc), normalized=normalized)
+    run, error = run_sta(script, label)
+    if run is None:
+        return [f"{label}: {error}"], []
+    output = run.stdout
+    if run.returncode != 0 or "constraints: done" not in output or not os.path.isfile(normalized):
+        problem(f"OpenSTA stopped while reading it: {output.strip().splitlines()[-3:]}")
+        return messages, []
+
+    # every object that the constraints name must match
+    reading = output.split("constraints: reading", 1)[1].split("constraints: read\n", 1)[0]
+    for line in reading.splitlines():
+        if re.match(r"^(Warning|Error)", line):
+            problem(f"read_sdc: {line.strip()}")
+    unset = re.findall(r"^  (\S+)$", output.split("constraints: read\n", 1)[1].split("constraints: input", 1)[0], re.M)
+
+    inputs = re.findall(r"^constraints: input (\S+)$", output, re.M)
+    outputs = re.findall(r"^constraints: output (\S+)$", output, re.M)
+    if layout_ports is not None:
+        netlist_ports = {name: "INPUT" for name in inputs} | {name: "OUTPUT" for name in outputs}
+        if netlist_ports != layout_ports:
+            differ = sorted(set(netlist_ports.items()) ^ set(layout_ports.items()))
+            problem(f"the netlist's ports differ from the layout's: {differ[:10]}")
+
+    # every port constrained
+    found = read_constraints(normalized)
+    os.unlink(normalized)
+    complete = {(edge, side) for edge in ("rise", "fall") for side in ("min", "max")}
+    kinds = collections.defaultdict(list)
+    for name in inputs:
+        delays = found["input"].get(name, set())
+        if name in found["clock"]:
+            kinds["clock"].append(name)
+            if delays:
+                problem(f"clock {name} also has an input delay")
+        elif name in found["case"]:
+            kinds["case"].append(f"{name} {found['case'][name]}")
+            if found["case"][name] != CASE_VALUES[mode]:
+                problem(f"{name} is held at {found['case'][name]}, expected {CASE_VALUES[mode]} in {mode} mode")
+        elif delays == complete:
+            kinds["input"].append(name)
+        elif delays:
+            problem(f"input {name} has input delays for {sorted(delays)} only")
+        elif name in found["bounded"] and name in found["hold_free"]:
+            kinds["bounded"].append(name)
+        else:
+            kinds["missing"].append(name)
+            problem(f"input {name} has no input delay, clock or case analysis")
+    for name in outputs:
+        delays = found["output"].get(name, set())
+        if delays == complete:
+            kinds["output"].append(name)
+        elif delays:
+            problem(f"output {name} has output delays for {sorted(delays)} only")
+        else:
+            kinds["missing"].append(name)
+            problem(f"output {name} has no output delay")
+    # check_setup must list exactly the ports found here without a delay
+    if sorted(unset) != sorted(kinds["bounded"] + kinds["missing"]):
+        problem(f"check_setup lists {sorted(unset)[:10]} without a delay, the constraints "
+                f"{sorted(kinds['bounded'] + kinds['missing'])[:10]}")
+    for name in STATIC_INPUTS:
+        if name in inputs and name not in found["case"]:
+            problem(f"{name} is not held by case analysis")
+    periods = ", ".join(f"{name} {period:g} ps" for name, period in sorted(found["clock"].items()))
+    summary = [
+        f"{label} with drava.v and drava_{corner}.spef: clocks {periods}",
+        f"inputs {len(inputs)}: {len(kinds['input'])} with min and max input delays, {len(kinds['clock'])} clocks, "
+        f"{len(kinds['case'])} held ({', '.join(kinds['case'])}), {len(kinds['bounded'])} bounded by a maximum "
+        f"delay without hold ({' '.join(kinds['bounded'])})",
+        f"outputs {len(outputs)}: {len(kinds['output'])} with min and max output delays",
+    ]
+    return messages, summary
+
+
+def check_all_constraints(views, jobs, layout_ports, work):
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        futures = {pool.submit(check_constraints, views, corner, mode, None, layout_ports, work): (corner, mode)
+                   for corner, mode in jobs}
+        for future in concurrent.futures.as_completed(futures):
+            results[futures[future]] = future.result()
+    for corner, mode in jobs:
+        messages, summary = results[corner, mode]
+        print(f"-- constraints {mode} {corner}")
+        for line in summary:
+            print(line)
+        for message in messages:
+            fail(message)
+        if not messages:
+            print(f"constraints {mode} {corner}: every port constrained, every object matched")
+
+
 def unread_inputs(config):
     with open(config, "rb") as file:
         data = tomllib.load(file)
@@ -386,14 +643,36 @@ def unread_inputs(config):
 def main():
     parser = argparse.ArgumentParser(description="check the hand-off views against the routed layout")
     parser.add_argument("--views", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef")
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
+    parser.add_argument("--shift-corners", nargs="*", default=["ss", "ff"])
     parser.add_argument("--config", default="signoff/drava.toml")
+    parser.add_argument("--sdc", help="check only these constraints, with the views' netlist and parasitics")
+    parser.add_argument("--corner", default="ss")
+    parser.add_argument("--mode", default="func", choices=sorted(CASE_VALUES))
     arguments = parser.parse_args()
 
+    # one set of constraints alone
+    if arguments.sdc:
+        messages, summary = check_constraints(arguments.views, arguments.corner, arguments.mode, arguments.sdc)
+        for line in summary:
+            print(line)
+        for message in messages:
+            fail(message)
+        if failures:
+            print(f"check views: {len(failures)} failures")
+            sys.exit(1)
+        print("check views: constraints pass")
+        return
+
+    if not arguments.def_file:
+        parser.error("--def is needed unless --sdc is given")
     lef = arguments.lef or os.path.join(arguments.views, "drava.lef")
-    for path in [lef, arguments.def_file] + [os.path.join(arguments.views, f"drava_{c}.lib") for c in arguments.corners]:
+    models = {("func", corner): os.path.join(arguments.views, f"drava_{corner}.lib") for corner in arguments.corners}
+    models |= {("shift", corner): os.path.join(arguments.views, f"drava_shift_{corner}.lib")
+               for corner in arguments.shift_corners}
+    for path in [lef, arguments.def_file, os.path.join(arguments.views, "drava.v")] + list(models.values()):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     if failures:
@@ -401,12 +680,23 @@ def main():
 
     def_pins = check_layout(lef, arguments.def_file)
     unread = unread_inputs(arguments.config)
-    timing = {corner: check_timing(os.path.join(arguments.views, f"drava_{corner}.lib"), def_pins, unread)
-              for corner in arguments.corners}
-    if "ss" in timing and "ff" in timing:
-        compare_corners(timing["ss"], timing["ff"])
-    else:
-        fail("the slow and fast views are both needed to compare them")
+    timing = {key: check_timing(path, def_pins, unread) for key, path in models.items()}
+    for mode in ("func", "shift"):
+        if (mode, "ss") in timing and (mode, "ff") in timing:
+            print(f"-- {mode} ss against ff")
+            compare_corners(timing[mode, "ss"], timing[mode, "ff"])
+        else:
+            fail(f"the slow and fast {mode} views are both needed to compare them")
+    for corner in arguments.shift_corners:
+        print(f"-- scan ports, shift {corner}")
+        scan_summary(timing["shift", corner])
+        if ("func", corner) in timing:
+            compare_modes(timing["func", corner], timing["shift", corner], corner)
+
+    layout_ports = {name: pin["direction"] for name, pin in def_pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    work = os.path.join(arguments.views, "work")
+    os.makedirs(work, exist_ok=True)
+    check_all_constraints(arguments.views, [(corner, mode) for mode, corner in models], layout_ports, work)
 
     if failures:
         print(f"check views: {len(failures)} failures")
