@@ -108,6 +108,8 @@ check-targets:
 signoff: final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/drava || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_LOG=$(FLOW_BUILD)/logs/3_scan.log || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory read-latency || status=1; \
