@@ -13,38 +13,46 @@ Views
 -----
 
 ``make views`` writes the views into ``build/views`` from the routed database,
-and ``make check-views`` compares them with the layout.
+and ``make check-views`` compares them with the layout. ``make signoff`` runs
+both on the database that its sign-off run judges.
 
-=====================  ===============================================================
-File                   Content
-=====================  ===============================================================
-``drava.gds``          layout, the flow's merged GDS (``final.gds``)
-``drava.lef``          abstract with pins, supply pins and obstructions
-``drava_ss.lib``       timing model at SS, 0.63 V, 100 C
-``drava_tt.lib``       timing model at TT, 0.70 V, 25 C
-``drava_ff.lib``       timing model at FF, 0.77 V, 0 C
-``drava.v``            netlist without fill, decap and tap cells
-``drava_CORNER.spef``  parasitics of the routed layout, one file a corner
-``drava_CORNER.sdc``   functional constraints of the block as read at that corner
-=====================  ===============================================================
+==========================  ==========================================================
+File                        Content
+==========================  ==========================================================
+``drava.gds``               layout, the flow's merged GDS (``final.gds``)
+``drava.lef``               abstract with pins, supply pins and obstructions
+``drava_ss.lib``            functional timing model at SS, 0.63 V, 100 C
+``drava_tt.lib``            functional timing model at TT, 0.70 V, 25 C
+``drava_ff.lib``            functional timing model at FF, 0.77 V, 0 C
+``drava_shift_ss.lib``      scan shift timing model at SS
+``drava_shift_ff.lib``      scan shift timing model at FF
+``drava.v``                 netlist without fill, decap and tap cells (``final.v``)
+``drava_CORNER.spef``       parasitics of the routed layout, one file a corner
+``drava_CORNER.sdc``        functional constraints as read at that corner
+``drava_shift_CORNER.sdc``  scan shift constraints as read at SS and at FF
+==========================  ==========================================================
 
-The views are written by ``flow/views.tcl``, once for each corner
-(``VIEW_CORNER`` = ``SS``, ``TT`` or ``FF``) in a session that loads only that
-corner's cell libraries. A model written with several corners loaded can take
-the slow corner's clock-to-output into the fast view, which hides hold
-violations at the top. Each session extracts the routed layout with the kit's
-rules, writes the SPEF, reads it back and then writes the model. The kit has
-one set of extraction rules, so the three SPEF files hold the same
-parasitics.
+Each model lies in a library named after its file (``drava_ss`` to
+``drava_shift_ff``), and every model describes the cell ``drava``. The views
+are written by ``flow/views.tcl``, once for each corner and mode
+(``VIEW_CORNER`` = ``SS``, ``TT`` or ``FF``, ``VIEW_MODE`` = ``func`` or
+``shift``), in a session that loads only that corner's cell libraries. A model
+written with several corners loaded can take the slow corner's
+clock-to-output into the fast view, which hides hold violations at the top.
+The functional session extracts the routed layout with the kit's rules,
+writes the SPEF, reads it back and then writes the model. The shift session
+of the same corner reads that SPEF. The kit has one set of extraction rules,
+so the three SPEF files hold the same parasitics.
 
-The models are made from the functional constraints without their
+The models are made from the constraints of their mode
+(``constraints/func.sdc`` or ``constraints/shift.sdc``) without the
 ``set_driving_cell`` lines, because the model writer counts the driving cell
 of the clock port into every arc. The encoder's own drivers take that place.
-The OCV derates of the functional constraints (5% on cells and wires, 10% on
-the SRAMs) are part of every arc. The port budgets refer to the register
-nearest the mean clock arrival at each corner, so the resolved constraints
-differ between corners and are delivered once a corner. The models describe
-the functional mode only, with ``scan_en`` and ``test_mode`` at 0.
+The OCV derates of the constraints (5% on cells and wires, 10% on the SRAMs)
+are part of every arc. The port budgets refer to the register nearest the
+mean clock arrival at each corner, so the resolved constraints differ between
+corners and are delivered once a corner. The functional models hold
+``scan_en`` and ``test_mode`` at 0 and the shift models hold them at 1.
 
 The SRAM macros have a typical Liberty view only, which every corner uses.
 Every arc that passes an SRAM is therefore an estimate.
@@ -317,9 +325,30 @@ Scan
 
 Scan is full, with eight chains that each stay in one clock domain. The
 functional views hold ``scan_en`` and ``test_mode`` at 0. In scan shift both
-are 1, both clocks run at 10 ns, and the shift constraints
+are 1, both clocks run at 10 ns (100 MHz), and the shift constraints
 (``constraints/shift.sdc``) give every port 4.0 ns of the period on each side.
-No timing model is delivered for the shift mode.
+``rst_n`` has no input delay in either mode. It is bounded by a maximum delay
+from the port, 1 ns in the functional mode and 5 ns in scan shift, and has no
+hold requirement.
+
+The encoder times its scan ports in shift with ``drava_shift_ss.lib`` and
+``drava_shift_ff.lib``, and a flat run with the netlist takes
+``drava_shift_ss.sdc`` or ``drava_shift_ff.sdc``. The shift models differ from
+the functional models of the same corner in 787 of 1,235 arcs at SS and in 240
+at FF, so each mode must be timed with its own models. The table gives the
+largest setup and hold time of the scan inputs and the range of
+clock-to-output times of the scan outputs, at 20 ps transitions and a 10 fF
+load, as ``make check-views`` read them from the shift models. The figures in
+this paragraph and the table come from views written from the R7 layout
+(commit f1c4f41).
+
+=====================================  =====  ========  ========  ========  ========  ==============  ==============
+Ports                                  Clock  Setup SS  Hold SS   Setup FF  Hold FF   Output SS       Output FF
+                                              (ps)      (ps)      (ps)      (ps)      (ps)            (ps)
+=====================================  =====  ========  ========  ========  ========  ==============  ==============
+``scan_in[6:0]``, ``scan_out[6:0]``    clk    -18.9     149.4     -39.0     100.2     346.1 to 427.7  204.1 to 249.4
+``scan_in[7]``, ``scan_out[7]``        hclk   43.1      11.3      17.4      9.8       205.8 to 205.9  113.7 to 114.1
+=====================================  =====  ========  ========  ========  ========  ==============  ==============
 
 The chains were traced and shifted on the delivered netlist
 (``scripts/scan_shift.py --netlist build/views/drava.v``). Every chain
@@ -341,35 +370,64 @@ Checks of the views
 -------------------
 
 ``make check-views`` (``scripts/check_views.py``) compares the LEF with the
-layout's DEF and reads each model with OpenSTA. It passed on the views listed
-here.
+layout's DEF, reads each model with OpenSTA, and reads each SDC of the views in
+OpenSTA with the delivered netlist and the SPEF of its corner. It passed on
+the views written from the R7 layout (commit f1c4f41), with the figures below.
 
 * The LEF has the die size, every one of the 650 ports as a pin of the same
   direction, layer and shape as in the DEF, on the die edge of its layer's
   direction, VDD and VSS only on M9 with the DEF's straps, and obstructions
   on M1 to M8.
-* Each model reads in OpenSTA with the 648 signal ports, each with the
-  layout's direction. Every output has a clock-to-output arc from its clock,
-  and 497 inputs have setup and hold checks against theirs.
+* Each of the five models reads in OpenSTA with the 648 signal ports, each
+  with the layout's direction, and lies in the library named after its file.
+  Every output has a clock-to-output arc from its clock, and 497 inputs have
+  setup and hold checks against theirs. Each shift model differs from the
+  functional model of its corner.
 * At a 10 fF load every clock-to-output time of the fast model is 0.50 to
-  0.60 times that of the slow model.
+  0.60 times that of the slow model, in both modes.
+* Each of the five SDC files reads without a warning or an error, so every
+  port, pin, cell and library cell that it names exists. An object that
+  matches nothing gives a warning such as STA-0363 to STA-0367 or STA-0471,
+  and fails the check. Every port is constrained as the table shows, the same
+  in every file, and ``check_setup`` finds no other port without an input or
+  output delay.
+
+=========================================================  =====  ======================================================
+Ports                                                      Count  Constraint
+=========================================================  =====  ======================================================
+``clk``, ``hclk``                                          2      clock
+``scan_en``, ``test_mode``                                 2      case analysis, 0 in the functional mode and 1 in shift
+``rst_n``                                                  1      maximum delay from the port, no hold
+every other input, with ``hresetn`` and the unread inputs  532    minimum and maximum input delay, rising and falling
+every output                                               111    minimum and maximum output delay, rising and falling
+=========================================================  =====  ======================================================
 
 The check was seen to fail on a copy of the LEF without the pin ``job_valid``,
 on a typical model with ``res_ready`` turned into an output, on the slow model
-given as the fast one, and on a truncated fast model.
+given as the fast one, and on a truncated fast model. It failed on the
+functional SS model given as the shift one, first for its library name and,
+once renamed, for having the functional arcs. After the check,
+``make check-views`` runs ``tests/view_constraints.sh``, which expects the
+constraint check to refuse a copy of ``drava_ss.sdc`` without the maximum
+output delay of ``res_valid``, and a copy of ``drava_shift_ff.sdc`` with
+``get_ports {scan_enable}``, each for that reason.
 
 Not checked
 -----------
 
 * The models were not compared with flat timing of the netlist and SPEF at an
   encoder level, and no level check of the sign-off command has run on them.
-* The sign-off command was not run on the layout that these views were written
-  from, so no sign-off figure is quoted here.
+* ``make signoff`` writes and checks the views from the database that its
+  sign-off run judges, but the views quoted here were written by
+  ``make views`` outside such a run, so no sign-off figure is quoted here.
 * The LEF was compared with the DEF, not with the GDS.
-* Timing in the scan shift mode is not in the models, and the models leave out
-  path exceptions with ``-through`` or ``-to``. In the functional constraints
-  these are the exceptions between ``clk`` and ``hclk`` that bound the
-  crossings inside the block.
+* The models of both modes leave out path exceptions with ``-through`` or
+  ``-to``. In the constraints of both modes these are the exceptions between
+  ``clk`` and ``hclk`` that bound the crossings inside the block.
+* Scan shift has models and constraints at SS and FF only.
+* The constraint check shows that every port is constrained and every named
+  object exists. It does not compare the budgets with the interface
+  specification, and it does not time the block with them.
 * Every arc through an SRAM rests on its typical view, and the three SPEF
   files come from one set of extraction rules.
 * The drop of the encoder's own grid and bumps was not analysed, and the
