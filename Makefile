@@ -109,9 +109,13 @@ check-targets:
 	$(PYTHON) scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LIMITS)
 
 # sign-off of the routed design, then the project's own checks on it; every step runs, any failure fails
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/drava || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drava || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; \
+	$(MAKE) --no-print-directory equivalence-final || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_LOG=$(FLOW_BUILD)/logs/3_scan.log || status=1; \
