@@ -78,56 +78,71 @@ from above to the M9 pins.
 Pins
 ----
 
-The 648 signal pins lie on the die edge. Pins on the north and south edges are
-on M5 and M7, and pins on the east and west edges on M4 and M6. Each pin shape
-is the router's own, 0.024 to 0.032 um wide and 0.069 to 0.084 um deep, so the
-encoder's wire must meet it at the edge on the same layer. Spans are the pin
-centres along the edge, as ``make check-views`` and the LEF give them.
+The 648 signal pins lie on the die edge. Every interface is one group in bit
+order, its valid and ready first and then each bus from bit 0 up, so that the
+encoder can route each bus as one ordered group. Bit 0 is the southernmost
+pin of a group on the west and east edges and the westernmost on the north and
+south edges. Pins on the north and south edges are on M5 or M7, and pins on
+the east and west edges on M4 or M6. Each pin shape is the router's own,
+0.024 to 0.032 um wide and 0.069 to 0.084 um deep, so the encoder's wire must
+meet it at the edge on the same layer. Pins stand 0.32 um apart. Spans are the
+pin centres along the edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 33 7 17 34
+   :widths: 10 42 8 40
 
    * - Edge
-     - Ports
+     - Interface
      - Pins
-     - Layers
-     - Span (um)
+     - Span (um) and layer
    * - north
-     - ``org_*`` (138), ``win_*`` (140)
-     - 278
-     - M5 157, M7 121
-     - ``org_*`` x 47.3 to 81.2, ``win_*`` x 75.8 to 135.3
+     - original fill, ``org_valid``, ``org_ready``, ``org_addr``, ``org_data``
+     - 138
+     - x 32.66 to 76.50, M7
+   * - north
+     - window fill, ``win_valid``, ``win_ready``, ``win_addr``, ``win_data``
+     - 140
+     - x 104.02 to 148.50, M7
    * - west
-     - ``job_*`` (130), ``col_*`` (66)
-     - 196
-     - M4 108, M6 88
-     - ``job_*`` y 24.3 to 56.5, ``col_*`` y 77.4 to 79.9
-   * - east
-     - ``res_*`` (66)
+     - CU job, ``job_valid``, ``job_ready``, ``job_data``
+     - 130
+     - y 15.70 to 56.98, M6
+   * - west
+     - collocated fill, ``col_valid``, ``col_ready``, ``col_data``
      - 66
-     - M4 38, M6 28
-     - y 22.3 to 38.6
+     - y 58.90 to 79.70, M6
+   * - east
+     - result, ``res_valid``, ``res_ready``, ``res_data``
+     - 66
+     - y 19.22 to 40.02, M6
    * - south
-     - ``clk``, ``rst_n``, ``hclk``, AHB with ``hresetn`` (87), scan and test
-       (18)
-     - 108
-     - M5 66, M7 42
-     - ``clk`` x 8.72 (M7), ``rst_n`` x 12.30 (M7), ``hclk`` x 70.09 (M5),
-       AHB x 67.5 to 97.1, ``scan_out`` x 28.2 to 29.0, ``scan_in`` x 223.3 to
-       223.8, ``test_mode`` x 25.9, ``scan_en`` x 55.3
+     - scan, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 18
+     - x 24.98 to 30.42, M7
+   * - south
+     - AHB-Lite, ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_haddr``, ``ahb_hwdata``,
+       ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``, in
+       that order
+     - 88
+     - x 75.86 to 103.70, M7
+   * - south-west corner
+     - ``clk``, ``rst_n``
+     - 2
+     - x 12.16 (M5) and 12.18 (M7) on the south edge
 
-The inputs that the block never reads were placed away from their interfaces.
-``job_data[7:6]``, ``col_data[63:44]`` stand on the west edge at y 12.4 to
-13.5 um, and ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``ahb_hwdata[29:22]``
-on the south edge at x 12.4 to 12.9 um. ``ahb_hwdata[31:30]`` stand at x
-223.2 um. These pins must still be driven at the top.
+The inputs that the block never reads stand in their buses like the other
+bits and must still be driven at the top. They are the reserved fields
+``job_data[7:6]`` and ``col_data[63:44]``, the ignored address bits
+``ahb_haddr[1:0]``, ``ahb_htrans[0]`` (NONSEQ and SEQ are served alike) and
+``ahb_hwdata[31:22]``, which no register holds.
 
 Clocks
 ------
 
-``clk`` enters on the south edge 8.72 um from the south-west corner, where the
-encoder's clock spine ends. ``hclk`` enters on the south edge at x = 70.09 um.
+``clk`` enters on the south edge 12.16 um from the south-west corner, where the
+encoder's clock spine ends. ``hclk`` enters on the south edge at x = 75.86 um.
 The two clocks are asynchronous to each other.
 
 The clock report on the final layout (``make clock-report
