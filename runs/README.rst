@@ -82,3 +82,12 @@ table give the cause and fix of each decision.
      - 0
      - 53,610 cells, 8,450 um2 of cells, 48.9%
      - r07_signoff.rst
+   * - R8, pin groups in bit order, keep-out narrowed to the clock reach
+     - final, GDS, whole sign-off with the release bars
+     - +43.1 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 17,010 um2, 49%
+     - r08_pin_groups.rst
