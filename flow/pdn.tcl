@@ -25,6 +25,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $cut_pitch_m6_m7 $cu
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cut_pitch_m8_m9]
 
+# the rows of the collocated channel run on 4.8 um east of their one mesh pair, so a second pair stands just inside
+# their east end, which lies a halo west of the east column of banks
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set east_column {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $collocated_pattern [$inst getName]]} {
+        lappend east_column [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    }
+}
+set channel_east [expr {[tcl::mathfunc::max {*}$east_column] - $macro_halo}]
+lassign $mesh_m5 width spacing
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $core_width \
+    -offset [expr {$channel_east - $die_margin - $channel_pair_inset}] -number_of_straps 1
+
 # sram grid: m5 straps across the m4 supply stripes, m6 and m7 up to the core m8
 # the core m7 pitch misses the channels between banks, where pdngen adds m7 straps of its own
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo $macro_grid_halo

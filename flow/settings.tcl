@@ -77,12 +77,16 @@ set rail_width 0.018
 set mesh_m5 {0.12 0.072 5.4 0.3}
 set mesh_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.096 21.6 2.0}
-# m8 and m9 pairs repeat every 6 um, a ninth of the bump pitch, so every 16 um bump pad lands on three straps of its net
-set strap_m8 {1.6 1.4 6.0 4.5}
-set strap_m9 {1.6 1.4 6.0 4.5}
+# m8 and m9 pairs repeat every 6 um, a ninth of the bump pitch, so every 16 um bump pad lands on three straps of its net;
+# they are 2 um wide, the kit's maximum, because m8 carries the ground current of the west banks 30 um from the bumps
+set strap_m8 {2.0 1.0 6.0 4.5}
+set strap_m9 {2.0 1.0 6.0 4.5}
 set macro_strap_m5 {0.12 0.072 2.16 1.0}
-set macro_mesh_m6 {0.288 0.096 10.8 0.513}
-set macro_strap_m7 {0.544 0.096 10.8 1.0}
+# m6 and m7 over the banks at the core mesh pitch, so that a collocated bank meets m7 through 16 vias a net, not 4
+set macro_mesh_m6 {0.288 0.096 5.4 0.513}
+set macro_strap_m7 {0.544 0.096 5.4 1.0}
+# extra m5 pair this far inside the east end of the collocated channel rows
+set channel_pair_inset 0.6
 # no grid halo above and below the banks: the stacked collocated banks stand 0.432 um apart, and a halo there
 # cut the sram straps short of their end supply stripes
 set macro_grid_halo [list $macro_halo 0 $macro_halo 0]
