@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set corners {SS FF}
+set corners [list SS FF $ir_corner]
 source flow/corners.tcl
 read_db $build/7_eco.odb
 set_thread_count $threads
@@ -47,19 +47,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area
 
 # the flow's own drop analysis, fed at sign-off's bump points with its sram power
-# the kit gives m8 and m9 no resistance, which stops it, so they take the extraction rules' values
-set_layer_rc -layer M8 -resistance 8.4E-03
-set_layer_rc -layer M9 -resistance 8.9E-03
+# the kit gives m8 and m9 no resistance, which stops it, so they take m7's 0.401 ohm per square as sign-off does
+set_layer_rc -layer M8 -resistance 1.0025E-02
+set_layer_rc -layer M9 -resistance 1.0025E-02
 set_power_activity -global -activity $ir_activity
+set_pdnsim_net_voltage -net VDD -voltage $ir_supply -corner $ir_corner
 set config [open signoff/drava.limits.toml]
 set macro_power [regexp -all -inline -line {^macro_mw\.(\S+) = ([0-9.]+)} [read $config]]
 close $config
 if {$macro_power eq ""} {
     error "final: no macro_mw in signoff/drava.limits.toml"
 }
+# macro_mw is drawn on top of the sram's own Liberty power
 foreach {-> master milliwatts} $macro_power {
     foreach inst [get_cells -filter "ref_name == $master"] {
-        set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$milliwatts / 1000.0}]
+        set liberty [lindex [sta::instance_power $inst [sta::find_scene $ir_corner]] 3]
+        set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$liberty + $milliwatts / 1000.0}] -corner $ir_corner
     }
 }
 set config [open signoff/drava.toml]
@@ -74,6 +77,6 @@ foreach {net volts} [list VDD $ir_supply VSS 0] {
         puts $vsrc "$x, $y, 1, $volts"
     }
     close $vsrc
-    analyze_power_grid -net $net -corner SS -vsrc $build/$net.vsrc \
+    analyze_power_grid -net $net -corner $ir_corner -vsrc $build/$net.vsrc \
         -voltage_file $reports/ir_$net.csv -error_file $reports/ir_${net}_errors.rpt
 }

@@ -93,10 +93,11 @@ set macro_grid_halo [list $macro_halo 0 $macro_halo 0]
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
-# drop analysis at the slow corner and its supply, with 0.2 transitions a cycle on every net but the clocks, twice
+# drop analysis at sign-off's typical corner and supply, with 0.2 transitions a cycle on every net but the clocks, twice
 # the tools' default, in place of the workload's activity
+set ir_corner TT
 set ir_activity 0.2
-set ir_supply 0.63
+set ir_supply 0.70
 
 # scan
 set scan_chains_core 7
