@@ -254,9 +254,9 @@ registers meet when they are clocked near the block's mean arrival.
 Power
 -----
 
-The supply pins are the block's M9 straps, 1.6 um wide and running the full
-core height (y = 4.311 to 166.329 um). VDD has 35 straps from x = 11.02 to
-216.62 um and VSS 36 straps from x = 8.02 to 219.62 um, every strap of a net
+The supply pins are the block's M9 straps, 2.0 um wide and running the full
+core height (y = 4.311 to 166.329 um). VDD has 35 straps from x = 10.82 to
+216.82 um and VSS 36 straps from x = 7.82 to 219.82 um, every strap of a net
 6.0 um from the next, with the two nets alternating 3.0 um apart. M8 holds the
 crossing straps below them and is part of the obstruction.
 
@@ -281,19 +281,26 @@ counted from the bump points on M9 to the cell rails (21 mV at the typical
 block. The drop of the encoder's grid and bumps above M9 adds to the block's
 own and must be budgeted at the encoder level.
 
-The final stage's drop analysis (``build/flow/logs/final.log``) fed the block
-at those bump points at SS and 0.63 V, with 0.2 transitions a cycle on every
-net but the clocks, and with 4 mW for each ``fakeram_256x128`` and 1.5 mW for
-each ``fakeram7_256x34`` (26 mW for the nine SRAMs), 53.1 mW in all. These
-SRAM power and IR figures are estimates, because the SRAM views are typical
-only.
+Sign-off's drop analysis (run R9) fed the block at those bump points at the
+typical corner and 0.70 V, with the activity of the workload run, 78.5 mW in
+all. Each SRAM drew its Liberty power and, on top of that, 4 mW for each
+``fakeram_256x128`` and 1.5 mW for each ``fakeram7_256x34`` (51.5 mW for the
+nine SRAMs). These SRAM power and IR figures are estimates, because the SRAM
+views are typical only.
 
-=====  ================  ================
-Rail   Worst drop (mV)   Share of 0.63 V
-=====  ================  ================
-VDD    9.10              1.45%
-VSS    8.59              1.36%
-=====  ================  ================
+=====  ================  =================  ===============================
+Rail   Worst drop (mV)   Share of 0.70 V    Place
+=====  ================  =================  ===============================
+VDD    6.27              0.90%              north end of the channel
+                                            between window banks 0 and 2
+VSS    8.58              1.23%              collocated bank 0, at the west
+                                            edge
+=====  ================  =================  ===============================
+
+The final stage's own analysis (``build/flow/logs/final.log``) runs at the
+same corner, supply and bump points with 0.2 transitions a cycle on every net
+but the clocks, which gives 84.9 mW in all. It read 10.6 mV (1.52%) on VDD and
+9.33 mV (1.33%) on VSS for the same layout.
 
 Resets
 ------

@@ -476,11 +476,17 @@ M1, M2      0.018 rails            each row  cell rails
 M5          0.12 / 0.072           5.4       via stacks from the rails
 M6          0.288 / 0.096          5.4       lower mesh
 M7          0.544 / 0.096          21.6      up to M8, and in every channel between banks
-M8, M9      1.6 / 1.4              6.0       spread from the bumps, block pins on M9
+M8, M9      2.0 / 1.0              6.0       spread from the bumps, block pins on M9
 SRAM M5     0.12 / 0.072           2.16      across the SRAMs' M4 supply stripes
-SRAM M6     0.288 / 0.096          10.8      mesh over the banks
-SRAM M7     0.544 / 0.096          10.8      takes each bank's current straight to M8
+SRAM M6     0.288 / 0.096          5.4       mesh over the banks
+SRAM M7     0.544 / 0.096          5.4       takes each bank's current straight to M8
 ==========  =====================  ========  ==========================================
+
+M8 and M9 are as wide as the kit allows, because M8 carries the ground current
+of the west banks about 30 um sideways from the nearest VSS bumps. The SRAM
+mesh and M7 at 5.4 um give each collocated bank two M7 straps a net and 16 vias
+from M6 to M7. The rows of the collocated channel, which the mesh meets only at
+their west end, have a second M5 pair just inside their east end.
 
 The SRAM grids have no halo above and below, so the two stacked collocated
 banks, 0.432 um apart, do not trim each other's M5 straps and every supply
@@ -508,10 +514,11 @@ via stacks and the M5 and M6 mesh               8 mV
 M1 and M2 rails to the cells                    7 mV
 ==============================================  ========
 
-The analysis counts 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
-``fakeram7_256x34``, 26 mW for the nine macros. These SRAM power and IR
-figures are estimates, because the SRAM views are typical only. Cell power
-comes from the activity of the sustained workload run.
+Each SRAM draws its Liberty power on the workload and, on top of that, 4 mW
+for each ``fakeram_256x128`` and 1.5 mW for each ``fakeram7_256x34``, 51.5 mW
+for the nine macros in all. These SRAM power and IR figures are estimates,
+because the SRAM views are typical only. Cell power comes from the activity
+of the sustained workload run.
 
 Clock tree
 ----------
