@@ -82,3 +82,12 @@ table give the cause and fix of each decision.
      - 0
      - 53,610 cells, 8,450 um2 of cells, 48.9%
      - r07_signoff.rst
+   * - R9, grid strengthened at the north-west banks, sign-off's drop inputs in the final stage
+     - final, GDS, sign-off power, ir, grid, macros, routing, drc
+     - +31.8
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 17,102 um2, 49%
+     - r09_ir_drop.rst
