@@ -91,3 +91,12 @@ table give the cause and fix of each decision.
      - 0
      - 17,010 um2, 49%
      - r08_pin_groups.rst
+   * - R9, grid strengthened at the north-west banks, sign-off's drop inputs in the final stage
+     - final, GDS, sign-off power, ir, grid, macros, routing, drc
+     - +31.8
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 17,102 um2, 49%
+     - r09_ir_drop.rst
