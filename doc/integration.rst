@@ -5,9 +5,12 @@ Drava is delivered to the encoder core as a hard macro in ASAP7. The encoder
 places it as one block, connects its signal pins at the die edge on M4 to M7,
 feeds its supplies from the bump array above on the M9 pins, and times it with
 the Liberty models below. Ports, formats and registers are given in the Drava
-interface specification. Every figure in these notes was measured on the
-routed database of ``make final`` (``build/flow/final.odb``) or read from the
-report named beside it.
+interface specification. Every figure in these notes comes from run R10, the
+layout built by ``make final`` at commit 3c901ed and judged by
+``make signoff``, unless a paragraph names another source. Each was measured
+on the routed database (``build/flow/final.odb``), read from the views that
+the same ``make signoff`` wrote from that database, or read from the report
+named beside it.
 
 Views
 -----
@@ -153,23 +156,23 @@ latency of a sink is the midpoint of its early and late arrival.
 ======  ========  =========  ========  =========  ===========
 Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
 ======  ========  =========  ========  =========  ===========
-SS      223.7     230.1      253.0     29.2       239 to 253
-TT      167.1     174.3      188.5     21.4       181 to 188
-FF      135.4     143.1      153.3     18.0       148 to 153
+SS      216.9     222.3      245.3     28.4       235 to 245
+TT      160.9     167.0      185.6     24.7       175 to 186
+FF      129.1     136.5      152.8     23.7       142 to 153
 ======  ========  =========  ========  =========  ===========
 
 The specification's limits are 350 ps of insertion delay and 80 ps of skew at
 every corner. The models carry the insertion delay as a clock tree path from
 the clock pin, for the encoder's tree to balance against. At a 20 ps
-transition on ``clk`` the late path is 252 ps (rise) at SS and 155 ps at FF,
+transition on ``clk`` the late path is 246 ps (rise) at SS and 155 ps at FF,
 and on ``hclk`` 59 ps at SS and 38 ps at FF (``drava_ss.lib``,
 ``drava_ff.lib``). The models also give the block's own minimum period.
 
 =====  ===========  ===========  ===========
 Clock  SS (ps)      TT (ps)      FF (ps)
 =====  ===========  ===========  ===========
-clk    967.2        684.8        532.9
-hclk   672.0        457.2        339.1
+clk    959.4        681.1        531.8
+hclk   588.0        403.4        301.2
 =====  ===========  ===========  ===========
 
 Port budgets
@@ -179,7 +182,7 @@ The port budgets of the interface specification count from the mean clock
 arrival at the block's registers, not from the clock pin. The block was closed
 with each input delay and output delay set against the register nearest that
 mean (``at_mean_arrival`` in the functional constraints). At SS that mean is
-about 230 ps after the ``clk`` pin (230.1 ps in the clock report above, whose
+about 222 ps after the ``clk`` pin (222.3 ps in the clock report above, whose
 sinks include the nine SRAM clock pins). The encoder's registers on a port
 path must therefore be clocked close to the block's mean arrival. The
 sign-off bound on the spread of port registers around the mean is 5% of the
@@ -205,68 +208,68 @@ interface's outputs.
      - Output FF (ps)
    * - job inputs, ``job_ready``
      - clk
-     - 175
-     - 129
-     - 67
-     - 97
-     - 442 to 500
-     - 248 to 285
+     - 166
+     - 142
+     - 79
+     - 103
+     - 423 to 483
+     - 236 to 268
    * - collocated inputs, ``col_ready``
      - clk
-     - 154
-     - 136
-     - 62
-     - 97
-     - 401 to 504
-     - 230 to 288
+     - 128
+     - 139
+     - 50
+     - 101
+     - 394 to 515
+     - 226 to 289
    * - window inputs, ``win_ready``
      - clk
-     - 116
-     - 144
-     - 61
-     - 104
-     - 429 to 586
-     - 248 to 330
+     - 151
+     - 129
+     - 62
+     - 94
+     - 473 to 576
+     - 269 to 325
    * - original inputs, ``org_ready``
      - clk
-     - 161
-     - 151
-     - 64
-     - 104
-     - 415 to 581
-     - 240 to 328
+     - 215
+     - 156
+     - 87
+     - 106
+     - 436 to 579
+     - 252 to 322
    * - ``res_ready``, ``res_valid``, ``res_data``
      - clk
-     - 94
-     - 83
-     - 25
-     - 69
-     - 357 to 546
-     - 209 to 313
+     - 136
+     - 47
+     - 47
+     - 54
+     - 372 to 514
+     - 210 to 291
    * - AHB with ``hresetn``
      - hclk
-     - 327
-     - -7
-     - 155
-     - 8
-     - 200 to 360
-     - 110 to 190
+     - 283
+     - -12
+     - 137
+     - 6
+     - 216 to 369
+     - 116 to 192
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - clk
-     - -19
-     - 149
-     - -39
-     - 100
-     - 327 to 428
-     - 196 to 249
+     - -26
+     - 166
+     - -40
+     - 107
+     - 329 to 423
+     - 195 to 246
    * - ``scan_in[7]``, ``scan_out[7]``
      - hclk
-     - 43
-     - 11
-     - 17
-     - 10
-     - 199 to 206
-     - 111 to 114
+     - 61
+     - -12
+     - 24
+     - 3
+     - 208 to 219
+     - 118 to 121
 
 Apart from the clocks, the inputs without arcs are ``scan_en`` and
 ``test_mode``, held at 0 in the functional mode, and the 35 unread inputs
@@ -304,26 +307,26 @@ counted from the bump points on M9 to the cell rails (21 mV at the typical
 block. The drop of the encoder's grid and bumps above M9 adds to the block's
 own and must be budgeted at the encoder level.
 
-Sign-off's drop analysis (run R9) fed the block at those bump points at the
+Sign-off's drop analysis fed the block at those bump points at the
 typical corner and 0.70 V, with the activity of the workload run, 78.5 mW in
 all. Each SRAM drew its Liberty power and, on top of that, 4 mW for each
-``fakeram_256x128`` and 1.5 mW for each ``fakeram7_256x34`` (51.5 mW for the
+``fakeram_256x128`` and 1.5 mW for each ``fakeram7_256x34`` (51.6 mW for the
 nine SRAMs). These SRAM power and IR figures are estimates, because the SRAM
 views are typical only.
 
 =====  ================  =================  ===============================
 Rail   Worst drop (mV)   Share of 0.70 V    Place
 =====  ================  =================  ===============================
-VDD    6.27              0.90%              north end of the channel
+VDD    7.04              1.01%              north end of the channel
                                             between window banks 0 and 2
-VSS    8.58              1.23%              collocated bank 0, at the west
+VSS    8.51              1.22%              collocated bank 0, at the west
                                             edge
 =====  ================  =================  ===============================
 
 The final stage's own analysis (``build/flow/logs/final.log``) runs at the
 same corner, supply and bump points with 0.2 transitions a cycle on every net
-but the clocks, which gives 84.9 mW in all. It read 10.6 mV (1.52%) on VDD and
-9.33 mV (1.33%) on VSS for the same layout.
+but the clocks, which gives 84.7 mW in all. It read 10.9 mV (1.56%) on VDD and
+9.43 mV (1.35%) on VSS for the same layout.
 
 Resets
 ------
@@ -332,9 +335,9 @@ Resets
 stay low for at least three ``clk`` cycles with ``clk`` running. Its release
 passes a two-stage synchronizer, and its spread into the block is bounded to
 one core period. In the models ``rst_n`` has a setup check against ``clk``
-(-39 ps at SS) and no hold check, and it reaches the five readies and output
+(16 ps at SS) and no hold check, and it reaches the five readies and output
 valids (``job_ready``, ``col_ready``, ``win_ready``, ``org_ready`` and
-``res_valid``) without a clock, in 214 to 289 ps at SS and 111 to 156 ps at
+``res_valid``) without a clock, in 207 to 320 ps at SS and 102 to 169 ps at
 FF. These five outputs fall as soon as ``rst_n`` falls.
 
 ``hresetn`` must be asserted and released synchronously to ``hclk``, as
@@ -356,26 +359,24 @@ hold requirement.
 The encoder times its scan ports in shift with ``drava_shift_ss.lib`` and
 ``drava_shift_ff.lib``, and a flat run with the netlist takes
 ``drava_shift_ss.sdc`` or ``drava_shift_ff.sdc``. The shift models differ from
-the functional models of the same corner in 787 of 1,235 arcs at SS and in 240
+the functional models of the same corner in 251 of 1,235 arcs at SS and in 219
 at FF, so each mode must be timed with its own models. The table gives the
 largest setup and hold time of the scan inputs and the range of
 clock-to-output times of the scan outputs, at 20 ps transitions and a 10 fF
-load, as ``make check-views`` read them from the shift models. The figures in
-this paragraph and the table come from views written from the R7 layout
-(commit f1c4f41).
+load, as ``make check-views`` read them from the shift models.
 
 =====================================  =====  ========  ========  ========  ========  ==============  ==============
 Ports                                  Clock  Setup SS  Hold SS   Setup FF  Hold FF   Output SS       Output FF
                                               (ps)      (ps)      (ps)      (ps)      (ps)            (ps)
 =====================================  =====  ========  ========  ========  ========  ==============  ==============
-``scan_in[6:0]``, ``scan_out[6:0]``    clk    -18.9     149.4     -39.0     100.2     346.1 to 427.7  204.1 to 249.4
-``scan_in[7]``, ``scan_out[7]``        hclk   43.1      11.3      17.4      9.8       205.8 to 205.9  113.7 to 114.1
+``scan_in[6:0]``, ``scan_out[6:0]``    clk    -25.6     166.2     -39.6     107.2     348.4 to 422.6  203.2 to 246.5
+``scan_in[7]``, ``scan_out[7]``        hclk   61.4      -11.8     23.8      2.6       213.0 to 219.2  120.3 to 121.5
 =====================================  =====  ========  ========  ========  ========  ==============  ==============
 
 The chains were traced and shifted on the delivered netlist
-(``scripts/scan_shift.py --netlist build/views/drava.v``). Every chain
-shifted 144 pattern bits without error. An odd chain inverts, so its
-``scan_out`` gives the complement of the bit shifted in.
+(``make scan-shift SCAN_NETLIST=build/flow/final.v``, the file delivered as
+``drava.v``). Every chain shifted 144 pattern bits without error. An odd chain
+inverts, so its ``scan_out`` gives the complement of the bit shifted in.
 
 =====================  =====  ======  =========
 Chain                  Clock  Flops   Inversion
@@ -393,8 +394,8 @@ Checks of the views
 
 ``make check-views`` (``scripts/check_views.py``) compares the LEF with the
 layout's DEF, reads each model with OpenSTA, and reads each SDC of the views in
-OpenSTA with the delivered netlist and the SPEF of its corner. It passed on
-the views written from the R7 layout (commit f1c4f41), with the figures below.
+OpenSTA with the delivered netlist and the SPEF of its corner. It passed in
+run R10 on the views that ``make signoff`` wrote, with the figures below.
 
 * The LEF has the die size, every one of the 650 ports as a pin of the same
   direction, layer and shape as in the DEF, on the die edge of its layer's
@@ -405,8 +406,8 @@ the views written from the R7 layout (commit f1c4f41), with the figures below.
   Every output has a clock-to-output arc from its clock, and 497 inputs have
   setup and hold checks against theirs. Each shift model differs from the
   functional model of its corner.
-* At a 10 fF load every clock-to-output time of the fast model is 0.50 to
-  0.60 times that of the slow model, in both modes.
+* At a 10 fF load every clock-to-output time of the fast model is 0.51 to
+  0.59 times that of the slow model, in both modes.
 * Each of the five SDC files reads without a warning or an error, so every
   port, pin, cell and library cell that it names exists. An object that
   matches nothing gives a warning such as STA-0363 to STA-0367 or STA-0471,
@@ -434,15 +435,18 @@ constraint check to refuse a copy of ``drava_ss.sdc`` without the maximum
 output delay of ``res_valid``, and a copy of ``drava_shift_ff.sdc`` with
 ``get_ports {scan_enable}``, each for that reason.
 
+In run R10 the sign-off command also compared the GDS (``final.gds``,
+delivered as ``drava.gds``) with the routed database in its drc and lvs checks
+(items ``gds/wires`` and ``gds/cells``). Both found no wire, via or pin of the
+database missing from the GDS and no cell that differs between the two. The
+LEF was thus checked against the DEF, and the GDS against the database, of the
+layout that the sign-off run judged.
+
 Not checked
 -----------
 
 * The models were not compared with flat timing of the netlist and SPEF at an
   encoder level, and no level check of the sign-off command has run on them.
-* ``make signoff`` writes and checks the views from the database that its
-  sign-off run judges, but the views quoted here were written by
-  ``make views`` outside such a run, so no sign-off figure is quoted here.
-* The LEF was compared with the DEF, not with the GDS.
 * The models of both modes leave out path exceptions with ``-through`` or
   ``-to``. In the constraints of both modes these are the exceptions between
   ``clk`` and ``hclk`` that bound the crossings inside the block.
@@ -452,7 +456,16 @@ Not checked
   specification, and it does not time the block with them.
 * Every arc through an SRAM rests on its typical view, and the three SPEF
   files come from one set of extraction rules.
+* The sign-off drc check ran the deck on 83 of the die's 414 windows, not on
+  the whole die. The run record "R10: sign-off of the closed layout" lists
+  the windows covered.
+* The sign-off rtl check leaves 2 of 32,799 compare points
+  (``u_predictor.g_lane[2].u_vfilter.negative[18]`` and
+  ``u_predictor.g_lane[4].u_vfilter.negative[16]``) to 20,000 random cycles
+  instead of a proof. The project's own equivalence job
+  (``make equivalence-final``) proved every output of the final netlist equal
+  to the RTL with the registers unpaired and ``scan_en`` held at 0.
 * The drop of the encoder's own grid and bumps was not analysed, and the
   block's figures above assume its bumps at the listed positions.
-* The ``area`` of the models (16,791.7 um2 at SS) is the area of the block's
+* The ``area`` of the models (16,685.7 um2 at SS) is the area of the block's
   cells, not of its outline, which only the LEF gives.
