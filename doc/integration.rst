@@ -457,8 +457,9 @@ Not checked
 * Every arc through an SRAM rests on its typical view, and the three SPEF
   files come from one set of extraction rules.
 * The sign-off drc check ran the deck on 83 of the die's 414 windows, not on
-  the whole die. The run record "R10: sign-off of the closed layout" lists
-  the windows covered.
+  the whole die. With four more runs of other seeds on the same GDS, 206
+  windows were checked, all clean. The run record "R10: sign-off of the
+  closed layout" maps the windows covered.
 * The sign-off rtl check leaves 2 of 32,799 compare points
   (``u_predictor.g_lane[2].u_vfilter.negative[18]`` and
   ``u_predictor.g_lane[4].u_vfilter.negative[16]``) to 20,000 random cycles

@@ -100,3 +100,12 @@ table give the cause and fix of each decision.
      - 0
      - 17,102 um2, 49%
      - r09_ir_drop.rst
+   * - R10, layout of R8 and R9 with the closed bench, sign-off again
+     - final, GDS, whole sign-off and every own check (make signoff)
+     - +46.4 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 52,153 cells, 8,344 um2 of cells, 48.6%
+     - r10_signoff.rst
