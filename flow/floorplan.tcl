@@ -198,28 +198,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins by side, every interface one group in bit order
-proc interface_pins {names} {
-    upvar block block
-    set pins {}
-    foreach name $names {
-        set bits {}
-        foreach bterm [$block getBTerms] {
-            set port [$bterm getName]
-            if {$port eq $name} {
-                lappend bits [list -1 $port]
-            } elseif {[regexp {^(.*)\[(\d+)\]$} $port -> base bit] && $base eq $name} {
-                lappend bits [list $bit $port]
-            }
-        }
-        if {$bits eq ""} {
-            error "floorplan: no port $name"
-        }
-        foreach item [lsort -integer -index 0 $bits] {
-            lappend pins [lindex $item 1]
-        }
-    }
-    return $pins
-}
+source flow/pin_groups.tcl
 set die_width [expr {$core_right + $die_margin}]
 set die_height [expr {$core_top + $die_margin}]
 set edge_spans [list \
@@ -227,11 +206,11 @@ set edge_spans [list \
     west left [expr {$core_bottom + $corner_pin_span}] [expr {$macro_row_south - $macro_halo}] \
     east right 0 [expr {$macro_row_south - $macro_halo}] \
     south bottom [expr {$core_left + $corner_pin_span}] $die_width]
-set_io_pin_constraint -pin_names [interface_pins $pins_corner] -region bottom:0-[expr {$core_left + $corner_pin_span}]
+set_io_pin_constraint -pin_names [interface_pins $block $pins_corner] -region bottom:0-[expr {$core_left + $corner_pin_span}]
 
 # each interface takes a share of its edge in proportion to its pins, in the order listed
 foreach {edge side begin end} $edge_spans {
-    set groups [lmap interface [set pins_$edge] { interface_pins $interface }]
+    set groups [lmap interface [set pins_$edge] { interface_pins $block $interface }]
     set total [tcl::mathop::+ {*}[lmap names $groups { llength $names }]]
     set start $begin
     foreach names $groups {

@@ -188,41 +188,28 @@ proc position {bterm} {
     }
     return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-proc interface_pins {names} {
+source flow/pin_groups.tcl
+proc interface_bterms {names} {
     global block
-    set pins {}
-    foreach name $names {
-        set bits {}
-        foreach bterm [$block getBTerms] {
-            set port [$bterm getName]
-            if {$port eq $name} {
-                lappend bits [list -1 $bterm]
-            } elseif {[regexp {^(.*)\[(\d+)\]$} $port -> base bit] && $base eq $name} {
-                lappend bits [list $bit $bterm]
-            }
-        }
-        if {$bits eq ""} {
-            fail "no port $name"
-        }
-        foreach item [lsort -integer -index 0 $bits] {
-            lappend pins [lindex $item 1]
-        }
+    if {[catch {interface_pins $block $names} pins]} {
+        fail $pins
+        return {}
     }
-    return $pins
+    lmap name $pins { $block findBTerm $name }
 }
 set expected {}
 set groups {}
 foreach {side interfaces layers} [list north $pins_north $layers_vertical_pins west $pins_west $layers_horizontal_pins \
         east $pins_east $layers_horizontal_pins south $pins_south $layers_vertical_pins] {
     foreach interface $interfaces {
-        set pins [interface_pins $interface]
+        set pins [interface_bterms $interface]
         foreach bterm $pins {
             dict set expected [$bterm getName] [list $side $layers]
         }
         lappend groups [list $side $interface $pins]
     }
 }
-foreach bterm [interface_pins $pins_corner] {
+foreach bterm [interface_bterms $pins_corner] {
     dict set expected [$bterm getName] {corner {}}
 }
 set wrong 0
