@@ -8,7 +8,7 @@ FLOW_BUILD ?= $(BUILD)/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
-FLOW_SETTINGS := flow/settings.tcl flow/kit.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/kit.tcl flow/pin_groups.tcl
 
 # synthesis
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/drava.v
