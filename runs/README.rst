@@ -109,3 +109,12 @@ table give the cause and fix of each decision.
      - 0
      - 52,153 cells, 8,344 um2 of cells, 48.6%
      - r10_signoff.rst
+   * - R11, release 1.0, clean checkout of commit cce4249
+     - final, GDS, whole sign-off with the release bars, views and every own check
+     - +46.4 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 52,153 cells, 8,344 um2 of cells, 48.6%, same layout as R10
+     - r11_release.rst
