@@ -7,7 +7,9 @@ feeds its supplies from the bump array above on the M9 pins, and times it with
 the Liberty models below. Ports, formats and registers are given in the Drava
 interface specification. Every figure in these notes comes from run R10, the
 layout built by ``make final`` at commit 3c901ed and judged by
-``make signoff``, unless a paragraph names another source. Each was measured
+``make signoff``, unless a paragraph names another source. Release 1.0
+(commit cce4249, run R11) rebuilt the same layout from a clean checkout, with
+the same final DEF and sign-off figures, and its views are the delivered ones. Each was measured
 on the routed database (``build/flow/final.odb``), read from the views that
 the same ``make signoff`` wrote from that database, or read from the report
 named beside it.
