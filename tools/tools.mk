@@ -83,6 +83,12 @@ SIM_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) --top $(SIM_TOP)
 equivalence: $(FLOW_BUILD)/4_place.odb
 	sh tools/eqcheck/prove.sh $(FLOW_BUILD) $(RTL_FILES)
 
+# a mutant of rtl/ against rtl/ from reset on, at the predictor
+MUTANT_PATCH ?= tests/mutants/sequencer_original_enable.patch
+.PHONY: mutant-proof
+mutant-proof:
+	sh tools/eqcheck/mutant.sh $(BUILD) $(MUTANT_PATCH)
+
 # scan shift on a gate-level netlist, the file list and plusargs follow
 SCAN_SHIFT_SIM = $(SIM) sim --top scan_tb -f
 
