@@ -87,6 +87,12 @@ equivalence: $(FLOW_BUILD)/4_place.odb
 equivalence-final: $(FLOW_BUILD)/final.odb
 	sh tools/eqcheck/prove.sh $(FLOW_BUILD) final $(RTL_FILES)
 
+# a mutant of rtl/ against rtl/ from reset on, at the predictor
+MUTANT_PATCH ?= tests/mutants/sequencer_original_enable.patch
+.PHONY: mutant-proof
+mutant-proof:
+	sh tools/eqcheck/mutant.sh $(BUILD) $(MUTANT_PATCH)
+
 # scan shift on a gate-level netlist, the file list and plusargs follow
 SCAN_SHIFT_SIM = $(SIM) sim --top scan_tb -f
 
