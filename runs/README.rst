@@ -118,3 +118,12 @@ table give the cause and fix of each decision.
      - 0
      - 52,153 cells, 8,344 um2 of cells, 48.6%, same layout as R10
      - r11_release.rst
+   * - R12, proof that the surviving control mutant changes no output
+     - equivalence of the mutated and the original RTL from reset, at the predictor
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - r12_mutant_proof.rst

@@ -1,8 +1,8 @@
-R8: proof of the surviving read-enable mutant
-=============================================
+R12: proof of the surviving read-enable mutant
+==============================================
 
-The sign-off output of run R7 lists three control mutants that the testbench
-did not catch (90, 91 and 92). This record covers mutant 92. It sets
+The sign-off mutants check of runs R7, R10 and R11 left one control mutant
+that the testbench does not catch, number 92 of the draw. It sets
 ``original_enable`` in ``rtl/drava_sequencer.v`` (line 304) to 1 instead of
 0 while ``core_reset`` is high, so the original bank is read during core
 reset and in the first clock after it. The patch is
@@ -66,6 +66,6 @@ enable. The kit's behavioural model makes it unknown instead, and under that
 model the mutant puts defined data where the original has unknown data,
 which the proof does not cover. Nor does it cover scan mode, since
 ``scan_en`` is held at 0, or glitches on clocks and resets. Undefined case
-defaults are 0 in both designs. The relation is written for this mutant, and
-mutants 90 and 91 are not covered. Since the mutant changes no output, no
-testbench run can catch it.
+defaults are 0 in both designs. The relation is written for this mutant
+alone. Since the mutant changes no output, no testbench run can catch it,
+and it stays a survivor in the sign-off count (19 of 20).
