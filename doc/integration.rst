@@ -459,7 +459,7 @@ Not checked
 * Every arc through an SRAM rests on its typical view, and the three SPEF
   files come from one set of extraction rules.
 * The sign-off drc check ran the deck on 83 of the die's 414 windows, not on
-  the whole die. With four more runs of other seeds on the same GDS, 206
+  the whole die. With eight more runs of other seeds on the same GDS, 246
   windows were checked, all clean. The run record "R10: sign-off of the
   closed layout" maps the windows covered.
 * The sign-off rtl check leaves 2 of 32,799 compare points

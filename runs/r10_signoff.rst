@@ -75,7 +75,7 @@ DRC windows
 
 The deck of the sign-off drc check runs on a draw of 83 of the die's 414
 windows (10 um, evenly cut), and the draw favours windows that hold more
-wires. Four more runs of the drc check alone, each with its own seed and
+wires. Eight more runs of the drc check alone, each with its own seed and
 output folder, judged the same GDS of R10. Every run passed, with no marker
 in a rule that stock blocks keep. ``make drc-windows`` read the windows of
 each run from its window files:
@@ -88,36 +88,42 @@ seed 3         83        54          137
 seed 2         83        35          172
 seed 7         83        18          190
 seed 11        83        16          206
+seed 28        83        16          222
+seed 17        83        11          233
+seed 21        83        7           240
+seed 19        83        6           246
 =============  ========  ==========  =======================
 
-So 206 of the 414 windows were checked, and 208 were not. The seeds were
-chosen from 14 draws on the R8 layout, whose windows were cut and read
-without running the deck, for the most new windows. The map below has north
-at the top and gives the first run that checked each window (0 for the
-default seed, then 1 to 4 in the order of the table) or a dot::
+So 246 of the 414 windows were checked, and 168 were not. Seeds 3, 2, 7 and
+11 were chosen from 14 draws on the R8 layout, and seeds 28, 17, 21 and 19
+from 14 more draws on the R10 layout, in each case for the most new windows.
+A draw's windows were cut and read without running the deck. The map below
+has north at the top and gives the first run that checked each window (0 for
+the default seed, then 1 to 8 in the order of the table) or a dot::
 
-    .....1.21...00.........
-    ...4.2..1.1..0.........
-    .10..1.44...0.......2..
-    .30..4......01.3.......
-    ....04..0...10..3...4..
-    .1...0......32....1....
-    .....2..2....0..31.....
-    .2...0..2...1...1144...
-    .1...0..2...33.3302....
-    ..2000..2110012.0023...
-    0000041.410..01020110..
-    .0000..0200210200.21...
+    ..8..1.217..00.........
+    ...4.276171.60.........
+    .10..1.44...055....72..
+    .30..4.85...01.3.......
+    .6..04.80...105.3...4..
+    .1...0......325.5.1.6..
+    .8...2..2....0..31.....
+    .2...0..25.715..1144...
+    .15..0..2...33.3302....
+    .62000..2110012.0023...
+    0000041.4105.01020110..
+    70000.802002102005218.5
     13201010022032000001...
-    0000100102.112021100..1
-    .10021..211.03.31003201
-    31101200102100101..000.
-    44.4...4203202110.24...
-    ..3.....1114..00.......
+    00001001025112021100..1
+    6100216.211603631003201
+    31101200102100101.60007
+    44.45.54203202110524...
+    ..3.....1114..006......
 
 Most windows left out lie over the SRAMs in the north half, where only M5 to
 M7 wires cross the macros, in the north-east keep-out, and along the die
-margin. Windows of the standard-cell area were drawn far more
-often, and each further seed added fewer new ones (18 and 16), so full
-coverage would take many more runs of about 23 minutes on three cores each.
-It was not reached, and the rest of the die was not checked by the deck.
+margin. Windows of the standard-cell area were drawn far more often. The
+last seeds added 6 to 16 new windows each, and the best of the ten other draws
+would have added 5, so full coverage would take many more runs of about 20
+minutes on three cores each. It was not reached, and the rest of the die was
+not checked by the deck.
