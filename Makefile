@@ -13,6 +13,25 @@ MODEL_FILES := $(wildcard tb/models/*.v)
 .PHONY: all test cases check-model check-cases sim bench ci-signoff flow-ci check-floorplan early signoff clean
 all: flow-reports
 
+# release 1.1 sources: the rtl and testbench of release 1.0 with the patches of eco/, applied to a copy
+ECO := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCE := $(ECO)/src
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_TB_FILES := $(addprefix $(ECO_SOURCE)/,$(TB_FILES))
+
+$(ECO_SOURCE)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --forward --batch --quiet -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_SOURCE)/patched ;
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/patched
+
 # reference model and the cases it writes
 cases:
 	$(PYTHON) model/make_cases.py
@@ -52,7 +71,7 @@ early: $(FLOW_BUILD)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(BUILD)/signoff/early
 
 # what continuous integration runs, step by step
-TEST_STEPS := check-model check-cases ci-signoff synth place flow-reports check-place check-floorplan equivalence \
+TEST_STEPS := check-model check-cases eco-source ci-signoff synth place flow-reports check-place check-floorplan equivalence \
 	early reset-x read-latency scan-shift check-targets
 test: $(TEST_STEPS)
 

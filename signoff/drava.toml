@@ -1,10 +1,10 @@
 include = "signoff/drava.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
 [files]
-synth = "build/flow/synth/drava.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/eco/synth/drava.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
 
 [[mode]]
 name = "func"
