@@ -3,7 +3,11 @@ set kit /opt/orfs/flow/platforms/asap7
 if {[info exists env(PLATFORM_DIR)]} {
     set kit $env(PLATFORM_DIR)
 }
-set build build/flow
+set build_root build
+if {[info exists env(BUILD)]} {
+    set build_root $env(BUILD)
+}
+set build $build_root/flow
 set netlist $build/synth/drava.v
 if {[info exists env(NETLIST)]} {
     set netlist $env(NETLIST)

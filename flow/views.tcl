@@ -6,10 +6,14 @@ if {[info exists env(VIEW_MODE)]} {
 }
 set corners [list $corner]
 source flow/corners.tcl
-read_db $build/final.odb
+set layout $build/final.odb
+if {[info exists env(VIEW_LAYOUT)]} {
+    set layout $env(VIEW_LAYOUT)
+}
+read_db $layout
 set_thread_count 4
 
-set views build/views
+set views $build_root/views
 set work $views/work
 file mkdir $work
 set corner_name [string tolower $corner]
