@@ -4,6 +4,7 @@ SIM := poppy
 EQUIV := eqcheck
 
 BUILD ?= build
+export BUILD
 FLOW_BUILD ?= $(BUILD)/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC ?= constraints/func.sdc
@@ -106,7 +107,8 @@ check-place: $(FLOW_BUILD)/4_place.odb flow/check_place.tcl
 	! grep -E '$(UNMATCHED_CONSTRAINT)' $(FLOW_BUILD)/logs/check_place.log
 .PHONY: check-place
 
-# hand-off views, each corner's and mode's timing model in a session of its own
+# hand-off views of the layout in LAYOUT_BUILD, each corner's and mode's timing model in a session of its own
+LAYOUT_BUILD ?= $(BUILD)/eco
 VIEWS := $(BUILD)/views
 VIEW_NAMES := ss tt ff
 SHIFT_VIEW_NAMES := ss ff
@@ -114,9 +116,9 @@ VIEW_FILES := $(VIEWS)/drava.lef $(VIEWS)/drava.gds $(VIEWS)/drava.v \
 	$(foreach name,$(VIEW_NAMES),$(VIEWS)/drava_$(name).lib $(VIEWS)/drava_$(name).spef $(VIEWS)/drava_$(name).sdc) \
 	$(foreach name,$(SHIFT_VIEW_NAMES),$(VIEWS)/drava_shift_$(name).lib $(VIEWS)/drava_shift_$(name).sdc)
 
-$(VIEWS)/drava_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl flow/corners.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
+$(VIEWS)/drava_%.lib: $(LAYOUT_BUILD)/final.odb flow/views.tcl flow/corners.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
 	mkdir -p $(VIEWS)/logs
-	VIEW_CORNER=$$(echo $* | tr a-z A-Z) $(PNR) -exit -log $(VIEWS)/logs/views_$*.log flow/views.tcl
+	VIEW_LAYOUT=$(LAYOUT_BUILD)/final.odb VIEW_CORNER=$$(echo $* | tr a-z A-Z) $(PNR) -exit -log $(VIEWS)/logs/views_$*.log flow/views.tcl
 
 $(VIEWS)/drava_%.spef $(VIEWS)/drava_%.sdc: $(VIEWS)/drava_%.lib ;
 $(VIEWS)/drava.lef: $(VIEWS)/drava_ss.lib ;
@@ -124,18 +126,18 @@ $(VIEWS)/drava.lef: $(VIEWS)/drava_ss.lib ;
 # shift mode, on the parasitics that the functional session of the corner wrote beside its model
 $(VIEWS)/drava_shift_%.lib: $(VIEWS)/drava_%.lib flow/views.tcl flow/corners.tcl $(FLOW_SETTINGS) $(SDC_SHIFT)
 	mkdir -p $(VIEWS)/logs
-	VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_MODE=shift $(PNR) -exit -log $(VIEWS)/logs/views_shift_$*.log flow/views.tcl
+	VIEW_LAYOUT=$(LAYOUT_BUILD)/final.odb VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_MODE=shift $(PNR) -exit -log $(VIEWS)/logs/views_shift_$*.log flow/views.tcl
 
 $(VIEWS)/drava_shift_%.sdc: $(VIEWS)/drava_shift_%.lib ;
 
-$(VIEWS)/drava.gds: $(FLOW_BUILD)/final.gds
+$(VIEWS)/drava.gds: $(LAYOUT_BUILD)/final.gds
 	cp $< $@
 
-$(VIEWS)/drava.v: $(FLOW_BUILD)/final.v
+$(VIEWS)/drava.v: $(LAYOUT_BUILD)/final.v
 	cp $< $@
 
 check-views: $(VIEW_FILES) scripts/check_views.py tests/view_constraints.sh
-	$(PYTHON) scripts/check_views.py --views $(VIEWS) --def $(FLOW_BUILD)/final.def --shift-corners $(SHIFT_VIEW_NAMES)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --def $(LAYOUT_BUILD)/final.def --shift-corners $(SHIFT_VIEW_NAMES)
 	PYTHON=$(PYTHON) sh tests/view_constraints.sh $(VIEWS) $(BUILD)/tests/views
 
 .PHONY: views check-views
