@@ -91,12 +91,16 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
 		> $(FLOW_BUILD)/logs/final_gds.log 2>&1 || (tail -5 $(FLOW_BUILD)/logs/final_gds.log; rm -f $@; false)
 	tail -1 $(FLOW_BUILD)/logs/final_gds.log
 
-# windows of the die that the sign-off drc runs in DRC_RUNS checked, their output folders in order
+# windows of the die that the sign-off drc runs in DRC_RUNS checked, their output folders in order,
+# and with DRC_DEF the windows that hold cells named like DRC_CELLS in that DEF
 DRC_RUNS ?= $(BUILD)/signoff/drava
 DIE_SIZE ?= 224.64 170.64
+DRC_DEF ?=
+DRC_CELLS ?= eco_* spare_*
 .PHONY: drc-windows
 drc-windows:
-	$(KLAYOUT) -zz -rd die="$(DIE_SIZE)" -rd runs="$(DRC_RUNS)" -r scripts/drc_windows.py
+	$(KLAYOUT) -zz -rd die="$(DIE_SIZE)" -rd runs="$(DRC_RUNS)" \
+		$(if $(DRC_DEF),-rd def_file=$(DRC_DEF) -rd cells="$(DRC_CELLS)") -r scripts/drc_windows.py
 
 # floorplan picture of the final layout for the readme, committed
 doc/layout.png: $(FLOW_BUILD)/final.def scripts/layout_picture.py

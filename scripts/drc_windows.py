@@ -1,6 +1,8 @@
+import fnmatch
 import glob
 import math
 import os
+import re
 
 import pya
 
@@ -56,3 +58,34 @@ order = {run: index for index, run in enumerate(runs.split())}
 for line in reversed(range(lines)):
     print("".join(str(order[covered[(column, line)]]) if (column, line) in covered else "." for column in range(columns)))
 print(f"drc windows: {len(covered)} of {columns * lines} windows checked")
+
+
+# windows that hold cells of the given name patterns in a placed DEF, and whether a run checked each
+def placed_cells(path, patterns):
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        raise RuntimeError(f"drc windows: no units or components in {path}")
+    scale = float(units.group(1))
+    cells = []
+    for found in re.finditer(r"^\s*- (\S+) \S+.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section.group(1), re.M):
+        name = found.group(1).replace("\\", "")
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            cells.append((name, int(found.group(2)) / scale, int(found.group(3)) / scale))
+    return cells
+
+
+if globals().get("def_file"):
+    patterns = cells.split()
+    held = {}
+    for name, x, y in placed_cells(def_file, patterns):
+        window = (min(int(x // pitch_x), columns - 1), min(int(y // pitch_y), lines - 1))
+        held.setdefault(window, []).append(name)
+    if not held:
+        raise RuntimeError(f"drc windows: no cell of {cells} in {def_file}")
+    missed = sorted(window for window in held if window not in covered)
+    for window in sorted(held):
+        where = f"checked by {covered[window]}" if window in covered else "not checked"
+        print(f"window {window[0]},{window[1]}: {len(held[window])} cells of {cells}, {where}")
+    print(f"drc windows: {len(held) - len(missed)} of {len(held)} windows with cells of {cells} checked")
