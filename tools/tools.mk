@@ -75,6 +75,18 @@ route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png
 
+# spare cells of the release 1.1 eco, on the patched layout or on another one named in SPARES_INPUT
+SPARES_INPUT ?= $(BUILD)/eco/1_patch.odb
+
+$(BUILD)/eco/2_spares.odb: $(SPARES_INPUT) flow/eco_spares.tcl $(FLOW_SETTINGS)
+	mkdir -p $(BUILD)/eco/logs
+	SPARES_INPUT=$(SPARES_INPUT) $(PNR) -exit -log $(BUILD)/eco/logs/2_spares.log flow/eco_spares.tcl
+
+$(BUILD)/eco/2_spares.def $(BUILD)/eco/reports/2_spares.txt: $(BUILD)/eco/2_spares.odb ;
+
+.PHONY: eco-spares
+eco-spares: $(BUILD)/eco/2_spares.odb
+
 # simulation, four-state, of the testbench on the rtl
 SIM_TOP ?= drava_tb
 SIM_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) --top $(SIM_TOP)
