@@ -587,6 +587,128 @@ figures and their run are in the repository's table of targets. The port budgets
 port paths must be clocked close to that mean (the sign-off bound for ASAP7 is
 5% of the period or 30 ps).
 
+Spare cells
+-----------
+
+Release 1.1 adds spare cells to the routed layout of release 1.0, so that a
+later fix can be made in the metal layers alone. They stand in groups of 15
+cells, spread over the core and denser beside the control logic. Every input
+of a group is tied low by the group's own ``TIELOx1``, the outputs are open,
+and every spare cell and tie net is marked dont_touch. The spares fill free
+sites, and no cell of the layout moves for them. The spread and distances
+below were measured by the spare stage in the run that the integration notes
+name for their table of spare groups.
+
+Count and mix
+~~~~~~~~~~~~~
+
+The spares are planned at about 1% of the 52,153 placed standard cells of
+release 1.0 (taps, fill and macros aside), which is 522 cells or 35 groups of
+15. The placement rule below gives 34 groups, 510 cells or 0.98%.
+
+================  =====  ================================================================
+Cell              Count  Use in a fix
+================  =====  ================================================================
+``INVx1``         2      inversion, the complement of a mux select, Q from the flop's QN
+``BUFx2``         1      delay for hold, splitting a load
+``BUFx4``         1      driving a net that the fix makes longer
+``NAND2x1``       2      AND and OR terms, and an inverter with one input on the TIEHI
+``NOR2x1``        2      the same terms in the other polarity
+``AOI21x1``       1      an AND-OR term in one stage, such as a register's enable
+``OAI21x1``       1      the OR-AND term
+``XOR2x1``        1      compare, parity, a counter bit, XNOR with an inverter
+``AO22x1``        1      2:1 mux, with an inverter on its select
+``SDFHx1``        1      a register
+``TIELOx1``       1      holds every input of the group low
+``TIEHIx1``       1      a high level for a fix, its output open until then
+================  =====  ================================================================
+
+The gates are RVT, like most of the logic. The flop is the LVT ``SDFHx1`` that
+every register of the block is, because the flow bars the RVT scan flops.
+ASAP7 has no mux cell, so ``AO22x1`` with one of the inverters takes its place.
+Every function is taken at x1, the smallest drive that synthesis may use
+(the flow bars the ``xp`` and ``x1p`` sizes), so the spares belong to the
+cells that synthesis and the repair steps already use.
+
+Placement
+~~~~~~~~~
+
+The core is cut into 27 um tiles, eight across and six high, from its
+lower-left corner. A tile whose centre lies on a row and outside the macro row
+gets a group at its centre. The macro row is the box of the nine macros with
+their 2 um halos, from (2.32, 79.888) to (156.508, 168.32) um, so it takes in
+the channels, whose rows are full of capture and address registers. The
+north-east keep-out has no rows. This gives 25 groups, 24 in the three tile
+rows south of the macro row and one east of it. Every site of such a tile lies
+within 27 um, in x plus y, of its centre.
+
+The control logic gets groups of its own. Its registers keep their module's
+name in the flat netlist, so the names locate the module. Each module gets one
+group for every 400 of its named cells or part of that, at the medians of equal
+slices of those cells taken in order of x. A median in the macro row would be
+moved 2 um south of it.
+
+=============================  ===========  ======
+Module                         Named cells  Groups
+=============================  ===========  ======
+``u_ahb``                      88           1
+``u_regs``                     989          3
+``u_builder``                  902          3
+``u_predictor.u_sequencer``    391          1
+``u_predictor.u_cost``         298          1
+=============================  ===========  ======
+
+The cells of a group are set at its centre and legalised into the nearest
+free sites with every other cell locked. ``XOR2x1`` and ``SDFHx1`` have pins on
+M2, which can touch a wire that the router laid over the gap they fill. Such a
+spare is legalised again away from that place until no spare touches a routed
+wire. A group then spreads up to 9 um from its centre.
+
+Clock of a spare flop
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare flop has CLK, D, SE and SI on the tie, so it never toggles. A fix
+clocks it from a leaf net of ``clk``, which the router can reach in metal. The
+flop of every group lies within 20 um, in x plus y, of a pin of a leaf net of
+``clk``. The ungated leaf nets (``clknet_leaf_N_clk``, 108 of them) reach the
+clock pin through buffers alone, so a flop on one of them is clocked in every
+cycle. Thirty groups lie within 20 um of such a net. The four groups over the
+filter lanes (``spare_g21`` to ``spare_g24``) lie 33 to 58 um from the nearest
+ungated leaf net and within 11 um of a leaf net of the lane clock gate
+(``clknet_leaf_N__011382_``), which clocks only while that gate is open, as the
+lane registers are. A fix in lane logic can use that net, and a fix elsewhere
+takes the flop of another group. The group near the AHB slave lies 1.3 um from
+a leaf net of ``hclk``. The integration notes list the nearest nets of every
+group.
+
+The fix moves CLK from the tie net to the leaf net, and the router adds one
+branch to the nearest pin of that net. SE and SI stay on the tie, so the flop
+loads D in both modes and stays outside the scan chains, like the two flops of
+the reset synchronizer, and the chains keep their lengths and inversions. To
+put it into a chain instead, the fix connects SE to the nearest scan enable
+net and links the flop between two flops of one chain. That chain then grows
+by one flop and changes its inversion, because ``SDFHx1`` has only QN. The
+flop's output is QN, which a spare inverter turns into Q where the fix needs
+it.
+
+Freeing an input
+~~~~~~~~~~~~~~~~
+
+A fix clears dont_touch on the spares it uses and on their group's tie net
+(``spare_gNN_low``), because the database refuses to reconnect a pin of a
+dont_touch cell (ODB-0370). It disconnects each input that it needs from the
+tie net and connects it to its new net, or, for a high level, to a new net
+from the group's ``TIEHIx1``. Inputs that it does not need stay on the tie. It
+destroys the wires of every net whose pins changed, routes them again by
+incremental global routing and detailed routing, and marks the spares
+dont_touch again. No cell moves, and the router lays signals on M2 to M7 only,
+so such a fix changes V1 and the layers above it. M1 and the layers below
+belong to the cells and rails and stay as they are.
+
+With the functional constraints, timing sees each spare flop as a register
+without a clock (``check_setup`` lists their 34 clock pins) and times no path
+through a spare.
+
 Verification
 ------------
 
@@ -644,7 +766,11 @@ and DRC and LVS. The project's own scripts cover the rest:
 * insertion delay and skew at every corner after clock tree synthesis,
 * the SLVT share and utilization,
 * the read latency from the c0 bank address register to the horizontal
-  filter output, measured on the RTL on data checked against a hand sum.
+  filter output, measured on the RTL on data checked against a hand sum,
+* in the spare stage, the mix of every group and the count of spares, a legal
+  placement in which no other cell moved or went, no spare in the macro row
+  or touching a routed wire, and every spare flop within 20 um of a leaf net
+  of ``clk``.
 
 The measured figures, each with the run that made it, are in the table of
 targets of the repository's readme and in the run records. Figures in this
