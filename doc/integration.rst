@@ -391,6 +391,88 @@ Chain                  Clock  Flops   Inversion
 The two flops of the reset synchronizer are the only flops outside the
 chains.
 
+Spare cells
+-----------
+
+Release 1.1 holds 510 spare cells in 34 groups, so that a later fix can be
+made in the metal layers alone. Each group has two ``INVx1``, a ``BUFx2`` and a
+``BUFx4``, two ``NAND2x1`` and two ``NOR2x1``, one each of ``AOI21x1``,
+``OAI21x1``, ``XOR2x1``, ``AO22x1`` (the 2:1 mux) and ``SDFHx1``, a ``TIELOx1``
+that holds every input of the group low, and a ``TIEHIx1`` with its output
+open. The specification's section on spare cells gives the plan. A spare is
+named after its group, cell and index (``spare_g07_nand2x1_1``), and the tie
+net of a group is ``spare_gNN_low``. The spares have no function and add no
+arc to the models. The netlist contains them, and flat timing of the netlist
+sees the 34 spare flops as registers without a clock. They are outside the
+scan chains.
+
+The table lists every group with the rule that placed it (a tile of 27 um by
+its column and row from the south-west corner, or the module that it serves),
+the centre of its cells in die coordinates, the farthest cell from that centre
+(spread) and the leaf clock nets nearest to its flop's clock pin. Spread and
+distances are in x plus y. An ungated
+``clk`` leaf net reaches the clock pin through buffers alone. A gated one lies
+below the lane clock gate (``_011382_``) or the builder clock gate
+(``_011383_``). The table is the report of the spare stage
+(``build/eco/reports/2_spares.txt``) from ``make eco-spares
+SPARES_INPUT=build/flow/final.odb`` at commit c8c5ef9, on the release 1.0
+layout before the functional patch. The stage on the patched layout writes
+the table of the delivered layout, which replaces this one, and its groups can
+stand a little apart from these where the patch takes free sites.
+
+=========  =======================  ======  ======  =====  ===========  ==================  =============  ========================  =============  ==================  =============
+Group      Rule                     x (um)  y (um)  Cells  Spread (um)  clk leaf net        Distance (um)  Gated clk leaf net        Distance (um)  hclk leaf net       Distance (um)
+=========  =======================  ======  ======  =====  ===========  ==================  =============  ========================  =============  ==================  =============
+spare_g00  tile 0 0                 17.78   17.99   15     0.9          clknet_leaf_16_clk  9.9            clknet_leaf_15__011383_   8.8            clknet_leaf_0_hclk  70.5
+spare_g01  tile 1 0                 44.85   17.56   15     1.7          clknet_leaf_55_clk  8.0            clknet_leaf_27__011383_   0.5            clknet_leaf_0_hclk  44.8
+spare_g02  tile 2 0                 71.64   17.83   15     1.5          clknet_leaf_42_clk  1.3            clknet_leaf_31__011383_   2.0            clknet_leaf_0_hclk  16.2
+spare_g03  tile 3 0                 99.00   17.95   15     1.4          clknet_leaf_32_clk  1.1            clknet_leaf_54__011382_   18.7           clknet_leaf_2_hclk  11.3
+spare_g04  tile 4 0                 125.77  17.86   15     2.4          clknet_leaf_66_clk  1.4            clknet_leaf_76__011382_   1.3            clknet_leaf_2_hclk  33.4
+spare_g05  tile 5 0                 152.73  17.65   15     2.7          clknet_leaf_57_clk  14.1           clknet_leaf_81__011382_   0.3            clknet_leaf_2_hclk  57.6
+spare_g06  tile 6 0                 179.83  18.06   15     3.3          clknet_leaf_58_clk  16.6           clknet_leaf_124__011382_  0.6            clknet_leaf_2_hclk  91.0
+spare_g07  tile 7 0                 206.78  17.99   15     0.9          clknet_leaf_59_clk  6.5            clknet_leaf_130__011382_  6.9            clknet_leaf_2_hclk  114.4
+spare_g08  tile 0 1                 18.24   45.19   15     1.3          clknet_leaf_20_clk  1.1            clknet_leaf_5__011383_    0.5            clknet_leaf_0_hclk  98.9
+spare_g09  tile 1 1                 44.72   44.92   15     1.9          clknet_leaf_55_clk  3.4            clknet_leaf_21__011383_   0.4            clknet_leaf_0_hclk  69.1
+spare_g10  tile 2 1                 71.91   44.94   15     1.8          clknet_leaf_56_clk  1.2            clknet_leaf_9__011382_    0.6            clknet_leaf_0_hclk  43.3
+spare_g11  tile 3 1                 98.78   44.95   15     1.0          clknet_leaf_41_clk  3.0            clknet_leaf_16__011382_   2.1            clknet_leaf_2_hclk  37.0
+spare_g12  tile 4 1                 125.79  44.95   15     1.5          clknet_leaf_78_clk  10.4           clknet_leaf_46__011382_   0.9            clknet_leaf_2_hclk  61.6
+spare_g13  tile 5 1                 152.88  44.92   15     1.7          clknet_leaf_57_clk  19.5           clknet_leaf_57__011382_   0.6            clknet_leaf_2_hclk  87.2
+spare_g14  tile 6 1                 179.65  45.03   15     1.6          clknet_leaf_58_clk  11.9           clknet_leaf_114__011382_  1.0            clknet_leaf_2_hclk  115.7
+spare_g15  tile 7 1                 206.78  44.99   15     0.9          clknet_leaf_62_clk  11.2           clknet_leaf_130__011382_  12.2           clknet_leaf_2_hclk  141.4
+spare_g16  tile 0 2                 18.27   72.06   15     8.8          clknet_leaf_3_clk   2.8            clknet_leaf_11__011383_   6.8            clknet_leaf_0_hclk  120.3
+spare_g17  tile 1 2                 44.69   71.97   15     3.5          clknet_leaf_25_clk  2.7            clknet_leaf_0__011382_    4.4            clknet_leaf_0_hclk  99.3
+spare_g18  tile 2 2                 71.82   71.94   15     0.9          clknet_leaf_52_clk  6.8            clknet_leaf_1__011382_    1.2            clknet_leaf_0_hclk  70.5
+spare_g19  tile 3 2                 98.78   72.08   15     1.7          clknet_leaf_41_clk  12.7           clknet_leaf_21__011382_   1.0            clknet_leaf_2_hclk  62.7
+spare_g20  tile 4 2                 125.69  71.83   15     3.6          clknet_leaf_41_clk  9.6            clknet_leaf_28__011382_   0.4            clknet_leaf_2_hclk  83.8
+spare_g21  tile 5 2                 152.39  71.78   15     8.0          clknet_leaf_65_clk  32.7           clknet_leaf_63__011382_   1.2            clknet_leaf_2_hclk  106.1
+spare_g22  tile 6 2                 179.92  72.14   15     2.6          clknet_leaf_58_clk  36.0           clknet_leaf_117__011382_  1.0            clknet_leaf_2_hclk  141.0
+spare_g23  tile 7 2                 206.78  71.99   15     0.9          clknet_leaf_62_clk  38.2           clknet_leaf_112__011382_  10.7           clknet_leaf_2_hclk  168.4
+spare_g24  tile 6 3                 179.33  99.19   15     3.5          clknet_leaf_87_clk  58.2           clknet_leaf_104__011382_  0.4            clknet_leaf_2_hclk  169.8
+spare_g25  u_ahb                    87.20   6.65    15     1.4          clknet_leaf_29_clk  3.9            clknet_leaf_31__011383_   15.6           clknet_leaf_1_hclk  1.3
+spare_g26  u_regs                   83.48   22.76   15     7.7          clknet_leaf_49_clk  0.6            clknet_leaf_31__011383_   9.4            clknet_leaf_1_hclk  8.1
+spare_g27  u_regs                   96.97   24.76   15     7.3          clknet_leaf_72_clk  0.6            clknet_leaf_54__011382_   20.1           clknet_leaf_2_hclk  13.9
+spare_g28  u_regs                   109.56  22.02   15     3.2          clknet_leaf_75_clk  0.6            clknet_leaf_54__011382_   12.0           clknet_leaf_2_hclk  22.6
+spare_g29  u_builder                18.78   49.44   15     1.3          clknet_leaf_11_clk  1.0            clknet_leaf_4__011383_    1.6            clknet_leaf_0_hclk  100.2
+spare_g30  u_builder                36.87   48.32   15     2.2          clknet_leaf_12_clk  5.0            clknet_leaf_0__011383_    0.3            clknet_leaf_0_hclk  80.7
+spare_g31  u_builder                59.02   37.48   15     1.5          clknet_leaf_55_clk  2.2            clknet_leaf_20__011383_   0.8            clknet_leaf_0_hclk  49.8
+spare_g32  u_predictor.u_sequencer  61.39   52.06   15     4.9          clknet_leaf_53_clk  1.6            clknet_leaf_23__011383_   0.6            clknet_leaf_0_hclk  60.1
+spare_g33  u_predictor.u_cost       207.30  27.46   15     4.7          clknet_leaf_62_clk  0.9            clknet_leaf_130__011382_  6.1            clknet_leaf_2_hclk  129.3
+=========  =======================  ======  ======  =====  ===========  ==================  =============  ========================  =============  ==================  =============
+
+A metal-only fix takes spares from a group near the logic that it changes. It
+clears their dont_touch and that of the group's tie net, moves the inputs
+that it uses from the tie net to their new nets, and leaves the rest on the
+tie. A high level comes from the group's ``TIEHIx1``. A spare flop is clocked
+from the ungated ``clk`` leaf net of its row in the table, which lies within
+20 um of it in every group but ``spare_g21`` to ``spare_g24``. Those four stand
+over the filter lanes, and a fix in lane logic clocks their flops from the
+gated net. SE and SI stay on the tie, so the flop stays out of the scan
+chains. The wires of the changed nets are routed again, and no cell moves, so
+the fix changes V1 and the metal layers above it only. The block's outline,
+pins and supply pins stay as they are unless the fix changes a port, and the
+encoder then takes new timing models, netlist, parasitics and GDS with the
+same LEF.
+
 Checks of the views
 -------------------
 
@@ -472,3 +554,5 @@ Not checked
   block's figures above assume its bumps at the listed positions.
 * The ``area`` of the models (16,685.7 um2 at SS) is the area of the block's
   cells, not of its outline, which only the LEF gives.
+* The table of spare groups comes from the release 1.0 layout. The spare stage
+  has not run on the patched layout.
