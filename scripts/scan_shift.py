@@ -24,6 +24,7 @@ PLAIN_FLOP = re.compile(r"(DFF|DHL|DLL)\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"(CKINV|INV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"ICG\w+_ASAP7_75t_\w+$")
+TIE_LOW = re.compile(r"TIELO\w+_ASAP7_75t_\w+$")
 
 
 def fail(text):
@@ -233,10 +234,16 @@ def main():
             if name in on_chain:
                 problems.append(f"{name} is on chains {on_chain[name]} and {index}")
             on_chain[name] = index
+    # spare flops hold scan enable low from a tie cell and stay off the chains
+    spare_flops = []
     for name in sorted(scan_flops - set(on_chain)):
-        if all(chain[0] is not None for chain in chains):
+        enable = aliases.get(instances[name][1].get("SE", ""), instances[name][1].get("SE", ""))
+        if enable in driver and TIE_LOW.match(driver[enable][1]):
+            spare_flops.append(name)
+        elif all(chain[0] is not None for chain in chains):
             problems.append(f"scan flop {name} is on no chain")
     print(f"scan-shift: {len(scan_flops)} scan flops, {len(plain_flops)} other flops: {' '.join(plain_flops)}")
+    print(f"scan-shift: {len(spare_flops)} spare flops with scan enable tied low, off the chains")
 
     cache = {}
     for index, (flops, parity, buffers) in enumerate(chains):
