@@ -404,7 +404,9 @@ named after its group, cell and index (``spare_g07_nand2x1_1``), and the tie
 net of a group is ``spare_gNN_low``. The spares have no function and add no
 arc to the models. The netlist contains them, and flat timing of the netlist
 sees the 34 spare flops as registers without a clock. They are outside the
-scan chains.
+scan chains, and the scan shift check (``make scan-shift``) lists them apart
+from the chains because a tie cell holds their scan enable low. Any other scan
+flop off the chains fails that check.
 
 The table lists every group with the rule that placed it (a tile of 27 um by
 its column and row from the south-west corner, or the module that it serves),

@@ -604,7 +604,8 @@ Count and mix
 
 The spares are planned at about 1% of the 52,153 placed standard cells of
 release 1.0 (taps, fill and macros aside), which is 522 cells or 35 groups of
-15. The placement rule below gives 34 groups, 510 cells or 0.98%.
+15. The placement rule below gives 34 groups, 510 cells or 0.98%. They take
+55 um2, which raises the utilization from 48.61% to 48.76%.
 
 ================  =====  ================================================================
 Cell              Count  Use in a fix
