@@ -682,8 +682,9 @@ takes the flop of another group. The group near the AHB slave lies 1.3 um from
 a leaf net of ``hclk``. The integration notes list the nearest nets of every
 group.
 
-The fix moves CLK from the tie net to the leaf net, and the router adds one
-branch to the nearest pin of that net. SE and SI stay on the tie, so the flop
+The fix moves CLK from the tie net to the leaf net, whose wires are then laid
+again with the new pin. That pin loads one leaf buffer, so the clock report is
+taken again on the fixed layout. SE and SI stay on the tie, so the flop
 loads D in both modes and stays outside the scan chains, like the two flops of
 the reset synchronizer, and the chains keep their lengths and inversions. To
 put it into a chain instead, the fix connects SE to the nearest scan enable
@@ -696,7 +697,7 @@ Freeing an input
 ~~~~~~~~~~~~~~~~
 
 A fix clears dont_touch on the spares it uses and on their group's tie net
-(``spare_gNN_low``), because the database refuses to reconnect a pin of a
+(``spare_gNN_low``), because the database refuses to disconnect a pin of a
 dont_touch cell (ODB-0370). It disconnects each input that it needs from the
 tie net and connects it to its new net, or, for a high level, to a new net
 from the group's ``TIEHIx1``. Inputs that it does not need stay on the tie. It
