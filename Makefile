@@ -128,6 +128,7 @@ TARGETS_LIMITS ?=
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan \
 		$(if $(SCAN_LOG),--scan-log $(SCAN_LOG)) --simulator '$(SCAN_SHIFT_SIM)'
+	sh tests/unscanned_flop.sh $(SCAN_NETLIST) $(CHECKS)/tests
 
 reset-x:
 	mkdir -p $(dir $(RESET_X_LOG))

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
 import os
 import re
@@ -190,6 +191,7 @@ def main():
     parser.add_argument("--scan-log", default="", help="log of the scan stage; 'none' to skip the comparison")
     parser.add_argument("--simulator", required=True, help="command that takes a file list and plusargs")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--keep-out", default="*u_reset_sync*", help="the only flops that may stay without scan")
     args = parser.parse_args()
 
     netlist = Path(args.netlist).resolve()
@@ -243,6 +245,9 @@ def main():
         elif all(chain[0] is not None for chain in chains):
             problems.append(f"scan flop {name} is on no chain")
     print(f"scan-shift: {len(scan_flops)} scan flops, {len(plain_flops)} other flops: {' '.join(plain_flops)}")
+    for name in plain_flops:
+        if not fnmatch.fnmatchcase(name, args.keep_out):
+            problems.append(f"flop {name} has no scan and stands outside every chain")
     print(f"scan-shift: {len(spare_flops)} spare flops with scan enable tied low, off the chains")
 
     cache = {}
