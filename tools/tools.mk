@@ -50,13 +50,50 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb flow/route.tcl
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_route.odb flow/eco.tcl
 	$(PNR_COMMAND) flow/eco.tcl
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.odb flow/final.tcl signoff/drava.toml signoff/drava.limits.toml
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.odb flow/final.tcl flow/final_steps.tcl signoff/drava.toml signoff/drava.limits.toml
 	$(PNR_COMMAND) flow/final.tcl
 
 $(FLOW_BUILD)/5_cts.def: $(FLOW_BUILD)/5_cts.odb ;
 $(FLOW_BUILD)/6_route.def: $(FLOW_BUILD)/6_route.odb ;
 $(FLOW_BUILD)/7_eco.def: $(FLOW_BUILD)/7_eco.odb ;
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.sdc: $(FLOW_BUILD)/final.odb ;
+
+# release 1.1, an eco on the routed layout of release 1.0, one stage a script, each from the database of the one before
+ECO ?= $(BUILD)/eco
+ECO_SETTINGS := flow/eco_settings.tcl flow/eco_start.tcl $(FLOW_SETTINGS)
+ECO_COMMAND = $(PNR) -exit -log $(ECO)/logs/$(notdir $(basename $@)).log
+
+# the eco starts only from the signed-off layout of release 1.0
+$(ECO)/start.ok: $(FLOW_BUILD)/final.def eco/start.sha256
+	sha256sum -c eco/start.sha256
+	mkdir -p $(ECO)/logs
+	touch $@
+
+$(ECO)/synth/drava.v: $(ECO)/src/patched $(SDC_FUNC) tools/synth.tcl
+	mkdir -p $(ECO)/synth $(ECO)/logs
+	$(SYNTH) tools/synth.tcl $(ECO)/synth $(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO)/logs/0_synth.log 2>&1
+
+$(ECO)/1_patch.odb: $(ECO)/start.ok $(FLOW_BUILD)/final.odb $(ECO)/synth/drava.v flow/eco_patch.tcl scripts/eco_patch.py \
+		$(ECO_SETTINGS)
+	$(ECO_COMMAND) flow/eco_patch.tcl
+
+$(ECO)/2_spares.odb: $(ECO)/1_patch.odb flow/eco_spares.tcl
+	$(ECO_COMMAND) flow/eco_spares.tcl
+
+$(ECO)/3_route.odb: $(ECO)/2_spares.odb flow/eco_route.tcl tools/hooks/eco_route.tcl flow/corners.tcl $(SDC_FUNC)
+	ECO_ROUTE_HOOK=tools/hooks/eco_route.tcl $(ECO_COMMAND) flow/eco_route.tcl
+
+$(ECO)/final.odb: $(ECO)/3_route.odb flow/eco_final.tcl flow/final_steps.tcl signoff/drava.toml signoff/drava.limits.toml
+	$(ECO_COMMAND) flow/eco_final.tcl
+
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final.sdc: $(ECO)/final.odb ;
+
+.PHONY: eco-start eco-synth eco-patch eco-spares eco-route
+eco-start: $(ECO)/start.ok
+eco-synth: $(ECO)/synth/drava.v
+eco-patch: $(ECO)/1_patch.odb
+eco-spares: $(ECO)/2_spares.odb
+eco-route: $(ECO)/3_route.odb
 
 # insertion delay and skew of clk at three corners, on the tree or, with CLOCK_LAYOUT, a later database
 CLOCK_LAYOUT ?= $(FLOW_BUILD)/5_cts.odb
