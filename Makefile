@@ -14,7 +14,6 @@ MODEL_FILES := $(wildcard tb/models/*.v)
 all: flow-reports
 
 # release 1.1 sources: the rtl and testbench of release 1.0 with the patches of eco/, applied to a copy
-ECO := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCE := $(ECO)/src
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
@@ -85,11 +84,20 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/a
 	$(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x34.lef
 GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
+# the same for the final layout of release 1.0 in $(FLOW_BUILD) and of its eco in $(ECO)
+%/final.gds: %/final.def flow/merge_gds.py
+	mkdir -p $*/logs
 	$(KLAYOUT) -zz -rd lyt=$(KIT)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
 		-rd allow_empty=fakeram -rd expected_macros=9 -rd def_file=$< -rd out=$@ -r flow/merge_gds.py \
-		> $(FLOW_BUILD)/logs/final_gds.log 2>&1 || (tail -5 $(FLOW_BUILD)/logs/final_gds.log; rm -f $@; false)
-	tail -1 $(FLOW_BUILD)/logs/final_gds.log
+		> $*/logs/final_gds.log 2>&1 || (tail -5 $*/logs/final_gds.log; rm -f $@; false)
+	tail -1 $*/logs/final_gds.log
+
+# what the eco changed against release 1.0, counted from the two final layouts
+$(ECO)/reports/changes.txt: $(FLOW_BUILD)/final.def $(ECO)/final.def scripts/eco_changes.py
+	$(PYTHON) scripts/eco_changes.py $(FLOW_BUILD)/final.def $(ECO)/final.def > $@
+
+.PHONY: eco-final
+eco-final: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/reports/changes.txt
 
 # windows of the die that the sign-off drc runs in DRC_RUNS checked, their output folders in order
 DRC_RUNS ?= $(BUILD)/signoff/drava
