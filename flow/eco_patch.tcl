@@ -212,8 +212,8 @@ hold_start_cells $block $eco LOCKED
 detailed_placement
 hold_start_cells $block $eco PLACED
 check_placement
-lassign [moved_start_cells $block $eco] moved removed
-if {[llength $moved] || $removed != [llength $swept]} {
+lassign [moved_start_cells $block $eco] moved resized removed
+if {[llength $moved] || [llength $resized] || $removed != [llength $swept]} {
     error "patch: [llength $moved] cells of release 1.0 moved, such as [lindex $moved 0], and $removed removed, of which [llength $swept] swept"
 }
 set distance 0.0

@@ -13,7 +13,7 @@ proc net_key {net} {
 }
 
 proc cell_key {inst} {
-    list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+    list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] [[$inst getMaster] getName]
 }
 
 proc write_start {block folder} {
@@ -65,17 +65,24 @@ proc hold_start_cells {block folder status} {
     }
 }
 
-# start cells that moved, and how many are gone
+# start cells that moved, that were resized, and how many are gone
 proc moved_start_cells {block folder} {
     set moved {}
+    set resized {}
     set removed 0
     dict for {name key} [read_start $folder/start_cells.txt] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             incr removed
-        } elseif {[cell_key $inst] ne $key} {
+            continue
+        }
+        set now [cell_key $inst]
+        if {[lrange $now 0 3] ne [lrange $key 0 3]} {
             lappend moved $name
         }
+        if {[lindex $now 4] ne [lindex $key 4]} {
+            lappend resized $name
+        }
     }
-    list $moved $removed
+    list $moved $resized $removed
 }
