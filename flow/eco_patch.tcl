@@ -413,8 +413,10 @@ while {[llength $free]} {
 # stitch each new flop ahead of the sink where its chain passes nearest
 for {set index 0} {$index < $chains} {incr index} {
     if {![info exists assigned($index)]} continue
+    set extra 0.0
     foreach flop $assigned($index) {
-        set at [lindex [cheapest $route($index) [centre $flop]] 1]
+        lassign [cheapest $route($index) [centre $flop]] detour at
+        set extra [expr {$extra + $detour}]
         set sink [lindex $stitched($index) $at]
         set net [$sink getNet]
         $sink disconnect
@@ -423,6 +425,7 @@ for {set index 0} {$index < $chains} {incr index} {
         set stitched($index) [chain_sinks $index]
         set route($index) [chain_places $index $stitched($index)]
     }
+    puts [format "patch: chain %d takes %d new flops for %.1f um more scan wire" $index [llength $assigned($index)] [expr {$extra / $dbu}]]
 }
 for {set index 0} {$index < $chains + $scan_chains_fabric} {incr index} {
     set flops [lmap sink [lrange [chain_sinks $index] 0 end-1] { $sink getInst }]
