@@ -8,9 +8,8 @@ set eco_prefix eco_
 # the read mux of the register block gains the two statistics counters (0x010 and 0x014), so every bit of the
 # response holding register has a new next-state function; no other register of release 1.0 changes
 set eco_changed_registers {u_regs.response_rdata*}
-# new gates in the fast flavour: synthesis chose flavours for an estimate of the layout, and the place stage's
-# repair, which met the clock in release 1.0, never sees the cones; at the slow corner the counters' carry and the
-# read mux missed by 120 ps and 70 ps in their synthesized flavours
+# new gates start in the fast flavour, since the place stage's repair, which met the clock in release 1.0, never
+# sees these cones; the route stage's repair may take them back to the slow one
 set eco_flavour L
 # new flops share a leaf of the clock tree with flops of their own module, at most this many on one leaf
 set eco_clock_loads_per_leaf 3
