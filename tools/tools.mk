@@ -78,8 +78,14 @@ $(ECO)/1_patch.odb: $(ECO)/start.ok $(FLOW_BUILD)/final.odb $(ECO)/synth/drava.v
 		$(ECO_SETTINGS)
 	$(ECO_COMMAND) flow/eco_patch.tcl
 
-$(ECO)/2_spares.odb: $(ECO)/1_patch.odb flow/eco_spares.tcl
-	$(ECO_COMMAND) flow/eco_spares.tcl
+# spare cells, on the patched layout or on another one named in SPARES_INPUT
+SPARES_INPUT ?= $(ECO)/1_patch.odb
+
+$(ECO)/2_spares.odb: $(SPARES_INPUT) flow/eco_spares.tcl $(ECO_SETTINGS)
+	mkdir -p $(ECO)/logs
+	SPARES_INPUT=$(SPARES_INPUT) $(ECO_COMMAND) flow/eco_spares.tcl
+
+$(ECO)/2_spares.def $(ECO)/reports/2_spares.txt: $(ECO)/2_spares.odb ;
 
 $(ECO)/3_route.odb: $(ECO)/2_spares.odb flow/eco_route.tcl tools/hooks/eco_route.tcl flow/corners.tcl $(SDC_FUNC)
 	ECO_ROUTE_HOOK=tools/hooks/eco_route.tcl $(ECO_COMMAND) flow/eco_route.tcl
@@ -112,18 +118,6 @@ cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png
-
-# spare cells of the release 1.1 eco, on the patched layout or on another one named in SPARES_INPUT
-SPARES_INPUT ?= $(BUILD)/eco/1_patch.odb
-
-$(BUILD)/eco/2_spares.odb: $(SPARES_INPUT) flow/eco_spares.tcl $(FLOW_SETTINGS)
-	mkdir -p $(BUILD)/eco/logs
-	SPARES_INPUT=$(SPARES_INPUT) $(PNR) -exit -log $(BUILD)/eco/logs/2_spares.log flow/eco_spares.tcl
-
-$(BUILD)/eco/2_spares.def $(BUILD)/eco/reports/2_spares.txt: $(BUILD)/eco/2_spares.odb ;
-
-.PHONY: eco-spares
-eco-spares: $(BUILD)/eco/2_spares.odb
 
 # simulation, four-state, of the testbench on the rtl
 SIM_TOP ?= drava_tb
