@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set eco build/eco
+set eco $build_root/eco
 set eco_reports $eco/reports
 
 # patch

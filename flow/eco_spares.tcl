@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/kit.tcl
-set eco build/eco
+set eco $build_root/eco
 set input $eco/1_patch.odb
 if {[info exists env(SPARES_INPUT)]} {
     set input $env(SPARES_INPUT)
