@@ -131,6 +131,11 @@ equivalence: $(FLOW_BUILD)/4_place.odb
 equivalence-final: $(FLOW_BUILD)/final.odb
 	sh tools/eqcheck/prove.sh $(FLOW_BUILD) final $(RTL_FILES)
 
+# the eco's final netlist against the 1.1 rtl
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO)/final.odb
+	sh tools/eqcheck/prove.sh $(ECO) final $(ECO_RTL_FILES)
+
 # a mutant of rtl/ against rtl/ from reset on, at the predictor
 MUTANT_PATCH ?= tests/mutants/sequencer_original_enable.patch
 .PHONY: mutant-proof
