@@ -147,21 +147,19 @@ reset-x:
 check-targets:
 	$(PYTHON) scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LIMITS)
 
-# sign-off of the routed design, then the project's own checks on it; every step runs, any failure fails
-# SIGNOFF_FLAGS=--release applies the release bars
+# sign-off of release 1.1, the eco on the routed layout of release 1.0, then the project's own checks on it
+# every step runs, any failure fails; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff: final
+ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-mutants views check-views
+signoff: eco-final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drava || status=1; \
-	$(MAKE) --no-print-directory equivalence || status=1; \
-	$(MAKE) --no-print-directory equivalence-final || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory check-views || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v SCAN_LOG=$(FLOW_BUILD)/logs/3_scan.log || status=1; \
-	$(MAKE) --no-print-directory reset-x || status=1; \
-	$(MAKE) --no-print-directory read-latency || status=1; \
-	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FLOW_BUILD)/final.def || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(FLOW_BUILD)/final.odb || status=1; \
+	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/final.v SCAN_LOG=$(ECO)/logs/1_patch.log || status=1; \
+	$(MAKE) --no-print-directory reset-x RTL_FILES="$(ECO_RTL_FILES)" RESET_X_LOG=$(ECO)/checks/reset_x.log || status=1; \
+	$(MAKE) --no-print-directory read-latency RTL_FILES="$(ECO_RTL_FILES)" LATENCY_LOG=$(ECO)/checks/read_latency.log || status=1; \
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(ECO)/final.def || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(ECO)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
