@@ -110,12 +110,13 @@ drc-windows:
 	$(KLAYOUT) -zz -rd die="$(DIE_SIZE)" -rd runs="$(DRC_RUNS)" \
 		$(if $(DRC_DEF),-rd def_file=$(DRC_DEF) -rd cells="$(DRC_CELLS)") -r scripts/drc_windows.py
 
-# floorplan picture of the final layout for the readme, committed
-doc/layout.png: $(FLOW_BUILD)/final.def scripts/layout_picture.py
-	mkdir -p $(FLOW_BUILD)/logs
-	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -r scripts/layout_picture.py \
-		> $(FLOW_BUILD)/logs/layout_png.log 2>&1 || (tail -5 $(FLOW_BUILD)/logs/layout_png.log; rm -f $@; false)
-	tail -1 $(FLOW_BUILD)/logs/layout_png.log
+# floorplan picture of the eco's final layout for the readme, committed, with the eco's cells and the spares marked
+LAYOUT_MARKS := eco cells and new registers=eco_*,u_regs.busy_cycles*,u_regs.conflict_cycles*,u_col_store.fetch*;spare cells=spare_*
+doc/layout.png: $(ECO)/final.def scripts/layout_picture.py
+	mkdir -p $(ECO)/logs
+	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="$(LAYOUT_MARKS)" -r scripts/layout_picture.py \
+		> $(ECO)/logs/layout_png.log 2>&1 || (tail -5 $(ECO)/logs/layout_png.log; rm -f $@; false)
+	tail -1 $(ECO)/logs/layout_png.log
 
 # picture of the routed layout before fill
 $(FLOW_BUILD)/reports/routed.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl

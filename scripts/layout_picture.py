@@ -336,6 +336,18 @@ def main():
         counts[label] += 1
         picture.box(layers[label], *box)
 
+    # cells marked by name, drawn larger over their unit's colour
+    mark_layers = []
+    for label, patterns, colour in MARKS:
+        layer = picture.layer(colour)
+        marked = [box for name, box in cells.items()
+                  if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
+        if not marked:
+            fail(f"no cell named like {' '.join(patterns)} to mark as {label}")
+        for x1, y1, x2, y2 in marked:
+            picture.box(layer, x1 - MARK_GROWTH, y1 - MARK_GROWTH, x2 + MARK_GROWTH, y2 + MARK_GROWTH)
+        mark_layers.append((layer, f"{label} ({len(marked):,})"))
+
     # macros and their labels
     macro_layers = {}
     for role in MACRO_ROLES:
@@ -420,6 +432,10 @@ def main():
     heading("cells by unit")
     for label, _ in groups:
         line(layers[label], f"{label} ({counts[label]:,})", text_height)
+    if mark_layers:
+        heading("marked cells")
+        for layer, string in mark_layers:
+            line(layer, string, text_height)
     heading("keep-outs")
     line(blockage_layer, "placement blockage", text_height)
     line(halo_layer, "macro halo (no rows)", text_height)
@@ -446,6 +462,16 @@ def main():
 def layer_span(names):
     return names[0] if len(names) == 1 else f"{names[0]}-{names[-1]}"
 
+
+# marks as "label=pattern,pattern;label=pattern", each label in the next colour
+MARK_COLOURS = ["#ffd700", "#ff00ff", "#00e5ff"]
+MARK_GROWTH = 0.8
+MARKS = []
+for index, item in enumerate(part for part in globals().get("marks", "").split(";") if part.strip()):
+    label, _, patterns = item.partition("=")
+    if not patterns.strip() or index >= len(MARK_COLOURS):
+        fail(f"mark not read: {item}")
+    MARKS.append((label.strip(), patterns.replace(",", " ").split(), MARK_COLOURS[index]))
 
 image_width = globals().get("image_width", "1200")
 main()
