@@ -2,6 +2,7 @@
 import argparse
 import random
 import sys
+from dataclasses import replace
 
 import drava_model as model
 from drava_model import COST_MAX, Job
@@ -229,6 +230,29 @@ def check_formats():
     check("cycles 64x64", model.filter_cycles(big, stores, model.Tables()), 40 * 8 * 71 + 5 * 64 * 15)
 
 
+def check_fetch():
+    row = [model.collocated_index(128 + 8 * k, 64) for k in range(8)]
+    check("fetch aligned row", model.group_fetch_cycles(row), 2)
+    shifted = [model.collocated_index(136 + 8 * k, 64) for k in range(8)]
+    check("fetch row across five entries", model.group_fetch_cycles(shifted), 3)
+    check("fetch one entry", model.group_fetch_cycles([model.collocated_index(200, 200)] * 4), 1)
+    check("fetch four banks", model.group_fetch_cycles([0, 1, 32, 33]), 1)
+    check("fetch one bank", model.group_fetch_cycles([0, 2, 64, 66, 4, 0]), 5)
+
+    # lanes take subblocks in raster order, eight to a group
+    groups = model.fetch_groups(plain_job(width=16, height=64, col_x=96, col_y=32), 0)
+    check("fetch groups of a 16x64 cu", [len(entries) for entries in groups], [8, 8])
+    check("fetch group rows", groups[1][:2], [model.collocated_index(96, 64), model.collocated_index(104, 64)])
+
+    # 64x8: shifts 0, 1 and 3 cost one cycle a fetch, 2 and 4 two
+    stores = flat_stores(100, 90, entry=(1, 0, 0))
+    tables = tables_with(col_dist=(4, 4, 4), recip={4: 2048})
+    job = plain_job(width=64, height=8, tile_x=30, tile_y=30, col_x=128, col_y=64, mv0_valid=False, mv1_valid=False)
+    check("conflicts, both passes", model.conflict_cycles(job, stores, tables), 14)
+    check("conflicts, pre-pass only", model.conflict_cycles(replace(job, tile_x=-30), stores, tables), 7)
+    check("conflicts, shifts 2 and 3 absent", model.conflict_cycles(replace(job, col_x=448, col_y=0), stores, tables), 8)
+
+
 def check_case_files(directory):
     from make_cases import CASE_NAMES
     for name in CASE_NAMES:
@@ -239,6 +263,16 @@ def check_case_files(directory):
             continue
         results = model.run_case(table_writes, stores, job_words)
         check(f"case {name} results", [model.pack_result(result) for result in results], result_words)
+        tables = model.Tables()
+        for address, data in table_writes:
+            tables.write(address, data)
+        try:
+            conflicts = model.read_stats(directory, name)
+        except OSError as error:
+            check(f"case {name} stats readable", str(error), "")
+            continue
+        check(f"case {name} conflict cycles",
+              [model.conflict_cycles(model.decode_job(word), stores, tables) for word in job_words], conflicts)
 
 
 def main():
@@ -252,6 +286,7 @@ def main():
     check_bits_cost_tie()
     check_tile_limits()
     check_formats()
+    check_fetch()
     if arguments.cases:
         check_case_files(arguments.cases)
 

@@ -560,7 +560,7 @@ def main():
     cases = build_cases()
     assert tuple(case.name for case in cases) == CASE_NAMES
 
-    print(f"{'case':10} {'jobs':>4} {'cyc8':>7} {'cyc4':>7}  sample results (umve index/cost, temporal index/cost)")
+    print(f"{'case':10} {'jobs':>4} {'cyc8':>7} {'cyc4':>7} {'confl':>5}  sample results (umve index/cost, temporal index/cost)")
     grand = {8: 0, 4: 0}
     for case in cases:
         tables = tables_of(case.table_writes)
@@ -573,16 +573,19 @@ def main():
         assert [model.pack_result(result) for result in leftover] == result_words, case.name
 
         model.write_case(arguments.out, case.name, case.table_writes, case.stores, job_words, result_words)
+        conflicts = [model.conflict_cycles(job, case.stores, tables) for job in case.jobs]
+        model.write_stats(arguments.out, case.name, conflicts)
 
         cycles = {lanes: [model.filter_cycles(job, case.stores, tables, lanes) for job in case.jobs]
                   for lanes in (8, 4)}
         for lanes in (8, 4):
             grand[lanes] += sum(cycles[lanes])
         samples = "; ".join(describe(result) for result in results[:3])
-        print(f"{case.name:10} {len(case.jobs):4} {sum(cycles[8]):7} {sum(cycles[4]):7}  {samples}")
+        print(f"{case.name:10} {len(case.jobs):4} {sum(cycles[8]):7} {sum(cycles[4]):7} {sum(conflicts):5}  {samples}")
         if arguments.verbose:
-            for job, result, count in zip(case.jobs, results, cycles[8]):
-                print(f"    tag {job.tag:2} {job.width:2}x{job.height:<2} cycles {count:5}  {describe(result)}")
+            for job, result, count, conflict in zip(case.jobs, results, cycles[8], conflicts):
+                print(f"    tag {job.tag:2} {job.width:2}x{job.height:<2} cycles {count:5} conflicts {conflict:3}  "
+                      f"{describe(result)}")
     print(f"{'total':10} {'':4} {grand[8]:7} {grand[4]:7}")
     return 0
 
