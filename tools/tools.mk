@@ -79,6 +79,9 @@ final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/rou
 SIM_TOP ?= drava_tb
 SIM_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) --top $(SIM_TOP)
 
+# simulation of a copy of the release 1.1 sources, the copy's folder as the argument
+ECO_SIM_RUN = $(SIM) sim $(MODEL_FILES) $(addprefix $(1)/,$(RTL_FILES) $(TB_FILES)) --top $(SIM_TOP)
+
 # equivalence of the placed and the final netlist with the rtl
 .PHONY: equivalence equivalence-final
 equivalence: $(FLOW_BUILD)/4_place.odb
