@@ -32,6 +32,37 @@ $(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_SOURCE)/patched ;
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/patched
 
+# own mutants of the statistics, each to be caught by a run below, and the copy without them passing both
+ECO_MUTANTS := $(sort $(wildcard tests/mutants/stats_*.patch))
+ECO_MUTANT_TESTS := workload conflicts
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SOURCE)/patched
+	rm -rf $(ECO)/mutants
+	mkdir -p $(ECO)/mutants/unmutated
+	for test in $(ECO_MUTANT_TESTS); do \
+		$(call ECO_SIM_RUN,$(ECO_SOURCE)) +test=$$test > $(ECO)/mutants/unmutated/$$test.log 2>&1; \
+		tail -1 $(ECO)/mutants/unmutated/$$test.log | grep -qx 'BENCH PASS' || { echo "unmutated: $$test fails"; exit 1; }; \
+	done
+	echo "unmutated: $(ECO_MUTANT_TESTS) pass"
+	for patch in $(ECO_MUTANTS); do \
+		name=$$(basename $$patch .patch); \
+		copy=$(ECO)/mutants/$$name; \
+		mkdir -p $$copy; \
+		cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $$copy/; \
+		patch -p1 --forward --batch --quiet -d $$copy < $$patch || exit 1; \
+		if diff -rq $(ECO_SOURCE)/rtl $$copy/rtl > /dev/null; then echo "$$name: changes nothing"; exit 1; fi; \
+		caught=""; \
+		for test in $(ECO_MUTANT_TESTS); do \
+			$(call ECO_SIM_RUN,$$copy) +test=$$test > $$copy/$$test.log 2>&1; \
+			last=$$(tail -1 $$copy/$$test.log); \
+			if [ "$$last" = "BENCH FAIL" ]; then caught="$$caught $$test"; \
+			elif [ "$$last" != "BENCH PASS" ]; then echo "$$name: $$test did not finish"; exit 1; fi; \
+		done; \
+		if [ -z "$$caught" ]; then echo "$$name: not caught"; exit 1; fi; \
+		echo "$$name: caught by$$caught"; \
+	done
+
 # reference model and the cases it writes
 cases:
 	$(PYTHON) model/make_cases.py
