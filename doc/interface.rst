@@ -460,28 +460,80 @@ address are ignored. Reserved bits read 0 and ignore writes. Every register
 belongs to the core domain, so a core reset clears it and a fabric reset keeps
 it.
 
-==============  ===========  ======  =======  ====================================
-Offset          Name         Access  Reset    Fields
-==============  ===========  ======  =======  ====================================
-0x000           STATUS       RO      0        [0] BUSY, an accepted job has no
-                                              result in the result queue yet
-0x004           JOB_COUNT    RO      0        [31:0] results that entered the
-                                              result queue since core reset,
-                                              wrapping
-0x008           LAMBDA       RW      0        [15:0] lambda, unsigned 12.4
-0x00C           COL_DIST     RW      0        [5:0] distance of ref 1,
-                                              [13:8] ref 2, [21:16] ref 3
-0x100           RECIP[0]     RO      0        reads 0
-0x100 + 4d      RECIP[d]     RW      0        [13:0] reciprocal for distance
-                                              d = 1 to 63, used as written
-                                              (software loads
-                                              floor(2^13 / d))
-other           unmapped     RO      0        reads 0
-==============  ===========  ======  =======  ====================================
+==============  ===============  ======  =======  ====================================
+Offset          Name             Access  Reset    Fields
+==============  ===============  ======  =======  ====================================
+0x000           STATUS           RO      0        [0] BUSY, an accepted job has no
+                                                  result in the result queue yet
+0x004           JOB_COUNT        RO      0        [31:0] results that entered the
+                                                  result queue since core reset,
+                                                  wrapping
+0x008           LAMBDA           RW      0        [15:0] lambda, unsigned 12.4
+0x00C           COL_DIST         RW      0        [5:0] distance of ref 1,
+                                                  [13:8] ref 2, [21:16] ref 3
+0x010           BUSY_CYCLES      RO      0        [31:0] ``clk`` cycles in which
+                                                  STATUS.BUSY was 1 since core
+                                                  reset, wrapping
+0x014           CONFLICT_CYCLES  RO      0        [31:0] collocated fetch cycles
+                                                  lost to bank conflicts since
+                                                  core reset, wrapping
+0x100           RECIP[0]         RO      0        reads 0
+0x100 + 4d      RECIP[d]         RW      0        [13:0] reciprocal for distance
+                                                  d = 1 to 63, used as written
+                                                  (software loads
+                                                  floor(2^13 / d))
+other           unmapped         RO      0        reads 0
+==============  ===============  ======  =======  ====================================
 
 A job captures LAMBDA and COL_DIST when it is accepted. RECIP is not
 captured. It cannot change while any accepted job is unfinished, because the
 block refuses RECIP writes while STATUS.BUSY is 1.
+
+Statistics
+~~~~~~~~~~
+
+The two statistics registers let the encoder's firmware balance the candidate
+load between its two cores. Both count at the rising edges of ``clk`` and
+wrap from 2^32 - 1 to 0. In the rules below, cycle n is the ``clk`` period
+that ends at edge n + 1, and a register access executes in one cycle of the
+core, at some point between its address phase and its response.
+
+STATUS.BUSY rises in the cycle after the edge at which a job is accepted while
+every earlier job has its result in the result queue, and falls in the cycle
+after the edge at which a result enters the queue and leaves no accepted job
+without one. BUSY_CYCLES counts the cycles in which STATUS.BUSY is 1, so a
+busy interval from the acceptance at edge a to the result's entry at edge e
+adds e - a. With ``res_ready`` high at every edge, each result is on
+``res_valid`` for exactly the one cycle after the edge at which it entered the
+queue, so every interval can be counted at the ports.
+
+CONFLICT_CYCLES counts the fetch cycles that collocated bank conflicts cost,
+whether or not the scaler hides them. For each group of subblock lanes that
+the fetch presents to the crossbar, the cycles after the group's first fetch
+cycle count. The groups, and the number of fetch cycles of each, follow from
+the entry indices of the temporal candidates as given in the specification's
+section on the collocated fetch. The pre-pass and the main pass both fetch,
+so a temporal candidate that is present and in the tile counts its conflict
+cycles twice, and one that is present but leaves the tile counts them once.
+
+A read executed in cycle n returns the following.
+
+===============  =================================================================
+Register         Value
+===============  =================================================================
+BUSY_CYCLES      the busy cycles up to cycle n - 1. When cycle n is the first
+                 busy cycle of a job the read does not count it, and when it is
+                 the last (the result enters the queue at the edge that ends it)
+                 the read counts every busy cycle of the job but that one.
+CONFLICT_CYCLES  the conflict cycles up to cycle n - 2, since the count follows
+                 a conflict cycle by two edges. The fetch of a job ends many
+                 cycles before its result, so once the result is on
+                 ``res_valid`` every conflict cycle of the job is counted.
+===============  =================================================================
+
+A read while no job is open returns the totals, exactly. A write to either
+register ends OKAY and changes nothing. A core reset clears both, and a fabric
+reset keeps them.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -559,9 +611,12 @@ follows. "Free" means that either order can occur and both are correct.
        which it executes a register access, so a write and a job acceptance
        never fall in one cycle, and a RECIP write executed after a job's
        acceptance ends with ERROR.
-   * - A STATUS or JOB_COUNT read and a job event
+   * - A STATUS, JOB_COUNT, BUSY_CYCLES or CONFLICT_CYCLES read and a job
+       event
      - The value is sampled when the core executes the read, at some cycle
        between the address phase and the response (free within that window).
+       BUSY_CYCLES and CONFLICT_CYCLES then hold the counts given under
+       Statistics.
    * - A read after a write to one register
      - The read returns the written value.
    * - ``res_ready`` low

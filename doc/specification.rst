@@ -112,6 +112,25 @@ subblocks spans 64 samples, so it touches at most three addresses of one bank
 and needs at most three fetch cycles against eight scaler cycles. Bank
 conflicts therefore stay hidden behind the scaler.
 
+The lanes take the subblocks of a temporal candidate in raster order, eight at
+a time. Group g holds subblocks 8g to 8g + 7, so a group of a CU narrower than
+64 samples spans several subblock rows, and a CU of fewer than eight subblocks
+uses only that many lanes. Both passes fetch every group of every candidate
+that they walk, the pre-pass every present candidate and the main pass every
+candidate in the tile.
+
+In each cycle a bank serves the address of the lowest pending lane that asks
+it, together with every pending lane that asks it for that address. A group
+therefore takes as many fetch cycles as the largest number of distinct
+addresses that its lanes ask of one bank, and every fetch cycle of a group
+after its first is a conflict cycle, whether the scaler hides it or not. In
+``drava_col_store`` the flag ``fetching`` holds whether a lane was pending in
+the last clock, and ``fetch_conflict`` is registered from ``fetching`` and a
+lane pending now. A group is loaded only after the one before has been handed
+on, three clocks after its last fetch cycle at the earliest, so two pending
+clocks in a row always belong to one group, and ``fetch_conflict`` is 1 in
+the clock after each conflict cycle.
+
 Interpolation
 ~~~~~~~~~~~~~
 
@@ -195,6 +214,28 @@ before the fill adds about 2 more (estimate), so the sustained figure is
 expected near 2,160. The margin of 160 cycles a CU is 2,560 cycles a CTU, so
 the original fill may arrive at one beat every 9 cycles on average before the
 limit is reached.
+
+Statistics registers
+~~~~~~~~~~~~~~~~~~~~
+
+Two read-only counters in the register file give the encoder's firmware the
+load of the block. Each is a 32-bit register that wraps, is cleared by
+``core_reset`` and adds 1 at every ``clk`` edge at which its flag is 1. The
+read multiplexer loads it into the read-data holding register in the execute
+cycle of a read, like STATUS. The counters include a busy cycle one edge
+after it and a conflict cycle two edges after it. The interface
+specification gives what a read returns.
+
+===============  ======  =============================  ==================================
+Register         Offset  Counter                        Flag
+===============  ======  =============================  ==================================
+BUSY_CYCLES      0x010   ``u_regs.busy_cycles``         ``u_regs.busy``, that is
+                                                        ``jobs_open`` not 0 (STATUS.BUSY)
+CONFLICT_CYCLES  0x014   ``u_regs.conflict_cycles``     ``u_col_store.fetch_conflict``
+===============  ======  =============================  ==================================
+
+The layout ECO of release 1.1 finds these registers and the two flags of
+``drava_col_store`` by their names.
 
 Clocks, resets and test
 -----------------------
@@ -591,7 +632,8 @@ Verification
 ------------
 
 The specification and a bit-exact reference model come before the RTL. The
-model writes stimulus and expected results into ``tests/cases``. The
+model writes stimulus and expected results into ``tests/cases``, and the
+conflict cycles of each job beside them. The
 self-checking testbench was written from the interface specification,
 separately from the RTL. It drives the ports and compares every
 result bit for bit. Its runs are selected by ``+test=NAME``.
@@ -599,11 +641,15 @@ result bit for bit. Its runs are selected by ``+test=NAME``.
 =============  =====================================================================
 Run            Checks
 =============  =====================================================================
-workload       two CTUs of sixteen 16x16 jobs with the second CTU's fills, and the
-               cycle figure ``FIGURE cu_cycles``
+workload       two CTUs of sixteen 16x16 jobs with the second CTU's fills, the
+               cycle figure ``FIGURE cu_cycles``, and at the end BUSY_CYCLES
+               and CONFLICT_CYCLES, exactly
 random         random CU sizes, positions and MVs with gaps on every valid
 backpressure   random back-pressure on ``res_ready`` and gaps on every fill valid
-conflicts      collocated bank conflicts in the fetch crossbar
+conflicts      collocated bank conflicts in the fetch crossbar, BUSY_CYCLES and
+               CONFLICT_CYCLES read while the jobs run, each within its values
+               at the address phase and at the response, then exactly at the
+               end, and writes to both
 outoftile      candidates out of the tile, a temporal candidate whose last
                subblock alone leaves it, a job with every candidate out, and
                footprints exactly on every tile edge (case ``edges``), under a
@@ -612,11 +658,13 @@ fills          original beats beyond the queue's depth during a job, and a
                steady collocated fill while jobs wait to start
 frac40         fractional horizontal MVs at tile column 40, and back-to-back
                jobs of different sizes
-tables         register reset values and read-back, RECIP write while busy,
+tables         register reset values (the statistics too) and read-back, writes
+               to the read-only registers, RECIP write while busy,
                LAMBDA and COL_DIST writes during a job, non-word sizes and
                unmapped offsets
 core_reset     ``rst_n`` between edges with valids high, core reset in
-               mid-traffic, AHB access during core reset, a short core reset
+               mid-traffic with every register cleared after it (the
+               statistics too), AHB access during core reset, a short core reset
                with a request pending, a window beat at the reset edge, a job
                in the first cycle after reset, ``rst_n`` swept over the ``hclk``
                phase before an address phase, also in the first ``hclk`` cycle
@@ -646,6 +694,24 @@ and DRC and LVS. The project's own scripts cover the rest:
 * the read latency from the c0 bank address register to the horizontal
   filter output, measured on the RTL on data checked against a hand sum.
 
+The testbench compares BUSY_CYCLES exactly only where the interface
+specification makes it known at the ports, once every result is taken with
+``res_ready`` high at every edge, and it compares CONFLICT_CYCLES with the sum
+of the model's figures over the jobs accepted.
+
 The measured figures, each with the run that made it, are in the table of
 targets of the repository's readme and in the run records. Figures in this
 document that are not limits or measurements are marked as estimates.
+
+Change record
+-------------
+
+Release 1.0 froze the RTL. Release 1.1 opens it for one request of the
+encoder's firmware, which asks each Drava instance for the cycles in which it
+was busy and for the cycles that collocated bank conflicts cost the fetch, to
+balance the candidate load between the two encoder cores. Release 1.1 adds the
+read-only registers BUSY_CYCLES and CONFLICT_CYCLES for it, as a functional
+ECO on the routed database of release 1.0. Nothing else in the RTL changes.
+The change is kept as a patch of the release 1.0 RTL and testbench, applied to
+a copy, and the equivalence checker compares the copy with release 1.0 at
+every output of the block.
