@@ -32,18 +32,7 @@ for design in original mutant; do
     fi
 done
 
-liberty=""
-lib_flags=""
-for vt in RVT LVT; do
-    for file in INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz \
-                OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
-        liberty="$liberty $libs/asap7sc7p5t_$file"
-    done
-done
-liberty="$liberty $libs/fakeram_256x128.lib $libs/fakeram7_256x34.lib"
-for file in $liberty; do
-    lib_flags="$lib_flags --lib $file"
-done
+. "$tools/liberty.sh"
 boxes="--blackbox drava_hfilter --blackbox drava_vfilter --blackbox drava_shuffle --blackbox drava_cost"
 renames=$(python3 "$tools/mutant_hints.py" renames)
 
@@ -64,7 +53,6 @@ for design in original mutant; do
 done
 python3 "$tools/mutant_hints.py" hints "$work/in/hints/hints.lec"
 
-quoted=$(for file in $liberty; do printf "'%s', " "$file"; done | sed 's/, $//')
 sed "s|@LIBERTY@|$quoted|" "$tools/mutant_job.yaml.in" > "$work/job.yaml"
 
 cd "$work"

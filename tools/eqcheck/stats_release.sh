@@ -49,18 +49,7 @@ for file in $(cd "$work/release/rtl" && ls *.v) $(cd "$work/eco/rtl" && ls *.v);
     fi
 done
 
-liberty=""
-lib_flags=""
-for vt in RVT LVT; do
-    for file in INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz AO_${vt}_SS_nldm_211120.lib.gz \
-                OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib; do
-        liberty="$liberty $libs/asap7sc7p5t_$file"
-    done
-done
-liberty="$liberty $libs/fakeram_256x128.lib $libs/fakeram7_256x34.lib"
-for file in $liberty; do
-    lib_flags="$lib_flags --lib $file"
-done
+. "$tools/liberty.sh"
 boxes="--blackbox drava_predictor --blackbox drava_builder --blackbox drava_scaler"
 
 # both designs read alike and lowered to gates
@@ -75,7 +64,6 @@ for design in release eco; do
     cp "$work/${design}_words.v.boxes" "$work/in/$design.v.boxes"
 done
 
-quoted=$(for file in $liberty; do printf "'%s', " "$file"; done | sed 's/, $//')
 sed "s|@LIBERTY@|$quoted|" "$tools/stats_job.yaml.in" > "$work/job.yaml"
 
 cd "$work"
