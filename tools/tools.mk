@@ -80,7 +80,8 @@ SIM_TOP ?= drava_tb
 SIM_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) --top $(SIM_TOP)
 
 # simulation of a copy of the release 1.1 sources, the copy's folder as the argument
-ECO_SIM_RUN = $(SIM) sim $(MODEL_FILES) $(addprefix $(1)/,$(RTL_FILES) $(TB_FILES)) --top $(SIM_TOP)
+# registers start at 0, as in the sign-off bench, so that a lost reset shows only where a run checks a reset
+ECO_SIM_RUN = $(SIM) sim --x-initial 0 $(MODEL_FILES) $(addprefix $(1)/,$(RTL_FILES) $(TB_FILES)) --top $(SIM_TOP)
 
 # equivalence of the placed and the final netlist with the rtl
 .PHONY: equivalence equivalence-final
