@@ -172,7 +172,7 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
      endtask
  
      task automatic test_random();
-@@ -988,8 +1094,21 @@
+@@ -988,8 +1094,32 @@
          u_col_source.gap_percent = 50;
          u_org_source.gap_percent = 50;
          push_same_fills(96, 24, 96);
@@ -192,10 +192,21 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
 +        ahb_write(REG_BUSY_CYCLES, 32'hffff_ffff, AHB_OKAY, "BUSY_CYCLES");
 +        ahb_write(REG_CONFLICT_CYCLES, 32'h0, AHB_OKAY, "CONFLICT_CYCLES");
 +        check_statistics("after writes to them");
++
++        // cleared by a core reset
++        @(posedge clk);
++        #(drive_ns);
++        rst_n = 1'b0;
++        repeat (4) @(posedge clk);
++        #(drive_ns);
++        rst_n = 1'b1;
++        wait_ready_after_reset("statistics");
++        wait_core_visible("statistics");
++        check_statistics("after a core reset");
      endtask
  
      task automatic test_outoftile();
-@@ -1138,6 +1257,8 @@
+@@ -1138,6 +1268,8 @@
          ahb_read_check(REG_JOB_COUNT, 32'h0, "JOB_COUNT after reset");
          ahb_read_check(REG_LAMBDA, 32'h0, "LAMBDA after reset");
          ahb_read_check(REG_COL_DIST, 32'h0, "COL_DIST after reset");
@@ -204,7 +215,7 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
          for (int d = 0; d < 64; d++) begin
              ahb_read_check(REG_RECIP + 12'(4 * d), 32'h0, $sformatf("RECIP[%0d] after reset", d));
          end
-@@ -1165,7 +1286,7 @@
+@@ -1165,7 +1297,7 @@
          // unmapped offsets
          for (int i = 0; i < 7; i++) begin
              logic [11:0] address;
@@ -213,7 +224,7 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
                        (i == 4) ? 12'h400 : (i == 5) ? 12'h800 : 12'hffc;
              ahb_write(address, 32'hffff_ffff, AHB_OKAY, "unmapped write");
              ahb_read_check(address, 32'h0, "unmapped read");
-@@ -1176,8 +1297,12 @@
+@@ -1176,8 +1308,12 @@
          ahb_run(1, 1'b0);
          ahb_setup(0, 1'b1, REG_JOB_COUNT, 32'h0000_1234, 3'd2, HTRANS_NONSEQ);
          ahb_run(1, 1'b0);
@@ -226,7 +237,7 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
  
          // non-word transfers
          ahb_expect_error(1'b1, REG_LAMBDA, 32'h0000_0101, 3'd0, "byte write");
-@@ -1350,6 +1475,8 @@
+@@ -1350,6 +1486,8 @@
          wait_core_visible("after the mid-traffic reset");
          ahb_read_check(REG_STATUS, 32'h0, "STATUS after core reset");
          ahb_read_check(REG_JOB_COUNT, 32'h0, "JOB_COUNT after core reset");
