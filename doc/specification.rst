@@ -649,7 +649,7 @@ backpressure   random back-pressure on ``res_ready`` and gaps on every fill vali
 conflicts      collocated bank conflicts in the fetch crossbar, BUSY_CYCLES and
                CONFLICT_CYCLES read while the jobs run, each within its values
                at the address phase and at the response, then exactly at the
-               end, and writes to both
+               end, after writes to both and after a core reset
 outoftile      candidates out of the tile, a temporal candidate whose last
                subblock alone leaves it, a job with every candidate out, and
                footprints exactly on every tile edge (case ``edges``), under a
