@@ -509,10 +509,10 @@ queue, so every interval can be counted at the ports.
 
 CONFLICT_CYCLES counts the fetch cycles that collocated bank conflicts cost,
 whether or not the scaler hides them. For each group of subblock lanes that
-the fetch presents to the crossbar, the cycles after the group's first fetch
-cycle count. The groups, and the number of fetch cycles of each, follow from
-the entry indices of the temporal candidates as given in the specification's
-section on the collocated fetch. The pre-pass and the main pass both fetch,
+the fetch presents to the crossbar, every fetch cycle after the group's first
+counts. The groups, and the number of fetch cycles of each, follow from the
+entry indices of the temporal candidates as the Drava specification gives
+them (Collocated fetch). The pre-pass and the main pass both fetch,
 so a temporal candidate that is present and in the tile counts its conflict
 cycles twice, and one that is present but leaves the tile counts them once.
 
@@ -524,7 +524,7 @@ Register         Value
 BUSY_CYCLES      the busy cycles up to cycle n - 1. When cycle n is the first
                  busy cycle of a job the read does not count it, and when it is
                  the last (the result enters the queue at the edge that ends it)
-                 the read counts every busy cycle of the job but that one.
+                 the read counts every earlier busy cycle but not that one.
 CONFLICT_CYCLES  the conflict cycles up to cycle n - 2, since the count follows
                  a conflict cycle by two edges. The fetch of a job ends many
                  cycles before its result, so once the result is on
