@@ -16,11 +16,13 @@ in Verilator, 16 of 16 items, with the workload figure unchanged::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 5 s
-    PASS  bench        16 of 16 items passed, 35 s
+    PASS  bench        16 of 16 items passed, 46 s
     figures: bench_cu_cycles=2155
 
-The sign-off figure ``rtl_simulation_s`` was 3.35 s, as before the change,
-and the bench check took 35 s against 30 s before the testbench patch.
+The sign-off figure ``rtl_simulation_s`` was 4.0 s against 3.35 s before the
+testbench patch, and the bench check took 46 s against 30 s, with other jobs
+loading the machine (a load average of 11 on 15 cores). The same check of the
+patch without its last core reset took 35 s and 3.35 s on a quieter machine.
 
 The model predicted 146 conflict cycles for the conflicts case, 121 for the
 random case, 118 for the lastsub case and none for the workload cases, whose
@@ -31,6 +33,7 @@ polled them 75 times while its jobs ran::
     statistics after the workload: BUSY_CYCLES 68678, expected 68678; CONFLICT_CYCLES 0, expected 0
     conflicts: 75 polls of the statistics
     statistics after the conflicts case: BUSY_CYCLES 9782, expected 9782; CONFLICT_CYCLES 146, expected 146
+    statistics after a core reset: BUSY_CYCLES 0, expected 0; CONFLICT_CYCLES 0, expected 0
 
 =========================  ===================  ====================  ==========
 Run, read                  BUSY_CYCLES          CONFLICT_CYCLES       Checks
@@ -39,6 +42,7 @@ workload, at the end       68,678 (exact)       0 (exact)             4 passed
 conflicts, 75 polls        within the bounds    within the bounds     150 passed
 conflicts, at the end      9,782 (exact)        146 (exact)           4 passed
 conflicts, after writes    9,782 (unchanged)    146 (unchanged)       4 passed
+conflicts, after a reset   0                    0                     4 passed
 =========================  ===================  ====================  ==========
 
 The tables run read both registers as 0 after reset and after writes, and the
@@ -48,10 +52,10 @@ Coverage and mutants
 --------------------
 
 ``signoff run signoff/drava.toml --only coverage,mutants -j 4`` passed in
-3 minutes 40 s with the same figures as release 1.0::
+4 minutes 50 s with the same figures as release 1.0::
 
-    PASS  coverage     3 of 3 items passed, 42 s
-    PASS  mutants      2 of 2 items passed, 218 s
+    PASS  coverage     3 of 3 items passed, 55 s
+    PASS  mutants      2 of 2 items passed, 288 s
         note: survivor 92 (control): .../drava_sequencer.v:304: bit 0 of a constant inverted in 'original_enable <= 1'b0;'
 
 =============================  ===============  ===============
@@ -71,8 +75,9 @@ Own mutants
 
 ``make eco-mutants`` ran the workload and conflicts runs with the simulator,
 first on the unmutated copy, where both passed, and then on a fresh copy with
-each patch of ``tests/mutants/stats_*.patch``. Each mutant was caught by both
-runs, and the target took 5 s.
+each patch of ``tests/mutants/stats_*.patch``. Registers start at 0, as in the
+sign-off bench, so that a lost reset is seen only by a run that checks the
+reset. Every mutant was caught, and the target took 9 s.
 
 =================================  ========================================  =====================
 Patch                              Change                                    Caught by
@@ -82,6 +87,8 @@ Patch                              Change                                    Cau
 ``stats_conflict_counts_busy``     CONFLICT_CYCLES counts the busy flag      workload, conflicts
 ``stats_conflict_first_fetch``     the conflict flag is set in the first     workload, conflicts
                                    fetch cycle of each group too
+``stats_conflict_reset_lost``      a core reset leaves CONFLICT_CYCLES as    conflicts
+                                   it was
 =================================  ========================================  =====================
 
 The first mutant was caught only by the exact reads at the end, 68,646
@@ -169,8 +176,10 @@ ticks, and the redirect at the register file needs no such relation.
 Open
 ----
 
-* A lost reset of CONFLICT_CYCLES would not be caught: the core reset run
-  uses workload jobs, which have no conflict cycles.
+* A lost reset of CONFLICT_CYCLES is caught only by the core reset at the end
+  of the conflicts run, and one of BUSY_CYCLES also by the core reset run.
+  Without ``--x-initial 0`` the four-state simulation catches both earlier,
+  through the unknown power-up value.
 * No run reaches the upper bits of either counter (BUSY_CYCLES stays below
   2^17 and CONFLICT_CYCLES below 2^8), so a high bit stuck at 0 or a
   counter that wraps early survives the testbench. Wrapping at 2^32 is
