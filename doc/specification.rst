@@ -714,4 +714,4 @@ read-only registers BUSY_CYCLES and CONFLICT_CYCLES for it, as a functional
 ECO on the routed database of release 1.0. Nothing else in the RTL changes.
 The change is kept as a patch of the release 1.0 RTL and testbench, applied to
 a copy, and the equivalence checker compares the copy with release 1.0 at
-every output of the block.
+every output of the block. Run R13 records these checks.
