@@ -123,6 +123,10 @@ final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/rou
 SIM_TOP ?= drava_tb
 SIM_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) --top $(SIM_TOP)
 
+# simulation of a copy of the release 1.1 sources, the copy's folder as the argument
+# registers start at 0, as in the sign-off bench, so that a lost reset shows only where a run checks a reset
+ECO_SIM_RUN = $(SIM) sim --x-initial 0 $(MODEL_FILES) $(addprefix $(1)/,$(RTL_FILES) $(TB_FILES)) --top $(SIM_TOP)
+
 # equivalence of the placed and the final netlist with the rtl
 .PHONY: equivalence equivalence-final
 equivalence: $(FLOW_BUILD)/4_place.odb
@@ -141,6 +145,19 @@ MUTANT_PATCH ?= tests/mutants/sequencer_original_enable.patch
 .PHONY: mutant-proof
 mutant-proof:
 	sh tools/eqcheck/mutant.sh $(BUILD) $(MUTANT_PATCH)
+
+# release 1.1 rtl against release 1.0 from the repository, from reset on, every output of the block
+RELEASE_COMMIT ?= cce4249
+EQUIVALENCE_CONTROL ?= tests/mutants/release_status_control.patch
+.PHONY: eco-rtl-equivalence eco-rtl-equivalence-control
+eco-rtl-equivalence: $(BUILD)/eco/src/patched
+	sh tools/eqcheck/stats_release.sh $(BUILD) $(RELEASE_COMMIT) $(BUILD)/eco/src/rtl
+
+# the control changes the STATUS read, and the proof must find the difference
+eco-rtl-equivalence-control: $(BUILD)/eco/src/patched
+	status=0; sh tools/eqcheck/stats_release.sh $(BUILD) $(RELEASE_COMMIT) $(BUILD)/eco/src/rtl $(EQUIVALENCE_CONTROL) \
+		|| status=$$?; test $$status = 1
+	grep -q '"verdict":"NOT-EQUIVALENT"' $(BUILD)/stats_release_control/report.json
 
 # scan shift on a gate-level netlist, the file list and plusargs follow
 SCAN_SHIFT_SIM = $(SIM) sim --top scan_tb -f
