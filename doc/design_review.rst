@@ -11,6 +11,11 @@ specification was written, and row D4 from the first sign-off run. The recompute
 stages, port budgets, core area and pin counts) held, and the specification
 derives them again.
 
+Release 1.1 opened the frozen RTL for the statistics registers. Its
+specification and interface specification were given, with the requirements
+and the change request, to a reviewer who had no part in them, and rows E1 to
+E6 are the faults shown then, with the change that followed.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 30 20
@@ -184,3 +189,62 @@ derives them again.
        channels have none, so the asynchronous reset reaches only the port
        readies and valids.
      - the sign-off crossing check (run R7), core_reset
+   * - E1
+     - The request counts conflict cycles for each row of subblocks. The
+       builder hands the crossbar groups of up to eight subblocks in raster
+       order, which are one row of a 64-wide CU but several rows of a
+       narrower one. An 8x64 job of the conflicts case has one subblock a
+       row, so a count by rows is 0, while its groups ask one bank for three
+       entries and lose 2 cycles.
+     - medium
+     - CONFLICT_CYCLES counts by crossbar group, because the crossbar fetches
+       and stalls by group, so that is where the cycles are lost. The change
+       record says how the request's row of subblocks is read.
+     - conflicts (exact against the reference model), check-model
+   * - E2
+     - The interface specification referred to the specification for the
+       bank mapping and the crossbar's service rule, so CONFLICT_CYCLES could
+       not be computed from it alone.
+     - medium
+     - The interface specification states the lane grouping, the bank and
+       address of an entry and the service rule.
+     - conflicts, check-model
+   * - E3
+     - The count lags the crossbar by two clocks, which no port can see. A
+       third register in the flag's path changes no figure at the end of a
+       run and no read between jobs, and the workload's 16x16 jobs never
+       conflict, so its figure is always 0.
+     - low
+     - The interface specification gives what a read can rely on (the
+       conflicts of jobs whose result is queued at least, those of accepted
+       jobs at most, exact when no job is open). The lag stays in the
+       specification as implementation detail. A mutant with a longer lag
+       is not caught by the testbench and is listed as such.
+     - conflicts (bounds during traffic, exact when idle)
+   * - E4
+     - The change record said the 1.1 RTL was proved equal to 1.0 at every
+       output, which cannot hold: after one job a read of 0x010 returns 0 in
+       1.0 and the busy count in 1.1.
+     - low
+     - The record says that the proof redirects reads of the two new offsets
+       to unmapped ones in both designs, and that the new registers are
+       covered by simulation.
+     - make eco-rtl-equivalence
+   * - E5
+     - The plan did not say how the 66 new flops join scan. Placed as plain
+       flops they would stand outside every chain, and the shift through the
+       chains would still pass.
+     - medium
+     - The layout ECO makes them scan flops on the seven clk chains, kept
+       balanced, and the scan check fails a flop without scan outside the
+       reset synchronizer.
+     - scan-shift on the final netlist, tests/unscanned_flop.sh
+   * - E6
+     - The runs are shorter than 2^19 cycles, so bits 31 to 19 of
+       BUSY_CYCLES, most of CONFLICT_CYCLES and the wrap are never reached. A
+       counter stuck at 0 in bit 31, or one that saturates, passes every run.
+     - low
+     - None in the design. The testbench cannot preload the counters, and a
+       wrap needs 2^32 clocks. The upper bits and the wrap are listed as not
+       covered.
+     - not covered

@@ -508,13 +508,22 @@ adds e - a. With ``res_ready`` high at every edge, each result is on
 queue, so every interval can be counted at the ports.
 
 CONFLICT_CYCLES counts the fetch cycles that collocated bank conflicts cost,
-whether or not the scaler hides them. For each group of subblock lanes that
-the fetch presents to the crossbar, every fetch cycle after the group's first
-counts. The groups, and the number of fetch cycles of each, follow from the
-entry indices of the temporal candidates as the Drava specification gives
-them (Collocated fetch). The pre-pass and the main pass both fetch,
-so a temporal candidate that is present and in the tile counts its conflict
-cycles twice, and one that is present but leaves the tile counts them once.
+whether or not the scaler hides them. The fetch takes the 8x8 subblocks of a
+temporal candidate in raster order, eight at a time, and presents each group
+to the crossbar at once: group g holds subblocks 8g to 8g + 7, so a group of a
+CU narrower than 64 samples spans several subblock rows, and a CU of fewer
+than eight subblocks forms one smaller group. Each subblock asks for the
+collocated entry (ex, ey) of the 16x16 block that holds its top-left sample,
+in the collocated region of the job. The entry lies in bank {ey[0], ex[0]} at
+address {ey[4:1], ex[4:1]}. In each fetch cycle a bank serves the address of
+the lowest-numbered pending subblock that asks it, together with every
+pending subblock that asks it for that address. A group therefore takes as
+many fetch cycles as the largest number of distinct addresses that its
+subblocks ask of one bank, and every fetch cycle after its first counts. The
+pre-pass and the main pass both fetch, so a temporal candidate that is present
+and in the tile counts its conflict cycles twice, and one that is present but
+leaves the tile counts them once. Candidates that are not present are not
+fetched.
 
 A read executed in cycle n returns the following.
 
@@ -531,9 +540,12 @@ CONFLICT_CYCLES  the conflict cycles up to cycle n - 2, since the count follows
                  ``res_valid`` every conflict cycle of the job is counted.
 ===============  =================================================================
 
-A read while no job is open returns the totals, exactly. A write to either
-register ends OKAY and changes nothing. A core reset clears both, and a fabric
-reset keeps them.
+The lag of CONFLICT_CYCLES is not visible at the ports. What a read can rely
+on is that it returns at least the conflict cycles of every job whose result
+was on ``res_valid`` before the read's address phase, and at most those of
+every job accepted before its response. A read while no job is open returns
+the totals, exactly. A write to either register ends OKAY and changes nothing.
+A core reset clears both, and a fabric reset keeps them.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~

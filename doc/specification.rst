@@ -771,9 +771,10 @@ workload       two CTUs of sixteen 16x16 jobs with the second CTU's fills, the
 random         random CU sizes, positions and MVs with gaps on every valid
 backpressure   random back-pressure on ``res_ready`` and gaps on every fill valid
 conflicts      collocated bank conflicts in the fetch crossbar, BUSY_CYCLES and
-               CONFLICT_CYCLES read while the jobs run, each within its values
-               at the address phase and at the response, then exactly at the
-               end, after writes to both and after a core reset
+               CONFLICT_CYCLES read while the jobs run, each within the bounds
+               that the interface specification gives from the jobs accepted
+               and the results seen, then exactly at the end, after writes to
+               both and after a core reset
 outoftile      candidates out of the tile, a temporal candidate whose last
                subblock alone leaves it, a job with every candidate out, and
                footprints exactly on every tile edge (case ``edges``), under a
@@ -841,5 +842,17 @@ balance the candidate load between the two encoder cores. Release 1.1 adds the
 read-only registers BUSY_CYCLES and CONFLICT_CYCLES for it, as a functional
 ECO on the routed database of release 1.0. Nothing else in the RTL changes.
 The change is kept as a patch of the release 1.0 RTL and testbench, applied to
-a copy, and the equivalence checker compares the copy with release 1.0 at
-every output of the block. Run R13 records these checks.
+a copy. The equivalence checker compares the copy with release 1.0 at every
+output of the block, with accesses to 0x010 to 0x017 taken by the copy's
+register file as accesses to the unmapped 0x018 to 0x01F, so the proof covers
+everything but the data that the two new registers return. Simulation covers
+that data. Run R13 records these checks.
+
+The request counts the conflict cycles of each row of subblocks. The builder
+presents the crossbar with groups of up to eight subblocks in raster order,
+which is one subblock row of a 64-wide CU but several rows of a narrower one,
+and the crossbar fetches and stalls by group. CONFLICT_CYCLES therefore counts
+the fetch cycles of each group after its first, which are the cycles that the
+fetch loses. For a narrow CU this differs from a count by rows. An 8x64 job
+has one subblock a row, so a count by rows would be 0, while its groups can
+ask one bank for three entries and lose two cycles.
