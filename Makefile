@@ -182,7 +182,7 @@ check-targets:
 # sign-off of release 1.1, the eco on the routed layout of release 1.0, then the project's own checks on it
 # every step runs, any failure fails; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-mutants views check-views
+ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control eco-mutants views check-views
 signoff: eco-final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drava || status=1; \
