@@ -135,7 +135,7 @@ eco-final: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/reports/changes.txt
 DRC_RUNS ?= $(BUILD)/signoff/drava
 DIE_SIZE ?= 224.64 170.64
 DRC_DEF ?=
-DRC_CELLS ?= eco_* spare_*
+DRC_CELLS ?= eco_* spare_* u_regs.busy_cycles* u_regs.conflict_cycles* u_col_store.fetch*
 .PHONY: drc-windows
 drc-windows:
 	$(KLAYOUT) -zz -rd die="$(DIE_SIZE)" -rd runs="$(DRC_RUNS)" \
