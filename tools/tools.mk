@@ -102,6 +102,13 @@ eco-patch: $(ECO)/1_patch.odb
 eco-spares: $(ECO)/2_spares.odb
 eco-route: $(ECO)/3_route.odb
 
+# worst setup and hold slack by class of path at SS and FF, on the layout in CLASS_LAYOUT
+CLASS_LAYOUT ?= $(ECO)/final.odb
+.PHONY: path-classes
+path-classes: $(CLASS_LAYOUT) scripts/path_classes.tcl
+	mkdir -p $(dir $(CLASS_LAYOUT))logs
+	LAYOUT=$(CLASS_LAYOUT) $(PNR) -exit -log $(dir $(CLASS_LAYOUT))logs/path_classes.log scripts/path_classes.tcl
+
 # insertion delay and skew of clk at three corners, on the tree or, with CLOCK_LAYOUT, a later database
 CLOCK_LAYOUT ?= $(FLOW_BUILD)/5_cts.odb
 clock-report: $(CLOCK_LAYOUT) scripts/clock_report.tcl
