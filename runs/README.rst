@@ -127,3 +127,21 @@ table give the cause and fix of each decision.
      - not a layout run
      - not a layout run
      - r12_mutant_proof.rst
+   * - R13, statistics registers of release 1.1 on the RTL
+     - testbench, coverage, mutants, own mutants and the proof against the 1.0 RTL
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - r13_stats_registers.rst
+   * - R14, functional ECO of release 1.1 on the 1.0 layout, commit 96d8e6d
+     - ECO stages, final, GDS, whole sign-off with the frozen check and every own check (make signoff)
+     - +46.4 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 53,134 cells with 510 spares, 8,465 um2 of cells, 49.0%
+     - r14_eco.rst
