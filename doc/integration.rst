@@ -5,21 +5,25 @@ Drava is delivered to the encoder core as a hard macro in ASAP7. The encoder
 places it as one block, connects its signal pins at the die edge on M4 to M7,
 feeds its supplies from the bump array above on the M9 pins, and times it with
 the Liberty models below. Ports, formats and registers are given in the Drava
-interface specification. Every figure in these notes comes from run R10, the
-layout built by ``make final`` at commit 3c901ed and judged by
-``make signoff``, unless a paragraph names another source. Release 1.0
-(commit cce4249, run R11) rebuilt the same layout from a clean checkout, with
-the same final DEF and sign-off figures, and its views are the delivered ones. Each was measured
-on the routed database (``build/flow/final.odb``), read from the views that
-the same ``make signoff`` wrote from that database, or read from the report
-named beside it.
+interface specification. These notes describe release 1.1, a functional ECO
+on the routed layout of release 1.0. Every figure in them comes from run R14,
+``make signoff SIGNOFF_FLAGS=--record`` at commit 96d8e6d, unless a paragraph
+names another source. That command built the ECO layout, judged it with the
+sign-off command, wrote the views from it and ran the project's own checks on
+it. Each figure was measured on the ECO's routed database
+(``build/eco/final.odb``), read from the views written from that database, or
+read from the report named beside it. A figure that the ECO left unchanged
+may name run R10, the release 1.0 layout built by ``make final`` at commit
+3c901ed. Release 1.0 (commit cce4249, run R11) rebuilt that layout with the
+same final DEF and sign-off figures.
 
 Views
 -----
 
-``make views`` writes the views into ``build/views`` from the routed database,
-and ``make check-views`` compares them with the layout. ``make signoff`` runs
-both on the database that its sign-off run judges.
+``make views`` writes the views into ``build/views`` from the ECO's routed
+database (``build/eco/final.odb``), and ``make check-views`` compares them
+with the layout. ``make signoff`` runs both on the database that its sign-off
+run judges.
 
 ==========================  ==========================================================
 File                        Content
@@ -62,6 +66,72 @@ corners and are delivered once a corner. The functional models hold
 The SRAM macros have a typical Liberty view only, which every corner uses.
 Every arc that passes an SRAM is therefore an estimate.
 
+Changes since release 1.0
+-------------------------
+
+Release 1.1 adds two read-only statistics registers, BUSY_CYCLES at offset
+0x010 and CONFLICT_CYCLES at 0x014. The Drava interface specification defines
+them in its Registers section. The release also adds 510 spare cells in 34
+groups for later metal-only fixes, which are listed under Spare cells below.
+The read mux of the register file was built anew for the two registers, and
+the 543 gates of the old one were removed.
+
+The block's outline, signal pins, pin order and supply pins are those of
+release 1.0, and the LEF is byte-identical to the LEF of release 1.0. The
+frozen check of the sign-off command compared the R14 layout with the final
+DEF of release 1.0. It found no change of ports, pins, pin order, outline,
+placement or clock tree except at the cells that it was told to pass over,
+which are the new registers, the spare cells and the 543 removed gates. No
+cell of release 1.0 moved or changed size. The ECO stage's own count
+(``build/eco/reports/changes.txt``, fill cells left out) gives 1,524 cells
+added, the spares among them, and 543 removed. The frozen check counts 1,490
+added, 34 fewer, which is the number of the spares' ``TIEHIx1`` cells, whose
+outputs are open.
+
+===================================  ===========  ===========
+Figure                               Release 1.0  Release 1.1
+===================================  ===========  ===========
+placed standard cells                52,153       53,134
+standard cell area (um2)             8,344        8,465
+utilization                          48.61%       48.95%
+``clk`` sinks in the clock report    10,528       10,594
+flops in the scan chains             10,605       10,671
+===================================  ===========  ===========
+
+The release 1.0 column is from runs R10 and R11, which built the same layout.
+The release 1.1 column is from R14, with the cell count and utilization from
+``make check-targets`` on ``build/eco/final.def`` and the cell area from the
+sign-off report.
+
+The netlist, the parasitics, the GDS and the timing models are new, and the
+encoder must take all of them together with the unchanged LEF. The 1.0 models
+were written again from the release 1.0 layout and give the figures that
+these notes quoted from R10. Compared with them at 20 ps transitions and a
+10 fF load, each of the five 1.1 models has the same 648 pins and the same
+1,235 arcs as its 1.0 model, and only the values of the arcs moved. The table
+gives the change from 1.0 to 1.1 in the functional model at SS, over every
+setup, hold and clock-to-output time of each interface.
+
+==========================================  =============  =============  ============
+Ports                                       Setup (ps)     Hold (ps)      Output (ps)
+==========================================  =============  =============  ============
+job inputs, ``job_ready``                   -1.6 to +7.0   -5.9 to +8.9   +0.3 to +2.3
+collocated inputs, ``col_ready``            -0.1           +0.1 to +0.2   +0.1 to +0.3
+window inputs, ``win_ready``                -0.1           +0.1 to +0.2   +0.2 to +2.9
+original inputs, ``org_ready``              -0.1           +0.1 to +0.2   +0.2 to +3.0
+``res_ready``, ``res_valid``, ``res_data``  -1.3 to -0.3   +0.4           +0.5 to +4.8
+AHB with ``hresetn``                        -0.5 to 0.0    0.0 to +0.5    -0.7 to +2.8
+``scan_in[6:0]``, ``scan_out[6:0]``         -7.3 to +20.8  -23.2 to +6.8  +0.1 to +8.3
+``scan_in[7]``, ``scan_out[7]``             0.0            0.0            +0.7 to +0.8
+==========================================  =============  =============  ============
+
+The arcs from ``rst_n`` grew by 0.1 to 0.2 ps, or by 4.2 to 4.7 ps to
+``res_valid``. The minimum period of ``hclk`` grew by 2.7 ps, and the clock
+tree paths of ``clk`` by 0.1 to 0.2 ps. The inputs of scan chains 4 to 6
+moved most, up to 23.2 ps on ``scan_in[5]``, and these chains now begin at
+flops of the new registers. At FF every change is smaller, at most 13.7 ps,
+and the shift models changed as the functional ones did.
+
 Outline
 -------
 
@@ -91,7 +161,11 @@ south edges. Pins on the north and south edges are on M5 or M7, and pins on
 the east and west edges on M4 or M6. Each pin shape is the router's own,
 0.024 to 0.032 um wide and 0.069 to 0.084 um deep, so the encoder's wire must
 meet it at the edge on the same layer. Pins stand 0.32 um apart. Spans are the
-pin centres along the edge.
+pin centres along the edge. The spans and shapes were read on the release 1.0
+layout in run R10, and they hold for release 1.1, whose LEF is the same. In
+R14 the check of the views found 278 pins on the north edge, 108 on the
+south, 66 on the east and 196 on the west, with ``clk``, ``rst_n`` and
+``hclk`` where the table places them.
 
 .. list-table::
    :header-rows: 1
@@ -150,31 +224,32 @@ Clocks
 encoder's clock spine ends. ``hclk`` enters on the south edge at x = 75.86 um.
 The two clocks are asynchronous to each other.
 
-The clock report on the final layout (``make clock-report
-CLOCK_LAYOUT=build/flow/final.odb``) measured the latency of ``clk`` from its
-pin to all 10,528 rising-edge sinks, the nine SRAM clock pins among them. The
-latency of a sink is the midpoint of its early and late arrival.
+The clock report on the ECO layout (``make clock-report
+CLOCK_LAYOUT=build/eco/final.odb``, run by ``make signoff`` in R14) measured
+the latency of ``clk`` from its pin to all 10,594 rising-edge sinks, the nine
+SRAM clock pins and the new registers among them. The latency of a sink is
+the midpoint of its early and late arrival.
 
 ======  ========  =========  ========  =========  ===========
 Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
 ======  ========  =========  ========  =========  ===========
-SS      216.9     222.3      245.3     28.4       235 to 245
-TT      160.9     167.0      185.6     24.7       175 to 186
-FF      129.1     136.5      152.8     23.7       142 to 153
+SS      217.0     222.9      245.4     28.4       235 to 245
+TT      161.3     167.4      185.7     24.4       175 to 186
+FF      129.3     136.8      152.9     23.5       143 to 153
 ======  ========  =========  ========  =========  ===========
 
 The specification's limits are 350 ps of insertion delay and 80 ps of skew at
 every corner. The models carry the insertion delay as a clock tree path from
 the clock pin, for the encoder's tree to balance against. At a 20 ps
 transition on ``clk`` the late path is 246 ps (rise) at SS and 155 ps at FF,
-and on ``hclk`` 59 ps at SS and 38 ps at FF (``drava_ss.lib``,
+and on ``hclk`` 59 ps at SS and 39 ps at FF (``drava_ss.lib``,
 ``drava_ff.lib``). The models also give the block's own minimum period.
 
 =====  ===========  ===========  ===========
 Clock  SS (ps)      TT (ps)      FF (ps)
 =====  ===========  ===========  ===========
 clk    959.4        681.1        531.8
-hclk   588.0        403.4        301.2
+hclk   590.7        405.2        302.5
 =====  ===========  ===========  ===========
 
 Port budgets
@@ -184,7 +259,7 @@ The port budgets of the interface specification count from the mean clock
 arrival at the block's registers, not from the clock pin. The block was closed
 with each input delay and output delay set against the register nearest that
 mean (``at_mean_arrival`` in the functional constraints). At SS that mean is
-about 222 ps after the ``clk`` pin (222.3 ps in the clock report above, whose
+about 223 ps after the ``clk`` pin (222.9 ps in the clock report above, whose
 sinks include the nine SRAM clock pins). The encoder's registers on a port
 path must therefore be clocked close to the block's mean arrival. The
 sign-off bound on the spread of port registers around the mean is 5% of the
@@ -210,18 +285,18 @@ interface's outputs.
      - Output FF (ps)
    * - job inputs, ``job_ready``
      - clk
-     - 166
+     - 165
      - 142
      - 79
      - 103
-     - 423 to 483
-     - 236 to 268
+     - 425 to 483
+     - 237 to 268
    * - collocated inputs, ``col_ready``
      - clk
-     - 128
+     - 127
      - 139
      - 50
-     - 101
+     - 102
      - 394 to 515
      - 226 to 289
    * - window inputs, ``win_ready``
@@ -230,24 +305,24 @@ interface's outputs.
      - 129
      - 62
      - 94
-     - 473 to 576
-     - 269 to 325
+     - 475 to 576
+     - 270 to 325
    * - original inputs, ``org_ready``
      - clk
      - 215
      - 156
      - 87
      - 106
-     - 436 to 579
-     - 252 to 322
+     - 439 to 580
+     - 254 to 322
    * - ``res_ready``, ``res_valid``, ``res_data``
      - clk
      - 136
      - 47
      - 47
      - 54
-     - 372 to 514
-     - 210 to 291
+     - 372 to 519
+     - 210 to 294
    * - AHB with ``hresetn``
      - hclk
      - 283
@@ -255,23 +330,23 @@ interface's outputs.
      - 137
      - 6
      - 216 to 369
-     - 116 to 192
+     - 117 to 192
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - clk
      - -26
-     - 166
-     - -40
-     - 107
-     - 329 to 423
-     - 195 to 246
+     - 158
+     - -36
+     - 102
+     - 330 to 424
+     - 196 to 247
    * - ``scan_in[7]``, ``scan_out[7]``
      - hclk
      - 61
      - -12
      - 24
      - 3
-     - 208 to 219
-     - 118 to 121
+     - 208 to 220
+     - 118 to 122
 
 Apart from the clocks, the inputs without arcs are ``scan_en`` and
 ``test_mode``, held at 0 in the functional mode, and the 35 unread inputs
@@ -309,26 +384,29 @@ counted from the bump points on M9 to the cell rails (21 mV at the typical
 block. The drop of the encoder's grid and bumps above M9 adds to the block's
 own and must be budgeted at the encoder level.
 
-Sign-off's drop analysis fed the block at those bump points at the
-typical corner and 0.70 V, with the activity of the workload run, 78.5 mW in
+Sign-off's drop analysis in R14 fed the block at those bump points at the
+typical corner and 0.70 V, with the activity of the workload run, 78.7 mW in
 all. Each SRAM drew its Liberty power and, on top of that, 4 mW for each
 ``fakeram_256x128`` and 1.5 mW for each ``fakeram7_256x34`` (51.6 mW for the
 nine SRAMs). These SRAM power and IR figures are estimates, because the SRAM
-views are typical only.
+views are typical only. The worst drops on both rails are the same as in
+R10.
 
 =====  ================  =================  ===============================
 Rail   Worst drop (mV)   Share of 0.70 V    Place
 =====  ================  =================  ===============================
 VDD    7.04              1.01%              north end of the channel
                                             between window banks 0 and 2
+                                            (76.36, 166.05 um)
 VSS    8.51              1.22%              collocated bank 0, at the west
-                                            edge
+                                            edge (8.79, 145.10 um)
 =====  ================  =================  ===============================
 
-The final stage's own analysis (``build/flow/logs/final.log``) runs at the
-same corner, supply and bump points with 0.2 transitions a cycle on every net
-but the clocks, which gives 84.7 mW in all. It read 10.9 mV (1.56%) on VDD and
-9.43 mV (1.35%) on VSS for the same layout.
+The final stage of the ECO has its own analysis (``build/eco/logs/final.log``
+in R14). It runs at the same corner, supply and bump points with 0.2
+transitions a cycle on every net but the clocks, which gives 85.2 mW in all.
+It read 10.9 mV (1.56%) on VDD and 9.43 mV (1.35%) on VSS for the same
+layout. These figures are estimates too.
 
 Resets
 ------
@@ -339,7 +417,7 @@ passes a two-stage synchronizer, and its spread into the block is bounded to
 one core period. In the models ``rst_n`` has a setup check against ``clk``
 (16 ps at SS) and no hold check, and it reaches the five readies and output
 valids (``job_ready``, ``col_ready``, ``win_ready``, ``org_ready`` and
-``res_valid``) without a clock, in 207 to 320 ps at SS and 102 to 169 ps at
+``res_valid``) without a clock, in 207 to 320 ps at SS and 102 to 170 ps at
 FF. These five outputs fall as soon as ``rst_n`` falls.
 
 ``hresetn`` must be asserted and released synchronously to ``hclk``, as
@@ -361,7 +439,7 @@ hold requirement.
 The encoder times its scan ports in shift with ``drava_shift_ss.lib`` and
 ``drava_shift_ff.lib``, and a flat run with the netlist takes
 ``drava_shift_ss.sdc`` or ``drava_shift_ff.sdc``. The shift models differ from
-the functional models of the same corner in 251 of 1,235 arcs at SS and in 219
+the functional models of the same corner in 260 of 1,235 arcs at SS and in 232
 at FF, so each mode must be timed with its own models. The table gives the
 largest setup and hold time of the scan inputs and the range of
 clock-to-output times of the scan outputs, at 20 ps transitions and a 10 fF
@@ -371,25 +449,28 @@ load, as ``make check-views`` read them from the shift models.
 Ports                                  Clock  Setup SS  Hold SS   Setup FF  Hold FF   Output SS       Output FF
                                               (ps)      (ps)      (ps)      (ps)      (ps)            (ps)
 =====================================  =====  ========  ========  ========  ========  ==============  ==============
-``scan_in[6:0]``, ``scan_out[6:0]``    clk    -25.6     166.2     -39.6     107.2     348.4 to 422.6  203.2 to 246.5
-``scan_in[7]``, ``scan_out[7]``        hclk   61.4      -11.8     23.8      2.6       213.0 to 219.2  120.3 to 121.5
+``scan_in[6:0]``, ``scan_out[6:0]``    clk    -25.8     158.4     -36.5     102.3     351.1 to 424.2  206.7 to 247.3
+``scan_in[7]``, ``scan_out[7]``        hclk   61.4      -11.8     23.8      2.6       213.7 to 220.0  120.6 to 121.8
 =====================================  =====  ========  ========  ========  ========  ==============  ==============
 
 The chains were traced and shifted on the delivered netlist
-(``make scan-shift SCAN_NETLIST=build/flow/final.v``, the file delivered as
+(``make scan-shift SCAN_NETLIST=build/eco/final.v
+SCAN_LOG=build/eco/logs/1_patch.log`` in R14, on the file delivered as
 ``drava.v``). Every chain shifted 144 pattern bits without error. An odd chain
-inverts, so its ``scan_out`` gives the complement of the bit shifted in.
+inverts, so its ``scan_out`` gives the complement of the bit shifted in. The
+ECO stitched the 66 new flops into chains 0 to 6, nine or ten to a chain,
+which changed their lengths and the inversion of chains 0, 2, 4 and 6.
 
 =====================  =====  ======  =========
 Chain                  Clock  Flops   Inversion
 =====================  =====  ======  =========
-0, 1, 3, 5             clk    1,502   even
-2, 4, 6                clk    1,503   odd
+0                      clk    1,511   odd
+1 to 6                 clk    1,512   even
 7                      hclk   88      even
 =====================  =====  ======  =========
 
-The two flops of the reset synchronizer are the only flops outside the
-chains.
+The two flops of the reset synchronizer and the 34 spare flops, whose scan
+enable is tied low, are the only flops outside the chains.
 
 Spare cells
 -----------
@@ -415,12 +496,13 @@ the centre of its cells in die coordinates, the farthest cell from that centre
 distances are in x plus y. An ungated
 ``clk`` leaf net reaches the clock pin through buffers alone. A gated one lies
 below the lane clock gate (``_011382_``) or the builder clock gate
-(``_011383_``). The table is the report of the spare stage
-(``build/eco/reports/2_spares.txt``) from ``make eco-spares
-SPARES_INPUT=build/flow/final.odb`` at commit c8c5ef9, on the release 1.0
-layout before the functional patch. The stage on the patched layout writes
-the table of the delivered layout, which replaces this one, and its groups can
-stand a little apart from these where the patch takes free sites.
+(``_011383_``). The table is the report of the spare stage in R14
+(``build/eco/reports/2_spares.txt``), which placed the groups on the patched
+layout. Six groups (``spare_g03``, ``spare_g10``, ``spare_g26`` to
+``spare_g28`` and ``spare_g32``) stand a little apart from where the same
+stage placed them on the release 1.0 layout before the patch (commit
+c8c5ef9). ``spare_g03`` spreads 16.1 um, the most of any group, where it
+spread 1.4 um on the 1.0 layout.
 
 =========  =======================  ======  ======  =====  ===========  ==================  =============  ========================  =============  ==================  =============
 Group      Rule                     x (um)  y (um)  Cells  Spread (um)  clk leaf net        Distance (um)  Gated clk leaf net        Distance (um)  hclk leaf net       Distance (um)
@@ -428,14 +510,14 @@ Group      Rule                     x (um)  y (um)  Cells  Spread (um)  clk leaf
 spare_g00  tile 0 0                 17.78   17.99   15     0.9          clknet_leaf_16_clk  9.9            clknet_leaf_15__011383_   8.8            clknet_leaf_0_hclk  70.5
 spare_g01  tile 1 0                 44.85   17.56   15     1.7          clknet_leaf_55_clk  8.0            clknet_leaf_27__011383_   0.5            clknet_leaf_0_hclk  44.8
 spare_g02  tile 2 0                 71.64   17.83   15     1.5          clknet_leaf_42_clk  1.3            clknet_leaf_31__011383_   2.0            clknet_leaf_0_hclk  16.2
-spare_g03  tile 3 0                 99.00   17.95   15     1.4          clknet_leaf_32_clk  1.1            clknet_leaf_54__011382_   18.7           clknet_leaf_2_hclk  11.3
+spare_g03  tile 3 0                 100.30  17.61   15     16.1         clknet_leaf_31_clk  0.6            clknet_leaf_54__011382_   20.1           clknet_leaf_2_hclk  5.7
 spare_g04  tile 4 0                 125.77  17.86   15     2.4          clknet_leaf_66_clk  1.4            clknet_leaf_76__011382_   1.3            clknet_leaf_2_hclk  33.4
 spare_g05  tile 5 0                 152.73  17.65   15     2.7          clknet_leaf_57_clk  14.1           clknet_leaf_81__011382_   0.3            clknet_leaf_2_hclk  57.6
 spare_g06  tile 6 0                 179.83  18.06   15     3.3          clknet_leaf_58_clk  16.6           clknet_leaf_124__011382_  0.6            clknet_leaf_2_hclk  91.0
 spare_g07  tile 7 0                 206.78  17.99   15     0.9          clknet_leaf_59_clk  6.5            clknet_leaf_130__011382_  6.9            clknet_leaf_2_hclk  114.4
 spare_g08  tile 0 1                 18.24   45.19   15     1.3          clknet_leaf_20_clk  1.1            clknet_leaf_5__011383_    0.5            clknet_leaf_0_hclk  98.9
 spare_g09  tile 1 1                 44.72   44.92   15     1.9          clknet_leaf_55_clk  3.4            clknet_leaf_21__011383_   0.4            clknet_leaf_0_hclk  69.1
-spare_g10  tile 2 1                 71.91   44.94   15     1.8          clknet_leaf_56_clk  1.2            clknet_leaf_9__011382_    0.6            clknet_leaf_0_hclk  43.3
+spare_g10  tile 2 1                 71.73   44.95   15     1.7          clknet_leaf_56_clk  1.2            clknet_leaf_9__011382_    0.6            clknet_leaf_0_hclk  43.3
 spare_g11  tile 3 1                 98.78   44.95   15     1.0          clknet_leaf_41_clk  3.0            clknet_leaf_16__011382_   2.1            clknet_leaf_2_hclk  37.0
 spare_g12  tile 4 1                 125.79  44.95   15     1.5          clknet_leaf_78_clk  10.4           clknet_leaf_46__011382_   0.9            clknet_leaf_2_hclk  61.6
 spare_g13  tile 5 1                 152.88  44.92   15     1.7          clknet_leaf_57_clk  19.5           clknet_leaf_57__011382_   0.6            clknet_leaf_2_hclk  87.2
@@ -451,13 +533,13 @@ spare_g22  tile 6 2                 179.92  72.14   15     2.6          clknet_l
 spare_g23  tile 7 2                 206.78  71.99   15     0.9          clknet_leaf_62_clk  38.2           clknet_leaf_112__011382_  10.7           clknet_leaf_2_hclk  168.4
 spare_g24  tile 6 3                 179.33  99.19   15     3.5          clknet_leaf_87_clk  58.2           clknet_leaf_104__011382_  0.4            clknet_leaf_2_hclk  169.8
 spare_g25  u_ahb                    87.20   6.65    15     1.4          clknet_leaf_29_clk  3.9            clknet_leaf_31__011383_   15.6           clknet_leaf_1_hclk  1.3
-spare_g26  u_regs                   83.48   22.76   15     7.7          clknet_leaf_49_clk  0.6            clknet_leaf_31__011383_   9.4            clknet_leaf_1_hclk  8.1
-spare_g27  u_regs                   96.97   24.76   15     7.3          clknet_leaf_72_clk  0.6            clknet_leaf_54__011382_   20.1           clknet_leaf_2_hclk  13.9
-spare_g28  u_regs                   109.56  22.02   15     3.2          clknet_leaf_75_clk  0.6            clknet_leaf_54__011382_   12.0           clknet_leaf_2_hclk  22.6
+spare_g26  u_regs                   83.63   22.69   15     5.8          clknet_leaf_44_clk  0.4            clknet_leaf_31__011383_   6.3            clknet_leaf_0_hclk  17.8
+spare_g27  u_regs                   97.11   26.43   15     6.3          clknet_leaf_73_clk  0.9            clknet_leaf_16__011382_   12.4           clknet_leaf_1_hclk  22.7
+spare_g28  u_regs                   109.34  22.22   15     3.1          clknet_leaf_75_clk  0.6            clknet_leaf_54__011382_   9.2            clknet_leaf_2_hclk  23.7
 spare_g29  u_builder                18.78   49.44   15     1.3          clknet_leaf_11_clk  1.0            clknet_leaf_4__011383_    1.6            clknet_leaf_0_hclk  100.2
 spare_g30  u_builder                36.87   48.32   15     2.2          clknet_leaf_12_clk  5.0            clknet_leaf_0__011383_    0.3            clknet_leaf_0_hclk  80.7
 spare_g31  u_builder                59.02   37.48   15     1.5          clknet_leaf_55_clk  2.2            clknet_leaf_20__011383_   0.8            clknet_leaf_0_hclk  49.8
-spare_g32  u_predictor.u_sequencer  61.39   52.06   15     4.9          clknet_leaf_53_clk  1.6            clknet_leaf_23__011383_   0.6            clknet_leaf_0_hclk  60.1
+spare_g32  u_predictor.u_sequencer  61.18   52.03   15     4.7          clknet_leaf_53_clk  1.6            clknet_leaf_23__011383_   0.6            clknet_leaf_0_hclk  60.1
 spare_g33  u_predictor.u_cost       207.30  27.46   15     4.7          clknet_leaf_62_clk  0.9            clknet_leaf_130__011382_  6.1            clknet_leaf_2_hclk  129.3
 =========  =======================  ======  ======  =====  ===========  ==================  =============  ========================  =============  ==================  =============
 
@@ -481,7 +563,8 @@ Checks of the views
 ``make check-views`` (``scripts/check_views.py``) compares the LEF with the
 layout's DEF, reads each model with OpenSTA, and reads each SDC of the views in
 OpenSTA with the delivered netlist and the SPEF of its corner. It passed in
-run R10 on the views that ``make signoff`` wrote, with the figures below.
+run R14 on the views that ``make signoff`` wrote from the ECO layout, with
+the figures below. They are the same as in R10.
 
 * The LEF has the die size, every one of the 650 ports as a pin of the same
   direction, layer and shape as in the DEF, on the die edge of its layer's
@@ -521,8 +604,9 @@ constraint check to refuse a copy of ``drava_ss.sdc`` without the maximum
 output delay of ``res_valid``, and a copy of ``drava_shift_ff.sdc`` with
 ``get_ports {scan_enable}``, each for that reason.
 
-In run R10 the sign-off command also compared the GDS (``final.gds``,
-delivered as ``drava.gds``) with the routed database in its drc and lvs checks
+In run R14 the sign-off command also compared the GDS of the ECO
+(``build/eco/final.gds``, delivered as ``drava.gds``) with the routed
+database in its drc and lvs checks
 (items ``gds/wires`` and ``gds/cells``). Both found no wire, via or pin of the
 database missing from the GDS and no cell that differs between the two. The
 LEF was thus checked against the DEF, and the GDS against the database, of the
@@ -542,19 +626,17 @@ Not checked
   specification, and it does not time the block with them.
 * Every arc through an SRAM rests on its typical view, and the three SPEF
   files come from one set of extraction rules.
-* The sign-off drc check ran the deck on 83 of the die's 414 windows, not on
-  the whole die. With eight more runs of other seeds on the same GDS, 246
-  windows were checked, all clean. The run record "R10: sign-off of the
-  closed layout" maps the windows covered.
-* The sign-off rtl check leaves 2 of 32,799 compare points
+* The sign-off drc check of R14 ran the deck on 83 of the die's 414 windows,
+  not on the whole die. On the release 1.0 layout, eight more runs of other
+  seeds on the GDS of R10 checked 246 windows, all clean. The run record
+  "R10: sign-off of the closed layout" maps the windows covered.
+* The sign-off rtl check of R14 leaves 2 of 32,997 compare points
   (``u_predictor.g_lane[2].u_vfilter.negative[18]`` and
   ``u_predictor.g_lane[4].u_vfilter.negative[16]``) to 20,000 random cycles
-  instead of a proof. The project's own equivalence job
-  (``make equivalence-final``) proved every output of the final netlist equal
-  to the RTL with the registers unpaired and ``scan_en`` held at 0.
+  instead of a proof. The project's own equivalence job on the ECO
+  (``make equivalence-eco``) proved every output of its final netlist equal
+  to the 1.1 RTL with the registers unpaired and ``scan_en`` held at 0.
 * The drop of the encoder's own grid and bumps was not analysed, and the
   block's figures above assume its bumps at the listed positions.
-* The ``area`` of the models (16,685.7 um2 at SS) is the area of the block's
+* The ``area`` of the models (16,806.2 um2 at SS) is the area of the block's
   cells, not of its outline, which only the LEF gives.
-* The table of spare groups comes from the release 1.0 layout. The spare stage
-  has not run on the patched layout.

@@ -704,7 +704,8 @@ The cells of a group are set at its centre and legalised into the nearest
 free sites with every other cell locked. ``XOR2x1`` and ``SDFHx1`` have pins on
 M2, which can touch a wire that the router laid over the gap they fill. Such a
 spare is legalised again away from that place until no spare touches a routed
-wire. A group then spreads up to 9 um from its centre.
+wire. In run R14 a group spreads up to 16.1 um from its centre (spare_g03,
+beside the register file, where the ECO cells took the free sites first).
 
 Clock of a spare flop
 ~~~~~~~~~~~~~~~~~~~~~
