@@ -145,3 +145,12 @@ table give the cause and fix of each decision.
      - 0
      - 53,134 cells with 510 spares, 8,465 um2 of cells, 49.0%
      - r14_eco.rst
+   * - R15, release 1.1, clean checkout of commit ab27b66
+     - 1.0 rebuilt and checked, ECO, final, GDS, whole sign-off with the release bars, views and every own check
+     - +46.4 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - 53,134 cells with 510 spares, 8,465 um2 of cells, 49.0%, same layout as R14
+     - r15_release.rst
