@@ -148,8 +148,8 @@ Checks of the ECO seen to fail
 Each check that the ECO added was seen to refuse a bad input once while the
 stages were written. The start check stopped on a copy of the 1.0 DEF with
 one line appended. The route stage stopped when a repair without locked
-cells moved six 1.0 cells by a site, and the spare stage stopped on a copy
-that shifted one existing cell by a site. ``tests/unscanned_flop.sh``, run by
+cells moved six 1.0 cells by a site, and a copy of the spare stage that
+shifted one existing cell by a site stopped. ``tests/unscanned_flop.sh``, run by
 ``make scan-shift``, shows the scan check refusing a flop without scan.
 ``make drc-windows`` stops on a cell pattern that names nothing, and ``make
 doc/layout.png`` on a mark that names no cell.
