@@ -78,8 +78,10 @@ seeds checked 59 of the 60 windows that hold an ECO cell or a spare group,
 and 235 of the die's 414 windows. The one left is window (21, 1), at 205 to
 215 um east and 9.5 to 19 um north, which holds spare group ``spare_g07``
 alone. That corner of the core holds few other cells and wires (see the
-layout picture), and none of the 57 draws made on this GDS, the default seed
-and seeds 1 to 55 and 101, took it, so the deck never checked it. The map
+layout picture), and none of the 73 draws made on this GDS, the default seed
+and seeds 1 to 71 and 101, took it, so the deck never checked it. Seeds 56
+to 71 were cut after the seven runs, to look for that window, and a longer
+search stopped when the output of its runs filled the disk. The map
 below has north at the top and gives the first run that checked each window
 (0 for the default seed, then 1 to 7 in the order of the table) or a dot::
 
