@@ -1,3 +1,11 @@
+# release 1.0, whose layout the later releases change, is built from rtl/ of its own commit, so that its layout is
+# rebuilt as it was signed off, and rtl/ and tb/ hold the newest release
+BUILD ?= build
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+RELEASE_1_0 := cce4249
+BASE_SOURCE := $(BUILD)/release-1.0
+BASE_RTL_FILES := $(addprefix $(BASE_SOURCE)/,$(RTL_FILES))
+
 # the tools and their command lines
 include tools/tools.mk
 
@@ -13,44 +21,71 @@ MODEL_FILES := $(wildcard tb/models/*.v)
 .PHONY: all test cases check-model check-cases sim bench ci-signoff flow-ci check-floorplan early signoff clean
 all: flow-reports
 
-# release 1.1 sources: the rtl and testbench of release 1.0 with the patches of eco/, applied to a copy
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# each later release is the one before it with the patches of its folder in eco/
+RELEASES_AFTER := 1.1
+
+# the extracted files keep the commit's time, so a build folder made from them stays current
+$(BASE_SOURCE)/extracted:
+	rm -rf $(BASE_SOURCE)
+	mkdir -p $(BASE_SOURCE)
+	git archive $(RELEASE_1_0) rtl tb | tar -x -C $(BASE_SOURCE)
+	touch -r $(BASE_SOURCE)/rtl/drava.v $@
+
+$(BASE_RTL_FILES): $(BASE_SOURCE)/extracted ;
+
+# release 1.1 sources, on which its eco runs
+ECO_PATCHES := $(sort $(wildcard eco/1.1/*.patch))
 ECO_SOURCE := $(ECO)/src
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_TB_FILES := $(addprefix $(ECO_SOURCE)/,$(TB_FILES))
 
-$(ECO_SOURCE)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*)
+$(ECO_SOURCE)/patched: $(BASE_SOURCE)/extracted $(ECO_PATCHES)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
+	cp -r $(BASE_SOURCE)/rtl $(BASE_SOURCE)/tb $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -p1 --forward --batch --quiet -d $(ECO_SOURCE) < $$patch || exit 1; done
 	touch $@
 
 $(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_SOURCE)/patched ;
 
-.PHONY: eco-source
+.PHONY: eco-source check-sources
 eco-source: $(ECO_SOURCE)/patched
 
-# own mutants of the statistics, each to be caught by a run below, and the copy without them passing both
+# rtl/ and tb/ must be release 1.0 with every release's patches applied in order
+check-sources: $(BASE_SOURCE)/extracted
+	rm -rf $(BUILD)/sources
+	mkdir -p $(BUILD)/sources
+	cp -r $(BASE_SOURCE)/rtl $(BASE_SOURCE)/tb $(BUILD)/sources/
+	for release in $(RELEASES_AFTER); do \
+		for patch in $$(ls eco/$$release/*.patch | sort); do \
+			patch -p1 --forward --batch --quiet -d $(BUILD)/sources < $$patch || exit 1; \
+		done; \
+	done
+	diff -r $(BUILD)/sources/rtl rtl
+	diff -r $(BUILD)/sources/tb tb
+	echo "rtl/ and tb/ are release 1.0 with the patches of $(RELEASES_AFTER)"
+
+# own mutants of the registers that the releases added, each to be caught by a run below, and rtl/ without them
+# passing every run
 ECO_MUTANTS := $(sort $(wildcard tests/mutants/stats_*.patch))
 ECO_MUTANT_TESTS := workload conflicts
 
 .PHONY: eco-mutants
-eco-mutants: $(ECO_SOURCE)/patched
-	rm -rf $(ECO)/mutants
-	mkdir -p $(ECO)/mutants/unmutated
+eco-mutants:
+	rm -rf $(BUILD)/mutants
+	mkdir -p $(BUILD)/mutants/unmutated
 	for test in $(ECO_MUTANT_TESTS); do \
-		$(call ECO_SIM_RUN,$(ECO_SOURCE)) +test=$$test > $(ECO)/mutants/unmutated/$$test.log 2>&1; \
-		tail -1 $(ECO)/mutants/unmutated/$$test.log | grep -qx 'BENCH PASS' || { echo "unmutated: $$test fails"; exit 1; }; \
+		$(call ECO_SIM_RUN,.) +test=$$test > $(BUILD)/mutants/unmutated/$$test.log 2>&1; \
+		tail -1 $(BUILD)/mutants/unmutated/$$test.log | grep -qx 'BENCH PASS' || { echo "unmutated: $$test fails"; exit 1; }; \
 	done
 	echo "unmutated: $(ECO_MUTANT_TESTS) pass"
 	for patch in $(ECO_MUTANTS); do \
 		name=$$(basename $$patch .patch); \
-		copy=$(ECO)/mutants/$$name; \
+		copy=$(BUILD)/mutants/$$name; \
 		mkdir -p $$copy; \
-		cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $$copy/; \
+		cp -r rtl tb $$copy/; \
 		patch -p1 --forward --batch --quiet -d $$copy < $$patch || exit 1; \
-		if diff -rq $(ECO_SOURCE)/rtl $$copy/rtl > /dev/null; then echo "$$name: changes nothing"; exit 1; fi; \
+		if diff -rq rtl $$copy/rtl > /dev/null; then echo "$$name: changes nothing"; exit 1; fi; \
 		caught=""; \
 		for test in $(ECO_MUTANT_TESTS); do \
 			$(call ECO_SIM_RUN,$$copy) +test=$$test > $$copy/$$test.log 2>&1; \
@@ -101,7 +136,7 @@ early: $(FLOW_BUILD)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(BUILD)/signoff/early
 
 # what continuous integration runs, step by step
-TEST_STEPS := check-model check-cases eco-source ci-signoff synth place flow-reports check-place check-floorplan equivalence \
+TEST_STEPS := check-model check-cases check-sources ci-signoff synth place flow-reports check-place check-floorplan equivalence \
 	early reset-x read-latency scan-shift check-targets
 test: $(TEST_STEPS)
 
@@ -188,8 +223,8 @@ signoff: eco-final
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drava || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/final.v SCAN_LOG=$(ECO)/logs/1_patch.log || status=1; \
-	$(MAKE) --no-print-directory reset-x RTL_FILES="$(ECO_RTL_FILES)" RESET_X_LOG=$(ECO)/checks/reset_x.log || status=1; \
-	$(MAKE) --no-print-directory read-latency RTL_FILES="$(ECO_RTL_FILES)" LATENCY_LOG=$(ECO)/checks/read_latency.log || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory read-latency || status=1; \
 	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(ECO)/final.def || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(ECO)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \

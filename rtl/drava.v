@@ -82,6 +82,7 @@ module drava #(
     wire        register_claim;
     wire        job_accept;
     wire        job_done;
+    wire        fetch_conflict;
     wire [15:0] lambda;
     wire [17:0] col_dist;
     wire [5:0]  recip_index;
@@ -123,6 +124,7 @@ module drava #(
         .claim_next      (register_claim),
         .job_accept      (job_accept),
         .job_done        (job_done),
+        .fetch_conflict  (fetch_conflict),
         .lambda          (lambda),
         .col_dist        (col_dist),
         .recip_index     (recip_index),
@@ -204,7 +206,8 @@ module drava #(
         .group_index (group_index),
         .entry_valid (entry_valid),
         .entry_ready (entry_ready),
-        .entry_data  (entry_data)
+        .entry_data  (entry_data),
+        .fetch_conflict (fetch_conflict)
     );
 
     // builder and scaler

@@ -16,7 +16,9 @@ module drava_col_store (
 
     output         entry_valid,
     input          entry_ready,
-    output [271:0] entry_data
+    output [271:0] entry_data,
+
+    output reg     fetch_conflict
 );
 
     // fill queue
@@ -145,6 +147,20 @@ module drava_col_store (
     endgenerate
 
     assign served = bank_served[0] | bank_served[1] | bank_served[2] | bank_served[3];
+
+    // conflict cycles: a group stays pending after its first fetch cycle only while a bank conflict holds a lane
+    // a group loads only once the last one has gone, so two pending cycles in a row belong to one group
+    reg fetching;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            fetching <= 1'b0;
+            fetch_conflict <= 1'b0;
+        end else begin
+            fetching <= (pending != 8'd0);
+            fetch_conflict <= fetching & (pending != 8'd0);
+        end
+    end
 
     // fill write when its bank is not read
     wire [1:0] fill_bank;

@@ -13,6 +13,7 @@ module drava_regs (
     output            claim_next,
     input             job_accept,
     input             job_done,
+    input             fetch_conflict,
 
     output     [15:0] lambda,
     output     [17:0] col_dist,
@@ -88,11 +89,27 @@ module drava_regs (
         end
     end
 
+    // job statistics, wrapping
+    reg [31:0] busy_cycles;
+    reg [31:0] conflict_cycles;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            busy_cycles <= 32'd0;
+            conflict_cycles <= 32'd0;
+        end else begin
+            busy_cycles <= busy_cycles + {31'd0, busy};
+            conflict_cycles <= conflict_cycles + {31'd0, fetch_conflict};
+        end
+    end
+
     // address decode
     wire select_status;
     wire select_count;
     wire select_lambda;
     wire select_dist;
+    wire select_busy_cycles;
+    wire select_conflict_cycles;
     wire select_recip;
     wire [5:0] recip_slot;
     wire write_recip;
@@ -102,6 +119,8 @@ module drava_regs (
     assign select_count = (request_address[11:2] == 10'h001);
     assign select_lambda = (request_address[11:2] == 10'h002);
     assign select_dist = (request_address[11:2] == 10'h003);
+    assign select_busy_cycles = (request_address[11:2] == 10'h004);
+    assign select_conflict_cycles = (request_address[11:2] == 10'h005);
     assign select_recip = (request_address[11:8] == 4'h1);
     assign recip_slot = request_address[7:2];
     assign write_recip = execute & request_write & select_recip & (recip_slot != 6'd0);
@@ -170,6 +189,8 @@ module drava_regs (
                      : select_count ? job_count
                      : select_lambda ? {16'd0, lambda_value}
                      : select_dist ? {10'd0, dist3, 2'd0, dist2, 2'd0, dist1}
+                     : select_busy_cycles ? busy_cycles
+                     : select_conflict_cycles ? conflict_cycles
                      : select_recip ? {18'd0, recip_read}
                      : 32'd0;
 

@@ -1,5 +1,5 @@
 include = "signoff/drava.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 [files]
 synth = "build/eco/synth/drava.v"
