@@ -13,9 +13,9 @@ FLOW_SETTINGS := flow/settings.tcl flow/kit.tcl flow/pin_groups.tcl
 
 # synthesis
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/drava.v
-SYNTH_COMMAND = $(SYNTH) tools/synth.tcl $(FLOW_BUILD)/synth $(SDC_FUNC) $(RTL_FILES)
+SYNTH_COMMAND = $(SYNTH) tools/synth.tcl $(FLOW_BUILD)/synth $(SDC_FUNC) $(BASE_RTL_FILES)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+$(SYNTH_NETLIST): $(BASE_RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	mkdir -p $(FLOW_BUILD)/synth $(FLOW_BUILD)/logs
 	$(SYNTH_COMMAND) > $(FLOW_BUILD)/logs/0_synth.log 2>&1
 
@@ -65,8 +65,8 @@ ECO_SETTINGS := flow/eco_settings.tcl flow/eco_start.tcl $(FLOW_SETTINGS)
 ECO_COMMAND = $(PNR) -exit -log $(ECO)/logs/$(notdir $(basename $@)).log
 
 # the eco starts only from the signed-off layout of release 1.0
-$(ECO)/start.ok: $(FLOW_BUILD)/final.def eco/start.sha256
-	sha256sum -c eco/start.sha256
+$(ECO)/start.ok: $(FLOW_BUILD)/final.def eco/1.1/start.sha256
+	sha256sum -c eco/1.1/start.sha256
 	mkdir -p $(ECO)/logs
 	touch $@
 
@@ -134,13 +134,13 @@ SIM_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) --top $(SIM_TOP)
 # registers start at 0, as in the sign-off bench, so that a lost reset shows only where a run checks a reset
 ECO_SIM_RUN = $(SIM) sim --x-initial 0 $(MODEL_FILES) $(addprefix $(1)/,$(RTL_FILES) $(TB_FILES)) --top $(SIM_TOP)
 
-# equivalence of the placed and the final netlist with the rtl
+# equivalence of the placed and the final netlist of release 1.0 with its rtl
 .PHONY: equivalence equivalence-final
 equivalence: $(FLOW_BUILD)/4_place.odb
-	sh tools/eqcheck/prove.sh $(FLOW_BUILD) 4_place $(RTL_FILES)
+	sh tools/eqcheck/prove.sh $(FLOW_BUILD) 4_place $(BASE_RTL_FILES)
 
 equivalence-final: $(FLOW_BUILD)/final.odb
-	sh tools/eqcheck/prove.sh $(FLOW_BUILD) final $(RTL_FILES)
+	sh tools/eqcheck/prove.sh $(FLOW_BUILD) final $(BASE_RTL_FILES)
 
 # the eco's final netlist against the 1.1 rtl
 .PHONY: equivalence-eco
