@@ -230,6 +230,41 @@ def check_formats():
     check("cycles 64x64", model.filter_cycles(big, stores, model.Tables()), 40 * 8 * 71 + 5 * 64 * 15)
 
 
+def check_registers():
+    OKAY, ERROR = model.OKAY, model.ERROR
+    recip = model.REG_RECIP + 4 * 5
+    registers = model.RegisterFile()
+    check("status after reset", registers.access(False, model.REG_STATUS), (OKAY, 0))
+    check("recip write idle", (registers.access(True, recip, 0x111), registers.tables.recip[5]), ((OKAY, 0), 0x111))
+
+    # accesses that leave the flag alone while busy
+    registers.busy = True
+    outcomes = [registers.access(True, recip, 0x222, size=0), registers.access(True, recip, 0x222, in_reset=True),
+                registers.access(True, model.REG_RECIP, 0x222), registers.access(False, recip),
+                registers.access(True, model.REG_LAMBDA, 0x333)]
+    check("no refusal", [response for response, _ in outcomes], [ERROR, ERROR, OKAY, OKAY, OKAY])
+    check("status without a refusal", registers.access(False, model.REG_STATUS), (OKAY, 1))
+
+    # refusal, then writes of 0 and of 1 to bit 1
+    check("recip write busy", registers.access(True, recip + 2, 0x444), (ERROR, 0))
+    check("refused entry", registers.tables.recip[5], 0x111)
+    check("status after a refusal", registers.access(False, model.REG_STATUS), (OKAY, 3))
+    check("status write of 0", registers.access(True, model.REG_STATUS, 0xFFFFFFFD), (OKAY, 0))
+    check("flag kept", registers.access(False, model.REG_STATUS), (OKAY, 3))
+    registers.busy = False
+    check("flag kept idle", registers.status(), 2)
+    registers.access(True, recip, 0x555)
+    check("accepted write keeps the flag", (registers.status(), registers.tables.recip[5]), (2, 0x555))
+    check("status write of 1", registers.access(True, model.REG_STATUS, 2), (OKAY, 0))
+    check("flag cleared", registers.status(), 0)
+
+    # core reset
+    registers.busy = True
+    registers.access(True, recip, 0x666)
+    registers.core_reset()
+    check("core reset", (registers.status(), registers.tables.recip[5]), (0, 0))
+
+
 def check_fetch():
     row = [model.collocated_index(128 + 8 * k, 64) for k in range(8)]
     check("fetch aligned row", model.group_fetch_cycles(row), 2)
@@ -286,6 +321,7 @@ def main():
     check_bits_cost_tie()
     check_tile_limits()
     check_formats()
+    check_registers()
     check_fetch()
     if arguments.cases:
         check_case_files(arguments.cases)

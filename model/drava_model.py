@@ -140,6 +140,43 @@ def standard_recip(distance):
     return 8192 // distance if distance else 0
 
 
+# accesses to the register file, one a core cycle
+
+STATUS_BUSY = 1 << 0
+STATUS_RECIP_REFUSED = 1 << 1
+OKAY = "OKAY"
+ERROR = "ERROR"
+
+
+@dataclass
+class RegisterFile:
+    tables: Tables = field(default_factory=Tables)
+    busy: bool = False
+    recip_refused: bool = False
+
+    def core_reset(self):
+        self.tables = Tables()
+        self.busy = False
+        self.recip_refused = False
+
+    def status(self):
+        return (STATUS_RECIP_REFUSED if self.recip_refused else 0) | (STATUS_BUSY if self.busy else 0)
+
+    def access(self, write, address, data=0, size=2, in_reset=False):
+        if size != 2 or in_reset:
+            return ERROR, 0
+        address &= 0xFFC
+        if not write:
+            return OKAY, self.status() if address == REG_STATUS else self.tables.read(address)
+        if REG_RECIP + 4 <= address < REG_RECIP + 4 * 64 and self.busy:
+            self.recip_refused = True
+            return ERROR, 0
+        if address == REG_STATUS and data & STATUS_RECIP_REFUSED:
+            self.recip_refused = False
+        self.tables.write(address, data)
+        return OKAY, 0
+
+
 # sample and entry stores
 
 @dataclass
