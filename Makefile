@@ -12,7 +12,7 @@ include tools/tools.mk
 SIGNOFF ?= signoff
 PYTHON ?= python3
 CONFIG := signoff/drava.toml
-TESTS := workload random backpressure conflicts outoftile frac40 fills tables core_reset fabric_reset
+TESTS := workload random backpressure conflicts outoftile frac40 fills tables recip_refused core_reset fabric_reset
 TB_FILES := tb/drava_tb_source.sv tb/drava_tb.sv
 MODEL_FILES := $(wildcard tb/models/*.v)
 
@@ -67,8 +67,8 @@ check-sources: $(BASE_SOURCE)/extracted
 
 # own mutants of the registers that the releases added, each to be caught by a run below, and rtl/ without them
 # passing every run
-ECO_MUTANTS := $(sort $(wildcard tests/mutants/stats_*.patch))
-ECO_MUTANT_TESTS := workload conflicts
+ECO_MUTANTS := $(sort $(wildcard tests/mutants/stats_*.patch tests/mutants/recip_*.patch))
+ECO_MUTANT_TESTS := workload conflicts recip_refused
 
 .PHONY: eco-mutants
 eco-mutants:
