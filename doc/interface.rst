@@ -460,34 +460,60 @@ address are ignored. Reserved bits read 0 and ignore writes. Every register
 belongs to the core domain, so a core reset clears it and a fabric reset keeps
 it.
 
-==============  ===============  ======  =======  ====================================
-Offset          Name             Access  Reset    Fields
-==============  ===============  ======  =======  ====================================
-0x000           STATUS           RO      0        [0] BUSY, an accepted job has no
-                                                  result in the result queue yet
-0x004           JOB_COUNT        RO      0        [31:0] results that entered the
-                                                  result queue since core reset,
-                                                  wrapping
-0x008           LAMBDA           RW      0        [15:0] lambda, unsigned 12.4
-0x00C           COL_DIST         RW      0        [5:0] distance of ref 1,
-                                                  [13:8] ref 2, [21:16] ref 3
-0x010           BUSY_CYCLES      RO      0        [31:0] ``clk`` cycles in which
-                                                  STATUS.BUSY was 1 since core
-                                                  reset, wrapping
-0x014           CONFLICT_CYCLES  RO      0        [31:0] collocated fetch cycles
-                                                  lost to bank conflicts since
-                                                  core reset, wrapping
-0x100           RECIP[0]         RO      0        reads 0
-0x100 + 4d      RECIP[d]         RW      0        [13:0] reciprocal for distance
-                                                  d = 1 to 63, used as written
-                                                  (software loads
-                                                  floor(2^13 / d))
-other           unmapped         RO      0        reads 0
-==============  ===============  ======  =======  ====================================
+==============  ===============  =======  =======  ====================================
+Offset          Name             Access   Reset    Fields
+==============  ===============  =======  =======  ====================================
+0x000           STATUS           RO,      0        [0] BUSY, an accepted job has no
+                                 W1C [1]           result in the result queue yet
+
+                                                   [1] RECIP_REFUSED, a RECIP write
+                                                   was refused since the flag was
+                                                   last cleared
+0x004           JOB_COUNT        RO       0        [31:0] results that entered the
+                                                   result queue since core reset,
+                                                   wrapping
+0x008           LAMBDA           RW       0        [15:0] lambda, unsigned 12.4
+0x00C           COL_DIST         RW       0        [5:0] distance of ref 1,
+                                                   [13:8] ref 2, [21:16] ref 3
+0x010           BUSY_CYCLES      RO       0        [31:0] ``clk`` cycles in which
+                                                   STATUS.BUSY was 1 since core
+                                                   reset, wrapping
+0x014           CONFLICT_CYCLES  RO       0        [31:0] collocated fetch cycles
+                                                   lost to bank conflicts since
+                                                   core reset, wrapping
+0x100           RECIP[0]         RO       0        reads 0
+0x100 + 4d      RECIP[d]         RW       0        [13:0] reciprocal for distance
+                                                   d = 1 to 63, used as written
+                                                   (software loads
+                                                   floor(2^13 / d))
+other           unmapped         RO       0        reads 0
+==============  ===============  =======  =======  ====================================
 
 A job captures LAMBDA and COL_DIST when it is accepted. RECIP is not
 captured. It cannot change while any accepted job is unfinished, because the
 block refuses RECIP writes while STATUS.BUSY is 1.
+
+Refused RECIP writes
+~~~~~~~~~~~~~~~~~~~~
+
+The fabric bridge of the SoC posts writes, so the firmware never sees the
+ERROR of a refused RECIP write. STATUS.RECIP_REFUSED records the refusal
+instead, and the firmware reads it after loading a table. The flag is set at
+the end of the core cycle in which a RECIP write (0x104 to 0x1FC) is refused
+because STATUS.BUSY is 1. The other ERROR responses, for a transfer size other
+than word and for an access while the core is in reset, leave it as it is.
+
+Once set, the flag stays set until a core reset or a write to STATUS with bit 1
+at 1 (write one to clear, W1C). A write to STATUS with bit 1 at 0 changes
+nothing. Every word write to STATUS ends OKAY and leaves BUSY as it is. A
+fabric reset keeps the flag, like every register.
+
+Register accesses execute one at a time, each in one cycle of the core, so a
+refusal and a clearing write never execute in the same cycle, and the later of
+the two decides the flag. No read executes in the cycle of a refusal. A read
+of STATUS whose address phase follows the response of the refused write
+returns RECIP_REFUSED at 1, unless a clearing write or a core reset came
+between them.
 
 Statistics
 ~~~~~~~~~~
@@ -555,17 +581,19 @@ A transfer is taken when ``ahb_hsel`` and ``ahb_hready`` are high and
 beats are treated as single transfers. The outcome of a taken transfer is the
 first matching row below.
 
-=================================================  =========  ===========================
+=================================================  =========  =====================================
 Transfer                                           Response   Effect
-=================================================  =========  ===========================
+=================================================  =========  =====================================
 ``ahb_htrans`` IDLE or BUSY                        OKAY       none, no wait state
 ``ahb_hsize`` other than 2 (word)                  ERROR      none
 core in reset                                      ERROR      none
-write to 0x104 to 0x1FC while STATUS.BUSY is 1     ERROR      none
+write to 0x104 to 0x1FC while STATUS.BUSY is 1     ERROR      sets STATUS.RECIP_REFUSED
+write to STATUS                                    OKAY       clears STATUS.RECIP_REFUSED when
+                                                              bit 1 is 1, else none
 write to a read-only or unmapped offset            OKAY       none
 read of an unmapped offset                         OKAY       data 0
 any other read or write                            OKAY       register read or written
-=================================================  =========  ===========================
+=================================================  =========  =====================================
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
 ``ahb_hresp`` high and the second with both high. An OKAY access to a
@@ -619,10 +647,19 @@ follows. "Free" means that either order can occur and both are correct.
        accepted before the write's address phase uses the old value. A job
        accepted in between uses either (free).
    * - A RECIP write while a job is unfinished
-     - ERROR and no effect. The core holds ``job_ready`` low in the cycle in
-       which it executes a register access, so a write and a job acceptance
-       never fall in one cycle, and a RECIP write executed after a job's
-       acceptance ends with ERROR.
+     - ERROR, and the table keeps its entry. STATUS.RECIP_REFUSED is set. The
+       core holds ``job_ready`` low in the cycle in which it executes a
+       register access, so a write and a job acceptance never fall in one
+       cycle, and a RECIP write executed after a job's acceptance ends with
+       ERROR.
+   * - A refused RECIP write and a write to STATUS with bit 1 at 1
+     - They execute in different core cycles, in the order of their
+       transfers. A refusal after the clearing write leaves the flag at 1,
+       and a clearing write after the refusal leaves it at 0.
+   * - A write to STATUS with bit 1 at 1 and a job
+     - The write clears RECIP_REFUSED whether or not a job is unfinished, and
+       it changes neither BUSY nor the job. A job neither sets nor clears the
+       flag.
    * - A STATUS, JOB_COUNT, BUSY_CYCLES or CONFLICT_CYCLES read and a job
        event
      - The value is sampled when the core executes the read, at some cycle
@@ -679,8 +716,8 @@ Reset in the middle of a transfer
      - The response is lost. A write that was cut is executed whole or not at
        all, never twice. A read that was cut has no effect.
    * - Register contents
-     - Cleared to the reset values.
-     - Kept.
+     - Cleared to the reset values, STATUS.RECIP_REFUSED included.
+     - Kept, STATUS.RECIP_REFUSED included.
    * - Store contents
      - Kept.
      - Kept.

@@ -237,6 +237,31 @@ CONFLICT_CYCLES  0x014   ``u_regs.conflict_cycles``     ``u_col_store.fetch_conf
 The layout ECO of release 1.1 finds these registers and the two flags of
 ``drava_col_store`` by their names.
 
+Refused-write flag
+~~~~~~~~~~~~~~~~~~
+
+STATUS.RECIP_REFUSED is the register ``u_regs.recip_refused_flag``. It
+changes at the ``clk`` edge that ends the execute cycle of an access, by the
+first term below that is 1, and holds otherwise.
+
+================  ===============================================  ==========
+Term              Expression                                       Flag
+================  ===============================================  ==========
+reset             ``core_reset``                                   0
+set               ``write_recip & recip_refused``, a write to       1
+                  0x104 to 0x1FC executed while ``busy`` is 1
+clear             ``clear_recip_refused``, that is ``execute &      0
+                  request_write & select_status &
+                  request_wdata[1]``
+================  ===============================================  ==========
+
+The set term is the one that loads ``response_error``, so the flag is set
+exactly when the register file answers a write with ERROR. The ERROR for a
+non-word size or for the core in reset comes from the AHB slave, and such an
+access never reaches the register file. One access executes in a cycle, so
+the set and clear terms are never 1 together, and their order in the RTL
+decides nothing. The read multiplexer returns the flag as bit 1 of STATUS.
+
 Clocks, resets and test
 -----------------------
 
@@ -785,9 +810,17 @@ fills          original beats beyond the queue's depth during a job, and a
 frac40         fractional horizontal MVs at tile column 40, and back-to-back
                jobs of different sizes
 tables         register reset values (the statistics too) and read-back, writes
-               to the read-only registers, RECIP write while busy,
-               LAMBDA and COL_DIST writes during a job, non-word sizes and
-               unmapped offsets
+               to the read-only registers, RECIP write while busy with
+               STATUS.RECIP_REFUSED after it, LAMBDA and COL_DIST writes
+               during a job, non-word sizes and unmapped offsets, then the
+               checks of the recip_refused run
+recip_refused  STATUS.RECIP_REFUSED set by a RECIP write refused during a job
+               and read in the next transfer, kept over other accesses, a
+               write of 0 to bit 1, an accepted RECIP write and a fabric
+               reset, cleared by a write of 1 (also in consecutive transfers
+               with a refusal, in both orders) and by a core reset, and left
+               clear by non-word writes, RECIP[0], RECIP reads and a RECIP
+               write in core reset
 core_reset     ``rst_n`` between edges with valids high, core reset in
                mid-traffic with every register cleared after it (the
                statistics too), AHB access during core reset, a short core reset
@@ -857,3 +890,12 @@ the fetch cycles of each group after its first, which are the cycles that the
 fetch loses. For a narrow CU this differs from a count by rows. An 8x64 job
 has one subblock a row, so a count by rows would be 0, while its groups can
 ask one bank for three entries and lose two cycles.
+
+Release 1.2 opens the RTL again for a second request of the encoder's
+firmware. The fabric bridge of the SoC posts writes, so the firmware never
+sees the ERROR of a RECIP write that the block refused because STATUS.BUSY was
+1, and it asks for a sticky flag that it can read after loading a table.
+Release 1.2 adds STATUS.RECIP_REFUSED for it, as given under Refused-write
+flag. Nothing else in the RTL changes. The change is kept as a patch of the
+release 1.1 RTL and testbench in ``eco/1.2``. The layout change uses spare
+cells and the metal layers alone.
