@@ -153,18 +153,22 @@ MUTANT_PATCH ?= tests/mutants/sequencer_original_enable.patch
 mutant-proof:
 	sh tools/eqcheck/mutant.sh $(BUILD) $(MUTANT_PATCH)
 
-# release 1.1 rtl against release 1.0 from the repository, from reset on, every output of the block
+# a release's rtl against the release before it, a folder or a commit, from reset on, every output of the block,
+# with the exception that eqcheck/release_<release>.sed makes in the candidate, and a control that must be found
+RELEASE_PROOF = sh tools/eqcheck/release_rtl.sh $(BUILD) $(1) $(2) $(3) $(4)
+RELEASE_CONTROL = status=0; $(call RELEASE_PROOF,$(1),$(2),$(3),$(4)) || status=$$?; \
+	test $$status = 1 && grep -q '"verdict":"NOT-EQUIVALENT"' $(BUILD)/release_$(1)_control/report.json
+
+# release 1.1 rtl against release 1.0 from the repository
 RELEASE_COMMIT ?= cce4249
 EQUIVALENCE_CONTROL ?= tests/mutants/release_status_control.patch
 .PHONY: eco-rtl-equivalence eco-rtl-equivalence-control
 eco-rtl-equivalence: $(BUILD)/eco/src/patched
-	sh tools/eqcheck/stats_release.sh $(BUILD) $(RELEASE_COMMIT) $(BUILD)/eco/src/rtl
+	$(call RELEASE_PROOF,1.1,$(RELEASE_COMMIT),$(BUILD)/eco/src/rtl)
 
 # the control changes the STATUS read, and the proof must find the difference
 eco-rtl-equivalence-control: $(BUILD)/eco/src/patched
-	status=0; sh tools/eqcheck/stats_release.sh $(BUILD) $(RELEASE_COMMIT) $(BUILD)/eco/src/rtl $(EQUIVALENCE_CONTROL) \
-		|| status=$$?; test $$status = 1
-	grep -q '"verdict":"NOT-EQUIVALENT"' $(BUILD)/stats_release_control/report.json
+	$(call RELEASE_CONTROL,1.1,$(RELEASE_COMMIT),$(BUILD)/eco/src/rtl,$(EQUIVALENCE_CONTROL))
 
 # scan shift on a gate-level netlist, the file list and plusargs follow
 SCAN_SHIFT_SIM = $(SIM) sim --top scan_tb -f
