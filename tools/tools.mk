@@ -170,6 +170,15 @@ eco-rtl-equivalence: $(BUILD)/eco/src/patched
 eco-rtl-equivalence-control: $(BUILD)/eco/src/patched
 	$(call RELEASE_CONTROL,1.1,$(RELEASE_COMMIT),$(BUILD)/eco/src/rtl,$(EQUIVALENCE_CONTROL))
 
+# release 1.2 rtl in rtl/ against release 1.1, and its control, which inverts busy in the STATUS read
+RELEASE_1_2_CONTROL ?= tests/mutants/recip_status_control.patch
+.PHONY: release-rtl-equivalence release-rtl-equivalence-control
+release-rtl-equivalence: $(BUILD)/eco/src/patched
+	$(call RELEASE_PROOF,1.2,$(BUILD)/eco/src/rtl,rtl)
+
+release-rtl-equivalence-control: $(BUILD)/eco/src/patched
+	$(call RELEASE_CONTROL,1.2,$(BUILD)/eco/src/rtl,rtl,$(RELEASE_1_2_CONTROL))
+
 # scan shift on a gate-level netlist, the file list and plusargs follow
 SCAN_SHIFT_SIM = $(SIM) sim --top scan_tb -f
 
