@@ -165,6 +165,22 @@ $(ECO)/reports/changes.txt: $(FLOW_BUILD)/final.def $(ECO)/final.def scripts/eco
 .PHONY: eco-final
 eco-final: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/reports/changes.txt
 
+# release 1.2: the nets that the metal fix routed, put into its layout, and what the fix changed against release 1.1
+$(METAL)/2_route.def: $(METAL)/1_fix.def $(METAL)/2_route_nets.def scripts/splice_nets.py
+	$(PYTHON) scripts/splice_nets.py $(METAL)/1_fix.def $(METAL)/2_route_nets.def $(METAL)/touched_nets.txt $@
+
+$(METAL)/reports/changes.txt: $(ECO)/final.def $(METAL)/final.def scripts/eco_changes.py
+	$(PYTHON) scripts/eco_changes.py $(ECO)/final.def $(METAL)/final.def > $@
+
+# mask layers of the two streams compared one by one
+$(METAL)/reports/gds_layers.txt: $(ECO)/final.gds $(METAL)/final.gds scripts/gds_layers.py
+	$(KLAYOUT) -zz -rd before=$(ECO)/final.gds -rd after=$(METAL)/final.gds -rd lyp=$(KIT)/KLayout/asap7.lyp \
+		-r scripts/gds_layers.py > $@ 2>&1 || (tail -5 $@; false)
+	tail -1 $@
+
+.PHONY: metal-final
+metal-final: $(METAL)/final.odb $(METAL)/final.gds $(METAL)/reports/changes.txt $(METAL)/reports/gds_layers.txt
+
 # windows of the die that the sign-off drc runs in DRC_RUNS checked, their output folders in order,
 # and with DRC_DEF the windows that hold cells named like DRC_CELLS in that DEF
 DRC_RUNS ?= $(BUILD)/signoff/drava
@@ -176,13 +192,17 @@ drc-windows:
 	$(KLAYOUT) -zz -rd die="$(DIE_SIZE)" -rd runs="$(DRC_RUNS)" \
 		$(if $(DRC_DEF),-rd def_file=$(DRC_DEF) -rd cells="$(DRC_CELLS)") -r scripts/drc_windows.py
 
-# floorplan picture of the eco's final layout for the readme, committed, with the eco's cells and the spares marked
-LAYOUT_MARKS := eco cells and new registers=eco_*,u_regs.busy_cycles*,u_regs.conflict_cycles*,u_col_store.fetch*;spare cells=spare_*
-doc/layout.png: $(ECO)/final.def scripts/layout_picture.py
-	mkdir -p $(ECO)/logs
+# floorplan picture of the newest layout for the readme, committed, with the cells of the 1.1 eco, the spares, and the
+# spares that the 1.2 fix uses marked
+FIX_SPARES := spare_g03_aoi21x1_0 spare_g03_bufx2_0 spare_g26_aoi21x1_0 spare_g26_nor2x1_0 spare_g26_nor2x1_1 \
+	spare_g27_invx1_0 spare_g27_invx1_1 spare_g27_nor2x1_0 spare_g27_nor2x1_1 spare_g27_sdfhx1_0
+LAYOUT_MARKS := eco cells and new registers of 1.1=eco_*,u_regs.busy_cycles*,u_regs.conflict_cycles*,u_col_store.fetch*;\
+	spare cells=spare_*;spare cells of the 1.2 fix=$(FIX_SPARES)
+doc/layout.png: $(METAL)/final.def scripts/layout_picture.py
+	mkdir -p $(METAL)/logs
 	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="$(LAYOUT_MARKS)" -r scripts/layout_picture.py \
-		> $(ECO)/logs/layout_png.log 2>&1 || (tail -5 $(ECO)/logs/layout_png.log; rm -f $@; false)
-	tail -1 $(ECO)/logs/layout_png.log
+		> $(METAL)/logs/layout_png.log 2>&1 || (tail -5 $(METAL)/logs/layout_png.log; rm -f $@; false)
+	tail -1 $(METAL)/logs/layout_png.log
 
 # picture of the routed layout before fill
 $(FLOW_BUILD)/reports/routed.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl
@@ -195,6 +215,7 @@ clean:
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(FLOW_BUILD)/4_place.v
 SCAN_LOG ?=
+SCAN_OFF_CHAIN ?=
 RESET_X_LOG ?= $(CHECKS)/reset/reset_x.log
 TARGETS_DEF ?= $(FLOW_BUILD)/4_place.def
 TARGETS_LIMITS ?=
@@ -202,8 +223,10 @@ TARGETS_LIMITS ?=
 .PHONY: scan-shift reset-x check-targets
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan \
-		$(if $(SCAN_LOG),--scan-log $(SCAN_LOG)) --simulator '$(SCAN_SHIFT_SIM)'
+		$(if $(SCAN_LOG),--scan-log $(SCAN_LOG)) $(if $(SCAN_OFF_CHAIN),--off-chain '$(SCAN_OFF_CHAIN)') \
+		--simulator '$(SCAN_SHIFT_SIM)'
 	sh tests/unscanned_flop.sh $(SCAN_NETLIST) $(CHECKS)/tests
+	$(if $(SCAN_OFF_CHAIN),sh tests/off_chain_flop.sh $(SCAN_NETLIST) $(CHECKS)/tests)
 
 reset-x:
 	mkdir -p $(dir $(RESET_X_LOG))
@@ -214,19 +237,23 @@ reset-x:
 check-targets:
 	$(PYTHON) scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LIMITS)
 
-# sign-off of release 1.1, the eco on the routed layout of release 1.0, then the project's own checks on it
-# every step runs, any failure fails; SIGNOFF_FLAGS=--release applies the release bars
+# sign-off of release 1.2, the metal fix on the layout of release 1.1, which is the eco on the layout of release 1.0,
+# then the project's own checks on it; every step runs, any failure fails, and SIGNOFF_FLAGS=--release applies the
+# release bars
 SIGNOFF_FLAGS ?=
-ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control eco-mutants views check-views
-signoff: eco-final
+FIX_FLOPS := spare_g27_sdfhx1_0
+ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control equivalence-metal \
+	release-rtl-equivalence release-rtl-equivalence-control eco-mutants views check-views
+signoff: eco-final metal-final
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drava || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO)/final.v SCAN_LOG=$(ECO)/logs/1_patch.log || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL)/final.v SCAN_LOG=$(ECO)/logs/1_patch.log \
+		SCAN_OFF_CHAIN=$(FIX_FLOPS) || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory read-latency || status=1; \
-	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(ECO)/final.def || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(ECO)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(METAL)/final.def || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(METAL)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 

@@ -192,6 +192,9 @@ def main():
     parser.add_argument("--simulator", required=True, help="command that takes a file list and plusargs")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--keep-out", default="*u_reset_sync*", help="the only flops that may stay without scan")
+    parser.add_argument("--off-chain", default="",
+                        help="scan flops that a fix clocked with scan enable tied low, as a pattern; every other such "
+                             "flop must have its clock tied as a spare")
     args = parser.parse_args()
 
     netlist = Path(args.netlist).resolve()
@@ -236,19 +239,29 @@ def main():
             if name in on_chain:
                 problems.append(f"{name} is on chains {on_chain[name]} and {index}")
             on_chain[name] = index
-    # spare flops hold scan enable low from a tie cell and stay off the chains
+    # spare flops hold scan enable and clock low from a tie cell and stay off the chains, and a flop that a fix took
+    # from the spares keeps its scan enable on the tie and stays off them too
     spare_flops = []
+    fixed_flops = []
     for name in sorted(scan_flops - set(on_chain)):
-        enable = aliases.get(instances[name][1].get("SE", ""), instances[name][1].get("SE", ""))
-        if enable in driver and TIE_LOW.match(driver[enable][1]):
+        pins = instances[name][1]
+        enable = aliases.get(pins.get("SE", ""), pins.get("SE", ""))
+        clock = aliases.get(pins.get("CLK", ""), pins.get("CLK", ""))
+        if not (enable in driver and TIE_LOW.match(driver[enable][1])):
+            if all(chain[0] is not None for chain in chains):
+                problems.append(f"scan flop {name} is on no chain")
+        elif clock in driver and TIE_LOW.match(driver[clock][1]):
             spare_flops.append(name)
-        elif all(chain[0] is not None for chain in chains):
-            problems.append(f"scan flop {name} is on no chain")
+        elif args.off_chain and fnmatch.fnmatchcase(name, args.off_chain):
+            fixed_flops.append(name)
+        else:
+            problems.append(f"scan flop {name} is clocked, has scan enable tied low and is not named as off the chains")
     print(f"scan-shift: {len(scan_flops)} scan flops, {len(plain_flops)} other flops: {' '.join(plain_flops)}")
     for name in plain_flops:
         if not fnmatch.fnmatchcase(name, args.keep_out):
             problems.append(f"flop {name} has no scan and stands outside every chain")
-    print(f"scan-shift: {len(spare_flops)} spare flops with scan enable tied low, off the chains")
+    print(f"scan-shift: {len(spare_flops)} spare flops with scan enable and clock tied low, off the chains")
+    print(f"scan-shift: {len(fixed_flops)} clocked flops with scan enable tied low, off the chains: {' '.join(fixed_flops)}")
 
     cache = {}
     for index, (flops, parity, buffers) in enumerate(chains):
