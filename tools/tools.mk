@@ -102,8 +102,42 @@ eco-patch: $(ECO)/1_patch.odb
 eco-spares: $(ECO)/2_spares.odb
 eco-route: $(ECO)/3_route.odb
 
+# release 1.2, a metal-only fix on the routed layout of release 1.1 with its spare cells, one stage a script
+METAL ?= $(BUILD)/metal
+METAL_COMMAND = $(PNR) -exit -log $(METAL)/logs/$(notdir $(basename $@)).log
+
+# the fix starts only from the signed-off layout of release 1.1
+$(METAL)/start.ok: $(ECO)/final.def eco/1.2/start.sha256
+	sha256sum -c eco/1.2/start.sha256
+	mkdir -p $(METAL)/logs
+	touch $@
+
+# synthesis of rtl/, the netlist that the sign-off equivalence compares the fixed layout with
+$(METAL)/synth/drava.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	mkdir -p $(METAL)/synth $(METAL)/logs
+	$(SYNTH) tools/synth.tcl $(METAL)/synth $(SDC_FUNC) $(RTL_FILES) > $(METAL)/logs/0_synth.log 2>&1
+
+$(METAL)/1_fix.odb: $(METAL)/start.ok $(ECO)/final.odb flow/metal_fix.tcl $(FLOW_SETTINGS)
+	$(METAL_COMMAND) flow/metal_fix.tcl
+
+$(METAL)/1_fix.def $(METAL)/touched_nets.txt: $(METAL)/1_fix.odb ;
+
+$(METAL)/2_route_nets.def: $(METAL)/1_fix.def flow/metal_route.tcl flow/corners.tcl
+	$(METAL_COMMAND) flow/metal_route.tcl
+
+$(METAL)/final.odb: $(METAL)/2_route.def flow/metal_final.tcl flow/final_steps.tcl signoff/drava.toml signoff/drava.limits.toml
+	$(METAL_COMMAND) flow/metal_final.tcl
+
+$(METAL)/final.def $(METAL)/final.v $(METAL)/final.sdc $(METAL)/final.spef: $(METAL)/final.odb ;
+
+.PHONY: metal-start metal-synth metal-fix metal-route
+metal-start: $(METAL)/start.ok
+metal-synth: $(METAL)/synth/drava.v
+metal-fix: $(METAL)/1_fix.odb
+metal-route: $(METAL)/2_route_nets.def
+
 # worst setup and hold slack by class of path at SS and FF, on the layout in CLASS_LAYOUT
-CLASS_LAYOUT ?= $(ECO)/final.odb
+CLASS_LAYOUT ?= $(METAL)/final.odb
 .PHONY: path-classes
 path-classes: $(CLASS_LAYOUT) scripts/path_classes.tcl
 	mkdir -p $(dir $(CLASS_LAYOUT))logs
@@ -146,6 +180,11 @@ equivalence-final: $(FLOW_BUILD)/final.odb
 .PHONY: equivalence-eco
 equivalence-eco: $(ECO)/final.odb
 	sh tools/eqcheck/prove.sh $(ECO) final $(ECO_RTL_FILES)
+
+# the final netlist of the metal fix against rtl/, the release 1.2 rtl
+.PHONY: equivalence-metal
+equivalence-metal: $(METAL)/final.odb $(METAL)/synth/drava.v
+	sh tools/eqcheck/prove.sh $(METAL) final $(RTL_FILES)
 
 # a mutant of rtl/ against rtl/ from reset on, at the predictor
 MUTANT_PATCH ?= tests/mutants/sequencer_original_enable.patch
@@ -193,7 +232,7 @@ check-place: $(FLOW_BUILD)/4_place.odb flow/check_place.tcl
 .PHONY: check-place
 
 # hand-off views of the layout in LAYOUT_BUILD, each corner's and mode's timing model in a session of its own
-LAYOUT_BUILD ?= $(BUILD)/eco
+LAYOUT_BUILD ?= $(METAL)
 VIEWS := $(BUILD)/views
 VIEW_NAMES := ss tt ff
 SHIFT_VIEW_NAMES := ss ff
