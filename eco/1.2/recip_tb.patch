@@ -24,7 +24,7 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
          wait_results("job during a RECIP write");
          ahb_read_check(recip_address, recip, "RECIP after the write while busy");
  
-@@ -1437,6 +1440,132 @@
+@@ -1437,6 +1440,228 @@
          ahb_read_check(REG_JOB_COUNT, case_jobs + 4, "JOB_COUNT after the register tests");
      endtask
  
@@ -61,6 +61,55 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
 +        ahb_run_check(3, responses, values, what);
 +    endtask
 +
++    // word writes to one RECIP entry back to back while a job is accepted and while its result enters the queue,
++    // the flag read after each of them
++    task automatic recip_writes_around_job(input int lead, input logic [11:0] entry, inout int refusals);
++        logic [31:0] stored;
++        logic [31:0] status;
++        int response;
++        longint results_before;
++        bit ended;
++        bit last;
++        ahb_read(entry, stored, response);
++        results_before = results_total;
++        ended = 1'b0;
++        last = 1'b0;
++        fork
++            begin
++                repeat (lead) @(posedge clk);
++                submit_absent_job(6'(lead));
++            end
++            for (int i = 0; i < 100 && !last; i++) begin
++                logic [31:0] written;
++                int write_response;
++                string what;
++                what = $sformatf("RECIP write %0d around a job accepted %0d cycles in", i, lead);
++                last = ended;
++                written = (32'h0135 * (i + 1) + 32'(lead)) & 32'h3fff;
++                ahb_setup(0, 1'b1, entry, written, 3'd2, HTRANS_NONSEQ);
++                ahb_run(1, 1'b0);
++                write_response = transfer_response[0];
++                ahb_read(REG_STATUS, status, response);
++                if (write_response == AHB_ERROR) begin
++                    refusals++;
++                    expect_true("registers", !last && response == AHB_OKAY && status[31:1] === 31'h1,
++                                $sformatf("%s: ERROR, then STATUS %h (%s)", what, status, response_name(response)));
++                    ahb_read_check(entry, stored, what);
++                    ahb_write(REG_STATUS, 32'h0000_0002, AHB_OKAY, what);
++                end else begin
++                    expect_true("registers", write_response == AHB_OKAY && response == AHB_OKAY && status[31:1] === 31'h0,
++                                $sformatf("%s: %s, then STATUS %h (%s)", what, response_name(write_response), status,
++                                          response_name(response)));
++                    stored = written;
++                    shadow[entry[11:2]] = written;
++                    ahb_read_check(entry, stored, what);
++                end
++                ended = (results_total != results_before);
++            end
++        join
++        expect_true("registers", last, $sformatf("the job accepted %0d cycles in gave no result", lead));
++    endtask
++
 +    task automatic test_recip_refused();
 +        bit ok;
 +        bit busy;
@@ -69,6 +118,8 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
 +        logic [11:0] first_entry;
 +        logic [11:0] last_entry;
 +        logic [31:0] lambda;
++        longint jobs_before;
++        int refusals;
 +        first_entry = REG_RECIP + 12'h004;
 +        last_entry = REG_RECIP + 12'h0fc;
 +        ahb_read_check(REG_STATUS, 32'h0, "STATUS before the RECIP_REFUSED checks");
@@ -83,9 +134,17 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
 +        ahb_expect_error(1'b1, last_entry, 32'h0000_0222, 3'd1, "halfword write while idle");
 +        ahb_read_check(REG_STATUS, 32'h0, "STATUS after non-word RECIP writes while idle");
 +
-+        // accesses during a job that refuse nothing
++        // The core's request holding registers still hold this write when the job is accepted, so a set term
++        // without the execute cycle would set the flag here.
++        ahb_write(last_entry, 32'h0000_0fff, AHB_OKAY, "RECIP[63] again while idle");
++        jobs_before = jobs_total;
 +        submit_job(0, 8'h00, 1'b0);
 +        submit_job(1, 8'h00, 1'b0);
++        wait (jobs_total != jobs_before);
++        repeat (8) @(posedge clk);
++        ahb_read_check(REG_STATUS, 32'h1, "STATUS with a job accepted after an accepted RECIP write");
++
++        // accesses during a job that refuse nothing
 +        wait_busy("accesses that refuse nothing", busy);
 +        ahb_expect_error(1'b1, first_entry, 32'h0000_0333, 3'd0, "byte write while busy");
 +        ahb_expect_error(1'b1, last_entry, 32'h0000_0333, 3'd1, "halfword write while busy");
@@ -111,6 +170,7 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
 +        ahb_read_check(REG_LAMBDA, lambda & 32'hffff, "LAMBDA after a refusal");
 +        ahb_write(REG_STATUS, 32'hffff_fffd, AHB_OKAY, "STATUS with bit 1 at 0");
 +        ahb_expect_error(1'b1, REG_STATUS, 32'h0000_0002, 3'd0, "byte write to STATUS");
++        ahb_expect_error(1'b1, REG_STATUS, 32'h0000_0002, 3'd1, "halfword write to STATUS");
 +        ahb_read_check(first_entry, 32'h0000_0111, "RECIP[1] read after the STATUS write");
 +        ahb_read_check(REG_STATUS, 32'h3, "STATUS after a write with bit 1 at 0");
 +        wait_results("jobs of the first refusal");
@@ -129,6 +189,24 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
 +        ahb_write(REG_STATUS, 32'h0000_0002, AHB_OKAY, "STATUS with bit 1 at 1, flag clear");
 +        ahb_read_check(REG_STATUS, 32'h0, "STATUS after a second clearing write");
 +
++        // a result waiting in the queue leaves no job unfinished
++        res_mode = RES_HOLD;
++        submit_absent_job(6'h15);
++        wait (res_valid === 1'b1);
++        ahb_write(last_entry, 32'h0000_0aaa, AHB_OKAY, "RECIP[63] with a result waiting");
++        ahb_read_check(REG_STATUS, 32'h0, "STATUS with a result waiting");
++        res_mode = RES_ALWAYS;
++        wait_results("job whose result waited");
++
++        // RECIP writes racing a job's acceptance and its result, each ending ERROR exactly when it sets the flag
++        refusals = 0;
++        for (int lead = 0; lead < 60; lead += 3) begin
++            recip_writes_around_job(lead, last_entry, refusals);
++        end
++        expect_true("registers", refusals > 0, "no RECIP write was refused around the short jobs");
++        $display("RECIP writes around short jobs: %0d refused", refusals);
++        ahb_write(last_entry, 32'h0000_0fff, AHB_OKAY, "RECIP[63] restored");
++
 +        // refusal and clear in consecutive transfers, both orders, at the top entry
 +        submit_job(2, 8'h00, 1'b0);
 +        submit_job(3, 8'h00, 1'b0);
@@ -137,6 +215,9 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
 +        refusal_and_clear(1'b1, last_entry, "clearing write, then a refusal");
 +        ahb_write(REG_STATUS, 32'hffff_ffff, AHB_OKAY, "STATUS with every bit at 1 while busy");
 +        ahb_read_check(REG_STATUS, 32'h1, "STATUS cleared while busy");
++        ahb_write(12'h1fd, 32'h0000_0888, AHB_ERROR, "word write to 0x1FD while busy");
++        ahb_read_check(REG_STATUS, 32'h3, "STATUS after a refused write to 0x1FD");
++        ahb_write(REG_STATUS, 32'h0000_0002, AHB_OKAY, "STATUS cleared after the write to 0x1FD");
 +        ahb_write(last_entry, 32'h0000_0777, AHB_ERROR, "RECIP[63] while busy, flag clear");
 +        ahb_read_check(REG_STATUS, 32'h3, "STATUS set again while busy");
 +        wait_results("jobs of the consecutive transfers");
@@ -152,12 +233,35 @@ diff -ru a/tb/drava_tb.sv b/tb/drava_tb.sv
 +        submit_job(4, 8'h00, 1'b0);
 +        wait_results("job after the RECIP_REFUSED checks");
 +        ahb_read_check(REG_STATUS, 32'h0, "STATUS after the last job");
++
++        // a refusal as the last access before a short core reset with the bus idle, then a job
++        submit_job(5, 8'h00, 1'b0);
++        wait_busy("refusal before a short core reset", busy);
++        ahb_write(last_entry, 32'h0000_0999, AHB_ERROR, "RECIP[63] before a short core reset");
++        @(posedge clk);
++        #(clk_period_ns * 0.3);
++        rst_n = 1'b0;
++        repeat (3) @(posedge clk);
++        #(drive_ns);
++        rst_n = 1'b1;
++        wait_ready_after_reset("short core reset after a refusal");
++        submit_absent_job(6'h2a);
++        wait_results("job after a short core reset");
++        ahb_read_check(REG_STATUS, 32'h0, "STATUS after a refusal, a short core reset and a job");
 +    endtask
 +
      // reset with clk stopped
      task automatic stopped_clock_reset();
          @(posedge clk);
-@@ -2151,7 +2280,12 @@
+@@ -1507,6 +1732,7 @@
+         ahb_expect_error(1'b0, REG_LAMBDA, 32'h0, 3'd2, "in core reset");
+         ahb_expect_error(1'b1, REG_LAMBDA, 32'h0000_2468, 3'd2, "in core reset");
+         ahb_expect_error(1'b0, REG_STATUS, 32'h0, 3'd2, "in core reset");
++        ahb_expect_error(1'b1, REG_STATUS, 32'h0000_0002, 3'd2, "in core reset");
+         ahb_expect_error(1'b1, REG_RECIP + 12'd12, 32'h0000_0777, 3'd2, "in core reset");
+         @(posedge clk);
+         #(drive_ns);
+@@ -2151,7 +2377,12 @@
              "outoftile": test_outoftile();
              "frac40": test_frac40();
              "fills": test_fills();
