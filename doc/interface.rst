@@ -456,7 +456,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte offsets of ``ahb_haddr``. Bits 1:0 of the
-address are ignored. Reserved bits read 0 and ignore writes. Every register
+address are ignored, so a word access to 0x1FD, for example, is an access to
+RECIP[63]. Reserved bits read 0 and ignore writes. Every register
 belongs to the core domain, so a core reset clears it and a fabric reset keeps
 it.
 
@@ -491,29 +492,44 @@ other           unmapped         RO       0        reads 0
 
 A job captures LAMBDA and COL_DIST when it is accepted. RECIP is not
 captured. It cannot change while any accepted job is unfinished, because the
-block refuses RECIP writes while STATUS.BUSY is 1.
+block refuses RECIP writes while STATUS.BUSY is 1. A job is unfinished from
+its acceptance until its result enters the result queue. A result that waits
+in the queue while ``res_ready`` is low leaves its job finished, and a RECIP
+write is then accepted.
 
 Refused RECIP writes
 ~~~~~~~~~~~~~~~~~~~~
 
 The fabric bridge of the SoC posts writes, so the firmware never sees the
 ERROR of a refused RECIP write. STATUS.RECIP_REFUSED records the refusal
-instead, and the firmware reads it after loading a table. The flag is set at
-the end of the core cycle in which a RECIP write (0x104 to 0x1FC) is refused
-because STATUS.BUSY is 1. The other ERROR responses, for a transfer size other
-than word and for an access while the core is in reset, leave it as it is.
+instead, and the firmware reads it after loading a table. The flag is set when
+a word write to RECIP[1] to RECIP[63] (offsets 0x104 to 0x1FF) is refused
+because STATUS.BUSY is 1. It is set at the end of the core cycle in which that
+write executes and at no other time, so a write that ended OKAY never sets it
+later, when a job is accepted. The other ERROR responses, for a transfer size
+other than word and for an access while the core is in reset, leave it as it
+is. A non-word write to STATUS therefore ends with ERROR and keeps the flag,
+whatever its data.
 
-Once set, the flag stays set until a core reset or a write to STATUS with bit 1
-at 1 (write one to clear, W1C). A write to STATUS with bit 1 at 0 changes
-nothing. Every word write to STATUS ends OKAY and leaves BUSY as it is. A
-fabric reset keeps the flag, like every register.
+Once set, the flag stays set until a core reset or a word write to STATUS
+with bit 1 at 1 (write one to clear, W1C). A write to STATUS with bit 1 at 0
+changes nothing. Outside a core reset every word write to STATUS ends OKAY
+and leaves BUSY as it is. A core reset clears the flag whether or not an
+access is under way. A fabric reset keeps it, like every register.
+
+A word write to 0x104 to 0x1FF that no reset cut leaves the flag at 1 when it
+ends with ERROR, and as it was when it ends OKAY. This holds also when the
+write meets a job's acceptance or the entry of the last unfinished job's
+result, where the response itself is free (see Requests that meet).
 
 Register accesses execute one at a time, each in one cycle of the core, so a
 refusal and a clearing write never execute in the same cycle, and the later of
 the two decides the flag. No read executes in the cycle of a refusal. A read
-of STATUS whose address phase follows the response of the refused write
-returns RECIP_REFUSED at 1, unless a clearing write or a core reset came
-between them.
+of STATUS whose address phase is taken at or after the ``hclk`` edge that
+completes the refused write's response returns RECIP_REFUSED at 1, unless a
+clearing write or a core reset came between them. This includes a read in the
+transfer right after the refused write, whose address phase is taken at that
+edge.
 
 Statistics
 ~~~~~~~~~~
@@ -587,7 +603,7 @@ Transfer                                           Response   Effect
 ``ahb_htrans`` IDLE or BUSY                        OKAY       none, no wait state
 ``ahb_hsize`` other than 2 (word)                  ERROR      none
 core in reset                                      ERROR      none
-write to 0x104 to 0x1FC while STATUS.BUSY is 1     ERROR      sets STATUS.RECIP_REFUSED
+write to 0x104 to 0x1FF while STATUS.BUSY is 1     ERROR      sets STATUS.RECIP_REFUSED
 write to STATUS                                    OKAY       clears STATUS.RECIP_REFUSED when
                                                               bit 1 is 1, else none
 write to a read-only or unmapped offset            OKAY       none
@@ -646,12 +662,16 @@ follows. "Free" means that either order can occur and both are correct.
      - A job accepted after the write's response uses the new value. A job
        accepted before the write's address phase uses the old value. A job
        accepted in between uses either (free).
-   * - A RECIP write while a job is unfinished
-     - ERROR, and the table keeps its entry. STATUS.RECIP_REFUSED is set. The
-       core holds ``job_ready`` low in the cycle in which it executes a
-       register access, so a write and a job acceptance never fall in one
-       cycle, and a RECIP write executed after a job's acceptance ends with
-       ERROR.
+   * - A RECIP write while STATUS.BUSY is 1 from its address phase to its
+       response
+     - ERROR, and the table keeps its entry. STATUS.RECIP_REFUSED is set.
+   * - A RECIP write and a job acceptance, or the entry of the last
+       unfinished job's result, between the write's address phase and its
+       response
+     - Free. Either the write ends OKAY and writes the entry, or it ends
+       ERROR, keeps the entry and sets STATUS.RECIP_REFUSED. The core holds
+       ``job_ready`` low in the cycle in which it executes a register access,
+       so a write and a job acceptance never fall in one cycle.
    * - A refused RECIP write and a write to STATUS with bit 1 at 1
      - They execute in different core cycles, in the order of their
        transfers. A refusal after the clearing write leaves the flag at 1,
@@ -667,7 +687,10 @@ follows. "Free" means that either order can occur and both are correct.
        BUSY_CYCLES and CONFLICT_CYCLES then hold the counts given under
        Statistics.
    * - A read after a write to one register
-     - The read returns the written value.
+     - For LAMBDA, COL_DIST and a RECIP write that ended OKAY, the read
+       returns the written fields. A write to a read-only register changes
+       nothing. After a write to STATUS with bit 1 at 1, the read returns
+       RECIP_REFUSED at 0 unless a refusal came between them.
    * - ``res_ready`` low
      - The datapath never stalls. Jobs stop starting when both result slots
        are taken, and ``job_ready`` falls when the job queue is full.
@@ -716,7 +739,8 @@ Reset in the middle of a transfer
      - The response is lost. A write that was cut is executed whole or not at
        all, never twice. A read that was cut has no effect.
    * - Register contents
-     - Cleared to the reset values, STATUS.RECIP_REFUSED included.
+     - Cleared to the reset values, STATUS.RECIP_REFUSED included, whether or
+       not an access is under way.
      - Kept, STATUS.RECIP_REFUSED included.
    * - Store contents
      - Kept.
