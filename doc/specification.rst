@@ -240,27 +240,37 @@ The layout ECO of release 1.1 finds these registers and the two flags of
 Refused-write flag
 ~~~~~~~~~~~~~~~~~~
 
-STATUS.RECIP_REFUSED is the register ``u_regs.recip_refused_flag``. It
-changes at the ``clk`` edge that ends the execute cycle of an access, by the
-first term below that is 1, and holds otherwise.
+STATUS.RECIP_REFUSED is the register ``u_regs.recip_refused_flag`` of the
+RTL. It is cleared at every ``clk`` edge at which ``core_reset`` is 1, whether
+or not an access is under way. At any other edge it is set by the set term,
+cleared by the clear term, and held when neither is 1. Both terms contain
+``execute``, so outside a core reset the flag changes only at the edge that
+ends the execute cycle of an access.
 
 ================  ===============================================  ==========
 Term              Expression                                       Flag
 ================  ===============================================  ==========
 reset             ``core_reset``                                   0
-set               ``write_recip & recip_refused``, a write to       1
-                  0x104 to 0x1FC executed while ``busy`` is 1
-clear             ``clear_recip_refused``, that is ``execute &      0
+set               ``write_recip & recip_refused``, with             1
+                  ``write_recip`` = ``execute & request_write &
+                  select_recip & (recip_slot != 0)`` and
+                  ``recip_refused`` = ``busy``, a word write to
+                  0x104 to 0x1FF executed while ``busy`` is 1
+clear             ``clear_recip_refused`` = ``execute &             0
                   request_write & select_status &
                   request_wdata[1]``
 ================  ===============================================  ==========
 
-The set term is the one that loads ``response_error``, so the flag is set
-exactly when the register file answers a write with ERROR. The ERROR for a
-non-word size or for the core in reset comes from the AHB slave, and such an
-access never reaches the register file. One access executes in a cycle, so
-the set and clear terms are never 1 together, and their order in the RTL
-decides nothing. The read multiplexer returns the flag as bit 1 of STATUS.
+The set term is also the input of ``response_error``, which loads in every
+execute cycle, so the flag is set exactly when the register file answers a
+write with ERROR. The request holding registers keep an access after it has
+ended, and the ``execute`` in the set term keeps a job accepted later from
+setting the flag from them. The ERROR for a non-word size or for the core in
+reset comes from the AHB slave, and such an access never reaches the register
+file. The set and clear terms decode different addresses in an execute cycle,
+so they are never 1 together and have no priority between them. The RTL lists
+the set term first, which decides nothing. The read multiplexer returns the
+flag as bit 1 of STATUS.
 
 Clocks, resets and test
 -----------------------
@@ -354,9 +364,11 @@ by an ``SDFH`` scan flop after the floorplan and stitched by location after the
 first global placement. Seven chains run on ``clk`` (``scan_in[6:0]``,
 ``scan_out[6:0]``) and one on ``hclk`` (``scan_in[7]``, ``scan_out[7]``), so no
 chain crosses a domain. The clk chains hold about 1,700 flops each and the
-hclk chain under 100 (estimates). ``test_mode`` makes ``rst_async_n`` follow
-``rst_n`` directly, and ``scan_en`` opens every clock gate. The scan ports
-stand in the RTL with ``scan_out`` tied low.
+hclk chain under 100 (estimates). Release 1.2 keeps one more flop outside the
+chains, the spare flop that holds STATUS.RECIP_REFUSED, because its scan
+enable stays on the tie (see Clock of a spare flop). ``test_mode`` makes
+``rst_async_n`` follow ``rst_n`` directly, and ``scan_en`` opens every clock
+gate. The scan ports stand in the RTL with ``scan_out`` tied low.
 
 Floorplan
 ---------
@@ -815,15 +827,23 @@ tables         register reset values (the statistics too) and read-back, writes
                during a job, non-word sizes and unmapped offsets, then the
                checks of the recip_refused run
 recip_refused  STATUS.RECIP_REFUSED set by a RECIP write refused during a job
-               and read in the next transfer, kept over other accesses, a
-               write of 0 to bit 1, an accepted RECIP write and a fabric
-               reset, cleared by a write of 1 (also in consecutive transfers
-               with a refusal, in both orders) and by a core reset, and left
-               clear by non-word writes, RECIP[0], RECIP reads and a RECIP
-               write in core reset
+               and read in the next transfer, and by a word write to 0x1FD,
+               kept over other accesses, a write of 0 to bit 1, byte and
+               halfword writes of 1 to bit 1 (ERROR), an accepted RECIP
+               write and a fabric reset, cleared by a write of 1 (also in
+               consecutive transfers with a refusal, in both orders), by a
+               core reset and by a three-cycle core reset with the bus idle,
+               and left clear by non-word writes, RECIP[0], RECIP reads, a
+               RECIP write in core reset, a RECIP write while a result waits
+               with ``res_ready`` low, and a job accepted while the core still
+               holds an accepted RECIP write or, after that short core reset,
+               the refused one. RECIP writes back to back around short jobs
+               accepted at 20 offsets check that the flag is set exactly by
+               the writes that end with ERROR
 core_reset     ``rst_n`` between edges with valids high, core reset in
                mid-traffic with every register cleared after it (the
-               statistics too), AHB access during core reset, a short core reset
+               statistics too), AHB access during core reset (a word write of
+               1 to STATUS bit 1 among them, ERROR), a short core reset
                with a request pending, a window beat at the reset edge, a job
                in the first cycle after reset, ``rst_n`` swept over the ``hclk``
                phase before an address phase, also in the first ``hclk`` cycle
