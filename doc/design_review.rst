@@ -14,7 +14,10 @@ derives them again.
 Release 1.1 opened the frozen RTL for the statistics registers. Its
 specification and interface specification were given, with the requirements
 and the change request, to a reviewer who had no part in them, and rows E1 to
-E6 are the faults shown then, with the change that followed.
+E6 are the faults shown then, with the change that followed. Release 1.2 was
+reviewed the same way from its change request, the requirements and the two
+specifications, and rows E7 to E19 take its findings one to a row, with the
+change that followed or the reason for none.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +251,121 @@ E6 are the faults shown then, with the change that followed.
        wrap needs 2^32 clocks. The upper bits and the wrap are listed as not
        covered.
      - not covered
+   * - E7
+     - The set term was written as ``write_recip & recip_refused`` and called
+       the term that loads ``response_error``, with nothing to show that it
+       contains ``execute``. Taken as the input of a register that loads only
+       in execute cycles, it could be built without it. An idle RECIP write
+       ends OKAY, a job is accepted, the request holding registers still
+       decode the write, and the flag is set with nothing refused. The RTL's
+       ``write_recip`` contains ``execute``, and so do the layout's nets.
+     - high
+     - The specification writes ``write_recip`` out with ``execute`` and says
+       why the holding registers need it. The interface specification sets
+       the flag only in the cycle in which the refused write executes.
+     - recip_refused (a job accepted after an accepted RECIP write, and after
+       a refusal and a short core reset), mutant recip_set_held_address in
+       make eco-mutants
+   * - E8
+     - The flag changed only at the edge that ends an execute cycle, and no
+       access executes in a core reset, so the reset term could never act. A
+       refusal, ``rst_n`` low for three cycles with the bus idle, and STATUS
+       would read bit 1 at 1. The RTL clears the flag at every edge of the
+       reset.
+     - medium
+     - The specification clears the flag at every edge at which
+       ``core_reset`` is 1, whether or not an access is under way, and keeps
+       the execute rule for the other edges.
+     - recip_refused (three-cycle core reset with the bus idle after a
+       refusal), mutant recip_reset_lost
+   * - E9
+     - A RECIP write whose address phase comes before a job's acceptance and
+       whose response comes after it, or one that meets the last result's
+       entry into the queue, had no outcome, so a STATUS read after it could
+       not be checked. "Unfinished" was not defined for a result held in the
+       queue by ``res_ready`` low.
+     - medium
+     - The interface specification makes the response free in both races,
+       lets the flag follow the response (1 after ERROR, as it was after
+       OKAY) and defines an unfinished job as one whose result has not
+       entered the result queue.
+     - recip_refused (RECIP writes back to back around short jobs accepted
+       at 20 offsets, a RECIP write with a result waiting)
+   * - E10
+     - The metal plan did not show which netlist nets the fix taps, that its
+       cells fit the spare groups, or how the input of the read-data
+       register's bit 1 is moved.
+     - medium
+     - None in these documents, which define the flag's function (E7). The
+       nets, cells and pins are layout details.
+     - layout record R16
+   * - E11
+     - The spare flop that holds the flag stays outside the scan chains,
+       while the specification said that scan is full with two flops out.
+     - medium
+     - The scan section of the specification now counts the flag's flop
+       outside the chains, as the spare-cell plan gives. The coverage it
+       costs is a layout detail.
+     - layout record R16
+   * - E12
+     - "Every word write to STATUS ends OKAY" contradicted the ERROR for an
+       access while the core is in reset.
+     - low
+     - The interface specification says "outside a core reset".
+     - core_reset and recip_refused (a word write of 1 to STATUS bit 1 in
+       core reset ends ERROR)
+   * - E13
+     - "A read after a write returns the written value" gave 0x3 after a
+       write of 0x3 to STATUS, where the W1C bit reads 0.
+     - low
+     - The row covers LAMBDA, COL_DIST and RECIP writes that ended OKAY, and
+       gives the STATUS case apart.
+     - recip_refused (STATUS written with every bit at 1 reads 0x1)
+   * - E14
+     - The read-after-refusal rule counted from after the response, which
+       leaves out the next transfer of a back-to-back sequence, whose address
+       phase is taken at the edge that completes the response.
+     - low
+     - The rule counts from that edge and names the next transfer.
+     - recip_refused (refusal and STATUS read in consecutive transfers)
+   * - E15
+     - The specification gave set a priority over clear, which the change
+       request asked it not to do.
+     - low
+     - The reset term comes first, and set and clear are given as exclusive
+       terms without an order. A mutant that swaps their order in the RTL
+       survives every run, because the two terms never coincide, and it is
+       left out of the mutant set for that reason.
+     - recip_refused (refusal and clear in consecutive transfers, both
+       orders), the order itself not covered
+   * - E16
+     - The specification named the flag ``u_regs.recip_refused_flag``, while
+       a metal-only fix keeps the spare flop's own instance name.
+     - low
+     - The specification names it as the register of the RTL. The instance
+       and its mapping are layout details.
+     - layout record R16
+   * - E17
+     - The fix was said to change no M1 shape, while the pins section lets
+       signals route on M1.
+     - low
+     - None in the function. The claim and its check are layout details.
+     - layout record R16
+   * - E18
+     - A word write to 0x1FD to 0x1FF while busy is a refused write to
+       RECIP[63], because bits 1:0 of the address are ignored, but the
+       refusal range ended at 0x1FC.
+     - low
+     - The range is 0x104 to 0x1FF in both specifications, and the register
+       section gives 0x1FD as its example.
+     - recip_refused (word write to 0x1FD while busy), mutant
+       recip_refused_aligned
+   * - E19
+     - The run table listed no STATUS write of another size with bit 1 at 1
+       while the flag is set. The recip_refused run already made the byte
+       write, and the halfword one was missing.
+     - low
+     - The halfword write is added, both are listed, and the interface
+       specification says that such a write ends with ERROR and keeps the
+       flag.
+     - recip_refused (byte and halfword writes of 0x2 to STATUS)
