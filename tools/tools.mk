@@ -184,7 +184,7 @@ equivalence-eco: $(ECO)/final.odb
 # the final netlist of the metal fix against rtl/, the release 1.2 rtl
 .PHONY: equivalence-metal
 equivalence-metal: $(METAL)/final.odb $(METAL)/synth/drava.v
-	sh tools/eqcheck/prove.sh $(METAL) final $(RTL_FILES)
+	EQUIVALENCE_RENAME='$(FIX_FLOP_NAMES)' sh tools/eqcheck/prove.sh $(METAL) final $(RTL_FILES)
 
 # a mutant of rtl/ against rtl/ from reset on, at the predictor
 MUTANT_PATCH ?= tests/mutants/sequencer_original_enable.patch

@@ -22,6 +22,15 @@ EQUIVALENCE_LAYOUT="$flow_build/$stage.odb" EQUIVALENCE_NETLIST="$work/in/layout
     laypnr -exit -log "$work/netlist.log" tools/eqcheck/netlist.tcl
 cp -r "$(realpath "$flow_build")/synth/stages" "$work/in/stages"
 
+# a flop that a metal-only fix took from the spares keeps its spare name in the layout, and takes the name of its rtl
+# register in the proof's copy of the netlist, so that the checker pairs the two (EQUIVALENCE_RENAME="cell=register")
+for pair in ${EQUIVALENCE_RENAME:-}; do
+    cell=${pair%%=*}
+    register=${pair#*=}
+    grep -q " $cell " "$work/in/layout.v" || { echo "prove.sh: no cell $cell in the layout's netlist" >&2; exit 1; }
+    sed -i "s| $cell | \\\\$register |" "$work/in/layout.v"
+done
+
 sed "s|@LIBERTY@|$quoted|" tools/eqcheck/job.yaml.in > "$work/job.yaml"
 
 cd "$work"
