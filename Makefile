@@ -185,12 +185,16 @@ metal-final: $(METAL)/final.odb $(METAL)/final.gds $(METAL)/reports/changes.txt 
 # and with DRC_DEF the windows that hold cells named like DRC_CELLS in that DEF
 DRC_RUNS ?= $(BUILD)/signoff/drava
 DIE_SIZE ?= 224.64 170.64
+# and with DRC_NETS the windows that the wiring of the nets listed in that file crosses in DRC_ROUTED
 DRC_DEF ?=
 DRC_CELLS ?= eco_* spare_* u_regs.busy_cycles* u_regs.conflict_cycles* u_col_store.fetch*
+DRC_NETS ?=
+DRC_ROUTED ?= $(METAL)/final.def
 .PHONY: drc-windows
 drc-windows:
 	$(KLAYOUT) -zz -rd die="$(DIE_SIZE)" -rd runs="$(DRC_RUNS)" \
-		$(if $(DRC_DEF),-rd def_file=$(DRC_DEF) -rd cells="$(DRC_CELLS)") -r scripts/drc_windows.py
+		$(if $(DRC_DEF),-rd def_file=$(DRC_DEF) -rd cells="$(DRC_CELLS)") \
+		$(if $(DRC_NETS),-rd nets_file=$(DRC_NETS) -rd routed_def=$(DRC_ROUTED)) -r scripts/drc_windows.py
 
 # floorplan picture of the newest layout for the readme, committed, with the cells of the 1.1 eco, the spares, and the
 # spares that the 1.2 fix uses marked
@@ -210,6 +214,17 @@ $(FLOW_BUILD)/reports/routed.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)/*
+
+# annotated tags v1.0 and on, one a release of runs/releases.csv, each set only where it is missing
+.PHONY: tags
+tags:
+	tail -n +2 runs/releases.csv | while IFS=, read -r release commit rest; do \
+		if [ "$$(git rev-parse -q --verify "v$$release^{commit}")" = "$$(git rev-parse "$$commit^{commit}")" ]; then \
+			echo "v$$release is $$commit"; \
+		else \
+			git tag -a -f "v$$release" "$$commit" -m "release $$release" || exit 1; \
+		fi; \
+	done
 
 # scan chains, reset and placement targets
 CHECKS := $(BUILD)/checks
@@ -242,6 +257,7 @@ check-targets:
 # release bars
 SIGNOFF_FLAGS ?=
 FIX_FLOPS := spare_g27_sdfhx1_0
+FIX_FLOP_NAMES := spare_g27_sdfhx1_0=u_regs.recip_refused_flag$$_DFFE_PP_
 ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control equivalence-metal \
 	release-rtl-equivalence release-rtl-equivalence-control eco-mutants views check-views
 signoff: eco-final metal-final

@@ -521,8 +521,9 @@ to its pins, in the order of the settings (west to east, south to north), and
 the pin placer puts the group inside that share at a spacing of 0.32 um.
 Unread inputs stand in their buses like the other bits. Pins on the north and
 south edges are on M5 or M7, and on the east and west edges on M4 or M6.
-Signals route on M1 to M7. M1 to M4 are blocked over the macros, and M5 to M7
-cross them. M8 and M9 carry power only.
+Signals route on M2 to M7, and M1 holds the cells' pins and the rails. M1 to
+M4 are blocked over the macros, and M5 to M7 cross them. M8 and M9 carry power
+only.
 
 .. list-table::
    :header-rows: 1
@@ -783,8 +784,74 @@ from the group's ``TIEHIx1``. Inputs that it does not need stay on the tie. It
 destroys the wires of every net whose pins changed, routes them again by
 incremental global routing and detailed routing, and marks the spares
 dont_touch again. No cell moves, and the router lays signals on M2 to M7 only,
-so such a fix changes V1 and the layers above it. M1 and the layers below
-belong to the cells and rails and stay as they are.
+so such a fix changes V1 and the layers above it, up to the highest layer
+that the new wires or the removed wires of a touched net reach. M1 and the
+layers below belong to the cells and rails and stay as they are, because a
+via from M1 lands inside the pin that it joins.
+
+Fix of release 1.2
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 implements STATUS.RECIP_REFUSED with ten spares of the three
+groups beside the register file, ``spare_g03``, ``spare_g26`` and
+``spare_g27``, and taps nets of release 1.1 for the terms of the RTL. The
+flop's QN is the inverted flag, so the next state is built in NOR and AOI
+gates from inverted inputs. ``flow/metal_fix.tcl`` lists every connection.
+
+=======================  ===========================================  ============================================
+Spare cell               Function                                     Inputs
+=======================  ===========================================  ============================================
+``spare_g27_sdfhx1_0``   flag register, QN = NOT flag                 D from ``spare_g27_nor2x1_0``, CLK on
+                                                                      ``clknet_leaf_73_clk``, SE and SI on the tie
+``spare_g27_invx1_0``    flag                                         QN
+``spare_g27_nor2x1_1``   set = busy AND write_recip                   ``_012757_`` (NOT busy) and ``_013578_``
+                                                                      (NOT write_recip), the two terms of the
+                                                                      ``response_error`` input
+``spare_g03_bufx2_0``    select_status, buffered                      ``eco_012936``, the decode of address bits
+                                                                      11:2 all zero
+``spare_g26_nor2x1_0``   execute AND request_write AND                ``_013484_`` (NOT (execute AND
+                         request_wdata[1]                             request_write)) and ``_001024_`` (QN of
+                                                                      ``u_ahb.request_wdata[1]``)
+``spare_g26_aoi21x1_0``  hold = flag AND NOT clear                    the gate above, select_status and QN
+``spare_g26_nor2x1_1``   NOT (set OR hold)                            set and hold
+``spare_g27_nor2x1_0``   next = (set OR hold) AND NOT core_reset      ``eco_net7620`` (``core_reset``, buffered)
+                                                                      and the gate above
+``spare_g27_invx1_1``    NOT t1                                       ``eco_012992`` (t1)
+``spare_g03_aoi21x1_0``  t1 AND NOT (select_status AND flag)          select_status, flag and NOT t1, driving
+                                                                      pin A1 of ``eco_053346`` in place of t1
+=======================  ===========================================  ============================================
+
+The read-data register ``u_regs.response_rdata[1]`` loads NOT (t1 AND t2) in
+an execute cycle, where t1 and t2 are the two halves of its read mux and both
+are 1 for a STATUS read in release 1.1. The flag joins t1, whose path from the
+held request address had about 75 ps more slack than that of t2, so the
+bounded crossing into the register keeps its worst path through t2. Both
+select_status loads hang on one spare buffer, because the net also feeds the
+read mux of bit 0, the path with the least margin of the shift mode.
+
+The flop keeps its spare name, since a metal-only fix cannot rename a cell,
+and the nets of the fix are named ``u_regs.recip_refused_*``, with the flop's
+output on ``u_regs.recip_refused_flag_n``. The equivalence checks pair the
+flop with ``u_regs.recip_refused_flag`` of the RTL. Its clock pin joins the
+ungated leaf net 0.9 um away, which then drives 41 sinks.
+
+The flop stays outside the scan chains, as the plan under Clock of a spare
+flop gives, so the chains keep their lengths and inversions and the views'
+figures of them. Scan can neither load nor unload the flop. The five gates of
+its next state (17 pins, 34 stuck-at faults) and its two loads (about 10
+faults) are then tested only by patterns of two or more capture cycles, about
+44 of the block's some 426,000 stuck-at faults (2 for each of the 213,093 pin
+connections of the 1.2 netlist), or 0.01% (an estimate, no pattern
+generation was run). Putting it into a chain would have cost two more nets
+to route and one flop more in one chain.
+
+The 21 nets whose pins changed are routed again on M2 to M5, in a scratch
+session from the DEF of the fixed netlist in which every other net is held as
+special wiring, shape by shape, so that the router cannot move it.
+``scripts/splice_nets.py`` puts their new wiring into the layout, and the
+final stage runs the shared final steps, whose fill adds no cell. The old
+wires of four of the touched nets climbed to M6 or M7, so their removal
+changes V5 to M7 too.
 
 With the functional constraints, timing sees each spare flop as a register
 without a clock (``check_setup`` lists their 34 clock pins) and times no path
@@ -917,5 +984,6 @@ sees the ERROR of a RECIP write that the block refused because STATUS.BUSY was
 1, and it asks for a sticky flag that it can read after loading a table.
 Release 1.2 adds STATUS.RECIP_REFUSED for it, as given under Refused-write
 flag. Nothing else in the RTL changes. The change is kept as a patch of the
-release 1.1 RTL and testbench in ``eco/1.2``. The layout change uses spare
-cells and the metal layers alone.
+release 1.1 RTL and testbench in ``eco/1.2``, and ``rtl/`` and ``tb/`` hold the
+result. The layout change uses ten spare cells and the metal layers alone,
+as given under Fix of release 1.2.

@@ -89,3 +89,47 @@ if globals().get("def_file"):
         where = f"checked by {covered[window]}" if window in covered else "not checked"
         print(f"window {window[0]},{window[1]}: {len(held[window])} cells of {cells}, {where}")
     print(f"drc windows: {len(held) - len(missed)} of {len(held)} windows with cells of {cells} checked")
+
+
+# windows that the wiring of the nets named in a file crosses in a routed DEF, and whether a run checked each
+def routed_nets(path, names):
+    text = open(path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not units or not section:
+        raise RuntimeError(f"drc windows: no units or nets in {path}")
+    scale = float(units.group(1))
+    boxes = {}
+    for found in re.finditer(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.S | re.M):
+        name = found.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        for path_text in re.split(r"\bNEW\b|\bROUTED\b", found.group(2))[1:]:
+            points = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", path_text):
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x) / scale, last[1] if y == "*" else int(y) / scale))
+            if points:
+                xs = [x for x, y in points]
+                ys = [y for x, y in points]
+                boxes.setdefault(name, []).append((min(xs), min(ys), max(xs), max(ys)))
+    return boxes
+
+
+if globals().get("nets_file"):
+    names = {line.strip() for line in open(nets_file) if line.strip()}
+    boxes = routed_nets(routed_def, names)
+    missing = sorted(names - set(boxes))
+    if missing:
+        raise RuntimeError(f"drc windows: no wiring of {' '.join(missing)} in {routed_def}")
+    crossed = {}
+    for name, segments in boxes.items():
+        for x1, y1, x2, y2 in segments:
+            for column in range(int(x1 // pitch_x), min(int(x2 // pitch_x), columns - 1) + 1):
+                for line in range(int(y1 // pitch_y), min(int(y2 // pitch_y), lines - 1) + 1):
+                    crossed.setdefault((column, line), set()).add(name)
+    missed = sorted(window for window in crossed if window not in covered)
+    for window in sorted(crossed):
+        where = f"checked by {covered[window]}" if window in covered else "not checked"
+        print(f"window {window[0]},{window[1]}: {len(crossed[window])} routed nets of {nets_file}, {where}")
+    print(f"drc windows: {len(crossed) - len(missed)} of {len(crossed)} windows with routed nets of {nets_file} checked")

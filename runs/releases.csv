@@ -1,0 +1,3 @@
+release,commit,rtl,layout,runs
+1.0,cce4249,rtl/ of the commit,build/flow/final.def,R10 R11
+1.1,ab27b66,rtl/ of 1.0 with eco/1.1/stats_registers.patch,build/eco/final.def,R14 R15
