@@ -141,7 +141,8 @@ CLASS_LAYOUT ?= $(METAL)/final.odb
 .PHONY: path-classes
 path-classes: $(CLASS_LAYOUT) scripts/path_classes.tcl
 	mkdir -p $(dir $(CLASS_LAYOUT))logs
-	LAYOUT=$(CLASS_LAYOUT) $(PNR) -exit -log $(dir $(CLASS_LAYOUT))logs/path_classes.log scripts/path_classes.tcl
+	LAYOUT=$(CLASS_LAYOUT) FIX_FLOPS='$(FIX_FLOPS)' $(PNR) -exit -log $(dir $(CLASS_LAYOUT))logs/path_classes.log \
+		scripts/path_classes.tcl
 
 # insertion delay and skew of clk at three corners, on the tree or, with CLOCK_LAYOUT, a later database
 CLOCK_LAYOUT ?= $(FLOW_BUILD)/5_cts.odb
