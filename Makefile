@@ -273,6 +273,23 @@ signoff: eco-final metal-final
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
+# the rtl of the newest release beside the views, with its checksums
+$(VIEWS)/rtl/SHA256SUMS: $(RTL_FILES)
+	rm -rf $(VIEWS)/rtl
+	mkdir -p $(VIEWS)/rtl
+	cp $(RTL_FILES) $(VIEWS)/rtl/
+	cd $(VIEWS)/rtl && sha256sum *.v > SHA256SUMS
+
+views: $(VIEWS)/rtl/SHA256SUMS
+
+.PHONY: check-view-rtl
+check-view-rtl: $(VIEWS)/rtl/SHA256SUMS
+	cd $(VIEWS)/rtl && sha256sum -c --quiet SHA256SUMS
+	diff -r -x SHA256SUMS rtl $(VIEWS)/rtl
+	echo "check-view-rtl: the views hold rtl/ with its checksums"
+
+check-views: check-view-rtl
+
 # window read latency on the rtl, or on a changed copy named in RTL_FILES
 LATENCY_LOG ?= $(BUILD)/latency/read_latency.log
 
