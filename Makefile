@@ -67,7 +67,7 @@ check-sources: $(BASE_SOURCE)/extracted
 
 # own mutants of the registers that the releases added, each to be caught by a run below, and rtl/ without them
 # passing every run
-ECO_MUTANTS := $(sort $(wildcard tests/mutants/stats_*.patch tests/mutants/recip_*.patch))
+ECO_MUTANTS := $(filter-out %_control.patch,$(sort $(wildcard tests/mutants/stats_*.patch tests/mutants/recip_*.patch)))
 ECO_MUTANT_TESTS := workload conflicts recip_refused
 
 .PHONY: eco-mutants
@@ -198,8 +198,8 @@ drc-windows:
 
 # floorplan picture of the newest layout for the readme, committed, with the cells of the 1.1 eco, the spares, and the
 # spares that the 1.2 fix uses marked
-FIX_SPARES := spare_g03_aoi21x1_0 spare_g03_bufx2_0 spare_g26_aoi21x1_0 spare_g26_nor2x1_0 spare_g26_nor2x1_1 \
-	spare_g27_invx1_0 spare_g27_invx1_1 spare_g27_nor2x1_0 spare_g27_nor2x1_1 spare_g27_sdfhx1_0
+FIX_SPARES := spare_g03_aoi21x1_0 spare_g03_bufx2_0 spare_g03_invx1_0 spare_g03_nor2x1_0 spare_g26_nor2x1_0 \
+	spare_g28_aoi21x1_0 spare_g28_invx1_0 spare_g28_nor2x1_0 spare_g28_nor2x1_1 spare_g28_sdfhx1_0
 LAYOUT_MARKS := eco cells and new registers of 1.1=eco_*,u_regs.busy_cycles*,u_regs.conflict_cycles*,u_col_store.fetch*;\
 	spare cells=spare_*;spare cells of the 1.2 fix=$(FIX_SPARES)
 doc/layout.png: $(METAL)/final.def scripts/layout_picture.py
@@ -256,8 +256,8 @@ check-targets:
 # then the project's own checks on it; every step runs, any failure fails, and SIGNOFF_FLAGS=--release applies the
 # release bars
 SIGNOFF_FLAGS ?=
-FIX_FLOPS := spare_g27_sdfhx1_0
-FIX_FLOP_NAMES := spare_g27_sdfhx1_0=u_regs.recip_refused_flag$$_DFFE_PP_
+FIX_FLOPS := spare_g28_sdfhx1_0
+FIX_FLOP_NAMES := spare_g28_sdfhx1_0=u_regs.recip_refused_flag$$_DFFE_PP_
 ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control equivalence-metal \
 	release-rtl-equivalence release-rtl-equivalence-control eco-mutants views check-views
 signoff: eco-final metal-final

@@ -47,10 +47,11 @@ foreach net [$block getNets] {
 }
 puts "metal route: $held nets held, [dict size $touched] to route"
 
-# new wires stay on m2 to m5, below the clock trunks; the old wires of the touched nets are gone on every layer
-set metal_layers M2-M5
+# new wires stay on m2 to m4, and the fix taps only nets whose old wires reach m5 at most, so v5 and the layers above
+# stay as they were
+set metal_layers M2-M4
 set_routing_layers -signal $metal_layers -clock $metal_layers
-global_route -verbose -allow_congestion
+global_route -verbose
 detailed_route -output_drc $metal/reports/2_route_drc.rpt -bottom_routing_layer [lindex [split $metal_layers -] 0] \
     -top_routing_layer [lindex [split $metal_layers -] 1]
 
