@@ -296,17 +296,20 @@ change that followed or the reason for none.
        cells fit the spare groups, or how the input of the read-data
        register's bit 1 is moved.
      - medium
-     - None in these documents, which define the flag's function (E7). The
-       nets, cells and pins are layout details.
-     - layout record R16
+     - The specification's section Fix of release 1.2 lists the ten spares of
+       three groups, the tapped nets of release 1.1 and the join at input B of
+       the AND of t1 in the read mux of bit 1.
+     - layout record R16, equivalence-metal, sign-off equiv and rtl
    * - E11
      - The spare flop that holds the flag stays outside the scan chains,
        while the specification said that scan is full with two flops out.
      - medium
      - The scan section of the specification now counts the flag's flop
-       outside the chains, as the spare-cell plan gives. The coverage it
-       costs is a layout detail.
-     - layout record R16
+       outside the chains, as the spare-cell plan gives, and the section Fix
+       of release 1.2 gives the cost, about 44 of some 426,000 stuck-at
+       faults (an estimate). The scan check must be told of the flop.
+     - scan-shift with the flop named, tests/off_chain_flop.sh, layout record
+       R16
    * - E12
      - "Every word write to STATUS ends OKAY" contradicted the ERROR for an
        access while the core is in reset.
@@ -342,15 +345,18 @@ change that followed or the reason for none.
      - The specification named the flag ``u_regs.recip_refused_flag``, while
        a metal-only fix keeps the spare flop's own instance name.
      - low
-     - The specification names it as the register of the RTL. The instance
-       and its mapping are layout details.
-     - layout record R16
+     - The specification names it as the register of the RTL, and the section
+       Fix of release 1.2 gives the instance, ``spare_g28_sdfhx1_0``, and its
+       output net ``u_regs.recip_refused_flag_n``. The proofs pair the two.
+     - sign-off equiv, equivalence-metal, layout record R16
    * - E17
      - The fix was said to change no M1 shape, while the pins section lets
        signals route on M1.
      - low
-     - None in the function. The claim and its check are layout details.
-     - layout record R16
+     - The pins section now says that signals route on M2 to M7. The GDS of
+       release 1.2 is compared with that of 1.1 layer by layer, and M1 is
+       the same.
+     - gds_layers.txt of make metal-final, layout record R16
    * - E18
      - A word write to 0x1FD to 0x1FF while busy is a refused write to
        RECIP[63], because bits 1:0 of the address are ignored, but the

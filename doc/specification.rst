@@ -792,48 +792,54 @@ via from M1 lands inside the pin that it joins.
 Fix of release 1.2
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.2 implements STATUS.RECIP_REFUSED with ten spares of the three
-groups beside the register file, ``spare_g03``, ``spare_g26`` and
-``spare_g27``, and taps nets of release 1.1 for the terms of the RTL. The
-flop's QN is the inverted flag, so the next state is built in NOR and AOI
-gates from inverted inputs. ``flow/metal_fix.tcl`` lists every connection.
+Release 1.2 implements STATUS.RECIP_REFUSED with ten spares of three groups
+beside the register file, ``spare_g03``, ``spare_g26`` and ``spare_g28``, and
+taps nets of release 1.1 for the terms of the RTL. The groups and the tapped
+nets were chosen among those whose wires reach M5 at most, so that routing
+them again leaves V5 and the layers above as they were. ``spare_g27`` lies
+nearer the read mux, but its tie net climbs to M6. The flop's QN is the
+inverted flag, so the next state is built in NOR and AOI gates from inverted
+inputs. ``flow/metal_fix.tcl`` lists every connection.
 
 =======================  ===========================================  ============================================
 Spare cell               Function                                     Inputs
 =======================  ===========================================  ============================================
-``spare_g27_sdfhx1_0``   flag register, QN = NOT flag                 D from ``spare_g27_nor2x1_0``, CLK on
-                                                                      ``clknet_leaf_73_clk``, SE and SI on the tie
-``spare_g27_invx1_0``    flag                                         QN
-``spare_g27_nor2x1_1``   set = busy AND write_recip                   ``_012757_`` (NOT busy) and ``_013578_``
-                                                                      (NOT write_recip), the two terms of the
-                                                                      ``response_error`` input
+``spare_g28_sdfhx1_0``   flag register, QN = NOT flag                 D from ``spare_g03_nor2x1_0``, CLK on
+                                                                      ``clknet_leaf_75_clk``, SE and SI on the tie
+``spare_g28_invx1_0``    flag                                         QN
+``spare_g28_nor2x1_0``   set = busy AND write_recip                   ``eco_net7544`` (NOT busy, buffered) and
+                                                                      ``_013578_`` (NOT write_recip), a term of
+                                                                      the ``response_error`` input
 ``spare_g03_bufx2_0``    select_status, buffered                      ``eco_012936``, the decode of address bits
                                                                       11:2 all zero
 ``spare_g26_nor2x1_0``   execute AND request_write AND                ``_013484_`` (NOT (execute AND
                          request_wdata[1]                             request_write)) and ``_001024_`` (QN of
                                                                       ``u_ahb.request_wdata[1]``)
-``spare_g26_aoi21x1_0``  hold = flag AND NOT clear                    the gate above, select_status and QN
-``spare_g26_nor2x1_1``   NOT (set OR hold)                            set and hold
-``spare_g27_nor2x1_0``   next = (set OR hold) AND NOT core_reset      ``eco_net7620`` (``core_reset``, buffered)
+``spare_g28_aoi21x1_0``  hold = flag AND NOT clear                    the gate above, select_status and QN
+``spare_g28_nor2x1_1``   NOT (set OR hold)                            set and hold
+``spare_g03_nor2x1_0``   next = (set OR hold) AND NOT core_reset      ``eco_net7620`` (``core_reset``, buffered)
                                                                       and the gate above
-``spare_g27_invx1_1``    NOT t1                                       ``eco_012992`` (t1)
-``spare_g03_aoi21x1_0``  t1 AND NOT (select_status AND flag)          select_status, flag and NOT t1, driving
-                                                                      pin A1 of ``eco_053346`` in place of t1
+``spare_g03_invx1_0``    NOT b                                        ``eco_012988`` (b)
+``spare_g03_aoi21x1_0``  b AND NOT (select_status AND flag)           select_status, flag and NOT b, driving
+                                                                      pin B of ``eco_053324`` in place of b
 =======================  ===========================================  ============================================
 
 The read-data register ``u_regs.response_rdata[1]`` loads NOT (t1 AND t2) in
 an execute cycle, where t1 and t2 are the two halves of its read mux and both
-are 1 for a STATUS read in release 1.1. The flag joins t1, whose path from the
-held request address had about 75 ps more slack than that of t2, so the
-bounded crossing into the register keeps its worst path through t2. Both
-select_status loads hang on one spare buffer, because the net also feeds the
-read mux of bit 0, the path with the least margin of the shift mode.
+are 1 for a STATUS read in release 1.1. t1 is the AND of five terms
+(``eco_053324``), and the flag clears its term b, whose net is routed on M3
+and below. The path from the held request address through t1 had about 75 ps
+more slack than the one through t2, so the flag's gates fit into that slack
+and the bounded crossing into the register keeps its worst path, which runs
+into bit 0. Both select_status loads hang on one spare buffer, because the
+net also feeds the read mux of bit 0.
 
 The flop keeps its spare name, since a metal-only fix cannot rename a cell,
 and the nets of the fix are named ``u_regs.recip_refused_*``, with the flop's
-output on ``u_regs.recip_refused_flag_n``. The equivalence checks pair the
-flop with ``u_regs.recip_refused_flag`` of the RTL. Its clock pin joins the
-ungated leaf net 0.9 um away, which then drives 41 sinks.
+output on ``u_regs.recip_refused_flag_n``. The sign-off equivalence checks
+pair the flop with ``u_regs.recip_refused_flag`` of the RTL, and the
+project's own proof gives it that name in its copy of the netlist. Its clock
+pin joins the ungated leaf net 0.6 um away, which is routed on M3 and below.
 
 The flop stays outside the scan chains, as the plan under Clock of a spare
 flop gives, so the chains keep their lengths and inversions and the views'
@@ -845,17 +851,14 @@ connections of the 1.2 netlist), or 0.01% (an estimate, no pattern
 generation was run). Putting it into a chain would have cost two more nets
 to route and one flop more in one chain.
 
-The 21 nets whose pins changed are routed again on M2 to M5, in a scratch
+The 21 nets whose pins changed are routed again on M2 to M4, in a scratch
 session from the DEF of the fixed netlist in which every other net is held as
 special wiring, shape by shape, so that the router cannot move it.
 ``scripts/splice_nets.py`` puts their new wiring into the layout, and the
-final stage runs the shared final steps, whose fill adds no cell. The old
-wires of four of the touched nets climbed to M6 or M7, so their removal
-changes V5 to M7 too.
-
-With the functional constraints, timing sees each spare flop as a register
-without a clock (``check_setup`` lists their 34 clock pins) and times no path
-through a spare.
+final stage runs the shared final steps, whose fill adds no cell. The fix
+changes V1 to V4 and M2 to M5, where the old wires of three touched nets
+reached, and the M1 mask stays the same, because each new via from M1 lies
+inside the pin that it joins.
 
 Verification
 ------------
