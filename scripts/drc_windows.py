@@ -105,6 +105,8 @@ def routed_nets(path, names):
         if name not in names:
             continue
         for path_text in re.split(r"\bNEW\b|\bROUTED\b", found.group(2))[1:]:
+            # a patch gives its corners relative to the point before it, and lies within the wire's window
+            path_text = re.sub(r"RECT\s*\([^)]*\)", "", path_text)
             points = []
             for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", path_text):
                 last = points[-1] if points else (0, 0)
