@@ -5,24 +5,27 @@ Drava is delivered to the encoder core as a hard macro in ASAP7. The encoder
 places it as one block, connects its signal pins at the die edge on M4 to M7,
 feeds its supplies from the bump array above on the M9 pins, and times it with
 the Liberty models below. Ports, formats and registers are given in the Drava
-interface specification. These notes describe release 1.1, a functional ECO
-on the routed layout of release 1.0. Every figure in them comes from run R14,
-``make signoff SIGNOFF_FLAGS=--record`` at commit 96d8e6d, unless a paragraph
-names another source. That command built the ECO layout, judged it with the
+interface specification. These notes describe release 1.2, a metal-only fix
+on the routed layout of release 1.1, which is a functional ECO on the routed
+layout of release 1.0. Section Changes since release 1.1 gives what the fix
+changed, with figures from run R16 (``make signoff SIGNOFF_FLAGS=--record`` on
+commit 1f530e3), which built the three layouts, judged the fixed one with the
 sign-off command, wrote the views from it and ran the project's own checks on
-it. Each figure was measured on the ECO's routed database
-(``build/eco/final.odb``), read from the views written from that database, or
-read from the report named beside it. A figure that the ECO left unchanged
-may name run R10, the release 1.0 layout built by ``make final`` at commit
-3c901ed. Release 1.0 (commit cce4249, run R11) rebuilt that layout with the
-same final DEF and sign-off figures.
+it. The other sections were written for release 1.1 and give figures of run
+R14 (``make signoff`` at commit 96d8e6d) on the ECO's routed database
+(``build/eco/final.odb``), or of the run that they name. R16 found the same
+values for the clock report, the drop, the port budgets to 0.1 ps and the
+pins, and a paragraph says where release 1.2 differs. A figure that neither
+release changed may name run R10, the release 1.0 layout built by ``make
+final`` at commit 3c901ed. Release 1.0 (commit cce4249, run R11) rebuilt that
+layout with the same final DEF and sign-off figures.
 
 Views
 -----
 
-``make views`` writes the views into ``build/views`` from the ECO's routed
-database (``build/eco/final.odb``), and ``make check-views`` compares them
-with the layout. ``make signoff`` runs both on the database that its sign-off
+``make views`` writes the views into ``build/views`` from the routed database
+of the newest release (``build/metal/final.odb``), and ``make check-views``
+compares them with the layout. ``make signoff`` runs both on the database that its sign-off
 run judges.
 
 ==========================  ==========================================================
@@ -39,6 +42,8 @@ File                        Content
 ``drava_CORNER.spef``       parasitics of the routed layout, one file a corner
 ``drava_CORNER.sdc``        functional constraints as read at that corner
 ``drava_shift_CORNER.sdc``  scan shift constraints as read at SS and at FF
+``rtl/``                    the RTL of the release, ``rtl/`` of the repository, with
+                            ``SHA256SUMS``
 ==========================  ==========================================================
 
 Each model lies in a library named after its file (``drava_ss`` to
@@ -65,6 +70,55 @@ corners and are delivered once a corner. The functional models hold
 
 The SRAM macros have a typical Liberty view only, which every corner uses.
 Every arc that passes an SRAM is therefore an estimate.
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 adds STATUS[1] RECIP_REFUSED, a sticky flag of RECIP writes that
+the block refused while a job was open, cleared by writing 1 to it. The
+Drava interface specification defines it in its Registers section. The
+firmware reads it after loading a table, because the fabric bridge posts
+writes and hides their ERROR. Nothing else in the function changed.
+
+The fix is made in the metal layers alone with ten spare cells of release
+1.1, listed in the specification's section Fix of release 1.2: the spare flop
+of ``spare_g28`` holds the flag, and gates of ``spare_g03``, ``spare_g26`` and
+``spare_g28`` form its next state and its read path. No cell was added,
+removed, moved or resized, and 21 nets were routed again on M2 to M4 (the
+frozen check of R16). The mask layers V1 to V4 and M2 to M5 changed, and
+every base layer, M1, V5 to V9 and M6 to M9 are the same as in release 1.1.
+
+============================================  =========================================================
+View                                          Release 1.2 against release 1.1
+============================================  =========================================================
+``drava.gds``                                 new, V1 to V4 and M2 to M5 changed
+``drava.lef``                                 the same 650 pins, shapes and obstructions, supply pins
+                                              listed first
+``drava.v``                                   new, ten spare cells connected, nets named
+                                              ``u_regs.recip_refused_*``
+``drava_CORNER.spef``                         new, 21 nets changed
+``drava_*.lib``                               new, the same 2,470 timing tables, values moved by at most
+                                              0.07 ps
+``drava_CORNER.sdc``, ``drava_shift_*.sdc``   new, the clk reference register of the port budgets moved
+``rtl/``                                      new in the views, the RTL of release 1.2
+============================================  =========================================================
+
+The encoder must take the GDS, netlist, parasitics, models and constraints of
+release 1.2 together. The outline, pins, pin order and supply pins are those
+of release 1.1. The models were compared at every corner and mode with models
+written by ``flow/views.tcl`` from the 1.1 database (``build/eco/final.odb``)
+in R16. The port budgets refer to the register nearest the mean ``clk``
+arrival, and the one more sink moved that register at each corner (at SS from
+``u_predictor.g_lane[2].u_vfilter.tap1[0]`` to ``u_builder.umve1_sum_x[7]``),
+while the budgets moved by less than 0.1 ps.
+
+The flag's flop keeps its spare instance name, ``spare_g28_sdfhx1_0``, because
+a metal-only fix cannot rename a cell. Its output net is
+``u_regs.recip_refused_flag_n`` and it pairs with the register
+``u_regs.recip_refused_flag`` of the RTL. It is clocked from
+``clknet_leaf_75_clk`` and stays outside the scan chains. Flat timing of the
+netlist sees it as a register of ``clk`` and times it, and the other 33 spare
+flops still as registers without a clock.
 
 Changes since release 1.0
 -------------------------
@@ -227,7 +281,9 @@ The two clocks are asynchronous to each other.
 The clock report on the ECO layout (``make clock-report
 CLOCK_LAYOUT=build/eco/final.odb``, run by ``make signoff`` in R14) measured
 the latency of ``clk`` from its pin to all 10,594 rising-edge sinks, the nine
-SRAM clock pins and the new registers among them. The latency of a sink is
+SRAM clock pins and the new registers among them. On the layout of release
+1.2 (R16) it found 10,595 sinks, the flag's flop among them, and the same
+figures. The latency of a sink is
 the midpoint of its early and late arrival.
 
 ======  ========  =========  ========  =========  ===========
@@ -470,7 +526,11 @@ Chain                  Clock  Flops   Inversion
 =====================  =====  ======  =========
 
 The two flops of the reset synchronizer and the 34 spare flops, whose scan
-enable is tied low, are the only flops outside the chains.
+enable is tied low, are the only flops outside the chains. In release 1.2
+one of those spare flops, ``spare_g28_sdfhx1_0``, holds STATUS.RECIP_REFUSED
+and is clocked, with its scan enable still tied low, so it stays outside the
+chains, and the chains keep the lengths and inversions above (R16, ``make
+scan-shift`` on ``build/metal/final.v``, which names the flop).
 
 Spare cells
 -----------
@@ -487,7 +547,30 @@ arc to the models. The netlist contains them, and flat timing of the netlist
 sees the 34 spare flops as registers without a clock. They are outside the
 scan chains, and the scan shift check (``make scan-shift``) lists them apart
 from the chains because a tie cell holds their scan enable low. Any other scan
-flop off the chains fails that check.
+flop off the chains fails that check, unless the check is given its name as a
+flop that a fix clocked.
+
+Release 1.2 used ten spares, and 500 remain. The groups ``spare_g00`` to
+``spare_g02``, ``spare_g04`` to ``spare_g25`` and ``spare_g27`` and
+``spare_g29`` to ``spare_g33`` are whole. The three groups that the fix used
+keep these cells free:
+
+=============  ===================================================  =============================================
+Group          Used by the fix of release 1.2                       Still free
+=============  ===================================================  =============================================
+``spare_g03``  ``bufx2_0``, ``invx1_0``, ``nor2x1_0``,              ``invx1_1``, ``bufx4_0``, ``nand2x1_0``,
+               ``aoi21x1_0``                                        ``nand2x1_1``, ``nor2x1_1``, ``oai21x1_0``,
+                                                                    ``xor2x1_0``, ``ao22x1_0``, ``sdfhx1_0``
+``spare_g26``  ``nor2x1_0``                                         every other cell
+``spare_g28``  ``sdfhx1_0``, ``invx1_0``, ``nor2x1_0``,             ``invx1_1``, ``bufx2_0``, ``bufx4_0``,
+               ``nor2x1_1``, ``aoi21x1_0``                          ``nand2x1_0``, ``nand2x1_1``, ``oai21x1_0``,
+                                                                    ``xor2x1_0``, ``ao22x1_0``
+=============  ===================================================  =============================================
+
+The tie cells of the three groups still hold every input that the fix left
+alone. The tie net of ``spare_g27`` climbs to M6 and that of ``spare_g03`` to
+M5, so a later fix that must leave those layers whole takes its cells from
+other groups.
 
 The table lists every group with the rule that placed it (a tile of 27 um by
 its column and row from the south-west corner, or the module that it serves),
@@ -604,8 +687,8 @@ constraint check to refuse a copy of ``drava_ss.sdc`` without the maximum
 output delay of ``res_valid``, and a copy of ``drava_shift_ff.sdc`` with
 ``get_ports {scan_enable}``, each for that reason.
 
-In run R14 the sign-off command also compared the GDS of the ECO
-(``build/eco/final.gds``, delivered as ``drava.gds``) with the routed
+In runs R14 and R16 the sign-off command also compared the GDS
+(``final.gds``, delivered as ``drava.gds``) with the routed
 database in its drc and lvs checks
 (items ``gds/wires`` and ``gds/cells``). Both found no wire, via or pin of the
 database missing from the GDS and no cell that differs between the two. The
@@ -630,12 +713,13 @@ Not checked
   not on the whole die. On the release 1.0 layout, eight more runs of other
   seeds on the GDS of R10 checked 246 windows, all clean. The run record
   "R10: sign-off of the closed layout" maps the windows covered.
-* The sign-off rtl check of R14 leaves 2 of 32,997 compare points
-  (``u_predictor.g_lane[2].u_vfilter.negative[18]`` and
-  ``u_predictor.g_lane[4].u_vfilter.negative[16]``) to 20,000 random cycles
-  instead of a proof. The project's own equivalence job on the ECO
-  (``make equivalence-eco``) proved every output of its final netlist equal
-  to the 1.1 RTL with the registers unpaired and ``scan_en`` held at 0.
+* The sign-off rtl check of R16 leaves 3 of 33,000 compare points
+  (``u_predictor.g_lane[2].u_vfilter.negative[18]``,
+  ``u_predictor.g_lane[4].u_vfilter.negative[16]`` and
+  ``u_predictor.g_lane[6].u_vfilter.negative[17]``) to 20,000 random cycles
+  instead of a proof. The project's own equivalence job on the fixed layout
+  (``make equivalence-metal``) proved every output of its final netlist equal
+  to ``rtl/`` with the registers unpaired and ``scan_en`` held at 0.
 * The drop of the encoder's own grid and bumps was not analysed, and the
   block's figures above assume its bumps at the listed positions.
 * The ``area`` of the models (16,806.2 um2 at SS) is the area of the block's

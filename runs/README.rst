@@ -154,3 +154,12 @@ table give the cause and fix of each decision.
      - 0
      - 53,134 cells with 510 spares, 8,465 um2 of cells, 49.0%, same layout as R14
      - r15_release.rst
+   * - R16, metal-only fix of release 1.2 on the 1.1 layout, commit 1f530e3
+     - spare connections, routing of 21 nets, final, GDS, whole sign-off with the frozen check and every own check (make signoff)
+     - +46.4 (sign-off, SS)
+     - 0
+     - +9.9 (sign-off, FF)
+     - 0
+     - 0
+     - 53,134 cells with 500 unused spares, 8,465 um2 of cells, 49.0%, no cell added, removed, moved or resized
+     - r16_metal_fix.rst
