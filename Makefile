@@ -178,8 +178,9 @@ $(METAL)/reports/gds_layers.txt: $(ECO)/final.gds $(METAL)/final.gds scripts/gds
 		-r scripts/gds_layers.py > $@ 2>&1 || (tail -5 $@; false)
 	tail -1 $@
 
+# the synthesis of rtl/ is the netlist that the sign-off equivalence compares the layout with, so it is built here
 .PHONY: metal-final
-metal-final: $(METAL)/final.odb $(METAL)/final.gds $(METAL)/reports/changes.txt $(METAL)/reports/gds_layers.txt
+metal-final: $(METAL)/synth/drava.v $(METAL)/final.odb $(METAL)/final.gds $(METAL)/reports/changes.txt $(METAL)/reports/gds_layers.txt
 
 # windows of the die that the sign-off drc runs in DRC_RUNS checked, their output folders in order,
 # and with DRC_DEF the windows that hold cells named like DRC_CELLS in that DEF
