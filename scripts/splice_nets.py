@@ -5,7 +5,7 @@ usage: splice_nets.py LAYOUT.def ROUTED.def NETS.txt OUT.def
 LAYOUT.def is the whole layout, ROUTED.def a session that routed the listed nets
 and held every other net as special wiring. Each listed net keeps the pins that
 LAYOUT.def gives it and takes the wiring of ROUTED.def, and vias that only
-ROUTED.def defines are added.
+ROUTED.def defines are added. The supply pins are listed last.
 """
 
 import re
@@ -115,6 +115,18 @@ def main():
             out.append(line)
     if added_vias and "VIAS" not in layout_sections:
         raise SystemExit("splice: the routed DEF defines vias and the layout has no VIAS section")
+
+    # a database that reads this DEF makes its ports in the order of PINS, which lists the supply pins first; the
+    # grid stage made them after the signal pins, so they go last, and the abstract written from the database lists
+    # the pins in the order of the start layout's
+    first = next(number for number, line in enumerate(out) if line.startswith("PINS "))
+    last = next(number for number, line in enumerate(out) if line.startswith("END PINS"))
+    pins_found = statements(out, first, last)
+    supply = [name for name, body in pins_found.items() if re.search(r"\+ USE (POWER|GROUND)", " ".join(body))]
+    if supply:
+        kept = [line for name, body in pins_found.items() if name not in supply for line in body]
+        moved = [line for name in supply for line in pins_found[name]]
+        out[first + 1:last] = kept + moved
 
     open(out_path, "w").write("\n".join(out))
     print(f"splice: {len(replace)} nets, {len(added_vias) and len(set(added_vias))} via lines added, {out_path}")
