@@ -92,8 +92,7 @@ every base layer, M1, V5 to V9 and M6 to M9 are the same as in release 1.1.
 View                                          Release 1.2 against release 1.1
 ============================================  =========================================================
 ``drava.gds``                                 new, V1 to V4 and M2 to M5 changed
-``drava.lef``                                 the same 650 pins, shapes and obstructions, supply pins
-                                              listed first
+``drava.lef``                                 byte-identical to the LEF of release 1.1
 ``drava.v``                                   new, ten spare cells connected, nets named
                                               ``u_regs.recip_refused_*``
 ``drava_CORNER.spef``                         new, 21 nets changed
@@ -105,7 +104,8 @@ View                                          Release 1.2 against release 1.1
 
 The encoder must take the GDS, netlist, parasitics, models and constraints of
 release 1.2 together. The outline, pins, pin order and supply pins are those
-of release 1.1. The models were compared at every corner and mode with models
+of release 1.1, and the LEF written from the 1.2 database in R17 equals, byte
+for byte, the one written from the 1.1 database. The models were compared at every corner and mode with models
 written by ``flow/views.tcl`` from the 1.1 database (``build/eco/final.odb``)
 in R16. The port budgets refer to the register nearest the mean ``clk``
 arrival, and the one more sink moved that register at each corner (at SS from

@@ -163,7 +163,7 @@ table give the cause and fix of each decision.
      - 0
      - 53,134 cells with 500 unused spares, 8,465 um2 of cells, 49.0%, no cell added, removed, moved or resized
      - r16_metal_fix.rst
-   * - R17, release 1.2, clean checkout of commit ebb9355
+   * - R17, release 1.2, clean checkout of commit 68c4ae2
      - 1.0 and 1.1 rebuilt and checked, metal fix, final, GDS, whole sign-off with the release bars, views and every own check
      - +46.4 (sign-off, SS)
      - 0

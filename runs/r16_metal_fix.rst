@@ -200,7 +200,11 @@ respective final database, hold the same 2,470 timing tables at each corner
 and mode, and no value moved by more than 0.07 ps. The clk reference register
 of the port budgets moved at every corner, because one more sink moved the
 mean arrival, and the LEF holds the same pins, shapes and obstructions with
-the supply pins listed first.
+the supply pins listed first, because the final stage reads the spliced DEF,
+whose PINS section lists them first, into a new database. After this run the
+splice step lists them last, as the 1.1 database held them, and the LEF of the
+release run R17 equals the 1.1 LEF byte for byte, with the final DEF
+unchanged.
 
 Unchecked and open
 ------------------

@@ -1,7 +1,7 @@
-R17: release 1.2, clean checkout of commit ebb9355
+R17: release 1.2, clean checkout of commit 68c4ae2
 ==================================================
 
-Release 1.2 is commit ebb9355. On a clean clone of it, with an empty
+Release 1.2 is commit 68c4ae2. On a clean clone of it, with an empty
 ``build/`` and an empty home folder, ``make signoff SIGNOFF_FLAGS=--release``
 rebuilt release 1.0 from the RTL of its commit, ran the ECO of release 1.1 on
 it, checked the 1.1 final DEF against that of R14 and R15, ran the metal fix
@@ -12,7 +12,7 @@ database. The summary is in ``runs/signoff/drava_summary.txt``::
 
     build/flow/final.def: OK
     build/eco/final.def: OK
-    PASS  frozen       16 of 16 items passed, 150 s
+    PASS  frozen       16 of 16 items passed, 186 s
     PASS  record       16 of 16 items passed, 0 s
     figures: bench_cu_cycles=2155 synth_cells=45369 die_area_um2=38333 core_area_um2=34992 cell_area_um2=8464.5 wire_length_um=3.2537e+05 power_mw=78.654 period_ns=1 setup_slack_ns=0.04638 hold_slack_ns=0.009892 timed_endpoints=44635 exceptions=16 excepted_endpoints=3986 max_delays_ns=6
     SIGNOFF PASS drava: 30 passed; not applicable: antenna, rebuilt, levels, faults
@@ -71,7 +71,11 @@ checks passed. A clean clone of 5b1d65b, with the final fix, failed gatesim,
 size, equiv and record: the sign-off command read the synthesized netlist of
 the 1.2 RTL before anything had built it, since only the equivalence job
 after it asked for that netlist. Commit ebb9355 has ``make metal-final`` build
-it, and this run passed.
+it, and a clean clone of ebb9355 then passed as this run did, with the same
+final DEF. Its LEF listed the supply pins first, where the 1.1 LEF lists them
+last, and commit 68c4ae2 has the splice step list them last. This run's LEF
+equals, byte for byte, the LEF that ``flow/views.tcl`` writes from the 1.1
+database.
 
 DRC windows of the fix
 ----------------------
