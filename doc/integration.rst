@@ -647,7 +647,8 @@ Checks of the views
 layout's DEF, reads each model with OpenSTA, and reads each SDC of the views in
 OpenSTA with the delivered netlist and the SPEF of its corner. It passed in
 run R14 on the views that ``make signoff`` wrote from the ECO layout, with
-the figures below. They are the same as in R10.
+the figures below, and in R16 and R17 on the views of the fixed layout. They
+are the same as in R10.
 
 * The LEF has the die size, every one of the 650 ports as a pin of the same
   direction, layer and shape as in the DEF, on the die edge of its layer's
