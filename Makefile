@@ -6,12 +6,32 @@ RELEASE_1_0 := cce4249
 BASE_SOURCE := $(BUILD)/release-1.0
 BASE_RTL_FILES := $(addprefix $(BASE_SOURCE)/,$(RTL_FILES))
 
+# speed grades: 1.0 GHz by default, and with GRADE=1200 the 1.2 GHz grade, built from rtl/ in a folder of its own
+GRADE ?=
+ifeq ($(GRADE),1200)
+FLOW_BUILD := $(BUILD)/flow_1200
+SYNTH_SOURCES := $(RTL_FILES)
+GRADE_SETTINGS := flow/grade_1200.tcl flow/pins_release_1_2.tcl
+DESIGN_NAME := drava_1200
+VIEWS := $(BUILD)/views_1200
+LAYOUT_BUILD := $(FLOW_BUILD)
+export GRADE
+export CORE_PERIOD_PS := 833
+else ifneq ($(GRADE),)
+$(error unknown speed grade $(GRADE))
+endif
+
+# sign-off configuration and limits of the grade
+DESIGN_NAME ?= drava
+CONFIG := signoff/$(DESIGN_NAME).toml
+LIMITS := signoff/$(DESIGN_NAME).limits.toml
+
 # the tools and their command lines
 include tools/tools.mk
 
 SIGNOFF ?= signoff
 PYTHON ?= python3
-CONFIG := signoff/drava.toml
+
 TESTS := workload random backpressure conflicts outoftile frac40 fills tables recip_refused core_reset fabric_reset
 TB_FILES := tb/drava_tb_source.sv tb/drava_tb.sv
 MODEL_FILES := $(wildcard tb/models/*.v)
@@ -119,7 +139,7 @@ $(BUILD)/sim/%.log: $(RTL_FILES) $(TB_FILES) $(MODEL_FILES)
 
 # sign-off checks on the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(if $(GRADE),bench_$(GRADE),bench)
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
@@ -133,12 +153,20 @@ check-floorplan: $(FLOW_BUILD)/4_place.odb
 	sh tests/split_bus.sh $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/tests
 
 early: $(FLOW_BUILD)/4_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(BUILD)/signoff/$(if $(GRADE),early_$(GRADE),early)
 
 # what continuous integration runs, step by step
 TEST_STEPS := check-model check-cases check-sources ci-signoff synth place flow-reports check-place check-floorplan equivalence \
 	early reset-x read-latency scan-shift check-targets
+# the 1.2 GHz grade: its description and bench, and its flow through global placement with the same checks
+TEST_STEPS += grade-bench grade-synth grade-place grade-flow-reports grade-check-place grade-check-floorplan \
+	grade-equivalence grade-early grade-scan-shift grade-check-targets
+
 test: $(TEST_STEPS)
+
+# a step of the 1.2 GHz grade, in its own build folder
+grade-%:
+	$(MAKE) --no-print-directory GRADE=1200 $*
 
 print-test-steps:
 	@echo $(TEST_STEPS)
@@ -253,15 +281,23 @@ reset-x:
 check-targets:
 	$(PYTHON) scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LIMITS)
 
-# sign-off of release 1.2, the metal fix on the layout of release 1.1, which is the eco on the layout of release 1.0,
-# then the project's own checks on it; every step runs, any failure fails, and SIGNOFF_FLAGS=--release applies the
-# release bars
+# sign-off of both speed grades, each with the project's own checks; every step runs, any failure fails, and
+# SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
+.PHONY: signoff-1000 signoff-1200
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1000 || status=1; \
+	$(MAKE) --no-print-directory GRADE=1200 signoff-1200 || status=1; \
+	exit $$status
+
+# release 1.2, the metal fix on the layout of release 1.1, which is the eco on the layout of release 1.0
 FIX_FLOPS := spare_g28_sdfhx1_0
 FIX_FLOP_NAMES := spare_g28_sdfhx1_0=u_regs.recip_refused_flag$$_DFFE_PP_
 ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control equivalence-metal \
 	release-rtl-equivalence release-rtl-equivalence-control eco-mutants views check-views
-signoff: eco-final metal-final
+signoff-1000: eco-final metal-final
+	test -z "$(GRADE)"
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drava || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -273,6 +309,43 @@ signoff: eco-final metal-final
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(METAL)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
+
+# the 1.2 GHz grade from rtl/, its pins compared with the views of release 1.2, which signoff-1000 makes
+GRADE_CHECKS := equivalence-final views check-views check-lef-pins
+signoff-1200: final
+	test "$(GRADE)" = 1200
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_NAME) || status=1; \
+	for check in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FLOW_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+# pin shapes of the release 1.2 layout, which the grade's floorplan takes, written from its final DEF
+.PHONY: pins-release-1.2
+pins-release-1.2: $(BUILD)/metal/final.def scripts/pins_from_def.py
+	$(PYTHON) scripts/pins_from_def.py $< > flow/pins_release_1_2.tcl
+
+# threshold voltage mix by unit, of the final netlist of the grade or of VT_NETLIST
+VT_NETLIST ?= $(if $(GRADE),$(FLOW_BUILD),$(METAL))/final.v
+.PHONY: vt-mix check-vt-mix
+vt-mix: $(VT_NETLIST) scripts/vt_mix.py
+	mkdir -p $(dir $(VT_NETLIST))reports
+	$(PYTHON) scripts/vt_mix.py $(VT_NETLIST) > $(dir $(VT_NETLIST))reports/vt_mix.txt || \
+		(cat $(dir $(VT_NETLIST))reports/vt_mix.txt; false)
+	cat $(dir $(VT_NETLIST))reports/vt_mix.txt
+
+check-vt-mix:
+	PYTHON=$(PYTHON) sh tests/vt_mix.sh $(BUILD)/tests/vt_mix
+
+# outline and pins of the grade's abstract against those of release 1.2
+RELEASE_LEF ?= $(BUILD)/views/drava.lef
+.PHONY: check-lef-pins
+check-lef-pins: $(VIEWS)/drava.lef scripts/compare_lef.py
+	$(PYTHON) scripts/compare_lef.py $(RELEASE_LEF) $(VIEWS)/drava.lef
+	sh tests/compare_lef.sh $(RELEASE_LEF) $(BUILD)/tests/lef
 
 # the rtl of the newest release beside the views, with its checksums
 $(VIEWS)/rtl/SHA256SUMS: $(RTL_FILES)
@@ -300,3 +373,14 @@ read-latency:
 	$(READ_LATENCY_RUN) > $(LATENCY_LOG) 2>&1 || (grep -v warning $(LATENCY_LOG) | tail -20; false)
 	grep -v warning $(LATENCY_LOG)
 	tail -1 $(LATENCY_LOG) | grep -qx 'BENCH PASS'
+
+# worst-path excerpts cut from the sign-off timing reports
+EXCERPT_RUN ?= $(BUILD)/signoff/drava
+EXCERPT_OUT ?= runs/signoff/drava
+
+.PHONY: timing-excerpts check-excerpts
+timing-excerpts:
+	$(PYTHON) scripts/timing_excerpts.py --run $(EXCERPT_RUN) --out $(EXCERPT_OUT)
+
+check-excerpts:
+	sh tests/timing_excerpts.sh $(BUILD)/tests/excerpts

@@ -1,5 +1,9 @@
-# core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# core clock, 1.0 GHz unless the speed grade sets its period
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -80,16 +84,16 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 # crossings
 # the register handshake holds address and data until the two-flop synchronizers return the acknowledge, so only the
 # wire and cell delay of a crossing is bounded, to one core period, and hold does not apply
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
 # same reason, core to fabric hold
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # the request and the held address and data enter the core domain the same way
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
 # same reason, fabric to core hold
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # core reset
 # rst_n is asserted asynchronously and released through the synchronizer, so its spread is bounded to one core period
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 # an asynchronous assertion has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]

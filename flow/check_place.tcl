@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set faults 0
 
 # constraints of both modes on the placed netlist
-foreach sdc {constraints/func.sdc constraints/shift.sdc} {
+foreach sdc [list $sdc_func $sdc_shift] {
     read_sdc $sdc
     with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks

@@ -1,12 +1,13 @@
 source flow/settings.tcl
 set corners {SS FF}
 source flow/corners.tcl
+source flow/slvt.tcl
 read_db $build/4_place.odb
 set_thread_count $threads
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-read_sdc constraints/func.sdc
+read_sdc $sdc_func
 source $kit/setRC.tcl
 set_wire_rc -clock -layers {M6 M7}
 set_dont_use $dont_use
@@ -132,11 +133,14 @@ if {[scan_enable_cells] != $scan_enable_before} {
 # port budgets from the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_func
 report_clock_latency -digits 1
 
 # setup, then hold with a margin at both corners
 repair_timing -setup
+if {$slvt_budget > 0} {
+    swap_to_slvt cts $slvt_margin $slvt_budget
+}
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement

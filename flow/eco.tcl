@@ -15,7 +15,7 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/7_eco_before.spef
 read_spef $build/7_eco_before.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_func
 
 # hold under 10 ps counts as missed too: placement and global-route estimates overrate long wires, so the ports'
 # hold paths come out of routing thinner than repaired, and sign-off picks the ports' reference register afresh

@@ -29,7 +29,7 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_func
 write_sdc $out/final.sdc
 foreach scene $corners {
     puts "final: $scene setup [corner_slack $scene max] ps, hold [corner_slack $scene min] ps"
@@ -45,11 +45,11 @@ set_layer_rc -layer M8 -resistance 1.0025E-02
 set_layer_rc -layer M9 -resistance 1.0025E-02
 set_power_activity -global -activity $ir_activity
 set_pdnsim_net_voltage -net VDD -voltage $ir_supply -corner $ir_corner
-set config [open signoff/drava.limits.toml]
+set config [open $signoff_limits]
 set macro_power [regexp -all -inline -line {^macro_mw\.(\S+) = ([0-9.]+)} [read $config]]
 close $config
 if {$macro_power eq ""} {
-    error "final: no macro_mw in signoff/drava.limits.toml"
+    error "final: no macro_mw in $signoff_limits"
 }
 # macro_mw is drawn on top of the sram's own Liberty power
 foreach {-> master milliwatts} $macro_power {
@@ -58,12 +58,12 @@ foreach {-> master milliwatts} $macro_power {
         set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$liberty + $milliwatts / 1000.0}] -corner $ir_corner
     }
 }
-set config [open signoff/drava.toml]
+set config [open $signoff_config]
 set sources [read $config]
 close $config
 foreach {net volts} [list VDD $ir_supply VSS 0] {
     if {![regexp [format {sources\.%s = \[(.*?)\n\]} $net] $sources -> points]} {
-        error "final: no sources.$net in signoff/drava.toml"
+        error "final: no sources.$net in $signoff_config"
     }
     set vsrc [open $out/$net.vsrc w]
     foreach {-> x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $points] {

@@ -197,32 +197,53 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins by side, every interface one group in bit order
-source flow/pin_groups.tcl
-set die_width [expr {$core_right + $die_margin}]
-set die_height [expr {$core_top + $die_margin}]
-set edge_spans [list \
-    north top 0 $macro_row_east \
-    west left [expr {$core_bottom + $corner_pin_span}] [expr {$macro_row_south - $macro_halo}] \
-    east right 0 [expr {$macro_row_south - $macro_halo}] \
-    south bottom [expr {$core_left + $corner_pin_span}] $die_width]
-set_io_pin_constraint -pin_names [interface_pins $block $pins_corner] -region bottom:0-[expr {$core_left + $corner_pin_span}]
-
-# each interface takes a share of its edge in proportion to its pins, in the order listed
-foreach {edge side begin end} $edge_spans {
-    set groups [lmap interface [set pins_$edge] { interface_pins $block $interface }]
-    set total [tcl::mathop::+ {*}[lmap names $groups { llength $names }]]
-    set start $begin
-    foreach names $groups {
-        set stop [expr {$start + ($end - $begin) * [llength $names] / double($total)}]
-        set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $start $stop]
-        set_io_pin_constraint -pin_names $names -group -order
-        puts [format "floorplan: %s pins %s to %s on the %s edge from %.3f to %.3f um" \
-            [llength $names] [lindex $names 0] [lindex $names end] $edge $start $stop]
-        set start $stop
+# pins of a released layout, shape for shape, where the settings name them
+if {$pin_shapes ne ""} {
+    source $pin_shapes
+    foreach pin $release_pins {
+        lassign $pin name layer left bottom right top
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]]} {
+            error "floorplan: pin $name of $pin_shapes is no port or has a shape already"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top
+        $bpin setPlacementStatus PLACED
     }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+            error "floorplan: port [$bterm getName] has no pin in $pin_shapes"
+        }
+    }
+    puts "floorplan: [llength $release_pins] pins from $pin_shapes"
+} else {
+    # pins by side, every interface one group in bit order
+    source flow/pin_groups.tcl
+    set die_width [expr {$core_right + $die_margin}]
+    set die_height [expr {$core_top + $die_margin}]
+    set edge_spans [list \
+        north top 0 $macro_row_east \
+        west left [expr {$core_bottom + $corner_pin_span}] [expr {$macro_row_south - $macro_halo}] \
+        east right 0 [expr {$macro_row_south - $macro_halo}] \
+        south bottom [expr {$core_left + $corner_pin_span}] $die_width]
+    set_io_pin_constraint -pin_names [interface_pins $block $pins_corner] -region bottom:0-[expr {$core_left + $corner_pin_span}]
+
+    # each interface takes a share of its edge in proportion to its pins, in the order listed
+    foreach {edge side begin end} $edge_spans {
+        set groups [lmap interface [set pins_$edge] { interface_pins $block $interface }]
+        set total [tcl::mathop::+ {*}[lmap names $groups { llength $names }]]
+        set start $begin
+        foreach names $groups {
+            set stop [expr {$start + ($end - $begin) * [llength $names] / double($total)}]
+            set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $side $start $stop]
+            set_io_pin_constraint -pin_names $names -group -order
+            puts [format "floorplan: %s pins %s to %s on the %s edge from %.3f to %.3f um" \
+                [llength $names] [lindex $names 0] [lindex $names end] $edge $start $stop]
+            set start $stop
+        }
+    }
+    place_pins -hor_layers $layers_horizontal_pins -ver_layers $layers_vertical_pins -min_distance $pin_pitch
 }
-place_pins -hor_layers $layers_horizontal_pins -ver_layers $layers_vertical_pins -min_distance $pin_pitch
 
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

@@ -1,9 +1,10 @@
 source flow/settings.tcl
 source flow/kit.tcl
+source flow/slvt.tcl
 read_db $build/3_scan.odb
 set_thread_count $threads
 
-read_sdc constraints/func.sdc
+read_sdc $sdc_func
 source $kit/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,6 +16,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$slvt_budget > 0} {
+    swap_to_slvt place $slvt_margin $slvt_budget
+}
 detailed_placement
 check_placement
 

@@ -3,7 +3,7 @@ source flow/kit.tcl
 read_db $build/4_place.odb
 set_thread_count $threads
 
-read_sdc constraints/func.sdc
+read_sdc $sdc_func
 source $kit/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set corners {SS FF}
 source flow/corners.tcl
+source flow/slvt.tcl
 read_db $build/5_cts.odb
 set_thread_count $threads
 set reports $build/reports
@@ -10,7 +11,7 @@ file mkdir $reports
 source $kit/setRC.tcl
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_func
 set_dont_use $dont_use
 
 # signals on m2 to m7, clock trunks on m6 and m7, m8 and m9 for the grid alone
@@ -27,6 +28,9 @@ foreach scene $corners {
 
 # repair on the global routes
 repair_timing -setup
+if {$slvt_budget > 0} {
+    swap_to_slvt route $slvt_margin $slvt_budget
+}
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement

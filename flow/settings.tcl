@@ -15,6 +15,13 @@ if {[info exists env(NETLIST)]} {
 set top drava
 set threads 8
 
+# constraints and sign-off configuration
+set sdc_func constraints/func.sdc
+set sdc_shift constraints/shift.sdc
+set signoff_config signoff/drava.toml
+set signoff_limits signoff/drava.limits.toml
+set views_folder $build_root/views
+
 # libraries
 set corner SS
 set logic_vts {RVT LVT}
@@ -78,6 +85,8 @@ set pins_corner {clk rst_n}
 set corner_pin_span 8.0
 # interface pins at a spacing that leaves room for their escape wires
 set pin_pitch 0.32
+# or, where a speed grade takes the pins of a released layout, their shapes
+set pin_shapes ""
 set layers_horizontal_pins {M4 M6}
 set layers_vertical_pins {M5 M7}
 
@@ -131,3 +140,11 @@ set scan_buffer BUFx4_ASAP7_75t_L
 set place_density 0.60
 set place_seed 1
 set setup_margin 0
+# no slvt cell, unless the speed grade sets a budget and the slack margin that spends it
+set slvt_margin 0
+set slvt_budget 0
+
+# a speed grade other than 1.0 GHz changes some of the settings above
+if {[info exists env(GRADE)] && $env(GRADE) ne ""} {
+    source flow/grade_$env(GRADE).tcl
+}

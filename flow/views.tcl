@@ -13,11 +13,11 @@ if {[info exists env(VIEW_LAYOUT)]} {
 read_db $layout
 set_thread_count 4
 
-set views $build_root/views
+set views $views_folder
 set work $views/work
 file mkdir $work
 set corner_name [string tolower $corner]
-set constraints constraints/$mode.sdc
+set constraints [set sdc_$mode]
 if {$mode eq "func"} {
     set name $corner_name
 } elseif {$mode eq "shift"} {

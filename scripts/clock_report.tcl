@@ -26,7 +26,7 @@ if {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"} {
     estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_func
 
 # every rising-edge sink of clk, the sram clock pins among them
 set sinks [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]

@@ -10,7 +10,7 @@ set spef [file rootname $layout]_classes.spef
 write_spef $spef
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_func
 
 # worst slack of one class of paths at one corner, in ps, or a dash where the class has no path
 proc class_slack {scene side ends} {
