@@ -9,13 +9,14 @@ FLOW_BUILD ?= $(BUILD)/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
-FLOW_SETTINGS := flow/settings.tcl flow/kit.tcl flow/pin_groups.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/kit.tcl flow/pin_groups.tcl $(GRADE_SETTINGS)
 
 # synthesis
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/drava.v
-SYNTH_COMMAND = $(SYNTH) tools/synth.tcl $(FLOW_BUILD)/synth $(SDC_FUNC) $(BASE_RTL_FILES)
+SYNTH_SOURCES ?= $(BASE_RTL_FILES)
+SYNTH_COMMAND = $(SYNTH) tools/synth.tcl $(FLOW_BUILD)/synth $(SDC_FUNC) $(SYNTH_SOURCES)
 
-$(SYNTH_NETLIST): $(BASE_RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SDC_FUNC) tools/synth.tcl $(GRADE_SETTINGS)
 	mkdir -p $(FLOW_BUILD)/synth $(FLOW_BUILD)/logs
 	$(SYNTH_COMMAND) > $(FLOW_BUILD)/logs/0_synth.log 2>&1
 
@@ -32,7 +33,7 @@ $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/1_floorplan.odb flow/pdn.tcl
 $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_pdn.odb flow/scan.tcl
 	$(PNR_COMMAND) flow/scan.tcl
 
-$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_scan.odb flow/place.tcl $(SDC_FUNC)
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_scan.odb flow/place.tcl flow/slvt.tcl $(SDC_FUNC)
 	$(PNR_COMMAND) flow/place.tcl
 
 $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/4_place.v: $(FLOW_BUILD)/4_place.odb ;
@@ -41,17 +42,17 @@ $(FLOW_BUILD)/reports/summary.txt: $(FLOW_BUILD)/4_place.odb flow/report.tcl $(S
 	mkdir -p $(FLOW_BUILD)/reports
 	$(PNR) -exit -log $(FLOW_BUILD)/logs/5_report.log flow/report.tcl
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl $(SDC_FUNC)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/slvt.tcl $(SDC_FUNC)
 	$(PNR_COMMAND) flow/cts.tcl
 
-$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb flow/route.tcl
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb flow/route.tcl flow/slvt.tcl
 	mkdir -p $(FLOW_BUILD)/reports
 	$(PNR_COMMAND) flow/route.tcl
 
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_route.odb flow/eco.tcl
 	$(PNR_COMMAND) flow/eco.tcl
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.odb flow/final.tcl flow/final_steps.tcl signoff/drava.toml signoff/drava.limits.toml
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.odb flow/final.tcl flow/final_steps.tcl $(CONFIG) $(LIMITS)
 	$(PNR_COMMAND) flow/final.tcl
 
 $(FLOW_BUILD)/5_cts.def: $(FLOW_BUILD)/5_cts.odb ;
@@ -149,6 +150,18 @@ CLOCK_LAYOUT ?= $(FLOW_BUILD)/5_cts.odb
 clock-report: $(CLOCK_LAYOUT) scripts/clock_report.tcl
 	LAYOUT=$(CLOCK_LAYOUT) $(PNR) -exit -log $(FLOW_BUILD)/logs/clock_report.log scripts/clock_report.tcl
 
+# power at TT and FF, one corner a session, of the final layout of the grade or of POWER_LAYOUT
+POWER_LAYOUT ?= $(if $(GRADE),$(FLOW_BUILD),$(METAL))/final.odb
+POWER_REPORTS := $(dir $(POWER_LAYOUT))reports
+.PHONY: power-corners
+power-corners: $(POWER_REPORTS)/power_TT.txt $(POWER_REPORTS)/power_FF.txt
+
+$(POWER_REPORTS)/power_%.txt: $(POWER_LAYOUT) scripts/power_corners.tcl flow/corners.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
+	mkdir -p $(POWER_REPORTS) $(dir $(POWER_LAYOUT))logs
+	LAYOUT=$(POWER_LAYOUT) POWER_CORNER=$* POWER_OUT=$@ $(PNR) -exit -log $(dir $(POWER_LAYOUT))logs/power_$*.log \
+		scripts/power_corners.tcl
+	cat $@
+
 .PHONY: synth floorplan pdn scan place flow-reports cts route eco final clock-report
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -172,10 +185,10 @@ ECO_SIM_RUN = $(SIM) sim --x-initial 0 $(MODEL_FILES) $(addprefix $(1)/,$(RTL_FI
 # equivalence of the placed and the final netlist of release 1.0 with its rtl
 .PHONY: equivalence equivalence-final
 equivalence: $(FLOW_BUILD)/4_place.odb
-	sh tools/eqcheck/prove.sh $(FLOW_BUILD) 4_place $(BASE_RTL_FILES)
+	sh tools/eqcheck/prove.sh $(FLOW_BUILD) 4_place $(SYNTH_SOURCES)
 
 equivalence-final: $(FLOW_BUILD)/final.odb
-	sh tools/eqcheck/prove.sh $(FLOW_BUILD) final $(BASE_RTL_FILES)
+	sh tools/eqcheck/prove.sh $(FLOW_BUILD) final $(SYNTH_SOURCES)
 
 # the eco's final netlist against the 1.1 rtl
 .PHONY: equivalence-eco
@@ -234,7 +247,7 @@ check-place: $(FLOW_BUILD)/4_place.odb flow/check_place.tcl
 
 # hand-off views of the layout in LAYOUT_BUILD, each corner's and mode's timing model in a session of its own
 LAYOUT_BUILD ?= $(METAL)
-VIEWS := $(BUILD)/views
+VIEWS ?= $(BUILD)/views
 VIEW_NAMES := ss tt ff
 SHIFT_VIEW_NAMES := ss ff
 VIEW_FILES := $(VIEWS)/drava.lef $(VIEWS)/drava.gds $(VIEWS)/drava.v \
