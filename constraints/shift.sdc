@@ -62,12 +62,17 @@ set_output_delay {*}$fabric -max 4000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # crossings
-# no chain crosses between the clocks, and the functional crossings keep the bound of functional mode
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks hclk]
+# no chain crosses between the clocks, and the functional crossings keep the bound of functional mode, one core
+# period of the speed grade
+set core_period 1000
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
 # same reason, core to fabric hold
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # functional crossings from the fabric keep their bound too
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
 # same reason, fabric to core hold
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

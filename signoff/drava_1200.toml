@@ -15,6 +15,7 @@ vars = { CORE_PERIOD_PS = "833" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
 
 [[macro]]
 name = "fakeram_256x128"
