@@ -237,6 +237,14 @@ doc/layout.png: $(METAL)/final.def scripts/layout_picture.py
 		> $(METAL)/logs/layout_png.log 2>&1 || (tail -5 $(METAL)/logs/layout_png.log; rm -f $@; false)
 	tail -1 $(METAL)/logs/layout_png.log
 
+# floorplan picture of the 1.2 GHz grade, committed, with its slvt cells marked
+doc/layout_1200.png: $(BUILD)/flow_1200/final.def scripts/layout_picture.py
+	mkdir -p $(BUILD)/flow_1200/logs
+	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="slvt cells=master:*_ASAP7_75t_SL" \
+		-r scripts/layout_picture.py > $(BUILD)/flow_1200/logs/layout_png.log 2>&1 || \
+		(tail -5 $(BUILD)/flow_1200/logs/layout_png.log; rm -f $@; false)
+	tail -1 $(BUILD)/flow_1200/logs/layout_png.log
+
 # picture of the routed layout before fill
 $(FLOW_BUILD)/reports/routed.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/routed_png.log 2>&1

@@ -265,6 +265,7 @@ def main():
     # macros by role, every one of them expected
     macros = []
     cells = {}
+    masters = {}
     for name, master, x, y, orient in design["components"]:
         if master not in sizes:
             fail(f"{name} has master {master}, which none of the LEFs holds")
@@ -276,6 +277,7 @@ def main():
             macros.append((name, role_of(name), box))
         elif not master.startswith(PHYSICAL):
             cells[name] = box
+            masters[name] = master
     roles = collections.Counter(role[0] for _, role, _ in macros if role)
     unknown = [name for name, role, _ in macros if role is None]
     expected = {role[0]: role[2] for role in MACRO_ROLES}
@@ -340,8 +342,9 @@ def main():
     mark_layers = []
     for label, patterns, colour in MARKS:
         layer = picture.layer(colour)
-        marked = [box for name, box in cells.items()
-                  if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
+        marked = [box for name, box in cells.items() if any(
+            fnmatch.fnmatchcase(masters[name], pattern[len("master:"):]) if pattern.startswith("master:")
+            else fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
         if not marked:
             fail(f"no cell named like {' '.join(patterns)} to mark as {label}")
         for x1, y1, x2, y2 in marked:
@@ -463,7 +466,8 @@ def layer_span(names):
     return names[0] if len(names) == 1 else f"{names[0]}-{names[-1]}"
 
 
-# marks as "label=pattern,pattern;label=pattern", each label in the next colour
+# marks as "label=pattern,pattern;label=pattern", each label in the next colour, a pattern of instance names or,
+# after "master:", of cell names
 MARK_COLOURS = ["#ffd700", "#ff00ff", "#00e5ff"]
 MARK_GROWTH = 0.8
 MARKS = []

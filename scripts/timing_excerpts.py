@@ -11,6 +11,7 @@ FIELD = re.compile(r"(Path Group|Path Type|Corner): (\S.*)$")
 CLOCK_LINE = re.compile(r"\d\s+clock (\S+) \((rise|fall) edge\)\s*$")
 SLACK = re.compile(r"\bslack \((\w+)\)\s*$")
 NUMBER = re.compile(r"-?\d+(\.\d+)?")
+WARNING = re.compile(r"\[WARNING [A-Z]+-\d+\] \S")
 UNCLOCKED = {"(input port)", "(output port)", "(internal path startpoint)", "(internal path endpoint)"}
 
 
@@ -63,6 +64,11 @@ def parse_report(report, check):
     index = 0
     while index < len(lines):
         if not lines[index].strip():
+            index += 1
+            continue
+        # the timer's warnings stand ahead of the paths; they are echoed, and any other line fails
+        if WARNING.match(lines[index]):
+            print(f"timing_excerpts: {report}:{index + 1}: {lines[index].strip()}")
             index += 1
             continue
         if not lines[index].startswith("Startpoint:"):
