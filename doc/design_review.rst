@@ -17,7 +17,11 @@ and the change request, to a reviewer who had no part in them, and rows E1 to
 E6 are the faults shown then, with the change that followed. Release 1.2 was
 reviewed the same way from its change request, the requirements and the two
 specifications, and rows E7 to E19 take its findings one to a row, with the
-change that followed or the reason for none.
+change that followed or the reason for none. Release 1.3 adds the 1.2 GHz
+speed grade. Its plan (the grade's budgets, SLVT plan and exceptions in the
+specification) was given with the requirements and the specification to a
+reviewer who had no part in it, after the grade's first two layouts, and
+rows G1 to G7 are the faults shown.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +379,69 @@ change that followed or the reason for none.
        specification says that such a write ends with ERROR and keeps the
        flag.
      - recip_refused (byte and halfword writes of 0x2 to STATUS)
+   * - G1
+     - The plan said that the grade's settings change only the period and the
+       SLVT budget, but the pin placer spreads each interface by the netlist:
+       the sign-off frozen check of the grade's second layout found 312 pins
+       moved from their release 1.2 places, up to 7.4 um (``ahb_haddr[0]``
+       from x = 78.72 to 72.0 um).
+     - high
+     - The grade's floorplan takes the pin shapes of the release 1.2 layout
+       one for one (``flow/pins_release_1_2.tcl``, written from its final
+       DEF), and the plan says so.
+     - sign-off frozen (ports, pins, pin order, outline against the 1.2
+       layout), check-lef-pins, runs R19 and R20
+   * - G2
+     - The clock-tree stage's setup repair sized 1,110 of the 1,338 cells that
+       the placement stage had swapped to SLVT back to RVT or LVT, because
+       SLVT is barred from repair, so the plan's cones did not describe the
+       layout.
+     - medium
+     - A swapped cell is kept from later repairs (dont_touch), and the plan's
+       table gives the SLVT cells of the final layout by cone.
+     - vt-mix on the final netlist, run R20
+   * - G3
+     - The grade's clock tree arrives about 16 ps later than release 1.2's at
+       SS. An encoder balanced to release 1.2 would see the grade's outputs
+       late and its input hold shorter by that much.
+     - medium
+     - The integration notes give the grade's own insertion delays and mean
+       arrival at every corner and ask the encoder to balance to the grade
+       that it places.
+     - clock report of the grade's final layout, run R20, integration notes
+   * - G4
+     - The grade's scan chains differ from release 1.2's (1,512 flops in each
+       core chain, the RECIP_REFUSED flop in a chain, order from its own
+       placement), and it has no spare cells, so release 1.2's chain table
+       and spare list do not apply to it.
+     - medium
+     - The specification and the integration notes state the grade's chains
+       and that it has no spares.
+     - scan-shift on the grade's final netlist, run R20
+   * - G5
+     - The plan's figures were not the runs' (power 85 against 89.1 mW at
+       sign-off, drop 1.3 against 1.86% in the flow's analysis), the 30 ps
+       margin was not reached on every path, runs R18 and R19 had no record,
+       and the budget table had no row for the lane clock gate's enable,
+       which the clock-tree stage repaired from -67 ps.
+     - low
+     - The plan quotes the measured figures and their runs, adds the gate
+       enable's budget, and says which paths stay under the margin. The runs
+       have records.
+     - run records R18 to R21
+   * - G6
+     - The interface specification and the integration notes gave only
+       1.0 GHz figures (clock period, port shares, the ``rst_n`` bound, the
+       clock table).
+     - low
+     - The integration notes have a section for the grade, and the interface
+       specification names both periods.
+     - views check of the grade, integration notes
+   * - G7
+     - The grade's final layout depended on the 1.0 GHz sign-off files, and
+       no layout stage on the SLVT script or the pin file, so an edit of them
+       left the grade's layout stale.
+     - low
+     - The stages depend on ``flow/slvt.tcl``, the grade's settings and pin
+       file, and the final stage on the grade's sign-off configuration.
+     - make -n -W FILE GRADE=1200 final for each of the files

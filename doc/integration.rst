@@ -20,6 +20,11 @@ release changed may name run R10, the release 1.0 layout built by ``make
 final`` at commit 3c901ed. Release 1.0 (commit cce4249, run R11) rebuilt that
 layout with the same final DEF and sign-off figures.
 
+Release 1.3 adds a second speed grade, ``drava_1200``, the same RTL hardened
+with ``clk`` at 1.2 GHz for the encoder's faster product bin. The section
+Speed grade of 1.2 GHz gives what it shares with release 1.2 and what
+differs, and every other section describes the 1.0 GHz layout of release 1.2.
+
 Views
 -----
 
@@ -70,6 +75,97 @@ corners and are delivered once a corner. The functional models hold
 
 The SRAM macros have a typical Liberty view only, which every corner uses.
 Every arc that passes an SRAM is therefore an estimate.
+
+Speed grade of 1.2 GHz
+----------------------
+
+The grade ``drava_1200`` is the RTL of release 1.2 laid out afresh with
+``clk`` at 0.833 ns at SS. ``make GRADE=1200 final`` builds it in
+``build/flow_1200`` and ``make GRADE=1200 views`` writes its views into
+``build/views_1200``, under the same file names as the 1.0 GHz views. The
+figures below come from run R20 (``make GRADE=1200 signoff-1200
+SIGNOFF_FLAGS=--record``), which judged the grade with the sign-off command
+and ran the project's own checks on it, or from the run that they name.
+
+The encoder can put the grade in the place of release 1.2 without other
+change of its floorplan. These are the same as in release 1.2:
+
+* the outline, every pin's layer, shape and place, the pin order and the
+  supply pins: the sign-off frozen check holds the grade's DEF to the release
+  1.2 layout, and ``make GRADE=1200 check-lef-pins`` found the two LEFs equal
+  in outline and in all 650 pins, differing only in the obstruction on the
+  SLVT implant layers (``SLVTN``, ``SLVTP``), which the grade uses and
+  release 1.2 does not,
+* the ports, registers and behaviour of the Drava interface specification,
+  the throughput and the read latency,
+* the bump positions, the supply grid and the reset scheme,
+* the port budgets, the same absolute delays against the block's mean
+  ``clk`` arrival, and ``hclk`` at 2.5 ns.
+
+These differ, and the encoder must time the grade with its own views:
+
+==========================================  ===================  ===================
+Figure                                      Release 1.2          ``drava_1200``
+==========================================  ===================  ===================
+``clk`` period                              1.0 ns               0.833 ns
+block's share of a 400 ps input budget      570 ps               403 ps
+block's share of a 450 ps input budget      520 ps               353 ps
+block's share of a 500 ps output budget     470 ps               303 ps
+crossing and ``rst_n`` bounds               1.0 ns               0.833 ns
+``clk`` minimum period in the models, SS    959.4 ps             791.5 ps
+``clk`` minimum period in the models, FF    531.8 ps             443.7 ps
+mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      231.0 / 174.8 /
+                                            136.8 ps             143.8 ps
+largest insertion delay, SS                 245.4 ps             256.5 ps
+skew, SS (clock report)                     28.4 ps              31.3 ps
+power, workload at TT (estimate)            78.65 mW             88.96 mW
+IR drop VDD / VSS (estimate)                1.01% / 1.22%        1.07% / 1.36%
+standard cells, of them SLVT                53,134, none         53,790, 2,809
+hold buffers                                4,440                4,501
+scan chains 0 to 6 / 7                      1,511 or 1,512 / 88  1,512 / 88
+spare cells                                 500 unused           none
+==========================================  ===================  ===================
+
+The clock report (``make GRADE=1200 clock-report
+CLOCK_LAYOUT=build/flow_1200/final.odb``) measured the grade's ``clk`` tree
+as follows. Its mean arrival is 8 ps later than release 1.2's at SS, so an
+encoder balanced to release 1.2 must move its balance point to the grade's
+mean when it places the grade.
+
+======  ========  =========  ========  =========  ===========
+Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
+======  ========  =========  ========  =========  ===========
+SS      225.2     231.0      256.5     31.3       244 to 256
+TT      169.2     174.8      195.0     25.9       182 to 195
+FF      137.1     143.8      160.7     23.6       148 to 161
+======  ========  =========  ========  =========  ===========
+
+The block's share of each port path is smaller at 1.2 GHz. The worst port
+paths by class, from ``make path-classes CLASS_LAYOUT=build/flow_1200/final.odb``
+on the R20 database with its own extraction, are +44.4 ps from the inputs to
+``clk`` registers and +32.6 ps from ``clk`` registers to the outputs at SS,
+and +12.7 ps and +41.0 ps of hold at FF. The sign-off run found +46.3 ps of
+setup at SS and +7.7 ps of hold at FF over all paths, the port registers
+within 15.5 ps of the mean arrival, and the ``hclk`` to ``clk`` crossing into
+the read-data register at +71.2 ps against its bound of 0.833 ns.
+
+The grade's scan chains are stitched by its own placement, so their order
+and end flops differ from release 1.2's, and the STATUS.RECIP_REFUSED flop is
+an ordinary scan flop in one of them. Every chain shifted 144 pattern bits
+without error (``make GRADE=1200 scan-shift SCAN_NETLIST=build/flow_1200/final.v``
+in R20). Only the two flops of the reset synchronizer stay outside the
+chains.
+
+=====================  =====  ======  =========
+Chain                  Clock  Flops   Inversion
+=====================  =====  ======  =========
+0 to 6                 clk    1,512   even
+7                      hclk   88      even
+=====================  =====  ======  =========
+
+The grade has no spare cells. A later functional change to it needs a new
+layout or an ECO that adds cells, where release 1.2 can still take a fix in
+metal alone with its remaining spares.
 
 Changes since release 1.1
 -------------------------

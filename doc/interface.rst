@@ -31,7 +31,7 @@ outside is 0 for every port.
      - 1
      -
      - west, south-west corner
-     - clock, 1.0 ns
+     - clock, 1.0 ns (0.833 ns in the grade ``drava_1200``)
    * - ``rst_n``
      - in
      - 1
@@ -240,7 +240,9 @@ outside is 0 for every port.
 After 30 ps of setup uncertainty the block keeps 570 ps of the period for the
 job, collocated and ``res_ready`` inputs, 520 ps for the window and original
 fill inputs, 470 ps for every ``clk`` output and 1,220 ps each way for the AHB
-ports. Apart from the reset gating of readies, output valids and
+ports. The 1.2 GHz grade ``drava_1200`` has the same ports, budgets and
+behaviour with ``clk`` at 0.833 ns, and keeps 403 ps, 353 ps, 303 ps and
+1,220 ps of the period. Apart from the reset gating of readies, output valids and
 ``ahb_hreadyout``, no output depends combinationally on an input. In the RTL
 ``scan_out`` is tied low and ``scan_in`` is unused until scan insertion
 connects them.

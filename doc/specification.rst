@@ -10,7 +10,9 @@ the job. The SoC holds two encoder cores with one Drava each.
 
 Drava is one flat hardened block, ``drava``, in ASAP7 at 1.0 GHz in the slow
 corner (SS, 0.63 V, 100 C). It holds about 52,000 placed cells and nine SRAM
-macros. The RTL is Verilog-2005 with one module per file. The parameter
+macros. A second speed grade, ``drava_1200``, hardens the same RTL at 1.2 GHz
+inside the same outline and pins (section Speed grade of 1.2 GHz). The RTL is
+Verilog-2005 with one module per file. The parameter
 ``LANES`` sets the number of interpolation lanes. It is 8, and 4 is the area
 fallback. Any other value stops elaboration.
 
@@ -860,6 +862,153 @@ changes V1 to V4 and M2 to M5, where the old wires of three touched nets
 reached, and the M1 mask stays the same, because each new via from M1 lies
 inside the pin that it joins.
 
+Speed grade of 1.2 GHz
+----------------------
+
+The grade ``drava_1200`` is the RTL of release 1.2 hardened with ``clk`` at
+0.833 ns (1.2 GHz) at SS, for the encoder's faster product bin. ``hclk`` stays
+at 2.5 ns and scan shift at 10 ns, and every other target of this
+specification holds unchanged. The grade has the outline, ports, pin shapes,
+pin layers and pin order of release 1.2, so it takes the same place in the
+encoder. Its floorplan, power grid, scan, clock tree and the other flow
+stages are the ones of release 1.0, run from ``rtl/`` with the grade's
+settings in a build folder of its own. The settings set the period, the SLVT
+budget below and the pins, and nothing else. The floorplan takes the pin
+shapes of the release 1.2 layout one for one, because the pin placer of the
+floorplan spreads each interface by the netlist that it sees and moved 312
+pins of the grade by up to 7.4 um (run R19).
+
+The grade differs from release 1.2 where a new layout must. Its scan chains
+are stitched by its own placement, so chain order, the flops at the chain
+ends and the chain lengths (seven of 1,512 flops on ``clk`` and one of 88 on
+``hclk``, the STATUS.RECIP_REFUSED flop among them) are its own, and the
+integration notes state them. Its clock tree is its own, with its own insertion delays.
+It has no spare cells, so a later fix of the grade cannot be made in metal
+alone.
+
+Budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~
+
+The figures are at SS with the 5% derate on cells and nets. Those of the
+SRAM rest on its typical-only view and are estimates.
+
+====================================================  ==========  ==========
+Item                                                  1.0 GHz     1.2 GHz
+====================================================  ==========  ==========
+period less setup uncertainty                         970 ps      803 ps
+register-to-register logic, clock to output and       about       about
+setup included, after the 5% late derate              920 ps      765 ps
+c1, SRAM read (218 ps, 240 ps with the 10% late       350 ps      350 ps
+derate of its typical view), select, capture
+c3, rotate of two words                               550 ps      550 ps
+enable of the lane clock gate, which is clocked       about       about
+about 150 ps ahead of its registers                   820 ps      650 ps
+input share of ``job_*``, ``col_*``, ``res_ready``    570 ps      403 ps
+input share of ``win_*`` and ``org_*``                520 ps      353 ps
+output share of every ``clk`` port                    470 ps      303 ps
+AHB share, each way, at ``hclk``                      1,220 ps    1,220 ps
+====================================================  ==========  ==========
+
+A port's share is the period less its budget and the setup uncertainty,
+counted from the mean clock arrival at the registers. The budgets are the
+same absolute delays as at 1.0 GHz, so the block keeps a smaller share of
+each port path.
+
+Hold is repaired at SS and FF with a margin of 15 ps, by the same stages as
+at 1.0 GHz. The repair inserts buffers of the Vts that it may use (RVT and
+LVT, never SLVT) on the data side of each failing endpoint. The SLVT swaps of
+a stage come before its hold repair, so the repair sees the faster cells.
+
+The IR-drop limit is 3% a rail, as before. At 1.2 GHz the cell power rises
+with the clock while the SRAM allowance of the specification stays at 4 mW
+and 1.5 mW a macro. About 27 mW besides that allowance at 1.0 GHz gives about
+33 mW, so the block draws about 85 mW in place of 79 mW (estimates), and the
+drop of 1.22% at 1.0 GHz grows to about 1.3%. These are plan figures. Run R20
+measured 89.0 mW and a drop of 1.07% on VDD and 1.36% on VSS at sign-off, and
+the flow's own drop analysis, which counts 0.2 transitions a cycle on every
+net, read 2.03% on VDD and 1.70% on VSS (estimates).
+
+SLVT plan
+~~~~~~~~~
+
+The SLVT cells are placed by plan, from the slack of the placed paths. The
+first placement of the grade, without any SLVT cell (run R18), left 5
+endpoints below zero, 31 below 10 ps, 185 below 25 ps and 481 below 40 ps,
+with 1,485 and 2,683 logic cells on the paths of the last two sets. Those
+paths end in the vertical filter tap adders, SATD, the horizontal filter,
+the scaler and a few ports.
+
+After placement, after the clock tree and after global routing, the flow
+swaps every logic cell of each path below a slack of 30 ps to its SLVT twin,
+the worst path first, until no path is left below 30 ps or the grade's
+budget of 3,000 SLVT cells is spent. Repair and the clock tree never pick an
+SLVT cell themselves, and a swapped cell is kept from later repairs, which
+would otherwise size it back to RVT or LVT (run R19 lost 1,110 of its 1,338
+placement swaps that way). Registers, clock gates and clock buffers keep
+their Vt. The budget is 5.6% of some 53,000 placed cells, well inside the 25%
+of the specification. The margin of 30 ps, 3.6% of the period, covers the
+loss from placement to the clock tree seen in run R18 (-7.4 to -13.7 ps)
+with room for the difference between the flow's extraction and the
+sign-off's. A few paths stay below it with nothing left to swap (6 after the
+clock tree in run R20), most of them at ports.
+
+The layout of run R20 holds 2,809 SLVT cells, 5.2% of its 53,790 standard
+cells, in these cones (``scripts/vt_mix.py``, a gate counted with the
+registers that its output reaches first).
+
+=============================================  ==========  ==========
+Cone                                           SLVT cells  Share
+=============================================  ==========  ==========
+vertical filter tap adders (``u_vfilter``)     1,307       9.6%
+SATD (``u_satd``)                              760         13.3%
+horizontal filter (``u_hfilter``)              296         5.9%
+builder and its item queue                     99          2.2%
+collocated store                               79          2.0%
+scaler                                         71          2.1%
+cost and result queue                          52          3.7%
+window and original fill queues                75          1.6%
+paths to output ports                          43          15.8%
+other units                                    27          0.2%
+=============================================  ==========  ==========
+
+The SLVT cells leak 18.1 uW of the 54.4 uW of the standard cells at TT, and
+11.6 of 31.9 uW at FF, against 1,160 uW of the nine SRAMs' typical view at
+every corner (estimates at 0.2 transitions a cycle, run R20).
+
+Exceptions at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every exception of the functional constraints keeps its reason at the new
+period. The bounded crossings and the reset bound take the core period.
+
+==================================  ==========  ==========  ===========================================
+Exception                           1.0 GHz     1.2 GHz     Reason
+==================================  ==========  ==========  ===========================================
+``clk`` to ``hclk``, max delay      1.0 ns      0.833 ns    data held until the acknowledge has passed
+                                                            two ``hclk`` synchronizer stages
+``hclk`` to ``clk``, max delay      1.0 ns      0.833 ns    address and data held until the request
+                                                            has passed two ``clk`` synchronizer stages
+both crossings, hold                false       false       no hold relation between the clocks
+``rst_n``, max delay                1.0 ns      0.833 ns    asynchronous assertion, release through
+                                                            the synchronizer
+both crossings in scan shift,       1.0 ns      0.833 ns    no chain crosses, and the functional
+max delay                                                   crossings keep their functional bound
+``rst_n``, hold                     false       false       no hold relation to ``clk``
+``scan_en``, ``test_mode``          0           0           functional mode
+==================================  ==========  ==========  ===========================================
+
+The bound of the ``hclk`` to ``clk`` crossing into the read-data register
+follows from the handshake. The request and the held address leave on one
+``hclk`` edge. ``response_rdata`` loads on the third ``clk`` edge after the
+first edge at which the request synchronizer's first stage can take the
+request, so the address has nearly three core periods (2.5 ns at 1.2 GHz) to
+settle before it is used. One core period therefore leaves more than 1.6 ns
+for the synchronizer, and keeps every crossing wire short. The register
+writes of an access use the held address and data on the same edge. In the
+``clk`` to ``hclk`` direction the read data and the acknowledge leave on one
+``clk`` edge, and the data is used after the acknowledge has passed two
+``hclk`` stages, about 5 ns later.
+
 Verification
 ------------
 
@@ -990,3 +1139,7 @@ flag. Nothing else in the RTL changes. The change is kept as a patch of the
 release 1.1 RTL and testbench in ``eco/1.2``, and ``rtl/`` and ``tb/`` hold the
 result. The layout change uses ten spare cells and the metal layers alone,
 as given under Fix of release 1.2.
+
+Release 1.3 adds the speed grade of 1.2 GHz for the encoder's faster product
+bin, from the RTL of release 1.2, which does not change. The 1.0 GHz layout of
+release 1.2 stays as released and is rebuilt byte for byte.

@@ -172,3 +172,39 @@ table give the cause and fix of each decision.
      - 0
      - 53,134 cells with 500 unused spares, 8,465 um2 of cells, 49.0%, same layout as R16
      - r17_release.rst
+   * - R18, 1.2 GHz grade, first layout, no SLVT, own pin placement, working tree before commit 5f55664
+     - final, GDS (flow only)
+     - +12.3 (flow, SS); -7.4 at placement
+     - -15.8 at placement
+     - +14.6 (flow, FF)
+     - 0
+     - 0
+     - 53,791 placed cells at placement, no SLVT
+     - r18_grade_first_layout.rst
+   * - R19, 1.2 GHz grade, SLVT plan, own pin placement, working tree before commit 5f55664
+     - final, GDS, whole sign-off: frozen pins and record failed
+     - +17.7 (sign-off, SS)
+     - 0
+     - +10.6 (sign-off, FF)
+     - 0
+     - 0
+     - 54,352 cells, 2,531 SLVT (4.7%), 49%
+     - r19_slvt_plan.rst
+   * - R20, 1.2 GHz grade on the pins of release 1.2, swapped cells kept
+     - final, GDS, whole sign-off with the frozen pins of 1.2 and every own check (make GRADE=1200 signoff-1200 with --record)
+     - +46.3 (sign-off, SS)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0
+     - 53,790 cells, 2,809 SLVT (5.2%), 8,485 um2 of cells, 49.0%
+     - r20_grade_signoff.rst
+   * - R21, the two grades compared on their final databases
+     - reports only (path classes, Vt mix, power, clock tree)
+     - +40.6 and +41.5 (flow, registers, SS)
+     - 0
+     - +12.0 and +10.7 (flow, FF)
+     - not routed again
+     - not routed again
+     - 53,134 and 53,790 cells
+     - r21_grades_compared.rst
