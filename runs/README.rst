@@ -7,6 +7,13 @@ reports (placement estimates, or extraction after routing). Area is
 standard cells, taps and macros over the core. The records beside this
 table give the cause and fix of each decision.
 
+``signoff.csv`` holds the recorded sign-off figures of both grades (``drava``
+and ``drava_1200``). ``signoff/drava/`` and ``signoff/drava_1200/`` hold the
+worst path of each mode, corner and check, and of each pair of launch and
+capture clocks, cut from a sign-off run by ``make timing-excerpts``, with a
+``summary.txt`` of them. They replace the excerpts that were cut by hand
+until release 1.2, which records R7 to R17 cite.
+
 .. list-table::
    :header-rows: 1
 
@@ -177,8 +184,8 @@ table give the cause and fix of each decision.
      - +12.3 (flow, SS); -7.4 at placement
      - -15.8 at placement
      - +14.6 (flow, FF)
-     - 0
-     - 0
+     - not kept (the log was overwritten by R19)
+     - not kept
      - 53,791 placed cells at placement, no SLVT
      - r18_grade_first_layout.rst
    * - R19, 1.2 GHz grade, SLVT plan, own pin placement, working tree before commit 5f55664
@@ -186,8 +193,8 @@ table give the cause and fix of each decision.
      - +17.7 (sign-off, SS)
      - 0
      - +10.6 (sign-off, FF)
-     - 0
-     - 0
+     - not kept (the log was overwritten by R20)
+     - 0, sign-off routing and DRC passed
      - 54,352 cells, 2,531 SLVT (4.7%), 49%
      - r19_slvt_plan.rst
    * - R20, 1.2 GHz grade on the pins of release 1.2, swapped cells kept

@@ -38,6 +38,18 @@ extracted after routing    +16.6       +12.7       +32.3       +10.5
 final                      +15.2       +12.7       +32.6       +10.7
 =========================  ==========  ==========  ==========  ==========
 
+Global routing ended with no overflow, after 1,167 tracks of overflow in its
+first routes. The layers are as lightly used
+as at 1.0 GHz, and the tightest gcell lies in the channel north of the
+filter array between window banks 1 and 3::
+
+    M2             1040789         62933            6.05%             0 /  0 /  0
+    M3             1397972        150124           10.74%             0 /  0 /  0
+    M4             1044507        141013           13.50%             0 /  0 /  0
+    M6              913541        101022           11.06%             0 /  0 /  0
+    Total          6588578        566469            8.60%             0 /  0 /  0
+    Tightest area (126.5, 161.9) (128.8, 164.2) um: 89% of what detailed routing can fill; 0.0% of the die is above 100%.
+
 Sign-off
 --------
 
