@@ -85,7 +85,8 @@ The grade ``drava_1200`` is the RTL of release 1.2 laid out afresh with
 ``build/views_1200``, under the same file names as the 1.0 GHz views. The
 figures below come from run R20 (``make GRADE=1200 signoff-1200
 SIGNOFF_FLAGS=--record``), which judged the grade with the sign-off command
-and ran the project's own checks on it, or from the run that they name.
+and ran the project's own checks on it, or from the run that they name. The
+release run R22 rebuilt the same final DEF and passed with the release bars.
 
 The encoder can put the grade in the place of release 1.2 without other
 change of its floorplan. These are the same as in release 1.2:

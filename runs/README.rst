@@ -215,3 +215,12 @@ until release 1.2, which records R7 to R17 cite.
      - not routed again
      - 53,134 and 53,790 cells
      - r21_grades_compared.rst
+   * - R22, release 1.3, clean checkout of commit 9b4b500
+     - both grades rebuilt, release 1.2 checked by its DEFs, whole sign-off of each with the release bars, views and every own check
+     - +46.4 and +46.3 (sign-off, SS)
+     - 0
+     - +9.9 and +7.7 (sign-off, FF)
+     - 0
+     - 0
+     - same layouts as R16 and R20
+     - r22_release.rst
