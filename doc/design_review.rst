@@ -401,9 +401,10 @@ rows G1 to G7 are the faults shown.
        table gives the SLVT cells of the final layout by cone.
      - vt-mix on the final netlist, run R20
    * - G3
-     - The grade's clock tree arrives about 16 ps later than release 1.2's at
-       SS. An encoder balanced to release 1.2 would see the grade's outputs
-       late and its input hold shorter by that much.
+     - The grade's clock tree is its own, and its mean arrival at SS is 8 ps
+       later than release 1.2's (R20). An encoder balanced to release 1.2
+       would see the grade's outputs late and its input hold shorter by that
+       much.
      - medium
      - The integration notes give the grade's own insertion delays and mean
        arrival at every corner and ask the encoder to balance to the grade
