@@ -155,12 +155,15 @@ check-floorplan: $(FLOW_BUILD)/4_place.odb
 early: $(FLOW_BUILD)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(BUILD)/signoff/$(if $(GRADE),early_$(GRADE),early)
 
-# what continuous integration runs, step by step
-TEST_STEPS := check-model check-cases check-sources ci-signoff synth place flow-reports check-place check-floorplan equivalence \
-	early reset-x read-latency scan-shift check-targets
+# what continuous integration runs, step by step: the common steps first, then the two grades' lanes, which share no
+# build folder, side by side
+TEST_COMMON := check-model check-cases check-sources
+TEST_LANE_1000 := ci-signoff synth place flow-reports check-place check-floorplan equivalence early reset-x read-latency \
+	scan-shift check-targets
 # the 1.2 GHz grade: its description and bench, and its flow through global placement with the same checks
-TEST_STEPS += grade-bench grade-synth grade-place grade-flow-reports grade-check-place grade-check-floorplan \
+TEST_LANE_1200 := grade-bench grade-synth grade-place grade-flow-reports grade-check-place grade-check-floorplan \
 	grade-equivalence grade-early grade-scan-shift grade-check-targets
+TEST_STEPS := $(TEST_COMMON) $(TEST_LANE_1000) $(TEST_LANE_1200)
 
 test: $(TEST_STEPS)
 
@@ -170,6 +173,12 @@ grade-%:
 
 print-test-steps:
 	@echo $(TEST_STEPS)
+
+.PHONY: print-test-lanes
+print-test-lanes:
+	@echo $(TEST_COMMON)
+	@echo $(TEST_LANE_1000)
+	@echo $(TEST_LANE_1200)
 
 # layout stream with the kit's layer map and cell layouts, read in place
 KIT ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
@@ -264,7 +273,7 @@ tags:
 	done
 
 # scan chains, reset and placement targets
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(if $(GRADE),_$(GRADE))
 SCAN_NETLIST ?= $(FLOW_BUILD)/4_place.v
 SCAN_LOG ?=
 SCAN_OFF_CHAIN ?=
