@@ -103,6 +103,16 @@ dot::
 237 of the 414 windows of the grade were not checked by the deck. Most of
 them lie in the northern rows over the SRAMs and in the eastern columns.
 
+The grade on the final commit
+-----------------------------
+
+Commit db8a744 runs the two grades' CI steps side by side and moves the
+grade's scan shift output to ``build/checks_1200``. In the same build folder,
+checked out at db8a744, ``make GRADE=1200 signoff-1200
+SIGNOFF_FLAGS=--release`` rebuilt nothing, gave SIGNOFF PASS for
+``drava_1200`` again, and every own check passed. The 1.0 GHz part was not
+run again on that commit, since the change does not reach it.
+
 What was not run
 ----------------
 
