@@ -1,0 +1,78 @@
+# Drava with four interpolation lanes: the specification's limits for the derivative level, the same block as drava
+# at half the interpolation throughput, in its own smaller outline, with every other target unchanged
+
+kind = "block"
+kit = "asap7"
+cells = 82000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_256x34 = 1.5
+
+# clocks: functional mode at speed, scan shift at 100 MHz, as in drava
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ports: CU job, collocated fill and result from the adjacent neighbours
+[[timing.port]]
+name = ["job_*", "col_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+# window and original fills from the reference cache
+[[timing.port]]
+name = ["win_*", "org_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+# AHB-Lite slave on the fabric clock
+[[timing.port]]
+name = ["ahb_*", "hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+# throughput of a 16x16 CU at four lanes, from the workload run's FIGURE cu_cycles: 2,300 x 8 / 4
+[[goal]]
+figure = "bench_cu_cycles"
+max = 4600
+
+# outline: a 4:3 rectangle from 46% starting utilization of this level's own area, fixed at its freeze; this is a
+# ceiling, from the four-lane unit synthesis with its area share of the datapath uncertain, and the outline itself
+# follows the specification's rule
+[[goal]]
+figure = "die_area_um2"
+max = 35500
