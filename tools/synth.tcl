@@ -34,7 +34,11 @@ read_lef -library [list \
 # flops in lvt with a scan twin of the same polarity, clock gates from the rtl only
 set_dont_use {DFF*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN*_* DFFASRHQNx1_* SDF*_* DHL*_* DLL*_* ICG*_*}
 
-read_rtl -top drava -parameter LANES=8 $sources
+# the lane count is the rtl's, unless the build defines it
+if {[info exists env(DRAVA_LANES)] && $env(DRAVA_LANES) ne ""} {
+    read_rtl -define DRAVA_LANES=$env(DRAVA_LANES)
+}
+read_rtl -top drava $sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

@@ -42,7 +42,7 @@ $(FLOW_BUILD)/reports/summary.txt: $(FLOW_BUILD)/4_place.odb flow/report.tcl $(S
 	mkdir -p $(FLOW_BUILD)/reports
 	$(PNR) -exit -log $(FLOW_BUILD)/logs/5_report.log flow/report.tcl
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/slvt.tcl $(SDC_FUNC)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/slvt.tcl flow/spare_leaves.tcl flow/spare_groups.tcl flow/spare_report.tcl $(SDC_FUNC)
 	$(PNR_COMMAND) flow/cts.tcl
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb flow/route.tcl flow/slvt.tcl
@@ -82,7 +82,7 @@ $(ECO)/1_patch.odb: $(ECO)/start.ok $(FLOW_BUILD)/final.odb $(ECO)/synth/drava.v
 # spare cells, on the patched layout or on another one named in SPARES_INPUT
 SPARES_INPUT ?= $(ECO)/1_patch.odb
 
-$(ECO)/2_spares.odb: $(SPARES_INPUT) flow/eco_spares.tcl $(ECO_SETTINGS)
+$(ECO)/2_spares.odb: $(SPARES_INPUT) flow/eco_spares.tcl flow/spare_leaves.tcl flow/spare_groups.tcl flow/spare_report.tcl $(ECO_SETTINGS)
 	mkdir -p $(ECO)/logs
 	SPARES_INPUT=$(SPARES_INPUT) $(ECO_COMMAND) flow/eco_spares.tcl
 
@@ -174,9 +174,12 @@ route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png
 
+# the lane count of a four-lane build, for the simulator
+SIM_DEFINES := $(if $(DRAVA_LANES),-D DRAVA_LANES=$(DRAVA_LANES))
+
 # simulation, four-state, of the testbench on the rtl
 SIM_TOP ?= drava_tb
-SIM_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) --top $(SIM_TOP)
+SIM_RUN = $(SIM) sim $(SIM_DEFINES) $(MODEL_FILES) $(RTL_FILES) $(TB_FILES) --top $(SIM_TOP)
 
 # simulation of a copy of the release 1.1 sources, the copy's folder as the argument
 # registers start at 0, as in the sign-off bench, so that a lost reset shows only where a run checks a reset
@@ -232,11 +235,21 @@ release-rtl-equivalence: $(BUILD)/eco/src/patched
 release-rtl-equivalence-control: $(BUILD)/eco/src/patched
 	$(call RELEASE_CONTROL,1.2,$(BUILD)/eco/src/rtl,rtl,$(RELEASE_1_2_CONTROL))
 
+# release 1.4 rtl in rtl/, with the lane-count define unset, against release 1.2 from the repository, and its
+# control, which inverts busy in the STATUS read
+RELEASE_1_2_COMMIT ?= 68c4ae2
+.PHONY: lanes-rtl-equivalence lanes-rtl-equivalence-control
+lanes-rtl-equivalence:
+	$(call RELEASE_PROOF,1.4,$(RELEASE_1_2_COMMIT),rtl)
+
+lanes-rtl-equivalence-control:
+	$(call RELEASE_CONTROL,1.4,$(RELEASE_1_2_COMMIT),rtl,$(RELEASE_1_2_CONTROL))
+
 # scan shift on a gate-level netlist, the file list and plusargs follow
 SCAN_SHIFT_SIM = $(SIM) sim --top scan_tb -f
 
 # reset from an unknown start, on the rtl
-RESET_X_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) tb/reset_x_tb.sv --top reset_x_tb
+RESET_X_RUN = $(SIM) sim $(SIM_DEFINES) $(MODEL_FILES) $(RTL_FILES) tb/reset_x_tb.sv --top reset_x_tb
 
 # placement gate: check_setup, macros, supplies, then any constraint of either mode that matched nothing
 UNMATCHED_CONSTRAINT := STA-0(36[3-7]|471)
@@ -282,4 +295,4 @@ check-views: $(VIEW_FILES) scripts/check_views.py tests/view_constraints.sh
 views: $(VIEW_FILES)
 
 # window read latency, on the rtl
-READ_LATENCY_RUN = $(SIM) sim $(MODEL_FILES) $(RTL_FILES) tb/read_latency_tb.sv --top read_latency_tb
+READ_LATENCY_RUN = $(SIM) sim $(SIM_DEFINES) $(MODEL_FILES) $(RTL_FILES) tb/read_latency_tb.sv --top read_latency_tb

@@ -13,8 +13,8 @@ mkdir -p "$work/in"
 
 . tools/eqcheck/liberty.sh
 
-# reference without the scan outputs
-gatesyn ref --top drava $lib_flags --remove-port scan_out --findings "$work/in/findings.txt" \
+# reference without the scan outputs, at the build's lane count
+gatesyn ref --top drava ${DRAVA_LANES:+-D DRAVA_LANES=$DRAVA_LANES} $lib_flags --remove-port scan_out --findings "$work/in/findings.txt" \
     -o "$work/in/reference.v" "$@"
 
 # layout's netlist without the scan outputs

@@ -39,11 +39,15 @@ if [ -n "$control" ]; then
     patch -p1 --forward --batch --quiet -d "$work/candidate" < "$control"
 fi
 
-# the exception edits exactly one line of the candidate
+# the exception edits exactly one line of the candidate, or none where it holds no command
 cp -r "$work/candidate/rtl" "$work/unexcepted/rtl"
 sed -i -f "$exception" "$work/candidate/rtl"/*.v
-if [ "$(diff -r "$work/unexcepted/rtl" "$work/candidate/rtl" | grep -c '^>')" != 1 ]; then
-    echo "release_rtl.sh: the exception of release $release does not change exactly one line of $candidate" >&2
+excepted=1
+if ! grep -qv '^[[:space:]]*\(#.*\)\?$' "$exception"; then
+    excepted=0
+fi
+if [ "$(diff -r "$work/unexcepted/rtl" "$work/candidate/rtl" | grep -c '^>')" != $excepted ]; then
+    echo "release_rtl.sh: the exception of release $release does not change exactly $excepted line of $candidate" >&2
     exit 1
 fi
 
