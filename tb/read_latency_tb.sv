@@ -1,8 +1,12 @@
 `timescale 1ns/1ps
 
+`ifndef DRAVA_LANES
+`define DRAVA_LANES 8
+`endif
+
 module read_latency_tb;
 
-    localparam int LANES = 8;
+    localparam int LANES = `DRAVA_LANES;
     localparam int LATENCY_LIMIT = 7;
     localparam int SEARCH_CYCLES = 20;
 
