@@ -21,6 +21,25 @@ else ifneq ($(GRADE),)
 $(error unknown speed grade $(GRADE))
 endif
 
+# the four-lane derivative: rtl/ with the DRAVA_LANES define, which every tool and bench takes, in its own folders
+DRAVA_LANES ?=
+ifeq ($(DRAVA_LANES),4)
+ifneq ($(GRADE),)
+$(error the four-lane derivative has the 1.0 GHz grade only)
+endif
+FLOW_BUILD := $(BUILD)/flow_l4
+SYNTH_SOURCES := $(RTL_FILES)
+GRADE_SETTINGS := flow/lanes_4.tcl
+DESIGN_NAME := drava_l4
+VIEWS := $(BUILD)/views_l4
+LAYOUT_BUILD := $(FLOW_BUILD)
+LEVEL_TAG := l4
+export DRAVA_LANES
+else ifneq ($(DRAVA_LANES),)
+$(error DRAVA_LANES is 4 or unset, not $(DRAVA_LANES))
+endif
+LEVEL_TAG ?= $(GRADE)
+
 # sign-off configuration and limits of the grade
 DESIGN_NAME ?= drava
 CONFIG := signoff/$(DESIGN_NAME).toml
@@ -42,7 +61,7 @@ MODEL_FILES := $(wildcard tb/models/*.v)
 all: flow-reports
 
 # each later release is the one before it with the patches of its folder in eco/
-RELEASES_AFTER := 1.1 1.2
+RELEASES_AFTER := 1.1 1.2 1.4
 
 # the extracted files keep the commit's time, so a build folder made from them stays current
 $(BASE_SOURCE)/extracted:
@@ -139,10 +158,10 @@ $(BUILD)/sim/%.log: $(RTL_FILES) $(TB_FILES) $(MODEL_FILES)
 
 # sign-off checks on the sources
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(if $(GRADE),bench_$(GRADE),bench)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench$(if $(LEVEL_TAG),_$(LEVEL_TAG))
 
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci$(if $(LEVEL_TAG),_$(LEVEL_TAG))
 
 # flow through global placement, and its checks
 flow-ci: flow-reports check-floorplan equivalence early
@@ -153,23 +172,30 @@ check-floorplan: $(FLOW_BUILD)/4_place.odb
 	sh tests/split_bus.sh $(FLOW_BUILD)/4_place.def $(FLOW_BUILD)/tests
 
 early: $(FLOW_BUILD)/4_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(BUILD)/signoff/$(if $(GRADE),early_$(GRADE),early)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(BUILD)/signoff/early$(if $(LEVEL_TAG),_$(LEVEL_TAG))
 
-# what continuous integration runs, step by step: the common steps first, then the two grades' lanes, which share no
-# build folder, side by side
+# what continuous integration runs, step by step: the common steps first, then the lanes of the three levels, which
+# share no build folder, side by side
 TEST_COMMON := check-model check-cases check-sources
 TEST_LANE_1000 := ci-signoff synth place flow-reports check-place check-floorplan equivalence early reset-x read-latency \
 	scan-shift check-targets
 # the 1.2 GHz grade: its description and bench, and its flow through global placement with the same checks
 TEST_LANE_1200 := grade-bench grade-synth grade-place grade-flow-reports grade-check-place grade-check-floorplan \
 	grade-equivalence grade-early grade-scan-shift grade-check-targets
-TEST_STEPS := $(TEST_COMMON) $(TEST_LANE_1000) $(TEST_LANE_1200)
+# the four-lane derivative: its bench at four lanes, and its flow through global placement with the same checks
+TEST_LANE_L4 := l4-bench l4-synth l4-place l4-flow-reports l4-check-place l4-check-floorplan l4-equivalence l4-early \
+	l4-reset-x l4-read-latency l4-scan-shift l4-check-targets
+TEST_STEPS := $(TEST_COMMON) $(TEST_LANE_1000) $(TEST_LANE_1200) $(TEST_LANE_L4)
 
 test: $(TEST_STEPS)
 
 # a step of the 1.2 GHz grade, in its own build folder
 grade-%:
 	$(MAKE) --no-print-directory GRADE=1200 $*
+
+# a step of the four-lane derivative, in its own build folder
+l4-%:
+	$(MAKE) --no-print-directory DRAVA_LANES=4 $*
 
 print-test-steps:
 	@echo $(TEST_STEPS)
@@ -179,6 +205,7 @@ print-test-lanes:
 	@echo $(TEST_COMMON)
 	@echo $(TEST_LANE_1000)
 	@echo $(TEST_LANE_1200)
+	@echo $(TEST_LANE_L4)
 
 # layout stream with the kit's layer map and cell layouts, read in place
 KIT ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
@@ -273,7 +300,7 @@ tags:
 	done
 
 # scan chains, reset and placement targets
-CHECKS := $(BUILD)/checks$(if $(GRADE),_$(GRADE))
+CHECKS := $(BUILD)/checks$(if $(LEVEL_TAG),_$(LEVEL_TAG))
 SCAN_NETLIST ?= $(FLOW_BUILD)/4_place.v
 SCAN_LOG ?=
 SCAN_OFF_CHAIN ?=
@@ -298,21 +325,23 @@ reset-x:
 check-targets:
 	$(PYTHON) scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LIMITS)
 
-# sign-off of both speed grades, each with the project's own checks; every step runs, any failure fails, and
+# sign-off of the three levels, each with the project's own checks; every step runs, any failure fails, and
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-1000 signoff-1200
+.PHONY: signoff-1000 signoff-1200 signoff-l4
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1000 || status=1; \
 	$(MAKE) --no-print-directory GRADE=1200 signoff-1200 || status=1; \
+	$(MAKE) --no-print-directory DRAVA_LANES=4 signoff-l4 || status=1; \
 	exit $$status
 
 # release 1.2, the metal fix on the layout of release 1.1, which is the eco on the layout of release 1.0
 FIX_FLOPS := spare_g28_sdfhx1_0
 FIX_FLOP_NAMES := spare_g28_sdfhx1_0=u_regs.recip_refused_flag$$_DFFE_PP_
 ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control equivalence-metal \
-	release-rtl-equivalence release-rtl-equivalence-control eco-mutants views check-views
+	release-rtl-equivalence release-rtl-equivalence-control lanes-rtl-equivalence lanes-rtl-equivalence-control \
+	eco-mutants views check-views
 signoff-1000: eco-final metal-final
 	test -z "$(GRADE)"
 	status=0; \
@@ -327,13 +356,15 @@ signoff-1000: eco-final metal-final
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-# the 1.2 GHz grade from rtl/, its pins compared with the views of release 1.2, which signoff-1000 makes
+# the 1.2 GHz grade and the four-lane derivative from rtl/, each in its own folder; the grade's pins are compared
+# with the views of release 1.2, which signoff-1000 makes, and the derivative's own checks run at four lanes
 GRADE_CHECKS := equivalence-final views check-views check-lef-pins
-signoff-1200: final
-	test "$(GRADE)" = 1200
+L4_CHECKS := equivalence-final views check-views reset-x read-latency
+signoff-1200 signoff-l4: final
+	test "$@" = "signoff-$(LEVEL_TAG)"
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_NAME) || status=1; \
-	for check in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(if $(GRADE),$(GRADE_CHECKS),$(L4_CHECKS)); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FLOW_BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(FLOW_BUILD)/final.odb || status=1; \
@@ -382,7 +413,7 @@ check-view-rtl: $(VIEWS)/rtl/SHA256SUMS
 check-views: check-view-rtl
 
 # window read latency on the rtl, or on a changed copy named in RTL_FILES
-LATENCY_LOG ?= $(BUILD)/latency/read_latency.log
+LATENCY_LOG ?= $(CHECKS)/latency/read_latency.log
 
 .PHONY: read-latency
 read-latency:
@@ -390,6 +421,18 @@ read-latency:
 	$(READ_LATENCY_RUN) > $(LATENCY_LOG) 2>&1 || (grep -v warning $(LATENCY_LOG) | tail -20; false)
 	grep -v warning $(LATENCY_LOG)
 	tail -1 $(LATENCY_LOG) | grep -qx 'BENCH PASS'
+
+# hold buffers by the class of endpoint that they feed, in the final netlist of a level or in HOLD_NETLIST
+HOLD_NETLIST ?= $(if $(LEVEL_TAG),$(FLOW_BUILD),$(METAL))/final.v
+.PHONY: hold-buffers check-hold-buffers
+hold-buffers: $(HOLD_NETLIST) scripts/hold_buffers.py
+	mkdir -p $(dir $(HOLD_NETLIST))reports
+	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) > $(dir $(HOLD_NETLIST))reports/hold_buffers.txt || \
+		(cat $(dir $(HOLD_NETLIST))reports/hold_buffers.txt; false)
+	cat $(dir $(HOLD_NETLIST))reports/hold_buffers.txt
+
+check-hold-buffers:
+	PYTHON=$(PYTHON) sh tests/hold_buffers.sh $(BUILD)/tests/hold_buffers
 
 # worst-path excerpts cut from the sign-off timing reports
 EXCERPT_RUN ?= $(BUILD)/signoff/drava

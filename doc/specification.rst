@@ -1009,6 +1009,159 @@ writes of an access use the held address and data on the same edge. In the
 ``clk`` edge, and the data is used after the acknowledge has passed two
 ``hclk`` stages, about 5 ns later.
 
+Four-lane derivative
+--------------------
+
+The derivative ``drava_l4`` is the RTL of ``rtl/`` with four interpolation
+lanes, hardened at 1.0 GHz at SS for a lower-cost encoder product that needs
+about half the interpolation throughput. The ``DRAVA_LANES`` define sets the
+lane count for the RTL, the testbench, synthesis, the equivalence jobs and
+the project's own checks. With the define unset, ``LANES`` is 8 and every file
+is that of release 1.2. Every target of this specification holds for the
+derivative, except that the cycle figure of a 16x16 CU is 4,600 (2,300 x 8 /
+4) and the outline is its own, fixed by the rule of Area and outline at the
+derivative's first synthesis. Ports, port names, clocks, modes, budgets, scan,
+clock gating, the power grid and the flow stages are those of the 1.0 GHz
+layout, run from ``rtl/`` with the derivative's settings in a build folder of
+its own.
+
+Units and registers
+~~~~~~~~~~~~~~~~~~~
+
+The lane count changes the filter lanes, SATD, shuffle and sequencer. The
+other units are the same at both lane counts. The counts are the registers
+that synthesis keeps, from the synthesis of ``rtl/`` at eight lanes and the
+derivative's first synthesis.
+
+=====================================  =========  =========  ==============================================
+Unit                                   8 lanes    4 lanes    Change at four lanes
+=====================================  =========  =========  ==============================================
+filter lanes (``g_lane``), 456 each    3,648      1,824      four lanes in place of eight
+SATD (``u_satd``)                      1,153      630        one 4x4 Hadamard group in place of two
+shuffle (``u_shuffle``)                616        552        transport of 26 samples and a segment of 11
+sequencer (``u_sequencer``)            391        402        column counter one bit wider, a 2-bit select
+                                                             pipeline
+window store                           1,110      1,110
+register file and tables (``u_regs``)  1,054      1,054
+builder                                902        902
+collocated store                       640        640
+scaler                                 444        444
+job queue                              324        324
+cost and best-of                       298        298
+AHB slave                              88         88
+top (reset)                            4          4
+total                                  10,672     8,272
+=====================================  =========  =========  ==============================================
+
+Synthesis gives 45,378 cells at eight lanes and 34,785 at four.
+
+Read path at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The window read path keeps the seven cycles c0 to c6 of Read latency. At four
+lanes the c3 rotate takes the same two words and the same 4-bit offset
+through four levels of 2:1 selection, but it drives a segment of 11 samples
+(88 bits) in place of 15, so its select fans out to 88 bits in place of 120.
+The lanes, c4 to c6, are the same lanes.
+
+The original block's word holds 16 samples, of which SATD takes ``LANES``
+for each row of a strip. At eight lanes one select bit picks one of two
+halves. At four lanes two select bits pick one of four quarters, a 4:1
+selection of 32 bits, two levels of 2:1 in place of one. The select leaves
+the sequencer in a register pipeline beside the row's tag, and the selection
+feeds the SATD's own register of the original samples, which is aligned to
+the vertical filter's output. It is therefore off the window read path, and
+the 7-cycle latency does not change. The project's read latency check
+measures the latency at either lane count.
+
+Cycle figure
+~~~~~~~~~~~~
+
+At four lanes a 16-wide UMVE candidate takes 4 strips of 23 rows and an
+8-wide temporal subblock 2 strips of 15 rows:
+
+* UMVE, 40 x 4 x 23 = 3,680 cycles,
+* temporal, 5 x 4 x 2 x 15 = 600 cycles,
+* total 4,280 cycles against the limit of 4,600, a margin of 320 cycles a CU.
+
+The original fill of the next CTU adds at least 16 cycles a CU and the
+pipeline drain before it about 2 more (estimate), as at eight lanes, so the
+sustained figure is expected near 4,300.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of Area and outline, from the derivative's first
+synthesis, with every flop but the reset synchronizer's counted as its scan
+twin.
+
+=======================================  ===========
+Item                                     Area (um2)
+=======================================  ===========
+5 x ``fakeram_256x128``, 16.72 x 84.00   7,022.4
+4 x ``fakeram7_256x34``, 8.93 x 42.00    1,500.2
+standard cells after scan insertion      5,856
+total                                    14,379
+core at 46% utilization                  31,258
+=======================================  ===========
+
+A 4:3 core of that area is 204.2 um wide and 153.1 um high. On the 0.432 um
+step and in whole groups of eight rows (2.16 um) the frozen core is 204.336 x
+153.36 um (31,337 um2, 45.9%). The die adds 4.32 um on every side and is
+212.976 x 162.0 um, 34,502 um2. The core's lower-left corner is at (4.32,
+4.32) um, as at eight lanes.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro row is that of Macro placement, built by the same script, and
+touches the north core edge, which lies 8.64 um lower than at eight lanes. The
+macros keep their x positions, orientations and channels, and every y is
+8.64 um lower: the upper macros stand at y = 73.68 um (the window and original
+banks) and 115.68 um (collocated banks 0 and 1), the lower collocated banks at
+73.248 um. The row runs from x = 4.32 to 154.508 um. The core east of it
+narrows from 65.8 um to 54.1 um, which holds the cost logic and the result
+queue east of centre.
+
+The north-east keep-out is derived again by the floorplan script from the
+clock pins of the placed macros. The farthest SRAM clock pin, that of window
+bank 3, lies at x + y = 295.1 um, and the keep-out east of the macro row
+covers every point beyond that line in steps of eight rows: 33 steps and
+2,413 um2, 7.7% of the core (3,326 um2 and 9.5% at eight lanes).
+
+Pins stay on the same edges, in the same order and on the same layers as in
+release 1.2. The west edge below the collocated banks is 58.93 um long, too
+short for 196 pins at the 0.32 um spacing of Pins, so the pins of the
+derivative stand 0.256 um apart, four M6 tracks. The spans below are those
+of the floorplan.
+
+=============  =======================================  =====  ==============================
+Edge           Interface                                Pins   Span and layer
+=============  =======================================  =====  ==============================
+north          original fill, ``org_*``                 138    x 41.42 to 76.50 um, M7
+north          window fill, ``win_*``                   140    x 106.70 to 142.29 um, M7
+west           CU job, ``job_*``                        130    y 18.13 to 51.15 um, M6
+west           collocated fill, ``col_*``               66     y 54.48 to 71.12 um, M6
+east           result, ``res_*``                        66     y 13.52 to 30.16 um, M6
+south          scan                                     18     x 32.72 to 37.07 um, M7
+south          AHB-Lite with ``hclk`` and ``hresetn``   88     x 92.88 to 115.15 um, M7
+south-west     ``clk``, ``rst_n``                       2      x 12.24 um (M7), 12.25 um (M5)
+=============  =======================================  =====  ==============================
+
+The power grid has the layers, widths and pitches of Power grid, on the
+smaller core. The encoder's bump array keeps its pitch and its place against
+the block's lower-left corner, so the 12 VDD pads keep their nine strap
+crossings each (108 points). Of the 12 VSS pads, the east column and the
+north row lie partly beyond the grid, and they are taken at the crossings of
+their straps that lie inside it, 88 points in all. The SRAM allowance of the
+specification is the same 26 mW, and the standard cells draw about three
+quarters of the eight-lane figure (estimate), so the drop is expected below
+that of the 1.0 GHz layout.
+
+The derivative carries spare cells from its first placement, in the groups,
+mix and tiles of Spare cells, added after global placement and legalized with
+the rest, every input tied low and every spare marked dont_touch.
+
 Verification
 ------------
 

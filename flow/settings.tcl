@@ -135,16 +135,23 @@ set scan_keep_out {*u_reset_sync*}
 set synchronizer_first_stage {*stage1*}
 set scan_enable_fanout 24
 set scan_buffer BUFx4_ASAP7_75t_L
+# hold margin of the scan data inputs, where it differs from that of the other endpoints
+set scan_hold_margin ""
 
 # placement
 set place_density 0.60
 set place_seed 1
 set setup_margin 0
+# spare groups are added after the clock tree only where the settings ask, because release 1.0 was laid out without them
+set spare_groups 0
 # no slvt cell, unless the speed grade sets a budget and the slack margin that spends it
 set slvt_margin 0
 set slvt_budget 0
 
-# a speed grade other than 1.0 GHz changes some of the settings above
+# a speed grade other than 1.0 GHz, or the four-lane derivative, changes some of the settings above
 if {[info exists env(GRADE)] && $env(GRADE) ne ""} {
     source flow/grade_$env(GRADE).tcl
+}
+if {[info exists env(DRAVA_LANES)] && $env(DRAVA_LANES) ne ""} {
+    source flow/lanes_$env(DRAVA_LANES).tcl
 }

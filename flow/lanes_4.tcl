@@ -1,0 +1,23 @@
+# four-lane derivative, in a build folder of its own
+set build $build_root/flow_l4
+set netlist $build/synth/drava.v
+if {[info exists env(NETLIST)]} {
+    set netlist $env(NETLIST)
+}
+set signoff_config signoff/drava_l4.toml
+set signoff_limits signoff/drava_l4.limits.toml
+set views_folder $build_root/views_l4
+
+# outline frozen at the derivative's first synthesis: 5,856 um2 of cells after scan and 8,523 um2 of macros at 46%
+# make 31,259 um2, and the 4:3 core on the row and track steps nearest to it is 204.336 x 153.36 um (31,337 um2, 45.9%)
+set core_width 204.336
+set core_height 153.36
+
+# the west edge below the collocated banks is 58.93 um long for 196 pins, so the pins stand four m6 tracks apart
+set pin_pitch 0.256
+
+# spare groups from the first layout, for a fix in metal alone
+set spare_groups 1
+
+# scan data inputs repaired for hold without the 15 ps margin of the other endpoints
+set scan_hold_margin 0
