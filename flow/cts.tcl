@@ -141,9 +141,32 @@ repair_timing -setup
 if {$slvt_budget > 0} {
     swap_to_slvt cts $slvt_margin $slvt_budget
 }
-repair_timing -hold -hold_margin 15
+if {$scan_hold_margin eq ""} {
+    repair_timing -hold -hold_margin 15
+} else {
+    # a scan data input is fed by its chain neighbour a few um away, whose wire routing hardly changes, so it takes
+    # its own margin: the other endpoints first, with the scan checks off, then the scan data inputs
+    set_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+    repair_timing -hold -hold_margin 15
+    unset_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+    repair_timing -hold -hold_margin $scan_hold_margin
+}
 detailed_placement
 check_placement
+
+# spare groups on the built tree, where the settings ask for them, legalized and checked against the clock leaf nets
+# as in the eco of release 1.1
+if {$spare_groups} {
+    set db [ord::get_db]
+    source flow/spare_leaves.tcl
+    source flow/spare_groups.tcl
+    detailed_placement
+    check_placement
+    global_connect
+    file mkdir $build/reports
+    set spare_report $build/reports/5_spares.txt
+    source flow/spare_report.tcl
+}
 
 estimate_parasitics -placement
 foreach scene $corners {

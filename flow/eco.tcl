@@ -21,6 +21,9 @@ read_sdc $sdc_func
 # hold paths come out of routing thinner than repaired, and sign-off picks the ports' reference register afresh
 set hold_margin 10
 set misses 0
+if {$scan_hold_margin ne ""} {
+    set_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+}
 foreach scene $corners {
     set setup [corner_slack $scene max]
     set hold [corner_slack $scene min]
@@ -30,7 +33,23 @@ foreach scene $corners {
     }
 }
 
+# scan data inputs with their own margin, counted apart where the settings give one
+if {$scan_hold_margin ne ""} {
+    unset_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+    foreach scene $corners {
+        set hold [corner_slack $scene min]
+        puts "eco: before, $scene hold $hold ps with the scan data inputs"
+        if {$hold < $scan_hold_margin} {
+            incr misses
+        }
+    }
+    set_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+}
+
 # a routed design that meets timing with that margin passes unchanged
+if {$scan_hold_margin ne ""} {
+    unset_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+}
 if {!$misses} {
     puts "eco: nothing to repair"
     write_db $build/7_eco.odb
@@ -57,7 +76,14 @@ set before [net_keys]
 # repair on the extracted routes, logic and pins as they are
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+if {$scan_hold_margin eq ""} {
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+} else {
+    set_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    unset_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+    repair_timing -hold -hold_margin $scan_hold_margin -skip_pin_swap
+}
 detailed_placement
 check_placement
 

@@ -18,3 +18,8 @@ set slvt_budget 3000
 
 # the pins of release 1.2, so that the grade takes its place in the encoder
 set pin_shapes flow/pins_release_1_2.tcl
+
+# spare groups from this layout on, and scan data inputs repaired for hold without the 15 ps margin of the other
+# endpoints
+set spare_groups 1
+set scan_hold_margin 0
