@@ -184,7 +184,7 @@ TEST_LANE_1200 := grade-bench grade-synth grade-place grade-flow-reports grade-c
 	grade-equivalence grade-early grade-scan-shift grade-check-targets
 # the four-lane derivative: its bench at four lanes, and its flow through global placement with the same checks
 TEST_LANE_L4 := l4-bench l4-synth l4-place l4-flow-reports l4-check-place l4-check-floorplan l4-equivalence l4-early \
-	l4-reset-x l4-read-latency l4-scan-shift l4-check-targets
+	l4-reset-x l4-read-latency l4-scan-shift l4-check-targets l4-check-spare-report
 TEST_STEPS := $(TEST_COMMON) $(TEST_LANE_1000) $(TEST_LANE_1200) $(TEST_LANE_L4)
 
 test: $(TEST_STEPS)
@@ -433,6 +433,11 @@ hold-buffers: $(HOLD_NETLIST) scripts/hold_buffers.py
 
 check-hold-buffers:
 	PYTHON=$(PYTHON) sh tests/hold_buffers.sh $(BUILD)/tests/hold_buffers
+
+# the spare stage of a new layout on the placed design, and a group with a changed cell that it must refuse
+.PHONY: check-spare-report
+check-spare-report: $(FLOW_BUILD)/4_place.odb
+	sh tests/spare_report.sh $(FLOW_BUILD)/4_place.def $(CHECKS)/tests/spare_report
 
 # worst-path excerpts cut from the sign-off timing reports
 EXCERPT_RUN ?= $(BUILD)/signoff/drava

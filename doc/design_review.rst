@@ -21,7 +21,15 @@ change that followed or the reason for none. Release 1.3 adds the 1.2 GHz
 speed grade. Its plan (the grade's budgets, SLVT plan and exceptions in the
 specification) was given with the requirements and the specification to a
 reviewer who had no part in it, after the grade's first two layouts, and
-rows G1 to G7 are the faults shown.
+rows G1 to G7 are the faults shown. Rows G8 to G10 are the faults that the
+review of release 1.3 found in its layouts and configuration. Release 1.4 adds
+the four-lane derivative. Its plan (outline, macro placement, pins on the
+shorter edges, the read path at two select bits, the cycle figure, IR on the
+new grid and spares) was given with the requirements and the specification to
+a reviewer who had no part in it, before the derivative's first placement,
+and rows F1 to F3 are the faults shown. The reviewer recomputed the outline,
+the macro row and keep-out, the pin spans, the read path, the cycle figure,
+the bump points and the clock reach, and found them correct.
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +454,52 @@ rows G1 to G7 are the faults shown.
      - The stages depend on ``flow/slvt.tcl``, the grade's settings and pin
        file, and the final stage on the grade's sign-off configuration.
      - make -n -W FILE GRADE=1200 final for each of the files
+   * - G8
+     - The 1.2 GHz grade has no spare cells, so a bug found in that product
+       bin needs new base layers.
+     - medium
+     - The grade is laid out again with spare groups placed in its
+       clock-tree stage, its pins still those of release 1.2.
+     - spare report of the grade's clock-tree stage, frozen pins at sign-off
+   * - G9
+     - ``signoff/drava_1200.toml`` repeated the shared parts of
+       ``signoff/drava.toml``, so a change of them had to be made twice, and a
+       third level would repeat them again.
+     - low
+     - The parts that the levels share are in ``signoff/common.toml``, which
+       each level includes beside its limits.
+     - sign-off of the three levels
+   * - G10
+     - 4,440 and 4,501 hold buffers, about 8% of the cells, and no record of
+       where they sit. 2,536 and 2,551 of them feed scan data inputs whose
+       chain neighbour meets hold without them, short only of the repair's
+       15 ps margin.
+     - medium
+     - Scan data inputs are repaired without the margin in the grade and the
+       derivative. Stitching each chain within one clock branch would save
+       about 800 more and is not done.
+     - hold-buffers on the three final netlists
+   * - F1
+     - Spare flops added at placement have their clock on a tie net, and the
+       placement gate's ``check_setup`` reports each as an unclocked register,
+       so CI fails on every landing of the derivative.
+     - high
+     - The spares are added in the clock-tree stage, after the placement
+       gate, as release 1.1 added them after routing.
+     - check-place of the derivative in CI
+   * - F2
+     - Tiles of a fixed 27 um cut the smaller core into 7 x 5, the third tile
+       row falls into the macro row, and 12.8% of the open core lies more than
+       27 um from any group (at (85.3, 71.0) um, 39.7 um).
+     - medium
+     - The core is cut into 8 x 6 tiles, 25.54 x 25.56 um at four lanes and
+       27 um at eight, so release 1.1's groups are unchanged.
+     - spare report of the derivative's clock-tree stage
+   * - F3
+     - No check covered spares placed in a new layout. The checks of mix,
+       count, place and distance to a ``clk`` leaf net ran only in release
+       1.1's spare stage.
+     - medium
+     - The clock-tree stage runs the same checks on the spares that it adds
+       and fails on a fault.
+     - spare report of the derivative's clock-tree stage

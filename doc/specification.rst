@@ -715,8 +715,8 @@ cells that synthesis and the repair steps already use.
 Placement
 ~~~~~~~~~
 
-The core is cut into 27 um tiles, eight across and six high, from its
-lower-left corner. A tile whose centre lies on a row and outside the macro row
+The core is cut into tiles, eight across and six high, from its
+lower-left corner, which are 27 um square in the outline of release 1.0. A tile whose centre lies on a row and outside the macro row
 gets a group at its centre. The macro row is the box of the nine macros with
 their 2 um halos, from (2.32, 79.888) to (156.508, 168.32) um, so it takes in
 the channels, whose rows are full of capture and address registers. The
@@ -1158,9 +1158,33 @@ specification is the same 26 mW, and the standard cells draw about three
 quarters of the eight-lane figure (estimate), so the drop is expected below
 that of the 1.0 GHz layout.
 
-The derivative carries spare cells from its first placement, in the groups,
-mix and tiles of Spare cells, added after global placement and legalized with
-the rest, every input tied low and every spare marked dont_touch.
+The derivative carries spare cells from its first layout, in the groups, mix
+and tiles of Spare cells, where the tiles of the smaller core are 25.54 x
+25.56 um. The clock-tree stage adds them after its hold repair, legalizes them,
+and checks them as the spare stage of release 1.1 does (mix and count, none
+in the macro row, every spare flop within 20 um of a ``clk`` leaf net), so
+that the placement checks see no register with a tied clock. Every input is
+tied low and every spare is marked dont_touch.
+
+Hold repair
+~~~~~~~~~~~
+
+In the layouts of releases 1.2 and 1.3, 2,536 and 2,551 hold buffers feed the
+scan data inputs of ``clk`` flops, more than half of the 4,440 and 4,501 hold
+buffers (``scripts/hold_buffers.py``). Each of these inputs is fed by its chain
+neighbour, a median 1.9 um away. At FF the neighbour's clock-to-QN and wire
+give about 27 to 31 ps, while the repair asks 6.9 ps of hold time, 8 ps of
+uncertainty and the repair's 15 ps margin, about 30 ps, so 2,210 of the 2,426
+such endpoints of release 1.2 would meet hold without any buffer at sign-off's
+bar. The margin guards against the long wires that placement and global route
+estimate, and a chain hop is too short for that. The derivative and the 1.2 GHz
+grade therefore repair the scan data inputs without the margin, after the
+other endpoints have been repaired with it, in the clock-tree and ECO stages.
+The 1.0 GHz layout of release 1.2 keeps its repair. A further 959 buffers of
+release 1.2 sit on chain hops between flops of different clock branches (the
+ungated tree and the two clock gates), whose median skew is 14.7 ps, and
+stitching each chain within one branch would remove most of them. That is not
+done, and the chains are stitched by location as before.
 
 Verification
 ------------

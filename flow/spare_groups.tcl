@@ -35,6 +35,19 @@ proc open_point {x y} {
     return 0
 }
 
+# a tile with no clk leaf pin within reach of its centre holds no register that a fix could change, and its flop
+# could not be clocked, so it takes no group
+proc clock_reach {x y} {
+    upvar leaf_pins leaf_pins clock_limit clock_limit dbu dbu
+    foreach clock {clk {clk gated}} {
+        set nearest [nearest_pin [dict get $leaf_pins $clock] $x $y]
+        if {$nearest ne "" && [lindex $nearest 1] <= $clock_limit * $dbu} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # group sites
 # one group at the centre of every tile of an 8 x 6 cut of the core that takes spares (27 um tiles at eight lanes),
 # and more beside the control logic, one for each 400 of its named cells or part of that, at the medians of equal
@@ -51,7 +64,7 @@ for {set row 0} {$row < $tile_rows} {incr row} {
     for {set column 0} {$column < $tile_columns} {incr column} {
         set x [expr {round([$core xMin] + ($column + 0.5) * $tile_width)}]
         set y [expr {round([$core yMin] + ($row + 0.5) * $tile_height)}]
-        if {[open_point $x $y]} {
+        if {[open_point $x $y] && [clock_reach $x $y]} {
             lappend sites [list "tile $column $row" $x $y]
         }
     }

@@ -62,3 +62,6 @@ proc nearest_pin {pins x y} {
     }
     return $best
 }
+
+# the farthest that a spare flop may lie from a clk leaf net, in x plus y
+set clock_limit 20.0

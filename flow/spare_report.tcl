@@ -1,5 +1,4 @@
 # mix, count and place of every group, and the leaf nets nearest to its flop, which must be near one of clk
-set clock_limit 20.0
 set expected [expr {2 + [tcl::mathop::+ {*}[dict values $spare_mix]]}]
 set table [list {Group Rule {x (um)} {y (um)} Cells {Spread (um)} {clk leaf net} {Distance (um)} {Gated clk leaf net} {Distance (um)} {hclk leaf net} {Distance (um)}}]
 set faults 0
