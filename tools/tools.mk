@@ -42,14 +42,14 @@ $(FLOW_BUILD)/reports/summary.txt: $(FLOW_BUILD)/4_place.odb flow/report.tcl $(S
 	mkdir -p $(FLOW_BUILD)/reports
 	$(PNR) -exit -log $(FLOW_BUILD)/logs/5_report.log flow/report.tcl
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/slvt.tcl flow/spare_leaves.tcl flow/spare_groups.tcl flow/spare_report.tcl $(SDC_FUNC)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/slvt.tcl flow/hold.tcl flow/spare_leaves.tcl flow/spare_groups.tcl flow/spare_report.tcl $(SDC_FUNC)
 	$(PNR_COMMAND) flow/cts.tcl
 
-$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb flow/route.tcl flow/slvt.tcl
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb flow/route.tcl flow/slvt.tcl flow/hold.tcl
 	mkdir -p $(FLOW_BUILD)/reports
 	$(PNR_COMMAND) flow/route.tcl
 
-$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_route.odb flow/eco.tcl
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/hold.tcl
 	$(PNR_COMMAND) flow/eco.tcl
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.odb flow/final.tcl flow/final_steps.tcl $(CONFIG) $(LIMITS)
