@@ -2,6 +2,7 @@ source flow/settings.tcl
 set corners {SS FF}
 source flow/corners.tcl
 source flow/slvt.tcl
+source flow/hold.tcl
 read_db $build/4_place.odb
 set_thread_count $threads
 set block [ord::get_db_block]
@@ -141,16 +142,7 @@ repair_timing -setup
 if {$slvt_budget > 0} {
     swap_to_slvt cts $slvt_margin $slvt_budget
 }
-if {$scan_hold_margin eq ""} {
-    repair_timing -hold -hold_margin 15
-} else {
-    # a scan data input is fed by its chain neighbour a few um away, whose wire routing hardly changes, so it takes
-    # its own margin: the other endpoints first, with the scan checks off, then the scan data inputs
-    set_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
-    repair_timing -hold -hold_margin 15
-    unset_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
-    repair_timing -hold -hold_margin $scan_hold_margin
-}
+repair_hold 15
 detailed_placement
 check_placement
 

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set corners {SS FF}
 source flow/corners.tcl
+source flow/hold.tcl
 read_db $build/6_route.odb
 set_thread_count $threads
 set block [ord::get_db_block]
@@ -22,7 +23,7 @@ read_sdc $sdc_func
 set hold_margin 10
 set misses 0
 if {$scan_hold_margin ne ""} {
-    set_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+    scan_data_checks off
 }
 foreach scene $corners {
     set setup [corner_slack $scene max]
@@ -35,7 +36,7 @@ foreach scene $corners {
 
 # scan data inputs with their own margin, counted apart where the settings give one
 if {$scan_hold_margin ne ""} {
-    unset_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+    scan_data_checks on
     foreach scene $corners {
         set hold [corner_slack $scene min]
         puts "eco: before, $scene hold $hold ps with the scan data inputs"
@@ -43,12 +44,12 @@ if {$scan_hold_margin ne ""} {
             incr misses
         }
     }
-    set_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+    scan_data_checks off
 }
 
 # a routed design that meets timing with that margin passes unchanged
 if {$scan_hold_margin ne ""} {
-    unset_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
+    scan_data_checks on
 }
 if {!$misses} {
     puts "eco: nothing to repair"
@@ -76,14 +77,7 @@ set before [net_keys]
 # repair on the extracted routes, logic and pins as they are
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
-if {$scan_hold_margin eq ""} {
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-} else {
-    set_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
-    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
-    unset_disable_timing [get_lib_cells */SDFH*] -from CLK -to SI
-    repair_timing -hold -hold_margin $scan_hold_margin -skip_pin_swap
-}
+repair_hold $hold_margin -skip_pin_swap
 detailed_placement
 check_placement
 

@@ -2,6 +2,7 @@ source flow/settings.tcl
 set corners {SS FF}
 source flow/corners.tcl
 source flow/slvt.tcl
+source flow/hold.tcl
 read_db $build/5_cts.odb
 set_thread_count $threads
 set reports $build/reports
@@ -31,7 +32,7 @@ repair_timing -setup
 if {$slvt_budget > 0} {
     swap_to_slvt route $slvt_margin $slvt_budget
 }
-repair_timing -hold -hold_margin 15
+repair_hold 15
 detailed_placement
 check_placement
 global_route -start_incremental
