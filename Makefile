@@ -434,6 +434,18 @@ hold-buffers: $(HOLD_NETLIST) scripts/hold_buffers.py
 check-hold-buffers:
 	PYTHON=$(PYTHON) sh tests/hold_buffers.sh $(BUILD)/tests/hold_buffers
 
+# track demand of the global-route guides on the clock tree of a level, by 5 um tile, with the macro outlines
+CONGESTION := $(FLOW_BUILD)/reports/congestion
+.PHONY: congestion-map check-congestion-map
+congestion-map: $(FLOW_BUILD)/5_cts.odb $(FLOW_BUILD)/5_cts.def scripts/congestion_guides.tcl scripts/congestion_map.py
+	mkdir -p $(CONGESTION) $(FLOW_BUILD)/logs
+	LAYOUT=$(FLOW_BUILD)/5_cts.odb GUIDES=$(CONGESTION)/route.guide $(PNR_COMMAND) scripts/congestion_guides.tcl > /dev/null
+	$(PYTHON) scripts/congestion_map.py $(CONGESTION)/route.guide $(CONGESTION)/route.grid \
+		--def $(FLOW_BUILD)/5_cts.def --png $(CONGESTION)/congestion.png --title $(DESIGN_NAME)
+
+check-congestion-map:
+	PYTHON=$(PYTHON) sh tests/congestion_map.sh $(BUILD)/tests/congestion_map
+
 # the spare stage of a new layout on the placed design, and a group with a changed cell that it must refuse
 .PHONY: check-spare-report
 check-spare-report: $(FLOW_BUILD)/4_place.odb
