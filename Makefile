@@ -281,6 +281,14 @@ doc/layout_1200.png: $(BUILD)/flow_1200/final.def scripts/layout_picture.py
 		(tail -5 $(BUILD)/flow_1200/logs/layout_png.log; rm -f $@; false)
 	tail -1 $(BUILD)/flow_1200/logs/layout_png.log
 
+# floorplan picture of the four-lane derivative, committed, with its spare cells marked
+doc/layout_l4.png: $(BUILD)/flow_l4/final.def scripts/layout_picture.py
+	mkdir -p $(BUILD)/flow_l4/logs
+	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="spare cells=spare_*" \
+		-r scripts/layout_picture.py > $(BUILD)/flow_l4/logs/layout_png.log 2>&1 || \
+		(tail -5 $(BUILD)/flow_l4/logs/layout_png.log; rm -f $@; false)
+	tail -1 $(BUILD)/flow_l4/logs/layout_png.log
+
 # picture of the routed layout before fill
 $(FLOW_BUILD)/reports/routed.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/routed_png.log 2>&1

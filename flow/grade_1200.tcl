@@ -23,3 +23,6 @@ set pin_shapes flow/pins_release_1_2.tcl
 # endpoints
 set spare_groups 1
 set scan_hold_margin 0
+
+# scan chains stitched within one clock branch
+set scan_chains_by_branch 1

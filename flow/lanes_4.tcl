@@ -21,3 +21,6 @@ set spare_groups 1
 
 # scan data inputs repaired for hold without the 15 ps margin of the other endpoints
 set scan_hold_margin 0
+
+# scan chains stitched within one clock branch
+set scan_chains_by_branch 1

@@ -122,8 +122,35 @@ proc split_strips {insts count} {
     return $strips
 }
 set chains {}
-foreach strip [split_strips $domain(clk) $scan_chains_core] {
-    lappend chains [strip_order $strip]
+if {!$scan_chains_by_branch} {
+    foreach strip [split_strips $domain(clk) $scan_chains_core] {
+        lappend chains [strip_order $strip]
+    }
+} else {
+    # flops of one clock branch (the net on their CLK pins: the clock itself or a gate's output) stand together, each
+    # branch in strips of about a chain's length, and the whole order is cut into chains of equal length, so that a
+    # chain crosses from one branch to another only at a cut
+    # neighbours on different branches see the skew between the ungated tree and a gate's subtree, which needed hold
+    # buffers on most such stitches
+    set branches {}
+    foreach inst $domain(clk) {
+        dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set length [expr {double([llength $domain(clk)]) / $scan_chains_core}]
+    set order {}
+    foreach name [lsort [dict keys $branches]] {
+        set flops [dict get $branches $name]
+        set strips [expr {max(1, round([llength $flops] / $length))}]
+        puts "scan: branch $name, [llength $flops] flops in $strips strips"
+        foreach strip [split_strips $flops $strips] {
+            lappend order {*}[strip_order $strip]
+        }
+    }
+    for {set i 0} {$i < $scan_chains_core} {incr i} {
+        set first [expr {$i * [llength $order] / $scan_chains_core}]
+        set last [expr {($i + 1) * [llength $order] / $scan_chains_core - 1}]
+        lappend chains [lrange $order $first $last]
+    }
 }
 foreach strip [split_strips $domain(hclk) $scan_chains_fabric] {
     lappend chains [strip_order $strip]

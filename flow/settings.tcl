@@ -130,6 +130,8 @@ set ir_supply 0.70
 # scan
 set scan_chains_core 7
 set scan_chains_fabric 1
+# chains on clk in strips by location, or where this is set, with the flops of each clock branch together
+set scan_chains_by_branch 0
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_keep_out {*u_reset_sync*}
 set synchronizer_first_stage {*stage1*}
