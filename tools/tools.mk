@@ -65,8 +65,14 @@ ECO ?= $(BUILD)/eco
 ECO_SETTINGS := flow/eco_settings.tcl flow/eco_start.tcl $(FLOW_SETTINGS)
 ECO_COMMAND = $(PNR) -exit -log $(ECO)/logs/$(notdir $(basename $@)).log
 
+# the layout of release 1.0, whichever level the call names, and a stop for the stages of releases 1.1 and 1.2
+# under another level's settings
+BASE_FLOW_BUILD := $(BUILD)/flow
+RELEASE_LEVEL_ONLY = @test -z "$(LEVEL_TAG)" || { echo "releases 1.1 and 1.2 are built without GRADE or DRAVA_LANES"; false; }
+
 # the eco starts only from the signed-off layout of release 1.0
-$(ECO)/start.ok: $(FLOW_BUILD)/final.def eco/1.1/start.sha256
+$(ECO)/start.ok: $(BASE_FLOW_BUILD)/final.def eco/1.1/start.sha256
+	$(RELEASE_LEVEL_ONLY)
 	sha256sum -c eco/1.1/start.sha256
 	mkdir -p $(ECO)/logs
 	touch $@
@@ -75,7 +81,7 @@ $(ECO)/synth/drava.v: $(ECO)/src/patched $(SDC_FUNC) tools/synth.tcl
 	mkdir -p $(ECO)/synth $(ECO)/logs
 	$(SYNTH) tools/synth.tcl $(ECO)/synth $(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO)/logs/0_synth.log 2>&1
 
-$(ECO)/1_patch.odb: $(ECO)/start.ok $(FLOW_BUILD)/final.odb $(ECO)/synth/drava.v flow/eco_patch.tcl scripts/eco_patch.py \
+$(ECO)/1_patch.odb: $(ECO)/start.ok $(BASE_FLOW_BUILD)/final.odb $(ECO)/synth/drava.v flow/eco_patch.tcl scripts/eco_patch.py \
 		$(ECO_SETTINGS)
 	$(ECO_COMMAND) flow/eco_patch.tcl
 
@@ -109,6 +115,7 @@ METAL_COMMAND = $(PNR) -exit -log $(METAL)/logs/$(notdir $(basename $@)).log
 
 # the fix starts only from the signed-off layout of release 1.1
 $(METAL)/start.ok: $(ECO)/final.def eco/1.2/start.sha256
+	$(RELEASE_LEVEL_ONLY)
 	sha256sum -c eco/1.2/start.sha256
 	mkdir -p $(METAL)/logs
 	touch $@
@@ -151,7 +158,7 @@ clock-report: $(CLOCK_LAYOUT) scripts/clock_report.tcl
 	LAYOUT=$(CLOCK_LAYOUT) $(PNR) -exit -log $(FLOW_BUILD)/logs/clock_report.log scripts/clock_report.tcl
 
 # power at TT and FF, one corner a session, of the final layout of the grade or of POWER_LAYOUT
-POWER_LAYOUT ?= $(if $(GRADE),$(FLOW_BUILD),$(METAL))/final.odb
+POWER_LAYOUT ?= $(if $(LEVEL_TAG),$(FLOW_BUILD),$(METAL))/final.odb
 POWER_REPORTS := $(dir $(POWER_LAYOUT))reports
 .PHONY: power-corners
 power-corners: $(POWER_REPORTS)/power_TT.txt $(POWER_REPORTS)/power_FF.txt
