@@ -160,6 +160,13 @@ $(BUILD)/sim/%.log: $(RTL_FILES) $(TB_FILES) $(MODEL_FILES)
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench$(if $(LEVEL_TAG),_$(LEVEL_TAG))
 
+# coverage and mutants of the four-lane rtl, which the sign-off command counts only while every bench run passes, with
+# the eleven runs that pass at four lanes; the derivative's own sign-off keeps all twelve
+.PHONY: four-lane-function
+four-lane-function:
+	$(SIGNOFF) run signoff/drava_l4.toml -D bench=_eleven_runs --only design,bench,coverage,mutants -j 8 \
+		--out $(BUILD)/signoff/drava_l4_eleven_runs
+
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci$(if $(LEVEL_TAG),_$(LEVEL_TAG))
 
@@ -351,7 +358,7 @@ ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control eq
 	release-rtl-equivalence release-rtl-equivalence-control lanes-rtl-equivalence lanes-rtl-equivalence-control \
 	eco-mutants views check-views
 signoff-1000: eco-final metal-final
-	test -z "$(GRADE)"
+	test -z "$(LEVEL_TAG)"
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drava || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -385,7 +392,7 @@ pins-release-1.2: $(BUILD)/metal/final.def scripts/pins_from_def.py
 	$(PYTHON) scripts/pins_from_def.py $< > flow/pins_release_1_2.tcl
 
 # threshold voltage mix by unit, of the final netlist of the grade or of VT_NETLIST
-VT_NETLIST ?= $(if $(GRADE),$(FLOW_BUILD),$(METAL))/final.v
+VT_NETLIST ?= $(if $(LEVEL_TAG),$(FLOW_BUILD),$(METAL))/final.v
 .PHONY: vt-mix check-vt-mix
 vt-mix: $(VT_NETLIST) scripts/vt_mix.py
 	mkdir -p $(dir $(VT_NETLIST))reports

@@ -879,12 +879,13 @@ floorplan spreads each interface by the netlist that it sees and moved 312
 pins of the grade by up to 7.4 um (run R19).
 
 The grade differs from release 1.2 where a new layout must. Its scan chains
-are stitched by its own placement, so chain order, the flops at the chain
-ends and the chain lengths (seven of 1,512 flops on ``clk`` and one of 88 on
-``hclk``, the STATUS.RECIP_REFUSED flop among them) are its own, and the
-integration notes state them. Its clock tree is its own, with its own insertion delays.
-It has no spare cells, so a later fix of the grade cannot be made in metal
-alone.
+are stitched by its own placement, each clock branch apart (see Hold repair),
+so chain order, the flops at the chain ends and the chain lengths (seven of
+1,512 flops on ``clk`` and one of 88 on ``hclk``, the STATUS.RECIP_REFUSED
+flop among them) are its own, and the integration notes state them. Its clock
+tree is its own, with its own insertion delays. Since release 1.4 the grade
+carries spare groups placed in its clock-tree stage, as the derivative does,
+so a later fix of the grade can be made in metal alone.
 
 Budgets at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -1179,12 +1180,14 @@ such endpoints of release 1.2 would meet hold without any buffer at sign-off's
 bar. The margin guards against the long wires that placement and global route
 estimate, and a chain hop is too short for that. The derivative and the 1.2 GHz
 grade therefore repair the scan data inputs without the margin, after the
-other endpoints have been repaired with it, in the clock-tree and ECO stages.
-The 1.0 GHz layout of release 1.2 keeps its repair. A further 959 buffers of
-release 1.2 sit on chain hops between flops of different clock branches (the
-ungated tree and the two clock gates), whose median skew is 14.7 ps, and
-stitching each chain within one branch would remove most of them. That is not
-done, and the chains are stitched by location as before.
+other endpoints have been repaired with it, in the clock-tree, route and ECO
+stages. A further 959 buffers of release 1.2 sit on chain hops between flops
+of different clock branches (the ungated tree and the two clock gates), whose
+median skew is 14.7 ps. The derivative and the grade therefore stitch the
+flops of each branch together, each branch in strips of about a chain's
+length, and cut the whole order into seven chains of equal length, so that a
+chain passes from one branch to another only at a cut or a branch's end. The
+1.0 GHz layout of release 1.2 keeps its repair and its chains.
 
 Verification
 ------------

@@ -20,8 +20,8 @@ STANDARD_CELL = re.compile(r"\w+_ASAP7_75t_(R|L|SL)$")
 NOT_LOGIC = re.compile(r"(FILLER|DECAP|TAPCELL)\w*$")
 CLOCK_NAME = re.compile(r"(clkbuf|clkload|clknet)")
 LIBERTY_ITEM = re.compile(
-    rb'^[ \t]*(cell|pin|bus|direction|clock|clock_gating_integrated_cell)[ \t]*'
-    rb'(?:\([ \t]*"?([^")\s]*)"?[ \t]*\)|:[ \t]*"?(\w+))', re.M)
+    rb'^[ \t]*(cell|pin|bus|direction|clock|clock_gating_integrated_cell|area)[ \t]*'
+    rb'(?:\([ \t]*"?([^")\s]*)"?[ \t]*\)|:[ \t]*"?([\w.]+))', re.M)
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 PUNCTUATION = set("()[]{},;.:=")
 SIMPLE_NAME = re.compile(r"[A-Za-z_][\w$]*$")
@@ -44,7 +44,7 @@ def read_liberty(path):
     for match in LIBERTY_ITEM.finditer(data):
         key, name, value = match.groups()
         if key == b"cell" and name:
-            cell = {"pins": {}, "clock": set(), "clock_gate": False}
+            cell = {"pins": {}, "clock": set(), "clock_gate": False, "area": None}
             cells[name.decode()] = cell
             pin = None
         elif cell is None:
@@ -57,6 +57,8 @@ def read_liberty(path):
             cell["clock"].add(pin)
         elif key == b"clock_gating_integrated_cell" and value:
             cell["clock_gate"] = True
+        elif key == b"area" and pin is None and value and cell["area"] is None:
+            cell["area"] = float(value)
     return cells
 
 
@@ -384,6 +386,7 @@ def main():
     # unit of every standard cell
     register_units = {index: unit_of(names[index]) for index in range(count) if ending[index]}
     table = defaultdict(Counter)
+    areas = defaultdict(float)
     macros = 0
     for index in range(count):
         found = STANDARD_CELL.match(masters[index])
@@ -402,6 +405,9 @@ def main():
         else:
             unit = "other"
         table[unit][found.group(1)] += 1
+        if cells[masters[index]]["area"] is None:
+            fail(f"no area for {masters[index]} in the liberty")
+        areas[unit] += cells[masters[index]]["area"]
 
     special = ["ports", "clock tree", "other"]
     order = sorted(unit for unit in table if unit not in special) + [unit for unit in special if unit in table]
@@ -409,14 +415,15 @@ def main():
     print(f"vt mix: {path}, {macros} macros left out" +
           (", not logic: " + ", ".join(f"{n} {m}" for m, n in sorted(skipped.items())) if skipped else ""))
     width = max(len(unit) for unit in order + ["unit", "total"])
-    print(f"{'unit':{width}s} {'cells':>7s} {'RVT':>7s} {'LVT':>7s} {'SLVT':>7s} {'SLVT %':>7s}")
+    print(f"{'unit':{width}s} {'cells':>7s} {'RVT':>7s} {'LVT':>7s} {'SLVT':>7s} {'SLVT %':>7s} {'um2':>9s}")
     for unit in order + ["total"]:
         row = totals if unit == "total" else table[unit]
         if unit != "total":
             totals.update(row)
         cells_in_unit = sum(row.values())
         share = 100.0 * row["SL"] / cells_in_unit if cells_in_unit else 0.0
-        print(f"{unit:{width}s} {cells_in_unit:7d} {row['R']:7d} {row['L']:7d} {row['SL']:7d} {share:7.1f}")
+        area = sum(areas.values()) if unit == "total" else areas[unit]
+        print(f"{unit:{width}s} {cells_in_unit:7d} {row['R']:7d} {row['L']:7d} {row['SL']:7d} {share:7.1f} {area:9.1f}")
 
     holds = Counter(masters[index] for index in range(count) if names[index].startswith("hold"))
     print(f"hold buffers (names starting with hold): {sum(holds.values())}" +

@@ -31,9 +31,9 @@ $python scripts/vt_mix.py "$out/good.v" > "$out/good.log" 2>&1 || {
 check() {
     grep -Eq "$1" "$out/good.log" || { echo "vt_mix: $2"; cat "$out/good.log"; exit 1; }
 }
-check "^u_core +2 +0 +1 +1 +50\.0$" "the inverter and register are not both in u_core"
-check "^ports +1 +1 +0 +0 +0\.0$" "the buffer to the output is not counted under ports"
-check "^total +3 +1 +1 +1 +33\.3$" "the total row is wrong"
+check "^u_core +2 +0 +1 +1 +50\.0 +0\.3$" "the inverter and register are not both in u_core"
+check "^ports +1 +1 +0 +0 +0\.0 +0\.1$" "the buffer to the output is not counted under ports"
+check "^total +3 +1 +1 +1 +33\.3 +0\.4$" "the total row is wrong"
 check "^hold buffers \(names starting with hold\): 1, 1 BUFx2_ASAP7_75t_R$" "the hold buffer is not counted"
 check "^SLVT 1 of 3 standard cells, 33\.3%$" "the last line is wrong"
 
