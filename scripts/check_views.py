@@ -634,10 +634,16 @@ def check_all_constraints(views, jobs, layout_ports, work):
             print(f"constraints {mode} {corner}: every port constrained, every object matched")
 
 
+# unread inputs allowed by the configuration and the files that it includes
 def unread_inputs(config):
     with open(config, "rb") as file:
         data = tomllib.load(file)
-    return {name for entry in data.get("allow", []) if entry.get("what") == "unread_input" for name in entry["names"]}
+    included = data.get("include", [])
+    names = set()
+    for path in [included] if isinstance(included, str) else included:
+        names |= unread_inputs(path)
+    return names | {name for entry in data.get("allow", []) if entry.get("what") == "unread_input"
+                    for name in entry["names"]}
 
 
 def main():
