@@ -295,8 +295,9 @@ $(VIEWS)/drava.v: $(LAYOUT_BUILD)/final.v
 	cp $< $@
 
 check-views: $(VIEW_FILES) scripts/check_views.py tests/view_constraints.sh
-	$(PYTHON) scripts/check_views.py --views $(VIEWS) --def $(LAYOUT_BUILD)/final.def --shift-corners $(SHIFT_VIEW_NAMES)
-	PYTHON=$(PYTHON) sh tests/view_constraints.sh $(VIEWS) $(BUILD)/tests/views
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --def $(LAYOUT_BUILD)/final.def --shift-corners $(SHIFT_VIEW_NAMES) \
+		--config $(CONFIG)
+	PYTHON=$(PYTHON) sh tests/view_constraints.sh $(VIEWS) $(CHECKS)/tests/views
 
 .PHONY: views check-views
 views: $(VIEW_FILES)
