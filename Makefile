@@ -342,13 +342,18 @@ check-targets:
 
 # sign-off of the three levels, each with the project's own checks; every step runs, any failure fails, and
 # SIGNOFF_FLAGS=--release applies the release bars
+# the derivative shares no build folder with the other two, so it runs beside them, its output shown after theirs;
+# the grade follows release 1.2, whose views its pins are compared with
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-1000 signoff-1200 signoff-l4
 signoff:
+	mkdir -p $(BUILD)
 	status=0; \
+	$(MAKE) --no-print-directory DRAVA_LANES=4 signoff-l4 > $(BUILD)/signoff-l4.log 2>&1 & derivative=$$!; \
 	$(MAKE) --no-print-directory signoff-1000 || status=1; \
 	$(MAKE) --no-print-directory GRADE=1200 signoff-1200 || status=1; \
-	$(MAKE) --no-print-directory DRAVA_LANES=4 signoff-l4 || status=1; \
+	wait $$derivative || status=1; \
+	cat $(BUILD)/signoff-l4.log; \
 	exit $$status
 
 # release 1.2, the metal fix on the layout of release 1.1, which is the eco on the layout of release 1.0
