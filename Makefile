@@ -280,10 +280,10 @@ doc/layout.png: $(METAL)/final.def scripts/layout_picture.py
 		> $(METAL)/logs/layout_png.log 2>&1 || (tail -5 $(METAL)/logs/layout_png.log; rm -f $@; false)
 	tail -1 $(METAL)/logs/layout_png.log
 
-# floorplan picture of the 1.2 GHz grade, committed, with its slvt cells marked
+# floorplan picture of the 1.2 GHz grade, committed, with its slvt and spare cells marked
 doc/layout_1200.png: $(BUILD)/flow_1200/final.def scripts/layout_picture.py
 	mkdir -p $(BUILD)/flow_1200/logs
-	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="slvt cells=master:*_ASAP7_75t_SL" \
+	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="slvt cells=master:*_ASAP7_75t_SL;spare cells=spare_*" \
 		-r scripts/layout_picture.py > $(BUILD)/flow_1200/logs/layout_png.log 2>&1 || \
 		(tail -5 $(BUILD)/flow_1200/logs/layout_png.log; rm -f $@; false)
 	tail -1 $(BUILD)/flow_1200/logs/layout_png.log

@@ -416,13 +416,15 @@ the bump points and the clock reach, and found them correct.
      - medium
      - The integration notes give the grade's own insertion delays and mean
        arrival at every corner and ask the encoder to balance to the grade
-       that it places.
-     - clock report of the grade's final layout, run R20, integration notes
+       that it places. The grade's layout of release 1.4 arrives 7.4 ps
+       earlier than release 1.2's (R27).
+     - clock report of the grade's final layout, runs R20 and R27,
+       integration notes
    * - G4
      - The grade's scan chains differ from release 1.2's (1,512 flops in each
        core chain, the RECIP_REFUSED flop in a chain, order from its own
-       placement), and it has no spare cells, so release 1.2's chain table
-       and spare list do not apply to it.
+       placement), and it had no spare cells until release 1.4, so release
+       1.2's chain table and spare list do not apply to it.
      - medium
      - The specification and the integration notes state the grade's chains
        and that it has no spares.

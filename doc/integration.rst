@@ -21,9 +21,11 @@ final`` at commit 3c901ed. Release 1.0 (commit cce4249, run R11) rebuilt that
 layout with the same final DEF and sign-off figures.
 
 Release 1.3 adds a second speed grade, ``drava_1200``, the same RTL hardened
-with ``clk`` at 1.2 GHz for the encoder's faster product bin. The section
-Speed grade of 1.2 GHz gives what it shares with release 1.2 and what
-differs, and every other section describes the 1.0 GHz layout of release 1.2.
+with ``clk`` at 1.2 GHz for the encoder's faster product bin, and release 1.4
+lays it out again with spare cells and adds the four-lane derivative
+``drava_l4``. The sections Speed grade of 1.2 GHz and Four-lane derivative
+give what each shares with release 1.2 and what differs, and every other
+section describes the 1.0 GHz layout of release 1.2.
 
 Views
 -----
@@ -82,11 +84,12 @@ Speed grade of 1.2 GHz
 The grade ``drava_1200`` is the RTL of release 1.2 laid out afresh with
 ``clk`` at 0.833 ns at SS. ``make GRADE=1200 final`` builds it in
 ``build/flow_1200`` and ``make GRADE=1200 views`` writes its views into
-``build/views_1200``, under the same file names as the 1.0 GHz views. The
-figures below come from run R20 (``make GRADE=1200 signoff-1200
-SIGNOFF_FLAGS=--record``), which judged the grade with the sign-off command
-and ran the project's own checks on it, or from the run that they name. The
-release run R22 rebuilt the same final DEF and passed with the release bars.
+``build/views_1200``, under the same file names as the 1.0 GHz views. Release
+1.4 lays the grade out again with spare groups and with the hold repair and
+scan chains of section Hold repair of the specification. The figures below
+come from the sign-off run of that layout and its own checks in run R27
+(``runs/r27_signoff.rst``), or from the run that they name. Release 1.3's
+layout of the grade (runs R20 and R22) is replaced.
 
 The encoder can put the grade in the place of release 1.2 without other
 change of its floorplan. These are the same as in release 1.2:
@@ -115,44 +118,47 @@ block's share of a 500 ps output budget     470 ps               303 ps
 crossing and ``rst_n`` bounds               1.0 ns               0.833 ns
 ``clk`` minimum period in the models, SS    959.4 ps             791.5 ps
 ``clk`` minimum period in the models, FF    531.8 ps             443.7 ps
-mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      231.0 / 174.8 /
-                                            136.8 ps             143.8 ps
-largest insertion delay, SS                 245.4 ps             256.5 ps
-skew, SS (clock report)                     28.4 ps              31.3 ps
-power, workload at TT (estimate)            78.65 mW             88.96 mW
+mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      215.5 / 163.0 /
+                                            136.8 ps             134.1 ps
+largest insertion delay, SS                 245.4 ps             236.0 ps
+skew, SS (clock report)                     28.4 ps              27.5 ps
+power, workload at TT (estimate)            78.65 mW             89.11 mW
 IR drop VDD / VSS (estimate)                1.01% / 1.22%        1.07% / 1.36%
-standard cells, of them SLVT                53,134, none         53,790, 2,809
-hold buffers                                4,440                4,501
+standard cells, of them SLVT                53,134, none         52,373, 3,000
+hold buffers                                4,440                2,716
 scan chains 0 to 6 / 7                      1,511 or 1,512 / 88  1,512 / 88
-spare cells                                 500 unused           none
+spare cells                                 500 unused           510, 34 groups
 ==========================================  ===================  ===================
 
 The clock report (``make GRADE=1200 clock-report
 CLOCK_LAYOUT=build/flow_1200/final.odb``) measured the grade's ``clk`` tree
-as follows. Its mean arrival is 8 ps later than release 1.2's at SS, so an
-encoder balanced to release 1.2 must move its balance point to the grade's
+as follows. Its mean arrival is 7.4 ps earlier than release 1.2's at SS, so
+an encoder balanced to release 1.2 must move its balance point to the grade's
 mean when it places the grade.
 
 ======  ========  =========  ========  =========  ===========
 Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
 ======  ========  =========  ========  =========  ===========
-SS      225.2     231.0      256.5     31.3       244 to 256
-TT      169.2     174.8      195.0     25.9       182 to 195
-FF      137.1     143.8      160.7     23.6       148 to 161
+SS      208.4     215.5      236.0     27.5       229 to 236
+TT      156.4     163.0      180.1     23.7       175 to 180
+FF      127.0     134.1      149.8     22.8       145 to 150
 ======  ========  =========  ========  =========  ===========
 
 The block's share of each port path is smaller at 1.2 GHz. The worst port
 paths by class, from ``make path-classes CLASS_LAYOUT=build/flow_1200/final.odb``
-on the R20 database with its own extraction, are +44.4 ps from the inputs to
-``clk`` registers and +32.6 ps from ``clk`` registers to the outputs at SS,
-and +12.7 ps and +41.0 ps of hold at FF. The sign-off run found +46.3 ps of
-setup at SS and +7.7 ps of hold at FF over all paths, the port registers
-within 15.5 ps of the mean arrival, and the ``hclk`` to ``clk`` crossing into
-the read-data register at +71.2 ps against its bound of 0.833 ns.
+on the R27 database with its own extraction, are +0.2 ps from the inputs to
+``clk`` registers and +32.7 ps from ``clk`` registers to the outputs at SS,
+and +13.4 ps and +40.5 ps of hold at FF. The sign-off run found +6.0 ps of
+setup at SS, from ``win_data[118]`` into the window fill queue through six
+hold buffers, and +5.5 ps of hold at FF over all paths, the port registers
+within 19.0 ps of the mean arrival, and the ``hclk`` to ``clk`` crossing into
+the read-data register at +70.7 ps in scan shift against its bound of
+0.833 ns.
 
-The grade's scan chains are stitched by its own placement, so their order
-and end flops differ from release 1.2's, and the STATUS.RECIP_REFUSED flop is
-an ordinary scan flop in one of them. Every chain shifted 144 pattern bits
+The grade's scan chains are stitched by its own placement, the flops of each
+clock branch together, so their order and end flops differ from release
+1.2's, and the STATUS.RECIP_REFUSED flop is an ordinary scan flop in one of
+them. Every chain shifted 144 pattern bits
 without error (``make GRADE=1200 scan-shift SCAN_NETLIST=build/flow_1200/final.v``
 in R20). Only the two flops of the reset synchronizer stay outside the
 chains.
@@ -164,9 +170,120 @@ Chain                  Clock  Flops   Inversion
 7                      hclk   88      even
 =====================  =====  ======  =========
 
-The grade has no spare cells. A later functional change to it needs a new
-layout or an ECO that adds cells, where release 1.2 can still take a fix in
-metal alone with its remaining spares.
+Since release 1.4 the grade holds 510 spare cells in 34 groups, with the mix
+of section Spare cells, placed by its clock-tree stage by the rule of the
+four-lane derivative below, so that a later fix of the grade can be made in
+metal alone. The stage's report (``build/flow_1200/reports/5_spares.txt``)
+gives every group's place and nearest leaf nets.
+
+Four-lane derivative
+--------------------
+
+The derivative ``drava_l4`` is the RTL of ``rtl/`` with four interpolation
+lanes (the ``DRAVA_LANES`` define set to 4), laid out at 1.0 GHz at SS in its
+own smaller outline, for the encoder's lower-cost product. ``make
+DRAVA_LANES=4 final`` builds it in ``build/flow_l4`` and ``make DRAVA_LANES=4
+views`` writes its views into ``build/views_l4``, under the file names of the
+1.0 GHz views. The figures below come from the derivative's sign-off run and
+own checks in run R27 (``runs/r27_signoff.rst``), or from the run that they
+name. The derivative is not signed off: its ``core_reset`` bench run fails on
+a fixed wait of the testbench at four lanes, and the sign-off command lists
+that run under bench, gate-level simulation, coverage and mutants as open
+(run R23). Every other check passed.
+
+These are the same as in release 1.2:
+
+* the ports, port names, registers and behaviour of the Drava interface
+  specification, and the read latency of seven cycles,
+* the clocks, modes, port budgets against the block's mean ``clk`` arrival,
+  ``hclk`` at 2.5 ns and scan shift at 100 MHz,
+* the pin edges, the order of every interface's pins and the pin layers, the
+  macro row and its orientations, the supply layers and the reset scheme.
+
+These differ, and the encoder must place and time the derivative with its
+own views:
+
+==========================================  ===================  ===================
+Figure                                      Release 1.2          ``drava_l4``
+==========================================  ===================  ===================
+interpolation lanes                         8                    4
+cycles a 16x16 CU, workload (limit)         2,155 (2,300)        4,295 (4,600)
+die                                         224.64 x 170.64 um   212.976 x 162.0 um
+core, from (4.32, 4.32) um                  216.0 x 162.0 um     204.336 x 153.36 um
+pin spacing within an interface             0.32 um              0.256 um
+mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      219.7 / 164.2 /
+                                            136.8 ps             133.5 ps
+largest insertion delay, SS                 245.4 ps             240.8 ps
+skew, SS (clock report)                     28.4 ps              28.6 ps
+power, workload at TT (estimate)            78.65 mW             70.62 mW
+IR drop VDD / VSS (estimate)                1.01% / 1.22%        1.01% / 1.30%
+standard cells, of them SLVT                53,134, none         40,313, none
+hold buffers                                4,440                2,308
+scan chains 0 to 6 / 7                      1,511 or 1,512 / 88  1,169 or 1,170 / 88
+spare cells                                 500 unused           525, 35 groups
+bump pads VDD / VSS, crossings taken        12 / 12, 108 / 108   12 / 12, 108 / 88
+==========================================  ===================  ===================
+
+The pins lie on the same edges and layers and in the same order as in
+release 1.2, at their own places on the smaller edges:
+
+=============  =======================================  =====  ==============================
+Edge           Interface                                Pins   Span and layer
+=============  =======================================  =====  ==============================
+north          original fill, ``org_*``                 138    x 41.42 to 76.50 um, M7
+north          window fill, ``win_*``                   140    x 106.70 to 142.29 um, M7
+west           CU job, ``job_*``                        130    y 18.13 to 51.15 um, M6
+west           collocated fill, ``col_*``               66     y 54.48 to 71.12 um, M6
+east           result, ``res_*``                        66     y 13.52 to 30.16 um, M6
+south          scan                                     18     x 32.72 to 37.07 um, M7
+south          AHB-Lite with ``hclk`` and ``hresetn``   88     x 92.88 to 115.15 um, M7
+south-west     ``clk``, ``rst_n``                       2      x 12.24 um (M7), 12.25 um (M5)
+=============  =======================================  =====  ==============================
+
+The bump array keeps its pitch and its place against the block's lower-left
+corner, at the pad centres of section Power that fall on the smaller grid:
+VDD at x = 17.82, 71.82, 125.82 and 179.82 um and y = 17.82, 71.82 and
+125.82 um, VSS at x = 44.82, 98.82, 152.82 and 206.82 um and y = 44.82, 98.82
+and 152.82 um. The VSS pads of the east column and the north row lie partly
+beyond the grid, and the analysis took them at the crossings of their straps
+inside it, 88 points in all. The drop figures hold only with the bumps there.
+
+The clock report (``make DRAVA_LANES=4 clock-report
+CLOCK_LAYOUT=build/flow_l4/final.odb``) measured the derivative's ``clk``
+tree as follows. Its mean arrival at SS is 3.2 ps earlier than release 1.2's.
+
+======  ========  =========  ========  =========  ===========
+Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
+======  ========  =========  ========  =========  ===========
+SS      212.2     219.7      240.8     28.6       236 to 241
+TT      157.5     164.2      181.9     24.4       176 to 182
+FF      125.7     133.5      150.2     24.4       143 to 150
+======  ========  =========  ========  =========  ===========
+
+The sign-off run found +32.4 ps of setup at SS and +7.2 ps of hold at FF
+over all paths, +148.2 ps of setup in scan shift, and the port registers
+within 18.2 ps of the mean arrival. The derivative's scan chains are stitched
+within one clock branch each (the ungated tree and the subtrees of the two
+clock gates), cut into seven chains of equal length on ``clk``. Every chain
+shifted 144 pattern bits without error (``make DRAVA_LANES=4 scan-shift
+SCAN_NETLIST=build/flow_l4/final.v``). Only the two flops of the reset
+synchronizer and the 35 spare flops stay outside the chains.
+
+=====================  =====  ======  =========
+Chain                  Clock  Flops   Inversion
+=====================  =====  ======  =========
+0 to 5                 clk    1,169   odd
+6                      clk    1,170   even
+7                      hclk   88      even
+=====================  =====  ======  =========
+
+The derivative's 35 spare groups have the mix of section Spare cells, and
+were placed by its clock-tree stage: one in each tile of an 8 x 6 cut of the
+core whose centre lies on a row outside the macro row within 20 um of a
+``clk`` leaf pin (25 groups), and ten more beside the control logic. The
+stage's report (``build/flow_l4/reports/5_spares.txt``) gives every group's
+place and the leaf nets nearest its flop, each within 20 um of a ``clk``
+leaf net.
 
 Changes since release 1.1
 -------------------------

@@ -716,8 +716,11 @@ Placement
 ~~~~~~~~~
 
 The core is cut into tiles, eight across and six high, from its
-lower-left corner, which are 27 um square in the outline of release 1.0. A tile whose centre lies on a row and outside the macro row
-gets a group at its centre. The macro row is the box of the nine macros with
+lower-left corner, which are 27 um square in the outline of release 1.0. A
+tile whose centre lies on a row, outside the macro row and within 20 um, in x
+plus y, of a pin of a ``clk`` leaf net gets a group at its centre. A tile
+farther from every leaf net holds no register that a fix could change, and
+its flop could not be clocked (see Clock of a spare flop). The macro row is the box of the nine macros with
 their 2 um halos, from (2.32, 79.888) to (156.508, 168.32) um, so it takes in
 the channels, whose rows are full of capture and address registers. The
 north-east keep-out has no rows. This gives 25 groups, 24 in the three tile
@@ -1161,7 +1164,8 @@ that of the 1.0 GHz layout.
 
 The derivative carries spare cells from its first layout, in the groups, mix
 and tiles of Spare cells, where the tiles of the smaller core are 25.54 x
-25.56 um. The clock-tree stage adds them after its hold repair, legalizes them,
+25.56 um. Its layout holds 35 groups, 25 on tiles and 10 beside the control
+logic, 525 cells. The clock-tree stage adds them after its hold repair, legalizes them,
 and checks them as the spare stage of release 1.1 does (mix and count, none
 in the macro row, every spare flop within 20 um of a ``clk`` leaf net), so
 that the placement checks see no register with a tied clock. Every input is
@@ -1188,6 +1192,24 @@ flops of each branch together, each branch in strips of about a chain's
 length, and cut the whole order into seven chains of equal length, so that a
 chain passes from one branch to another only at a cut or a branch's end. The
 1.0 GHz layout of release 1.2 keeps its repair and its chains.
+
+The two changes took the grade's hold buffers from 4,501 to 2,716 and the
+derivative's from 4,619, laid out without them, to 2,308, of which 463 and
+259 remain on scan data inputs (runs R24 and R25). The grade's worst setup
+path at sign-off is now the input ``win_data[118]`` into the window fill
+queue, at +6.0 ps through six hold buffers behind the port, where release
+1.3's grade had +46.3 ps over all paths.
+
+Measured figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload measured 4,295 cycles a 16x16 CU against 4,600, and the read
+latency check seven cycles. The layout holds 40,313 standard cells in
+6,408 um2, 48.1% of the core with taps and macros, met setup at SS by
++32.4 ps and hold at FF by +7.2 ps at sign-off, and has 240.8 ps of largest
+insertion delay and 28.6 ps of skew at SS. The sign-off drop is 1.01% on VDD
+and 1.30% on VSS with 70.6 mW of workload power at TT (estimates). Run R26
+compares it with release 1.2 unit by unit.
 
 Verification
 ------------

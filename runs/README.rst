@@ -7,9 +7,9 @@ reports (placement estimates, or extraction after routing). Area is
 standard cells, taps and macros over the core. The records beside this
 table give the cause and fix of each decision.
 
-``signoff.csv`` holds the recorded sign-off figures of both grades (``drava``
-and ``drava_1200``). ``signoff/drava/`` and ``signoff/drava_1200/`` hold the
-worst path of each mode, corner and check, and of each pair of launch and
+``signoff.csv`` holds the recorded sign-off figures of the three levels
+(``drava``, ``drava_1200`` and ``drava_l4``). ``signoff/drava/``,
+``signoff/drava_1200/`` and ``signoff/drava_l4/`` hold the worst path of each mode, corner and check, and of each pair of launch and
 capture clocks, cut from a sign-off run by ``make timing-excerpts``, with a
 ``summary.txt`` of them. They replace the excerpts that were cut by hand
 until release 1.2, which records R7 to R17 cite.
@@ -224,3 +224,48 @@ until release 1.2, which records R7 to R17 cite.
      - 0
      - same layouts as R16 and R20
      - r22_release.rst
+   * - R23, four-lane RTL and bench, first synthesis and outline of the derivative
+     - synthesis and floorplan; bench at four lanes (one run fails on a fixed wait)
+     - -232.8 (ideal clocks, fan-out wires)
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 34,785 cells, 8,274 registers, outline 204.336 x 153.36 um at 45.9%
+     - r23_four_lanes.rst
+   * - R24, hold buffers by class, first layouts of the grade and the derivative with spares
+     - final, GDS (flow only); the derivative's first clock-tree stage stopped on its spare check
+     - +31.2 and +28.6 (flow, SS)
+     - 0
+     - +4.4 and +7.7 (flow)
+     - 0
+     - 0
+     - 53,313 and 40,797 cells, 3,514 and 3,045 hold buffers
+     - r24_hold_buffers.rst
+   * - R25, chains within one clock branch, and the derivative without the hold fixes
+     - final, GDS (flow only)
+     - +0.3 and +26.2 (flow, SS); +27.5 without the fixes
+     - 0
+     - +6.4 and +7.7 (flow)
+     - 0
+     - 0
+     - 52,373 and 40,313 cells, 2,716 and 2,308 hold buffers (4,619 without)
+     - r25_chains_by_branch.rst
+   * - R26, the derivative compared with release 1.2
+     - reports only (path classes, Vt mix with area, power, clock tree, congestion map)
+     - +40.6 and +26.2 (flow, registers, SS)
+     - 0
+     - +12.0 and +7.7 (flow, FF)
+     - not routed again
+     - not routed again
+     - 53,134 and 40,313 cells
+     - r26_derivative_compared.rst
+   * - R27, sign-off of the three levels on the layouts of R16 and R25
+     - whole sign-off of each level with its own checks; the derivative open on its core_reset run
+     - +46.4, +6.0 and +32.4 (sign-off, SS)
+     - 0
+     - +9.9, +5.5 and +7.2 (sign-off, FF)
+     - 0
+     - 0
+     - 53,134, 52,373 and 40,313 cells, 48.9%, 48.8% and 48.1%
+     - r27_signoff.rst

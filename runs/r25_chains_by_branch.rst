@@ -30,20 +30,19 @@ the tree with ``scan_hold_margin`` unset), so that its counts before and
 after come from the same RTL and outline. The grade's ``before`` is the
 released grade of release 1.3.
 
-==================================  ==========  ==========  ==========  ==========
-Hold buffers, final netlist         grade,      grade,      derivative, derivative,
-                                    release     release     no fix      release
-                                    1.3         1.4                     1.4
-==================================  ==========  ==========  ==========  ==========
-scan data inputs, ``clk``           2,551       463         2,417       259
-scan data inputs, ``hclk``          23          0           35          0
-data inputs, ``clk``                935         1,454       1,062       912
-data inputs, ``hclk``               32          32          33          32
-SRAM inputs                         857         751         963         1,015
-mixed                               103         16          109         90
-total                               4,501       2,716       4,619       2,308
-standard cells                      53,790      52,373      42,371      40,313
-==================================  ==========  ==========  ==========  ==========
+==================================  ============  ============  ============  ============
+Hold buffers, final netlist         grade,        grade,        derivative,   derivative,
+                                    release 1.3   release 1.4   no fix        release 1.4
+==================================  ============  ============  ============  ============
+scan data inputs, ``clk``           2,551         463           2,417         259
+scan data inputs, ``hclk``          23            0             35            0
+data inputs, ``clk``                935           1,454         1,062         912
+data inputs, ``hclk``               32            32            33            32
+SRAM inputs                         857           751           963           1,015
+mixed                               103           16            109           90
+total                               4,501         2,716         4,619         2,308
+standard cells                      53,790        52,373        42,371        40,313
+==================================  ============  ============  ============  ============
 
 The derivative's buffers fell by half, 2,158 of them on scan data inputs. The
 grade's fell by 1,785, though its data inputs of ``clk`` registers took 519
