@@ -24,3 +24,6 @@ set scan_hold_margin 0
 
 # scan chains stitched within one clock branch
 set scan_chains_by_branch 1
+
+# about 8,200 clk sinks at four lanes
+set clock_sinks_least 8000

@@ -140,6 +140,9 @@ set scan_buffer BUFx4_ASAP7_75t_L
 # hold margin of the scan data inputs, where it differs from that of the other endpoints
 set scan_hold_margin ""
 
+# the clock report takes fewer clk sinks than this as a lost part of the tree
+set clock_sinks_least 10000
+
 # placement
 set place_density 0.60
 set place_seed 1

@@ -31,8 +31,8 @@ read_sdc $sdc_func
 # every rising-edge sink of clk, the sram clock pins among them
 set sinks [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]
 set srams [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
-if {[llength $sinks] < 10000 || [llength $srams] != 9} {
-    error "clock report: [llength $sinks] sinks and [llength $srams] sram clock pins, expected over 10000 and 9"
+if {[llength $sinks] < $clock_sinks_least || [llength $srams] != 9} {
+    error "clock report: [llength $sinks] sinks and [llength $srams] sram clock pins, expected over $clock_sinks_least and 9"
 }
 foreach pin $srams {
     if {[lsearch -exact [lmap sink $sinks {get_full_name $sink}] [get_full_name $pin]] < 0} {
