@@ -97,9 +97,8 @@ change of its floorplan. These are the same as in release 1.2:
 * the outline, every pin's layer, shape and place, the pin order and the
   supply pins: the sign-off frozen check holds the grade's DEF to the release
   1.2 layout, and ``make GRADE=1200 check-lef-pins`` found the two LEFs equal
-  in outline and in all 650 pins, differing only in the obstruction on the
-  SLVT implant layers (``SLVTN``, ``SLVTP``), which the grade uses and
-  release 1.2 does not,
+  in outline and in all 650 pins, with no other line of the macro differing
+  (R27),
 * the ports, registers and behaviour of the Drava interface specification,
   the throughput and the read latency,
 * the bump positions, the supply grid and the reset scheme,
@@ -160,7 +159,7 @@ clock branch together, so their order and end flops differ from release
 1.2's, and the STATUS.RECIP_REFUSED flop is an ordinary scan flop in one of
 them. Every chain shifted 144 pattern bits
 without error (``make GRADE=1200 scan-shift SCAN_NETLIST=build/flow_1200/final.v``
-in R20). Only the two flops of the reset synchronizer stay outside the
+in R27). Only the two flops of the reset synchronizer stay outside the
 chains.
 
 =====================  =====  ======  =========

@@ -27,3 +27,17 @@ drava_1200,setup_slack_ns,0.00604
 drava_1200,synth_cells,46145
 drava_1200,timed_endpoints,44637
 drava_1200,wire_length_um,333449
+drava_l4,bench_cu_cycles,4295
+drava_l4,cell_area_um2,6407.71
+drava_l4,core_area_um2,31337
+drava_l4,die_area_um2,34502.1
+drava_l4,excepted_endpoints,3986
+drava_l4,exceptions,16
+drava_l4,hold_slack_ns,0.007228
+drava_l4,max_delays_ns,6
+drava_l4,period_ns,1
+drava_l4,power_mw,70.617
+drava_l4,setup_slack_ns,0.032361
+drava_l4,synth_cells,34776
+drava_l4,timed_endpoints,35037
+drava_l4,wire_length_um,279720
