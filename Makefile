@@ -90,7 +90,8 @@ $(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_SOURCE)/patched ;
 .PHONY: eco-source check-sources
 eco-source: $(ECO_SOURCE)/patched
 
-# rtl/ and tb/ must be release 1.0 with every release's patches applied in order
+# rtl/ and tb/ must be release 1.0 with every release's patches applied in order; the pending list of tb/ is the
+# sign-off's record of what is open, not a source
 check-sources: $(BASE_SOURCE)/extracted
 	rm -rf $(BUILD)/sources
 	mkdir -p $(BUILD)/sources
@@ -101,7 +102,7 @@ check-sources: $(BASE_SOURCE)/extracted
 		done; \
 	done
 	diff -r $(BUILD)/sources/rtl rtl
-	diff -r $(BUILD)/sources/tb tb
+	diff -r -x pending $(BUILD)/sources/tb tb
 	echo "rtl/ and tb/ are release 1.0 with the patches of $(RELEASES_AFTER)"
 
 # own mutants of the registers that the releases added, each to be caught by a run below, and rtl/ without them
