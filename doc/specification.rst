@@ -979,6 +979,10 @@ The SLVT cells leak 18.1 uW of the 54.4 uW of the standard cells at TT, and
 11.6 of 31.9 uW at FF, against 1,160 uW of the nine SRAMs' typical view at
 every corner (estimates at 0.2 transitions a cycle, run R20).
 
+The grade's layout of release 1.4 (run R27), with its scan chains stitched by
+clock branch, spends the whole budget: 3,000 SLVT cells, 5.7% of its 52,373
+standard cells, which leak 19.3 uW at TT (estimate).
+
 Exceptions at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~~~~
 

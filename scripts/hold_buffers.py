@@ -1,24 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import glob
-import gzip
 import os
 import re
 import sys
 from collections import Counter, defaultdict
 
-LIBERTY = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lib", "NLDM")
-LIBERTY_GROUPS = [
-    "INVBUF_{vt}_TT_nldm_220122.lib.gz",
-    "SIMPLE_{vt}_TT_nldm_211120.lib.gz",
-    "AO_{vt}_TT_nldm_211120.lib.gz",
-    "OA_{vt}_TT_nldm_211120.lib.gz",
-    "SEQ_{vt}_TT_nldm_220123.lib",
-]
-VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
-LIBERTY_ITEM = re.compile(
-    rb'^[ \t]*(cell|pin|bus|direction|clock|clock_gating_integrated_cell)[ \t]*'
-    rb'(?:\([ \t]*"?([^")\s]*)"?[ \t]*\)|:[ \t]*"?(\w+))', re.M)
+from kit_liberty import LIBERTY, VT_NAMES, cell_library_paths, read_liberty
 
 HOLD_NAME = re.compile(r"hold\d+$")
 SRAM_MASTERS = ("fakeram_256x128", "fakeram7_256x34")
@@ -48,40 +35,12 @@ def fail(text):
     sys.exit(1)
 
 
-# pin directions, clock pins and clock gates
-def read_liberty(path, wanted):
-    cells = {}
-    data = gzip.open(path).read() if path.endswith(".gz") else open(path, "rb").read()
-    cell = pin = None
-    for match in LIBERTY_ITEM.finditer(data):
-        key, name, value = match.groups()
-        if key == b"cell" and name:
-            name = name.decode()
-            cell = None
-            if name in wanted:
-                cell = {"pins": {}, "clock": set(), "clock_gate": False}
-                cells[name] = cell
-            pin = None
-        elif cell is None:
-            continue
-        elif key in (b"pin", b"bus") and name:
-            pin = name.decode().split("[")[0]
-        elif key == b"direction" and pin and value in (b"input", b"output", b"inout"):
-            cell["pins"].setdefault(pin, value.decode())
-        elif key == b"clock" and pin and value == b"true":
-            cell["clock"].add(pin)
-        elif key == b"clock_gating_integrated_cell" and value:
-            cell["clock_gate"] = True
-    return cells
-
-
 def liberty_files(masters):
     paths = []
     for vt in sorted({master.rsplit("_", 1)[1] for master in masters if "_ASAP7_75t_" in master}):
         if vt not in VT_NAMES:
             fail(f"threshold voltage '{vt}' is not one of the kit's")
-        for group in LIBERTY_GROUPS:
-            paths.append(os.path.join(LIBERTY, "asap7sc7p5t_" + group.format(vt=VT_NAMES[vt])))
+        paths += cell_library_paths(vt)
     for master in sorted(masters):
         if "_ASAP7_75t_" not in master:
             paths.append(os.path.join(LIBERTY, master + ".lib"))

@@ -1,27 +1,16 @@
 #!/usr/bin/env python3
 import glob
-import gzip
 import os
 import re
 import sys
 from collections import Counter, defaultdict
 from concurrent.futures import ProcessPoolExecutor
 
-LIBERTY = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lib", "NLDM")
-LIBERTY_GROUPS = [
-    "INVBUF_{vt}_TT_nldm_220122.lib.gz",
-    "SIMPLE_{vt}_TT_nldm_211120.lib.gz",
-    "AO_{vt}_TT_nldm_211120.lib.gz",
-    "OA_{vt}_TT_nldm_211120.lib.gz",
-    "SEQ_{vt}_TT_nldm_220123.lib",
-]
-VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+from kit_liberty import LIBERTY, cell_library_paths, read_liberty
+
 STANDARD_CELL = re.compile(r"\w+_ASAP7_75t_(R|L|SL)$")
 NOT_LOGIC = re.compile(r"(FILLER|DECAP|TAPCELL)\w*$")
 CLOCK_NAME = re.compile(r"(clkbuf|clkload|clknet)")
-LIBERTY_ITEM = re.compile(
-    rb'^[ \t]*(cell|pin|bus|direction|clock|clock_gating_integrated_cell|area)[ \t]*'
-    rb'(?:\([ \t]*"?([^")\s]*)"?[ \t]*\)|:[ \t]*"?([\w.]+))', re.M)
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 PUNCTUATION = set("()[]{},;.:=")
 SIMPLE_NAME = re.compile(r"[A-Za-z_][\w$]*$")
@@ -36,38 +25,11 @@ def fail(text):
     sys.exit(1)
 
 
-# liberty: pin directions, clock pins and clock gates
-def read_liberty(path):
-    cells = {}
-    data = gzip.open(path).read() if path.endswith(".gz") else open(path, "rb").read()
-    cell = pin = None
-    for match in LIBERTY_ITEM.finditer(data):
-        key, name, value = match.groups()
-        if key == b"cell" and name:
-            cell = {"pins": {}, "clock": set(), "clock_gate": False, "area": None}
-            cells[name.decode()] = cell
-            pin = None
-        elif cell is None:
-            continue
-        elif key in (b"pin", b"bus") and name:
-            pin = name.decode().split("[")[0]
-        elif key == b"direction" and pin and value in (b"input", b"output", b"inout"):
-            cell["pins"][pin] = value.decode()
-        elif key == b"clock" and pin and value == b"true":
-            cell["clock"].add(pin)
-        elif key == b"clock_gating_integrated_cell" and value:
-            cell["clock_gate"] = True
-        elif key == b"area" and pin is None and value and cell["area"] is None:
-            cell["area"] = float(value)
-    return cells
-
-
 # the threshold voltages named in the text, and every macro library of the kit
 def liberty_files(text):
     paths = []
     for vt in sorted(set(re.findall(r"_ASAP7_75t_(SL|R|L)\b", text))):
-        for group in LIBERTY_GROUPS:
-            paths.append(os.path.join(LIBERTY, "asap7sc7p5t_" + group.format(vt=VT_NAMES[vt])))
+        paths += cell_library_paths(vt)
     paths += [path for path in sorted(glob.glob(os.path.join(LIBERTY, "*.lib")))
               if not os.path.basename(path).startswith("asap7sc7p5t_")]
     for path in paths:
