@@ -1,11 +1,5 @@
 source flow/settings.tcl
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $macro_masters {
-    read_lef $kit/lef/$master.lef
-}
+source flow/kit.tcl
 read_def $env(DEF)
 set block [ord::get_db_block]
 set db [ord::get_db]
