@@ -88,8 +88,9 @@ The grade ``drava_1200`` is the RTL of release 1.2 laid out afresh with
 1.4 lays the grade out again with spare groups and with the hold repair and
 scan chains of section Hold repair of the specification. The figures below
 come from the sign-off run of that layout and its own checks in run R27
-(``runs/r27_signoff.rst``), or from the run that they name. Release 1.3's
-layout of the grade (runs R20 and R22) is replaced.
+(``runs/r27_signoff.rst``), or from the run that they name. The release run
+R28 rebuilt the same final DEF and passed with the release bars. Release
+1.3's layout of the grade (runs R20 and R22) is replaced.
 
 The encoder can put the grade in the place of release 1.2 without other
 change of its floorplan. These are the same as in release 1.2:
@@ -185,7 +186,8 @@ DRAVA_LANES=4 final`` builds it in ``build/flow_l4`` and ``make DRAVA_LANES=4
 views`` writes its views into ``build/views_l4``, under the file names of the
 1.0 GHz views. The figures below come from the derivative's sign-off run and
 own checks in run R27 (``runs/r27_signoff.rst``), or from the run that they
-name. The derivative is not signed off: its ``core_reset`` bench run fails on
+name; the release run R28 rebuilt the same final DEF. The derivative is not
+signed off: its ``core_reset`` bench run fails on
 a fixed wait of the testbench at four lanes, and the sign-off command lists
 that run under bench, gate-level simulation, coverage and mutants as open
 (run R23). Every other check passed.

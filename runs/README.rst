@@ -269,3 +269,12 @@ until release 1.2, which records R7 to R17 cite.
      - 0
      - 53,134, 52,373 and 40,313 cells, 48.9%, 48.8% and 48.1%
      - r27_signoff.rst
+   * - R28, release 1.4, clean checkout of commit 883882f
+     - the three levels rebuilt and judged with the release bars, views and every own check; the derivative fails on its core_reset run
+     - +46.4, +6.0 and +32.4 (sign-off, SS)
+     - 0
+     - +9.9, +5.5 and +7.2 (sign-off, FF)
+     - 0
+     - 0
+     - same layouts as R16 and R27
+     - r28_release.rst
