@@ -61,7 +61,7 @@ MODEL_FILES := $(wildcard tb/models/*.v)
 all: flow-reports
 
 # each later release is the one before it with the patches of its folder in eco/
-RELEASES_AFTER := 1.1 1.2 1.4
+RELEASES_AFTER := 1.1 1.2 1.4 1.5
 
 # the extracted files keep the commit's time, so a build folder made from them stays current
 $(BASE_SOURCE)/extracted:
@@ -160,13 +160,6 @@ $(BUILD)/sim/%.log: $(RTL_FILES) $(TB_FILES) $(MODEL_FILES)
 # sign-off checks on the sources
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench$(if $(LEVEL_TAG),_$(LEVEL_TAG))
-
-# coverage and mutants of the four-lane rtl, which the sign-off command counts only while every bench run passes, with
-# the eleven runs that pass at four lanes; the derivative's own sign-off keeps all twelve
-.PHONY: four-lane-function
-four-lane-function:
-	$(SIGNOFF) run signoff/drava_l4.toml -D bench=_eleven_runs --only design,bench,coverage,mutants -j 8 \
-		--out $(BUILD)/signoff/drava_l4_eleven_runs
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci$(if $(LEVEL_TAG),_$(LEVEL_TAG))

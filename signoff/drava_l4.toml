@@ -1,10 +1,5 @@
 include = ["signoff/drava_l4.limits.toml", "signoff/common.toml"]
-design = "design_l4$bench.json"
-
-# the bench of the design description; with -D bench=_eleven_runs the runs that pass at four lanes, so that coverage
-# and mutants of the four-lane rtl can be counted while the core_reset run fails on its fixed wait
-[vars]
-bench = ""
+design = "design_l4.json"
 
 [files]
 synth = "build/flow_l4/synth/drava.v"

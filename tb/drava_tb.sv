@@ -1693,7 +1693,7 @@ module drava_tb;
         for (int i = 0; i < 6; i++) begin
             submit_job(i, 8'h00, 1'b0);
         end
-        repeat (3200) @(posedge clk);
+        repeat (3200 * 8 / `DRAVA_LANES) @(posedge clk);
         push_same_fills(12, 12, 12);
         repeat (3) @(posedge clk);
         expect_true("reset", res_valid === 1'b1 && job_valid === 1'b1,

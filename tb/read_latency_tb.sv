@@ -148,7 +148,7 @@ module read_latency_tb;
             for (int lane = 0; lane < LANES; lane++) begin
                 if (lane_sum[lane] !== expected[lane]) all_match = 1'b0;
             end
-            $display("edge %0d: lane 0 sum %0d, lane 7 sum %0d", edges, $signed(lane_sum[0]),
+            $display("edge %0d: lane 0 sum %0d, lane %0d sum %0d", edges, $signed(lane_sum[0]), LANES - 1,
                      $signed(lane_sum[LANES-1]));
             if (all_match) output_edge = edges;
         end
