@@ -21,7 +21,8 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) $(SDC_FUNC) tools/synth.tcl $(GRADE_SETTINGS)
 	$(SYNTH_COMMAND) > $(FLOW_BUILD)/logs/0_synth.log 2>&1
 
 # layout, one stage a script, each from the database of the one before
-PNR_COMMAND = $(PNR) -exit -log $(FLOW_BUILD)/logs/$(notdir $(basename $@)).log
+PNR_ENV := HOLD_REPAIR_HOOK=tools/hooks/hold_repair.tcl
+PNR_COMMAND = $(PNR_ENV) $(PNR) -exit -log $(FLOW_BUILD)/logs/$(notdir $(basename $@)).log
 
 $(FLOW_BUILD)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS)
 	mkdir -p $(FLOW_BUILD)/logs
@@ -42,14 +43,14 @@ $(FLOW_BUILD)/reports/summary.txt: $(FLOW_BUILD)/4_place.odb flow/report.tcl $(S
 	mkdir -p $(FLOW_BUILD)/reports
 	$(PNR) -exit -log $(FLOW_BUILD)/logs/5_report.log flow/report.tcl
 
-$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/slvt.tcl flow/hold.tcl flow/spare_leaves.tcl flow/spare_groups.tcl flow/spare_report.tcl $(SDC_FUNC)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/slvt.tcl flow/hold.tcl tools/hooks/hold_repair.tcl flow/spare_leaves.tcl flow/spare_groups.tcl flow/spare_report.tcl $(SDC_FUNC)
 	$(PNR_COMMAND) flow/cts.tcl
 
-$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb flow/route.tcl flow/slvt.tcl flow/hold.tcl
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/5_cts.odb flow/route.tcl flow/slvt.tcl flow/hold.tcl tools/hooks/hold_repair.tcl
 	mkdir -p $(FLOW_BUILD)/reports
 	$(PNR_COMMAND) flow/route.tcl
 
-$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/hold.tcl
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/6_route.odb flow/eco.tcl flow/hold.tcl tools/hooks/hold_repair.tcl
 	$(PNR_COMMAND) flow/eco.tcl
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.odb flow/final.tcl flow/final_steps.tcl $(CONFIG) $(LIMITS)
