@@ -475,3 +475,40 @@ timing-excerpts:
 
 check-excerpts:
 	sh tests/timing_excerpts.sh $(BUILD)/tests/excerpts
+
+# input port paths of a sample before and after each hold repair of a level's flow, whose stages run again from its
+# placed layout in a scratch folder, then on its final layout with the flow's and with sign-off's parasitics, one
+# corner a session as sign-off times them
+PORT_HOLD := $(BUILD)/port_hold$(if $(LEVEL_TAG),_$(LEVEL_TAG))
+PORT_HOLD_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN_NAME)
+PORT_HOLD_PORTS := $(foreach bit,0 9 18 27 36 45 54 63 72 81 90 99 108 117 118 126,win_data[$(bit)]) \
+	$(foreach bit,3 16 29 42 55 68 81 94 107 120,org_data[$(bit)]) \
+	$(foreach bit,5 19 33 47 61 75 89 103 117,job_data[$(bit)]) $(foreach bit,2 12 22 32 42,col_data[$(bit)]) \
+	win_addr[2] win_addr[7] org_addr[3] win_valid org_valid job_valid col_valid res_ready
+PORT_HOLD_RUN = PORT_HOLD_OUT=$(PORT_HOLD)/paths.txt PORT_HOLD_PORTS='$(PORT_HOLD_PORTS)'
+
+.PHONY: port-hold-paths
+port-hold-paths: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/final.odb scripts/port_hold_paths.tcl scripts/port_hold_stage.tcl \
+		scripts/port_hold_layout.tcl scripts/port_hold_summary.py
+	rm -rf $(PORT_HOLD)
+	mkdir -p $(PORT_HOLD)/$(notdir $(FLOW_BUILD))
+	cp $(FLOW_BUILD)/4_place.odb $(PORT_HOLD)/$(notdir $(FLOW_BUILD))/
+	for stage in cts route eco; do \
+		BUILD=$(PORT_HOLD) PORT_HOLD_STAGE=$$stage PORT_HOLD_SCRIPT=flow/$$stage.tcl $(PORT_HOLD_RUN) \
+			$(PNR_ENV) $(PNR) -exit -log $(PORT_HOLD)/$$stage.log scripts/port_hold_stage.tcl > /dev/null || exit 1; \
+	done
+	cmp $(PORT_HOLD)/$(notdir $(FLOW_BUILD))/7_eco.def $(FLOW_BUILD)/7_eco.def
+	PORT_HOLD_STAGE=final PORT_HOLD_LAYOUT=$(FLOW_BUILD)/final.odb PORT_HOLD_PARASITICS=$(FLOW_BUILD)/final.spef \
+		PORT_HOLD_CORNERS="SS FF" $(PORT_HOLD_RUN) $(PNR) -exit -log $(PORT_HOLD)/final.log scripts/port_hold_layout.tcl > /dev/null
+	for corner in FF SS; do \
+		PORT_HOLD_STAGE=signoff PORT_HOLD_LAYOUT=$(PORT_HOLD_SIGNOFF)/layout/final.odb \
+			PORT_HOLD_PARASITICS=$(PORT_HOLD_SIGNOFF)/parasitics/$$corner.spef PORT_HOLD_CORNERS=$$corner $(PORT_HOLD_RUN) \
+			openroad -no_init -exit scripts/port_hold_layout.tcl > $(PORT_HOLD)/signoff_$$corner.log 2>&1 || exit 1; \
+	done
+	rm -f $(PORT_HOLD)/paths.txt.*.rpt
+	$(PYTHON) scripts/port_hold_summary.py $(PORT_HOLD)/paths.txt | tee $(PORT_HOLD)/summary.txt
+
+.PHONY: print-port-hold-ports
+print-port-hold-ports:
+	@echo '$(PORT_HOLD_PORTS)'
+

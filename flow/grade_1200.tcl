@@ -19,10 +19,17 @@ set slvt_budget 3000
 # the pins of release 1.2, so that the grade takes its place in the encoder
 set pin_shapes flow/pins_release_1_2.tcl
 
-# spare groups from this layout on, and scan data inputs repaired for hold without the 15 ps margin of the other
-# endpoints
+# spare groups from this layout on
 set spare_groups 1
-set scan_hold_margin 0
+
+# scan data inputs repaired for hold with 3 ps in place of the 15 ps margin of the other endpoints, since sign-off's
+# extraction and reference register read their hold up to 1.3 ps below the flow's
+set scan_hold_margin 3
+
+# hold repair pads only the ends that miss its margin, and leaves the input ports' paths alone on global routes,
+# where the capture registers' clock arrives up to 18 ps later than once routed
+set hold_repair_misses_only 1
+set port_hold_global_route 0
 
 # scan chains stitched within one clock branch
 set scan_chains_by_branch 1

@@ -32,7 +32,13 @@ repair_timing -setup
 if {$slvt_budget > 0} {
     swap_to_slvt route $slvt_margin $slvt_budget
 }
+if {!$port_hold_global_route} {
+    port_hold_checks off
+}
 repair_hold 15
+if {!$port_hold_global_route} {
+    port_hold_checks on
+}
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -139,6 +139,10 @@ set scan_enable_fanout 24
 set scan_buffer BUFx4_ASAP7_75t_L
 # hold margin of the scan data inputs, where it differs from that of the other endpoints
 set scan_hold_margin ""
+# hold repair pads ends that meet its margin too, unless this is set
+set hold_repair_misses_only 0
+# input ports' hold paths are repaired on global routes too, unless this is cleared
+set port_hold_global_route 1
 
 # the clock report takes fewer clk sinks than this as a lost part of the tree
 set clock_sinks_least 10000

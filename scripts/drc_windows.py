@@ -61,7 +61,7 @@ print(f"drc windows: {len(covered)} of {columns * lines} windows checked")
 
 
 # windows that hold cells of the given name patterns in a placed DEF, and whether a run checked each
-def placed_cells(path, patterns):
+def placed_cells(path, patterns, names=frozenset()):
     text = open(path).read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -71,15 +71,29 @@ def placed_cells(path, patterns):
     cells = []
     for found in re.finditer(r"^\s*- (\S+) \S+.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section.group(1), re.M):
         name = found.group(1).replace("\\", "")
-        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+        if name in names or any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
             cells.append((name, int(found.group(2)) / scale, int(found.group(3)) / scale))
     return cells
 
 
+# a pattern @FILE stands for the names listed in FILE, one a line
 if globals().get("def_file"):
-    patterns = cells.split()
+    patterns = []
+    names = set()
+    for pattern in cells.split():
+        if pattern.startswith("@"):
+            listed = {line.strip() for line in open(pattern[1:]) if line.strip()}
+            if not listed:
+                raise RuntimeError(f"drc windows: no names in {pattern[1:]}")
+            names |= listed
+        else:
+            patterns.append(pattern)
     held = {}
-    for name, x, y in placed_cells(def_file, patterns):
+    placed = placed_cells(def_file, patterns, names)
+    unplaced = names - {name for name, x, y in placed}
+    if unplaced:
+        raise RuntimeError(f"drc windows: {len(unplaced)} listed cells not placed in {def_file}, such as {min(unplaced)}")
+    for name, x, y in placed:
         window = (min(int(x // pitch_x), columns - 1), min(int(y // pitch_y), lines - 1))
         held.setdefault(window, []).append(name)
     if not held:

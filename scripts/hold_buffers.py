@@ -182,6 +182,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--endpoints", help="file for the endpoints of every hold buffer, one per line")
+    parser.add_argument("--behind-ports", help="file for the names of the hold buffers behind input ports, one per line")
     arguments = parser.parse_args()
     path = arguments.netlist
 
@@ -367,6 +368,7 @@ def main():
 
     # buffers whose chain starts at an input port
     behind_ports = Counter()
+    behind_names = []
     for hold in holds:
         net = pins_of[hold]["A"][0]
         for _ in range(200):
@@ -376,6 +378,10 @@ def main():
             net = pins_of[source[0]]["A"][0]
         if source is not None and source[0] == "port":
             behind_ports[re.sub(r"\[\d+\]$", "", source[1])] += 1
+            behind_names.append(hold)
+    if arguments.behind_ports:
+        with open(arguments.behind_ports, "w") as file:
+            file.write("".join(f"{name}\n" for name in sorted(behind_names)))
 
     # table
     print(f"netlist {path}")
