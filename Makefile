@@ -512,3 +512,25 @@ port-hold-paths: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/final.odb scripts/port_
 print-port-hold-ports:
 	@echo '$(PORT_HOLD_PORTS)'
 
+# power of the release 1.2 layout by class, its clock gating and the candidates for recovery, from the activity and
+# parasitics of a sign-off run of the same layout
+POWER_RUN ?= $(BUILD)/signoff/drava
+POWER_STUDY := $(BUILD)/power_study
+.PHONY: power-study
+power-study: $(BUILD)/metal/final.def $(BUILD)/metal/final.v scripts/power_study.tcl scripts/power_study_leaves.tcl \
+		scripts/clock_leaves.tcl scripts/power_study.py scripts/hold_buffers.py flow/corners.tcl flow/settings.tcl
+	mkdir -p $(POWER_STUDY)
+	POWER_DEF=$(BUILD)/metal/final.def POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_STUDY) \
+		openroad -no_init -exit scripts/power_study.tcl > $(POWER_STUDY)/power_study.log 2>&1 || \
+		(tail -20 $(POWER_STUDY)/power_study.log; false)
+	for corner in SS FF; do \
+		POWER_DEF=$(BUILD)/metal/final.def POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_STUDY) POWER_CORNER=$$corner \
+			openroad -no_init -exit scripts/power_study_leaves.tcl > $(POWER_STUDY)/leaves_$$corner.log 2>&1 || \
+			{ tail -20 $(POWER_STUDY)/leaves_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_buffers.py $(BUILD)/metal/final.v --endpoints $(POWER_STUDY)/hold_endpoints.txt \
+		> $(POWER_STUDY)/hold_buffers.txt || (cat $(POWER_STUDY)/hold_buffers.txt; false)
+	$(PYTHON) scripts/power_study.py --layout $(BUILD)/metal/final.def --netlist $(BUILD)/metal/final.v \
+		--run $(POWER_RUN) --study $(POWER_STUDY) --hold-endpoints $(POWER_STUDY)/hold_endpoints.txt \
+		> $(POWER_STUDY)/power_study.txt || (cat $(POWER_STUDY)/power_study.txt; false)
+	cat $(POWER_STUDY)/power_study.txt
