@@ -29,7 +29,9 @@ new grid and spares) was given with the requirements and the specification to
 a reviewer who had no part in it, before the derivative's first placement,
 and rows F1 to F3 are the faults shown. The reviewer recomputed the outline,
 the macro row and keep-out, the pin spans, the read path, the cycle figure,
-the bump points and the clock reach, and found them correct.
+the bump points and the clock reach, and found them correct. Rows H1 to H4
+are the faults that the review of release 1.4 found in its bench and
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -505,3 +507,37 @@ the bump points and the clock reach, and found them correct.
      - The clock-tree stage runs the same checks on the spares that it adds
        and fails on a fault.
      - spare report of the derivative's clock-tree stage
+   * - H1
+     - The ``core_reset`` run waits a fixed 3,200 cycles for a held result
+       before its mid-traffic reset. At four lanes the first 16x16 result
+       comes after about 4,300 cycles, so the run fails its own precondition
+       and the derivative cannot be signed off.
+     - high
+     - The wait scales with the lane count as the cycle bound does,
+       3,200 x 8 / ``DRAVA_LANES``, as a patch of release 1.5.
+     - core_reset at four and eight lanes, run R30
+   * - H2
+     - The read-latency bench prints its last lane as ``lane 7`` at four
+       lanes, where it shows lane 3.
+     - low
+     - The label follows the lane count.
+     - read-latency at four lanes, run R30
+   * - H3
+     - 1,307 hold buffers behind the input ports of the grade, and its worst
+       setup path (+6.0 ps) through six of them, where one buffer meets hold
+       at sign-off. The route stage's estimate puts the fill queues' clock up
+       to 18 ps later than routing does, and the repair pads ends that meet
+       its margin.
+     - medium
+     - The grade and the derivative repair no input port's hold on global
+       routes, and their hold repair pads only ends that miss its margin;
+       scan data inputs keep 3 ps.
+     - port-hold-paths and hold-buffers of both levels, run R31
+   * - H4
+     - The grade's and the derivative's layouts had one sign-off DRC run each,
+       75 of 374 windows for the derivative, against 161 of 414 for the
+       1.0 GHz layout.
+     - low
+     - Further seeds until each layout has at least 161 windows checked, with
+       the windows of spare groups and port buffers listed.
+     - drc-windows, run R32

@@ -23,9 +23,12 @@ layout with the same final DEF and sign-off figures.
 Release 1.3 adds a second speed grade, ``drava_1200``, the same RTL hardened
 with ``clk`` at 1.2 GHz for the encoder's faster product bin, and release 1.4
 lays it out again with spare cells and adds the four-lane derivative
-``drava_l4``. The sections Speed grade of 1.2 GHz and Four-lane derivative
-give what each shares with release 1.2 and what differs, and every other
-section describes the 1.0 GHz layout of release 1.2.
+``drava_l4``. Release 1.5 lays both out again with fewer hold buffers, on
+the same outlines and pins, and signs off the derivative. Their netlists,
+SPEF and timing models change, their LEF does not, and the 1.0 GHz layout of
+release 1.2 is unchanged. The sections Speed grade of 1.2 GHz and Four-lane
+derivative give what each shares with release 1.2 and what differs, and every
+other section describes the 1.0 GHz layout of release 1.2.
 
 Views
 -----
@@ -85,12 +88,13 @@ The grade ``drava_1200`` is the RTL of release 1.2 laid out afresh with
 ``clk`` at 0.833 ns at SS. ``make GRADE=1200 final`` builds it in
 ``build/flow_1200`` and ``make GRADE=1200 views`` writes its views into
 ``build/views_1200``, under the same file names as the 1.0 GHz views. Release
-1.4 lays the grade out again with spare groups and with the hold repair and
-scan chains of section Hold repair of the specification. The figures below
-come from the sign-off run of that layout and its own checks in run R27
-(``runs/r27_signoff.rst``), or from the run that they name. The release run
-R28 rebuilt the same final DEF and passed with the release bars. Release
-1.3's layout of the grade (runs R20 and R22) is replaced.
+1.4 laid the grade out again with spare groups and with the hold repair and
+scan chains of section Hold repair of the specification, and release 1.5
+lays it out again with the port hold repair of that section. The figures
+below come from the sign-off run of the release 1.5 layout and its own checks
+in run R32 (``runs/r32_signoff.rst``), or from the run that they name. The
+layouts of releases 1.3 (runs R20 and R22) and 1.4 (R27 and R28) are
+replaced.
 
 The encoder can put the grade in the place of release 1.2 without other
 change of its floorplan. These are the same as in release 1.2:
@@ -99,7 +103,7 @@ change of its floorplan. These are the same as in release 1.2:
   supply pins: the sign-off frozen check holds the grade's DEF to the release
   1.2 layout, and ``make GRADE=1200 check-lef-pins`` found the two LEFs equal
   in outline and in all 650 pins, with no other line of the macro differing
-  (R27),
+  (R32),
 * the ports, registers and behaviour of the Drava interface specification,
   the throughput and the read latency,
 * the bump positions, the supply grid and the reset scheme,
@@ -118,49 +122,51 @@ block's share of a 500 ps output budget     470 ps               303 ps
 crossing and ``rst_n`` bounds               1.0 ns               0.833 ns
 ``clk`` minimum period in the models, SS    959.4 ps             791.5 ps
 ``clk`` minimum period in the models, FF    531.8 ps             443.7 ps
-mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      215.5 / 163.0 /
-                                            136.8 ps             134.1 ps
-largest insertion delay, SS                 245.4 ps             236.0 ps
-skew, SS (clock report)                     28.4 ps              27.5 ps
-power, workload at TT (estimate)            78.65 mW             89.11 mW
-IR drop VDD / VSS (estimate)                1.01% / 1.22%        1.07% / 1.36%
-standard cells, of them SLVT                53,134, none         52,373, 3,000
-hold buffers                                4,440                2,716
+mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      215.8 / 163.2 /
+                                            136.8 ps             134.3 ps
+largest insertion delay, SS                 245.4 ps             235.4 ps
+skew, SS (clock report)                     28.4 ps              26.7 ps
+power, workload at TT (estimate)            78.65 mW             89.06 mW
+IR drop VDD / VSS (estimate)                1.01% / 1.22%        1.08% / 1.36%
+standard cells, of them SLVT                53,134, none         51,222, 3,000
+hold buffers                                4,440                1,565
 scan chains 0 to 6 / 7                      1,511 or 1,512 / 88  1,512 / 88
 spare cells                                 500 unused           510, 34 groups
 ==========================================  ===================  ===================
 
 The clock report (``make GRADE=1200 clock-report
 CLOCK_LAYOUT=build/flow_1200/final.odb``) measured the grade's ``clk`` tree
-as follows. Its mean arrival is 7.4 ps earlier than release 1.2's at SS, so
+as follows. Its mean arrival is 7.1 ps earlier than release 1.2's at SS, so
 an encoder balanced to release 1.2 must move its balance point to the grade's
 mean when it places the grade.
 
 ======  ========  =========  ========  =========  ===========
 Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
 ======  ========  =========  ========  =========  ===========
-SS      208.4     215.5      236.0     27.5       229 to 236
-TT      156.4     163.0      180.1     23.7       175 to 180
-FF      127.0     134.1      149.8     22.8       145 to 150
+SS      208.7     215.8      235.4     26.7       229 to 235
+TT      156.7     163.2      179.7     23.1       175 to 180
+FF      127.2     134.3      149.3     22.1       144 to 149
 ======  ========  =========  ========  =========  ===========
 
 The block's share of each port path is smaller at 1.2 GHz. The worst port
 paths by class, from ``make path-classes CLASS_LAYOUT=build/flow_1200/final.odb``
-on the R27 database with its own extraction, are +0.2 ps from the inputs to
-``clk`` registers and +32.7 ps from ``clk`` registers to the outputs at SS,
-and +13.4 ps and +40.5 ps of hold at FF. The sign-off run found +6.0 ps of
-setup at SS, from ``win_data[118]`` into the window fill queue through six
-hold buffers, and +5.5 ps of hold at FF over all paths, the port registers
-within 19.0 ps of the mean arrival, and the ``hclk`` to ``clk`` crossing into
-the read-data register at +70.7 ps in scan shift against its bound of
-0.833 ns.
+on the R32 database with its own extraction, are +56.0 ps from the inputs to
+``clk`` registers and +31.5 ps from ``clk`` registers to the outputs at SS,
+and +8.6 ps and +40.4 ps of hold at FF. The sign-off run found +36.5 ps of
+setup at SS and +0.9 ps of hold at FF over all paths, the latter on a scan
+chain hop of the sequencer, the port registers within 18.1 ps of the mean
+arrival, and the ``hclk`` to ``clk`` crossing into the read-data register at
++69.3 ps in scan shift against its bound of 0.833 ns. The worst input port
+path is +62.2 ps at SS, from ``org_valid`` into the original fill queue,
+where release 1.4 had +6.0 ps from ``win_data[118]`` through six hold
+buffers.
 
 The grade's scan chains are stitched by its own placement, the flops of each
 clock branch together, so their order and end flops differ from release
 1.2's, and the STATUS.RECIP_REFUSED flop is an ordinary scan flop in one of
 them. Every chain shifted 144 pattern bits
 without error (``make GRADE=1200 scan-shift SCAN_NETLIST=build/flow_1200/final.v``
-in R27). Only the two flops of the reset synchronizer stay outside the
+in R32). Only the two flops of the reset synchronizer stay outside the
 chains.
 
 =====================  =====  ======  =========
@@ -184,13 +190,13 @@ lanes (the ``DRAVA_LANES`` define set to 4), laid out at 1.0 GHz at SS in its
 own smaller outline, for the encoder's lower-cost product. ``make
 DRAVA_LANES=4 final`` builds it in ``build/flow_l4`` and ``make DRAVA_LANES=4
 views`` writes its views into ``build/views_l4``, under the file names of the
-1.0 GHz views. The figures below come from the derivative's sign-off run and
-own checks in run R27 (``runs/r27_signoff.rst``), or from the run that they
-name; the release run R28 rebuilt the same final DEF. The derivative is not
-signed off: its ``core_reset`` bench run fails on
-a fixed wait of the testbench at four lanes, and the sign-off command lists
-that run under bench, gate-level simulation, coverage and mutants as open
-(run R23). Every other check passed.
+1.0 GHz views. Release 1.5 lays it out again with the port hold repair of
+section Hold repair of the specification, on the same outline and pins. The
+figures below come from the derivative's sign-off run and own checks in run
+R32 (``runs/r32_signoff.rst``), or from the run that they name. With the
+testbench's mid-traffic reset wait scaled to the lane count (run R30), the
+sign-off command passed every bench run, gate-level simulation, coverage and
+mutants at four lanes.
 
 These are the same as in release 1.2:
 
@@ -212,14 +218,14 @@ cycles a 16x16 CU, workload (limit)         2,155 (2,300)        4,295 (4,600)
 die                                         224.64 x 170.64 um   212.976 x 162.0 um
 core, from (4.32, 4.32) um                  216.0 x 162.0 um     204.336 x 153.36 um
 pin spacing within an interface             0.32 um              0.256 um
-mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      219.7 / 164.2 /
-                                            136.8 ps             133.5 ps
-largest insertion delay, SS                 245.4 ps             240.8 ps
-skew, SS (clock report)                     28.4 ps              28.6 ps
-power, workload at TT (estimate)            78.65 mW             70.62 mW
+mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      219.4 / 163.9 /
+                                            136.8 ps             133.4 ps
+largest insertion delay, SS                 245.4 ps             241.2 ps
+skew, SS (clock report)                     28.4 ps              29.2 ps
+power, workload at TT (estimate)            78.65 mW             70.59 mW
 IR drop VDD / VSS (estimate)                1.01% / 1.22%        1.01% / 1.30%
-standard cells, of them SLVT                53,134, none         40,313, none
-hold buffers                                4,440                2,308
+standard cells, of them SLVT                53,134, none         39,696, none
+hold buffers                                4,440                1,691
 scan chains 0 to 6 / 7                      1,511 or 1,512 / 88  1,169 or 1,170 / 88
 spare cells                                 500 unused           525, 35 groups
 bump pads VDD / VSS, crossings taken        12 / 12, 108 / 108   12 / 12, 108 / 88
@@ -251,19 +257,19 @@ inside it, 88 points in all. The drop figures hold only with the bumps there.
 
 The clock report (``make DRAVA_LANES=4 clock-report
 CLOCK_LAYOUT=build/flow_l4/final.odb``) measured the derivative's ``clk``
-tree as follows. Its mean arrival at SS is 3.2 ps earlier than release 1.2's.
+tree as follows. Its mean arrival at SS is 3.5 ps earlier than release 1.2's.
 
 ======  ========  =========  ========  =========  ===========
 Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
 ======  ========  =========  ========  =========  ===========
-SS      212.2     219.7      240.8     28.6       236 to 241
-TT      157.5     164.2      181.9     24.4       176 to 182
-FF      125.7     133.5      150.2     24.4       143 to 150
+SS      212.0     219.4      241.2     29.2       236 to 241
+TT      157.4     163.9      181.8     24.3       176 to 182
+FF      125.6     133.4      150.0     24.4       143 to 150
 ======  ========  =========  ========  =========  ===========
 
-The sign-off run found +32.4 ps of setup at SS and +7.2 ps of hold at FF
-over all paths, +148.2 ps of setup in scan shift, and the port registers
-within 18.2 ps of the mean arrival. The derivative's scan chains are stitched
+The sign-off run found +32.3 ps of setup at SS and +3.1 ps of hold at FF
+over all paths, +150.9 ps of setup in scan shift, and the port registers
+within 18.1 ps of the mean arrival. The derivative's scan chains are stitched
 within one clock branch each (the ungated tree and the subtrees of the two
 clock gates), cut into seven chains of equal length on ``clk``. Every chain
 shifted 144 pattern bits without error (``make DRAVA_LANES=4 scan-shift

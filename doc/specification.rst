@@ -979,9 +979,10 @@ The SLVT cells leak 18.1 uW of the 54.4 uW of the standard cells at TT, and
 11.6 of 31.9 uW at FF, against 1,160 uW of the nine SRAMs' typical view at
 every corner (estimates at 0.2 transitions a cycle, run R20).
 
-The grade's layout of release 1.4 (run R27), with its scan chains stitched by
-clock branch, spends the whole budget: 3,000 SLVT cells, 5.7% of its 52,373
-standard cells, which leak 19.3 uW at TT (estimate).
+The grade's layouts of releases 1.4 and 1.5 (runs R27 and R32), with their
+scan chains stitched by clock branch, spend the whole budget: 3,000 SLVT
+cells, 5.7% of 52,373 and 5.9% of 51,222 standard cells. Those of release
+1.4 leak 19.3 uW at TT (estimate).
 
 Exceptions at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1199,21 +1200,38 @@ chain passes from one branch to another only at a cut or a branch's end. The
 
 The two changes took the grade's hold buffers from 4,501 to 2,716 and the
 derivative's from 4,619, laid out without them, to 2,308, of which 463 and
-259 remain on scan data inputs (runs R24 and R25). The grade's worst setup
-path at sign-off is now the input ``win_data[118]`` into the window fill
-queue, at +6.0 ps through six hold buffers behind the port, where release
-1.3's grade had +46.3 ps over all paths.
+259 remain on scan data inputs (runs R24 and R25).
+
+An input port's hold check at FF counts from the early clock arrival of the
+reference register, and the capture registers of the fill ports, the window
+and original fill queues on the ungated tree, are clocked about 28 ps after
+it with the derate. With 8 ps of uncertainty and the flop's hold time such a
+path needs about 43 ps, and the port, its input buffer and the queue's
+multiplexer give about 30, so one hold buffer serves most fill ports. Release
+1.4's grade held 1,307 buffers behind its input ports, two to six on such a
+path. The route stage's global-route estimate puts these registers' clock up
+to 18 ps later than it is once routed, and its repair added buffers that
+routing made needless, and the repair pads by default ends that already meet
+its margin. Since release 1.5 the grade and the derivative therefore repair
+no input port's hold path on global routes, only in the clock-tree stage and
+on the extracted routes of the ECO stage, and every hold repair pads only the
+ends that miss its margin. The scan data inputs get a margin of 3 ps, since
+sign-off's extraction and reference register read their hold up to 1.3 ps
+below the flow's. This took the grade's hold buffers from 2,716 to 1,565, 715
+of them behind input ports, and the derivative's from 2,308 to 1,691, 640
+behind input ports (run R31). The 1.0 GHz layout keeps its repair.
 
 Measured figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The workload measured 4,295 cycles a 16x16 CU against 4,600, and the read
-latency check seven cycles. The layout holds 40,313 standard cells in
-6,408 um2, 48.1% of the core with taps and macros, met setup at SS by
-+32.4 ps and hold at FF by +7.2 ps at sign-off, and has 240.8 ps of largest
-insertion delay and 28.6 ps of skew at SS. The sign-off drop is 1.01% on VDD
-and 1.30% on VSS with 70.6 mW of workload power at TT (estimates). Run R26
-compares it with release 1.2 unit by unit.
+latency check seven cycles. The layout of release 1.5 holds 39,696 standard
+cells in 6,343 um2, 47.9% of the core with taps and macros, met setup at SS
+by +32.3 ps and hold at FF by +3.1 ps at sign-off, and has 241.2 ps of
+largest insertion delay and 29.2 ps of skew at SS. The sign-off drop is
+1.01% on VDD and 1.30% on VSS with 70.6 mW of workload power at TT
+(estimates), run R32. Run R26 compares the layout of release 1.4 with
+release 1.2 unit by unit.
 
 Verification
 ------------

@@ -278,3 +278,40 @@ until release 1.2, which records R7 to R17 cite.
      - 0
      - same layouts as R16 and R27
      - r28_release.rst
+   * - R29, power study of the release 1.2 layout
+     - no layout run: the sign-off power of R28's run split by class, clock gating, SRAM enables and candidates
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same layout as R16
+     - r29_power_study.rst
+   * - R30, mid-traffic reset wait at four lanes
+     - bench only: the derivative's core_reset run passes, eight-lane logs unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r30_four_lane_bench.rst
+   * - R31, hold buffers behind the input ports, grade and derivative laid out again
+     - final, with the port paths traced through every hold repair; first trial failed sign-off hold by 1.3 ps (scan inputs without a margin)
+     - +31.4 and +26.2 (ECO, SS)
+     - 0
+     - +3.1 and +3.9 (ECO, FF)
+     - 0
+     - 0
+     - 51,222 and 39,696 cells, 48.5% and 47.9%
+     - r31_port_hold.rst
+   * - R32, sign-off of the grade and the derivative of release 1.5
+     - whole sign-off of both with their own checks, the grade's figures recorded, further DRC draws
+     - +36.5 and +32.3 (sign-off, SS)
+     - 0
+     - +0.9 and +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 51,222 and 39,696 cells, 48.5% and 47.9%
+     - r32_signoff.rst
+

@@ -98,7 +98,8 @@ In the grade and the derivative (``flow/grade_1200.tcl``,
 ``flow/lanes_4.tcl``), with release 1.2's 1.0 GHz flow unchanged:
 
 * every hold repair pads only the ends that miss its margin
-  (``hold_missed_only``),
+  (``hold_repair_misses_only``, with the layout tool's option from its
+  hook in ``tools/``),
 * the route stage repairs no hold path from an input port, because its
   estimate of these registers' clock departs from sign-off's
   (``port_hold_global_route``); the clock-tree stage repairs them with the

@@ -14,19 +14,19 @@ drava,synth_cells,45369
 drava,timed_endpoints,44635
 drava,wire_length_um,325371
 drava_1200,bench_cu_cycles,2155
-drava_1200,cell_area_um2,8412.06
+drava_1200,cell_area_um2,8322.38
 drava_1200,core_area_um2,34992
 drava_1200,die_area_um2,38332.6
 drava_1200,excepted_endpoints,3986
 drava_1200,exceptions,16
-drava_1200,hold_slack_ns,0.005542
+drava_1200,hold_slack_ns,0.000865
 drava_1200,max_delays_ns,5.833
 drava_1200,period_ns,0.833
-drava_1200,power_mw,89.1141
-drava_1200,setup_slack_ns,0.00604
+drava_1200,power_mw,89.0588
+drava_1200,setup_slack_ns,0.036474
 drava_1200,synth_cells,46145
 drava_1200,timed_endpoints,44637
-drava_1200,wire_length_um,333449
+drava_1200,wire_length_um,330171
 drava_l4,bench_cu_cycles,4295
 drava_l4,cell_area_um2,6407.71
 drava_l4,core_area_um2,31337
