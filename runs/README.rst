@@ -314,4 +314,13 @@ until release 1.2, which records R7 to R17 cite.
      - 0
      - 51,222 and 39,696 cells, 48.5% and 47.9%
      - r32_signoff.rst
+   * - R33, release 1.5, clean checkout of commit d2dd5fa
+     - the three levels rebuilt and judged with the release bars, views and every own check; all three signed off
+     - +46.4, +36.5 and +32.3 (sign-off, SS)
+     - 0
+     - +9.9, +0.9 and +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - same layouts as R16 and R32
+     - r33_release.rst
 
