@@ -34,9 +34,12 @@ read_lef -library [list \
 # flops in lvt with a scan twin of the same polarity, clock gates from the rtl only
 set_dont_use {DFF*_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DFFLQN*_* DFFASRHQNx1_* SDF*_* DHL*_* DLL*_* ICG*_*}
 
-# the lane count is the rtl's, unless the build defines it
+# the lane count is the rtl's, unless the build defines it, and the low-power level adds its clock gates
 if {[info exists env(DRAVA_LANES)] && $env(DRAVA_LANES) ne ""} {
     read_rtl -define DRAVA_LANES=$env(DRAVA_LANES)
+}
+if {[info exists env(DRAVA_LOW_POWER)] && $env(DRAVA_LOW_POWER) ne ""} {
+    read_rtl -define DRAVA_LOW_POWER
 }
 read_rtl -top drava $sources
 set_register_policy keep

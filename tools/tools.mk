@@ -182,8 +182,8 @@ route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/reports/routed.png
 
-# the lane count of a four-lane build, for the simulator
-SIM_DEFINES := $(if $(DRAVA_LANES),-D DRAVA_LANES=$(DRAVA_LANES))
+# the lane count of a four-lane build and the clock gates of the low-power level, for the simulator
+SIM_DEFINES := $(if $(DRAVA_LANES),-D DRAVA_LANES=$(DRAVA_LANES)) $(if $(DRAVA_LOW_POWER),-D DRAVA_LOW_POWER)
 
 # simulation, four-state, of the testbench on the rtl
 SIM_TOP ?= drava_tb
@@ -252,6 +252,18 @@ lanes-rtl-equivalence:
 
 lanes-rtl-equivalence-control:
 	$(call RELEASE_CONTROL,1.4,$(RELEASE_1_2_COMMIT),rtl,$(RELEASE_1_2_CONTROL))
+
+# release 1.6 rtl in rtl/ without the low-power define against release 1.2 from the repository, and its control
+# the proof reads a copy of rtl/ with the define's blocks dropped, which must read as rtl/ does without the define
+LOW_POWER_RTL := $(BUILD)/low_power_rtl
+.PHONY: low-power-rtl-equivalence low-power-rtl-equivalence-control
+low-power-rtl-equivalence:
+	sh tools/eqcheck/without_define.sh DRAVA_LOW_POWER rtl $(LOW_POWER_RTL)
+	$(call RELEASE_PROOF,1.6,$(RELEASE_1_2_COMMIT),$(LOW_POWER_RTL))
+
+low-power-rtl-equivalence-control:
+	sh tools/eqcheck/without_define.sh DRAVA_LOW_POWER rtl $(LOW_POWER_RTL)_control
+	$(call RELEASE_CONTROL,1.6,$(RELEASE_1_2_COMMIT),$(LOW_POWER_RTL)_control,$(RELEASE_1_2_CONTROL))
 
 # scan shift on a gate-level netlist, the file list and plusargs follow
 SCAN_SHIFT_SIM = $(SIM) sim --top scan_tb -f

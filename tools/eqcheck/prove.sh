@@ -14,7 +14,7 @@ mkdir -p "$work/in"
 . tools/eqcheck/liberty.sh
 
 # reference without the scan outputs, at the build's lane count
-gatesyn ref --top drava ${DRAVA_LANES:+-D DRAVA_LANES=$DRAVA_LANES} $lib_flags --remove-port scan_out --findings "$work/in/findings.txt" \
+gatesyn ref --top drava ${DRAVA_LANES:+-D DRAVA_LANES=$DRAVA_LANES} ${DRAVA_LOW_POWER:+-D DRAVA_LOW_POWER} $lib_flags --remove-port scan_out --findings "$work/in/findings.txt" \
     -o "$work/in/reference.v" "$@"
 
 # layout's netlist without the scan outputs
