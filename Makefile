@@ -61,7 +61,7 @@ MODEL_FILES := $(wildcard tb/models/*.v)
 all: flow-reports
 
 # each later release is the one before it with the patches of its folder in eco/
-RELEASES_AFTER := 1.1 1.2 1.4 1.5
+RELEASES_AFTER := 1.1 1.2 1.4 1.5 1.6
 
 # the extracted files keep the commit's time, so a build folder made from them stays current
 $(BASE_SOURCE)/extracted:

@@ -307,8 +307,9 @@ keeps them low for the cycle after release in which ``core_reset`` is still
 high, because a beat taken in that cycle would be cleared by the reset.
 
 Every clock gate (``drava_clock_gate``, an ASAP7 ICG cell with ``SE`` on
-``scan_en``) has its enable ORed with ``core_reset``, so gated registers reset
-like the rest even when their lanes are idle. A core reset alone drops every
+``scan_en``) in front of registers that reset has its enable ORed with
+``core_reset``, so gated registers reset like the rest even when their lanes
+are idle. A core reset alone drops every
 job, fill beat and result in flight and clears the registers. SRAM contents
 are kept.
 
@@ -1232,6 +1233,283 @@ largest insertion delay and 29.2 ps of skew at SS. The sign-off drop is
 1.01% on VDD and 1.30% on VSS with 70.6 mW of workload power at TT
 (estimates), run R32. Run R26 compares the layout of release 1.4 with
 release 1.2 unit by unit.
+
+Power-recovery level
+--------------------
+
+The level ``drava_lp`` is the 1.0 GHz block with its workload power brought
+to 58 mW or less at TT, SRAM allowance included, from the 78.65 mW of
+release 1.2 (run R29). It keeps every other target of this specification,
+the outline, ports, pin shapes, pin layers and pin order of release 1.2, and
+the cycle figure and read latency of the RTL. The ``DRAVA_LOW_POWER`` define
+adds the clock gates below to ``rtl/``, and synthesis, the testbench, the
+equivalence jobs, the layout and the project's own checks (the four-state
+reset check, the read latency and the scan shift through every chain) take
+it from the build. Without it the RTL is
+that of release 1.2, which an equivalence proof from reset holds with no
+line excepted, and the layouts of releases 1.2, 1.3 and 1.5 rebuild as they
+were.
+
+Run R29 found where the power goes. The kit's SRAM view charges 1.345 pJ on
+every clock edge whether ``ce_in`` is high or not, so the nine SRAM clock pins
+draw 24.2 mW, 17.1 mW of it on cycles without an access. The register clock
+pins draw 12.5 mW, 4.5 mW of it in ungated storage that is written on under
+1% of the cycles, and the clock buffers 5.9 mW. The logic draws 5.0 mW and
+leakage 1.2 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``drava_clock_gate``, an ICG cell whose enable is latched
+while the clock is low, with ``SE`` on ``scan_en`` so that every gate is open
+during scan shift. The define adds 27 gates to the two of the RTL, nine in
+front of the SRAMs and 18 in front of 4,074 registers, which makes 29 ICG
+cells in the netlist. The gated registers keep their own load conditions,
+and the enable of each gate is the OR of the load conditions of the
+registers behind it, so a gated register loads on exactly the edges on which
+it loaded before. The scaler stages after the first are the one exception,
+described below the table.
+
+A gate in front of registers that have a reset has ``core_reset`` in its
+enable, as the two gates of the RTL have. A gate in front of an SRAM or of
+storage without a reset has no reset term. Each such enable is qualified by
+a register that the reset clears (a valid, a queue count or the flop of an
+access), so the gate is closed from the second cycle of a reset on. In the first cycle it passes only the edge on which
+release 1.2 loads the storage or accesses the SRAM anyway.
+
+The FIFO gates belong to ``drava_fifo``. Its parameter ``ENTRY_GATE`` and its
+port ``scan_en`` exist only under the define, and every instance sets the
+parameter to 1. The gate's enable is the FIFO's push (``in_valid &
+in_ready``), and only the entries stand behind it. The pointers and the
+count, which move on a pop too, stay on the free clock, as do every valid
+bit, ``fetching``, ``fetch_conflict`` and the lane pending bits of the
+collocated fetch. The RECIP gate opens on every executed register access,
+not on the decoded RECIP write, because that decode starts at the address
+and data held on the fabric side, and a path from them into a gate enable
+would be a crossing that the constraints do not bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 34 28
+
+   * - Gate
+     - Registers or SRAM behind it
+     - Enable
+   * - ``u_predictor.u_window_store.g_bank[k].u_sram_gate``, k = 0 to 3
+     - window bank k (``g_bank[k].u_sram``)
+     - the bank's ``ce``, ``read_here | write_here``
+   * - ``u_predictor.u_window_store.u_original_sram_gate``
+     - original bank (``u_original_sram``)
+     - ``ce``, ``original_enable | original_write``
+   * - ``u_col_store.macro[b].u_sram_gate``, b = 0 to 3
+     - collocated bank b (``macro[b].u_sram``)
+     - ``ce``, the flop ``macro_enable[b]``
+   * - ``u_regs.u_recip_gate``
+     - ``recip`` (882)
+     - ``core_reset | execute``
+   * - ``u_regs.u_register_gate``
+     - ``job_count`` (32), ``lambda_value`` (16), ``dist1`` to ``dist3``
+       (18), ``response_rdata`` (32), ``response_error`` (1)
+     - ``core_reset | execute | job_done``
+   * - ``u_jobs.g_entry_gate.u_entry_gate``
+     - ``u_jobs.entries`` (320)
+     - push, ``job_valid & queue_open`` with the queue not full
+   * - ``u_predictor.u_window_store.u_window_fifo.g_entry_gate.u_entry_gate``
+     - ``entries`` (552)
+     - push, ``win_valid`` with the port's internal ready and the queue not
+       full
+   * - ``u_predictor.u_window_store.u_original_fifo.g_entry_gate.u_entry_gate``
+     - ``entries`` (544)
+     - push, ``org_valid`` with the port's internal ready and the queue not
+       full
+   * - ``u_col_store.u_fill.g_entry_gate.u_entry_gate``
+     - ``entries`` (176)
+     - push, ``col_valid & fill_open`` with the queue not full
+   * - ``u_col_store.u_index_gate``
+     - ``lane_index`` (80)
+     - ``group_valid & group_ready``
+   * - ``u_col_store.u_entry_gate``
+     - ``lane_entry`` (272)
+     - ``|served_read``
+   * - ``u_col_store.u_pins_gate``
+     - ``macro_address`` (32), ``macro_wdata`` (34)
+     - ``(|bank_read) | fill_write``
+   * - ``u_predictor.u_cost.u_context_gate``
+     - ``context_tag`` (12), ``context_rate`` (34)
+     - ``job_fire``
+   * - ``u_predictor.u_cost.u_best_gate``
+     - ``best_umve_index`` (6), ``best_umve_cost`` (24),
+       ``best_temporal_index`` (3), ``best_temporal_cost`` (24)
+     - ``core_reset | finish | candidate_done``
+   * - ``u_predictor.u_cost.u_result_fifo.g_entry_gate.u_entry_gate``
+     - ``entries`` (128)
+     - push, ``finish`` with the queue not full
+   * - ``u_builder.u_buffer_gate``, behind the builder gate
+     - ``buffer_entry`` (272)
+     - ``entry_valid & entry_ready``
+   * - ``u_builder.u_items.g_entry_gate.u_entry_gate``, behind the builder
+       gate
+     - ``entries`` (140)
+     - push, ``queue_push`` with the queue not full
+   * - ``u_scaler.g_stage[0].u_stage_gate``, behind the builder gate
+     - ``tag_stage1`` (34), and in ``u_x`` and ``u_y`` ``negative``,
+       ``magnitude_bits`` and ``ratio_in`` (74)
+     - ``in_valid``
+   * - ``u_scaler.g_stage[1].u_stage_gate``, behind the builder gate
+     - ``tag_stage2`` (34), and in ``u_x`` and ``u_y`` ``sum_saved``,
+       ``carry_saved`` and ``negative_saved`` (150)
+     - ``valid_stage[0]``
+   * - ``u_scaler.g_stage[2].u_stage_gate``, behind the builder gate
+     - ``tag_stage3`` (34), and in ``u_x`` and ``u_y`` ``rounded`` and
+       ``negative_rounded`` (48)
+     - ``valid_stage[1]``
+   * - ``u_scaler.g_stage[3].u_stage_gate``, behind the builder gate
+     - ``tag_stage4`` (34), and ``scaled`` in ``u_x`` and ``u_y`` (32)
+     - ``valid_stage[2]``
+
+In release 1.2 the scaler stages after the first load on every cycle. Behind
+their gates they load only in the cycle after the stage before has held a
+valid item, and hold their value otherwise. Nothing reads them except under
+``out_valid``, which travels with them, so whenever ``out_valid`` is high the
+scaler's outputs are those of release 1.2 and the block's outputs stay bit
+for bit the same.
+
+The arrays below stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Array (registers)
+     - Reason
+   * - tag pipes of ``u_sequencer`` (``candidate_pipe`` 60, ``offset_pipe``
+       16, ``fraction_y_pipe`` 14, ``fraction_x_pipe`` 8 and the pipes of
+       10 single bits), of ``u_satd`` (``candidate_pipe`` 36 and the pipes of
+       6) and of ``u_cost``
+     - They shift on every cycle and have no load condition.
+   * - ``u_cost.cost`` (24), ``u_cost.rate`` (15)
+     - They load on every cycle and have no load condition.
+   * - ``u_regs.conflict_cycles`` (32)
+     - It adds ``fetch_conflict`` on every cycle in the same block as
+       ``busy_cycles``, and a gate of its own would need that block split
+       outside the define.
+   * - ``u_regs.busy_cycles`` (32)
+     - It changes on 98% of the cycles.
+   * - ``u_col_store.pending``, ``served_issue``, ``served_read`` (8 each)
+     - They load on every cycle, and R29 puts each below the cost of a gate.
+   * - job context of ``u_sequencer`` (24 registers loaded on ``job_fire``)
+     - R29 puts each of them below the cost of a gate. Together their clock
+       pins draw 28 uW.
+   * - pointers, counts and flags of one to seven bits
+     - A gate draws more than their clock pins.
+   * - job, ratio and candidate registers of ``u_builder`` behind the builder
+       gate (483 registers)
+     - They are not among the ten arrays of the plan. R29's estimate for
+       the 367 of them that would gain is 0.24 mW.
+   * - shuffle and SATD arrays behind the lane gate
+     - They change on 43 to 100% of the cycles.
+
+Fill and job queues are pushed from an input port's valid, so the enable of
+their gate starts at the port. The enable is the queue's push, the port's
+valid ANDed with a term that comes from registers alone. The port's budget
+(400 ps for ``job_*`` and ``col_*``, 450 ps for ``win_*`` and ``org_*``)
+counts from the mean clock arrival at the registers, while the gate's clock
+pin stands above the tree that the builder grows below it for 128 to 552
+registers, up to about 120 ps earlier than the registers (the gate and a leaf
+level of the budget in Clock tree). The enable must reach the latch before
+that earlier edge, with the gate's setup time (about 20 ps at SS). At 1.0
+GHz this leaves about 1,000 - 450 - 30 - 120 - 20 = 380 ps, less about 13 ps
+of derate, for the port's input buffer, the wire to the queue and one AND
+gate, against about 100 ps that these take at the fill queues (estimate).
+The early clock helps the enable's hold at FF. Sign-off's skew bound at
+port registers applies to the registers behind the gates, which sit on the
+tree like the others, and the layout's port paths are read from its report.
+
+SRAM read data between gated edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ungated SRAM sees an edge with ``ce_in`` low on every idle cycle, and the
+kit's behavioural model then drives ``rd_out`` unknown, while a gated one
+sees no edge and its ``rd_out`` holds the last word read. The datapath
+captures read data only in the cycle after a read (``c1``), and the capture
+enables are those of release 1.2, so the held word is never taken. An
+unknown word does not prove this on its own, because a condition on an
+unknown value takes its else branch in simulation. The level's clock-gate
+check therefore compares every output of the block on every edge of the
+bench's runs with release 1.2's RTL, and an equivalence proof of the gated
+RTL against release 1.2 from reset, with the SRAM clock pins left out of the
+comparison and the scaler stages held open, found no difference at any
+output (an experiment, not one of the make targets).
+
+Clock tree with gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM gates take the place of the buffer that release 1.2 puts beside
+each macro: the tree stage takes each gate's clock pin off the net before
+the tree is built, then places the gate beside its macro's clock pin and
+feeds it from the parent net of the nearest ungated leaf buffer, so each SRAM
+is clocked at the depth of the registers around it, one ICG delay in place
+of one buffer delay. The other gates are sinks of the tree builder, which
+builds a tree below each gate and balances the gated branches against the
+free ones, as it does for the two gates of the RTL. Gates behind the builder
+gate are gates of the second level. The insertion delay bound of 350 ps and
+the skew bound of 80 ps hold for every sink, SRAM clock pins included, and
+the project's clock report measures them over every register and SRAM clock
+pin of the gated branches.
+
+After the tree is built, the leaf buffers larger than ``BUFx8`` are sized to
+``BUFx8``, which run R29 timed on the release 1.2 tree at +8.6 ps of hold at
+FF and 33.7 ps of skew at SS, before hold is repaired. The stages then take
+the measures of releases 1.4 and 1.5: scan chains within one clock branch,
+scan data inputs repaired with a 3 ps margin, no repair of input-port hold
+on global routes, and a hold repair that pads only ends that miss its margin.
+The route stage then sizes down cells on paths with setup slack, before its
+hold repair, and the ECO stage repairs hold again on the extracted routes,
+so the sizing cannot undo the 3 ps margin of the scan data inputs. No SLVT
+cell is used. The level has at least as many spare cells as release 1.2,
+placed by the same stage as the grade's.
+
+Hold and IR drop
+~~~~~~~~~~~~~~~~
+
+A gated register is clocked one gate delay later than it would be from the
+leaf of a free branch, unless the tree builder balances the branch. The
+hold checks at FF of paths from free registers into gated ones and from
+gated registers into free ones therefore move by up to the gate delay in
+each direction, and the hold repair covers them. The SRAM's input pins see
+their clock one ICG delay later than the buffer of release 1.2 gave, which
+adds about 10 ps to their hold requirement at FF (estimate). Lower power
+lowers the static drop of the grid, which is unchanged.
+
+Power plan
+~~~~~~~~~~
+
+===========================================================  =========
+Step (run R29's estimates)                                   Saving
+===========================================================  =========
+a gate on each SRAM clock                                    17.09 mW
+gates on rarely written ungated arrays                       3.86 mW
+finer gates behind the builder gate                          0.74 mW
+leaf clock buffers at ``BUFx8``                              0.81 mW
+scan and hold repair of releases 1.4 and 1.5                 0.14 mW
+sizing down on paths with slack                              0.18 mW
+total, from 78.65 mW                                         55.8 mW
+===========================================================  =========
+
+These are gross savings. The new gates cost power of their own (27 ICG
+cells clocked on every cycle), and the leaves of the gated arrays, which
+R29's leaf trial resized while they ran on every cycle, are counted in both
+the array row and the leaf row (about 0.3 mW). Against that, the leaf
+buffers and nets below the new gates stop with their registers, about
+1.9 mW that R29 did not count. The arrays behind the lane gate change on
+too many cycles for a gate of their own, so the finer gates all stand behind
+the builder gate. The measured figure of each row is in the run record of
+the level's power breakdown.
+
+The SRAM figures and the saving of the SRAM gates rest on the kit's typical
+view, which charges an idle edge as much as an access, so they are
+estimates. A compiled SRAM's view would charge an idle edge less, and the
+gates would save less on silicon than in the sign-off figure.
 
 Verification
 ------------

@@ -119,6 +119,9 @@ module drava #(
     drava_regs u_regs (
         .clk             (clk),
         .core_reset      (core_reset),
+`ifdef DRAVA_LOW_POWER
+        .scan_en         (scan_en),
+`endif
         .request         (request),
         .request_address (request_address),
         .request_write   (request_write),
@@ -162,6 +165,10 @@ module drava #(
     drava_fifo #(
         .WIDTH (162),
         .DEPTH (2)
+`ifdef DRAVA_LOW_POWER
+        ,
+        .ENTRY_GATE (1)
+`endif
     ) u_jobs (
         .clk       (clk),
         .reset     (core_reset),
@@ -172,6 +179,10 @@ module drava #(
         .out_ready (queue_pop),
         .out_data  (queue_entry),
         .empty     ()
+`ifdef DRAVA_LOW_POWER
+        ,
+        .scan_en   (scan_en)
+`endif
     );
 
     // builder clock
@@ -200,6 +211,9 @@ module drava #(
         .clk         (clk),
         .core_reset  (core_reset),
         .rst_async_n (rst_async_n),
+`ifdef DRAVA_LOW_POWER
+        .scan_en     (scan_en),
+`endif
         .col_valid   (col_valid),
         .col_ready   (col_ready),
         .col_data    (col_data),
@@ -252,6 +266,9 @@ module drava #(
     drava_builder u_builder (
         .clk            (builder_clk),
         .core_reset     (core_reset),
+`ifdef DRAVA_LOW_POWER
+        .scan_en        (scan_en),
+`endif
         .clock_enable   (builder_enable),
         .job_valid      (queue_valid),
         .job_pop        (queue_pop),
@@ -306,6 +323,9 @@ module drava #(
     ) u_scaler (
         .clk        (builder_clk),
         .core_reset (core_reset),
+`ifdef DRAVA_LOW_POWER
+        .scan_en    (scan_en),
+`endif
         .in_valid   (scale_valid),
         .in_mvx     (scale_mvx),
         .in_mvy     (scale_mvy),

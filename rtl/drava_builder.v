@@ -1,6 +1,9 @@
 module drava_builder (
     input          clk,
     input          core_reset,
+`ifdef DRAVA_LOW_POWER
+    input          scan_en,
+`endif
     output         clock_enable,
 
     input          job_valid,
@@ -535,9 +538,24 @@ module drava_builder (
         end
     end
 
+`ifdef DRAVA_LOW_POWER
+    wire buffer_clk;
+
+    drava_clock_gate u_buffer_gate (
+        .clk       (clk),
+        .enable    (entry_valid & entry_ready),
+        .scan_en   (scan_en),
+        .gated_clk (buffer_clk)
+    );
+
+`endif
     generate
         for (k = 0; k < 8; k = k + 1) begin : buffer
+`ifdef DRAVA_LOW_POWER
+            always @(posedge buffer_clk) begin
+`else
             always @(posedge clk) begin
+`endif
                 if (entry_valid & entry_ready) begin
                     buffer_entry[k] <= entry_data[34*k+33:34*k];
                 end
@@ -668,6 +686,10 @@ module drava_builder (
     drava_fifo #(
         .WIDTH (49),
         .DEPTH (4)
+`ifdef DRAVA_LOW_POWER
+        ,
+        .ENTRY_GATE (1)
+`endif
     ) u_items (
         .clk       (clk),
         .reset     (core_reset),
@@ -678,6 +700,10 @@ module drava_builder (
         .out_ready (it_ready),
         .out_data  (queue_out),
         .empty     (queue_empty)
+`ifdef DRAVA_LOW_POWER
+        ,
+        .scan_en   (scan_en)
+`endif
     );
 
     assign queue_pop = it_valid & it_ready;

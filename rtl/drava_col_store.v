@@ -2,6 +2,9 @@ module drava_col_store (
     input          clk,
     input          core_reset,
     input          rst_async_n,
+`ifdef DRAVA_LOW_POWER
+    input          scan_en,
+`endif
 
     input          col_valid,
     output         col_ready,
@@ -49,6 +52,10 @@ module drava_col_store (
     drava_fifo #(
         .WIDTH (44),
         .DEPTH (4)
+`ifdef DRAVA_LOW_POWER
+        ,
+        .ENTRY_GATE (1)
+`endif
     ) u_fill (
         .clk       (clk),
         .reset     (core_reset),
@@ -59,6 +66,10 @@ module drava_col_store (
         .out_ready (fill_write),
         .out_data  (fill_head),
         .empty     (fill_empty)
+`ifdef DRAVA_LOW_POWER
+        ,
+        .scan_en   (scan_en)
+`endif
     );
 
     // group registers
@@ -96,7 +107,20 @@ module drava_col_store (
         end
     end
 
+`ifdef DRAVA_LOW_POWER
+    wire index_clk;
+
+    drava_clock_gate u_index_gate (
+        .clk       (clk),
+        .enable    (group_valid & group_ready),
+        .scan_en   (scan_en),
+        .gated_clk (index_clk)
+    );
+
+    always @(posedge index_clk) begin
+`else
     always @(posedge clk) begin
+`endif
         if (group_valid & group_ready) begin
             lane_index <= group_index;
         end
@@ -176,6 +200,17 @@ module drava_col_store (
     reg [7:0]  macro_address [0:3];
     reg [33:0] macro_wdata;
 
+`ifdef DRAVA_LOW_POWER
+    wire pins_clk;
+
+    drava_clock_gate u_pins_gate (
+        .clk       (clk),
+        .enable    ((|bank_read) | fill_write),
+        .scan_en   (scan_en),
+        .gated_clk (pins_clk)
+    );
+
+`endif
     generate
         for (b = 0; b < 4; b = b + 1) begin : pins
             always @(posedge clk) begin
@@ -188,7 +223,11 @@ module drava_col_store (
                 end
             end
 
+`ifdef DRAVA_LOW_POWER
+            always @(posedge pins_clk) begin
+`else
             always @(posedge clk) begin
+`endif
                 if (bank_read[b]) begin
                     macro_address[b] <= bank_address[b];
                 end else if (fill_write & (fill_bank == b)) begin
@@ -198,7 +237,11 @@ module drava_col_store (
         end
     endgenerate
 
+`ifdef DRAVA_LOW_POWER
+    always @(posedge pins_clk) begin
+`else
     always @(posedge clk) begin
+`endif
         if (fill_write) begin
             macro_wdata <= fill_head[33:0];
         end
@@ -209,8 +252,23 @@ module drava_col_store (
 
     generate
         for (b = 0; b < 4; b = b + 1) begin : macro
+`ifdef DRAVA_LOW_POWER
+            wire sram_clk;
+
+            drava_clock_gate u_sram_gate (
+                .clk       (clk),
+                .enable    (macro_enable[b]),
+                .scan_en   (scan_en),
+                .gated_clk (sram_clk)
+            );
+
+`endif
             drava_sram_256x34 u_sram (
+`ifdef DRAVA_LOW_POWER
+                .clk   (sram_clk),
+`else
                 .clk   (clk),
+`endif
                 .ce    (macro_enable[b]),
                 .we    (macro_write[b]),
                 .addr  (macro_address[b]),
@@ -223,9 +281,24 @@ module drava_col_store (
     // capture of returned entries
     reg [33:0] lane_entry [0:7];
 
+`ifdef DRAVA_LOW_POWER
+    wire entry_clk;
+
+    drava_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (|served_read),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+    );
+
+`endif
     generate
         for (k = 0; k < 8; k = k + 1) begin : capture
+`ifdef DRAVA_LOW_POWER
+            always @(posedge entry_clk) begin
+`else
             always @(posedge clk) begin
+`endif
                 if (served_read[k]) begin
                     lane_entry[k] <= bank_rdata[lane_bank[k]];
                 end

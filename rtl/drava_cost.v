@@ -1,6 +1,9 @@
 module drava_cost (
     input         clk,
     input         core_reset,
+`ifdef DRAVA_LOW_POWER
+    input         scan_en,
+`endif
 
     input         job_fire,
     input         job_parity,
@@ -27,7 +30,20 @@ module drava_cost (
     reg [5:0]  context_tag [0:1];
     reg [16:0] context_rate [0:1];
 
+`ifdef DRAVA_LOW_POWER
+    wire context_clk;
+
+    drava_clock_gate u_context_gate (
+        .clk       (clk),
+        .enable    (job_fire),
+        .scan_en   (scan_en),
+        .gated_clk (context_clk)
+    );
+
+    always @(posedge context_clk) begin
+`else
     always @(posedge clk) begin
+`endif
         if (job_fire) begin
             context_tag[~job_parity] <= job_tag;
             context_rate[~job_parity] <= {job_both_valid, job_lambda};
@@ -91,7 +107,20 @@ module drava_cost (
     assign candidate_done = last_pipe[1];
     assign finish = end_pipe[1];
 
+`ifdef DRAVA_LOW_POWER
+    wire best_clk;
+
+    drava_clock_gate u_best_gate (
+        .clk       (clk),
+        .enable    (core_reset | finish | candidate_done),
+        .scan_en   (scan_en),
+        .gated_clk (best_clk)
+    );
+
+    always @(posedge best_clk) begin
+`else
     always @(posedge clk) begin
+`endif
         if (core_reset | finish) begin
             best_umve_index <= 6'd0;
             best_umve_cost <= 24'hffffff;
@@ -117,6 +146,10 @@ module drava_cost (
     drava_fifo #(
         .WIDTH (64),
         .DEPTH (2)
+`ifdef DRAVA_LOW_POWER
+        ,
+        .ENTRY_GATE (1)
+`endif
     ) u_result_fifo (
         .clk       (clk),
         .reset     (core_reset),
@@ -127,6 +160,10 @@ module drava_cost (
         .out_ready (result_ready),
         .out_data  (result_data),
         .empty     ()
+`ifdef DRAVA_LOW_POWER
+        ,
+        .scan_en   (scan_en)
+`endif
     );
 
     assign result_pop = result_valid & result_ready;

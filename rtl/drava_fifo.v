@@ -1,6 +1,10 @@
 module drava_fifo #(
     parameter WIDTH = 8,
     parameter DEPTH = 4
+`ifdef DRAVA_LOW_POWER
+    ,
+    parameter ENTRY_GATE = 0
+`endif
 ) (
     input              clk,
     input              reset,
@@ -11,6 +15,10 @@ module drava_fifo #(
     input              out_ready,
     output [WIDTH-1:0] out_data,
     output             empty
+`ifdef DRAVA_LOW_POWER
+    ,
+    input              scan_en
+`endif
 );
 
     localparam POINTER_BITS = (DEPTH <= 2) ? 1 : (DEPTH <= 4) ? 2 : (DEPTH <= 8) ? 3 : 4;
@@ -30,7 +38,27 @@ module drava_fifo #(
     assign push = in_valid & in_ready;
     assign pop = out_valid & out_ready;
 
+`ifdef DRAVA_LOW_POWER
+    // entries gate
+    wire entry_clk;
+
+    generate
+        if (ENTRY_GATE) begin : g_entry_gate
+            drava_clock_gate u_entry_gate (
+                .clk       (clk),
+                .enable    (push),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+        end else begin : g_entry_free
+            assign entry_clk = clk;
+        end
+    endgenerate
+
+    always @(posedge entry_clk) begin
+`else
     always @(posedge clk) begin
+`endif
         if (push) begin
             entries[write_pointer] <= in_data;
         end

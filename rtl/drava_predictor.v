@@ -128,6 +128,9 @@ module drava_predictor #(
     drava_window_store u_window_store (
         .clk                   (clk),
         .core_reset            (core_reset),
+`ifdef DRAVA_LOW_POWER
+        .scan_en               (scan_en),
+`endif
         .window_push           (win_valid & window_ready_internal),
         .window_accept         (window_accept),
         .window_fill_address   (win_addr),
@@ -266,6 +269,9 @@ module drava_predictor #(
     drava_cost u_cost (
         .clk              (clk),
         .core_reset       (core_reset),
+`ifdef DRAVA_LOW_POWER
+        .scan_en          (scan_en),
+`endif
         .job_fire         (job_fire),
         .job_parity       (job_parity),
         .job_tag          (js_tag),

@@ -1,6 +1,9 @@
 module drava_regs (
     input             clk,
     input             core_reset,
+`ifdef DRAVA_LOW_POWER
+    input             scan_en,
+`endif
 
     input             request,
     input      [11:0] request_address,
@@ -66,6 +69,18 @@ module drava_regs (
         end
     end
 
+`ifdef DRAVA_LOW_POWER
+    // gate of the job count, register writes and responses
+    wire register_clk;
+
+    drava_clock_gate u_register_gate (
+        .clk       (clk),
+        .enable    (core_reset | execute | job_done),
+        .scan_en   (scan_en),
+        .gated_clk (register_clk)
+    );
+
+`endif
     // job accounting
     reg [2:0]  jobs_open;
     reg [31:0] job_count;
@@ -81,7 +96,11 @@ module drava_regs (
         end
     end
 
+`ifdef DRAVA_LOW_POWER
+    always @(posedge register_clk) begin
+`else
     always @(posedge clk) begin
+`endif
         if (core_reset) begin
             job_count <= 32'd0;
         end else if (job_done) begin
@@ -133,7 +152,22 @@ module drava_regs (
     reg [5:0]  dist3;
     reg [13:0] recip [1:63];
 
+`ifdef DRAVA_LOW_POWER
+    // the table's gate opens on every executed access, not on its decoded write, so that no path from the held
+    // address and data of the fabric side reaches a gate enable
+    wire recip_clk;
+
+    drava_clock_gate u_recip_gate (
+        .clk       (clk),
+        .enable    (core_reset | execute),
+        .scan_en   (scan_en),
+        .gated_clk (recip_clk)
+    );
+
+    always @(posedge register_clk) begin
+`else
     always @(posedge clk) begin
+`endif
         if (core_reset) begin
             lambda_value <= 16'd0;
             dist1 <= 6'd0;
@@ -154,7 +188,11 @@ module drava_regs (
     genvar d;
     generate
         for (d = 1; d < 64; d = d + 1) begin : table_entry
+`ifdef DRAVA_LOW_POWER
+            always @(posedge recip_clk) begin
+`else
             always @(posedge clk) begin
+`endif
                 if (core_reset) begin
                     recip[d] <= 14'd0;
                 end else if (write_recip & ~recip_refused & (recip_slot == d)) begin
@@ -210,7 +248,11 @@ module drava_regs (
                      : select_recip ? {18'd0, recip_read}
                      : 32'd0;
 
+`ifdef DRAVA_LOW_POWER
+    always @(posedge register_clk) begin
+`else
     always @(posedge clk) begin
+`endif
         if (execute) begin
             response_rdata <= read_data;
             response_error <= write_recip & recip_refused;

@@ -1,5 +1,8 @@
 module drava_scaler_component (
     input             clk,
+`ifdef DRAVA_LOW_POWER
+    input      [3:0]  stage_clk,
+`endif
     input             load,
     input      [15:0] mv,
     input      [20:0] ratio,
@@ -12,7 +15,11 @@ module drava_scaler_component (
     reg [14:0] magnitude_bits;
     reg [20:0] ratio_in;
 
+`ifdef DRAVA_LOW_POWER
+    always @(posedge stage_clk[0]) begin
+`else
     always @(posedge clk) begin
+`endif
         if (load) begin
             negative <= mv[15];
             magnitude_bits <= mv[15] ? ~mv[14:0] : mv[14:0];
@@ -102,7 +109,11 @@ module drava_scaler_component (
     reg [36:0] carry_saved;
     reg        negative_saved;
 
+`ifdef DRAVA_LOW_POWER
+    always @(posedge stage_clk[1]) begin
+`else
     always @(posedge clk) begin
+`endif
         sum_saved <= tree_sum;
         carry_saved <= tree_carry;
         negative_saved <= negative;
@@ -116,7 +127,11 @@ module drava_scaler_component (
     reg [22:0] rounded;
     reg        negative_rounded;
 
+`ifdef DRAVA_LOW_POWER
+    always @(posedge stage_clk[2]) begin
+`else
     always @(posedge clk) begin
+`endif
         rounded <= product[36:14];
         negative_rounded <= negative_saved;
     end
@@ -130,7 +145,11 @@ module drava_scaler_component (
     assign negative_overflow = (|rounded[22:16]) | (rounded[15] & (|rounded[14:0]));
     assign negated = ~rounded[15:0] + 16'd1;
 
+`ifdef DRAVA_LOW_POWER
+    always @(posedge stage_clk[3]) begin
+`else
     always @(posedge clk) begin
+`endif
         if (negative_rounded) begin
             scaled <= negative_overflow ? 16'h8000 : negated;
         end else begin

@@ -1,6 +1,9 @@
 module drava_window_store (
     input          clk,
     input          core_reset,
+`ifdef DRAVA_LOW_POWER
+    input          scan_en,
+`endif
 
     input          window_push,
     output         window_accept,
@@ -36,6 +39,10 @@ module drava_window_store (
     drava_fifo #(
         .WIDTH (138),
         .DEPTH (4)
+`ifdef DRAVA_LOW_POWER
+        ,
+        .ENTRY_GATE (1)
+`endif
     ) u_window_fifo (
         .clk       (clk),
         .reset     (core_reset),
@@ -46,11 +53,19 @@ module drava_window_store (
         .out_ready (window_write),
         .out_data  (window_head),
         .empty     (window_empty)
+`ifdef DRAVA_LOW_POWER
+        ,
+        .scan_en   (scan_en)
+`endif
     );
 
     drava_fifo #(
         .WIDTH (136),
         .DEPTH (4)
+`ifdef DRAVA_LOW_POWER
+        ,
+        .ENTRY_GATE (1)
+`endif
     ) u_original_fifo (
         .clk       (clk),
         .reset     (core_reset),
@@ -61,6 +76,10 @@ module drava_window_store (
         .out_ready (original_write),
         .out_data  (original_head),
         .empty     (original_empty)
+`ifdef DRAVA_LOW_POWER
+        ,
+        .scan_en   (scan_en)
+`endif
     );
 
     // head beat goes in when its bank pair is not read; none in reset, so beats in flight are dropped
@@ -81,8 +100,23 @@ module drava_window_store (
             assign write_here = window_write & (window_head[131] == INDEX[1]) & (window_head[128] == INDEX[0]);
             assign address = read_here ? (INDEX[0] ? read_address_odd : read_address_even) : {window_head[137:132], window_head[130:129]};
 
+`ifdef DRAVA_LOW_POWER
+            wire sram_clk;
+
+            drava_clock_gate u_sram_gate (
+                .clk       (clk),
+                .enable    (read_here | write_here),
+                .scan_en   (scan_en),
+                .gated_clk (sram_clk)
+            );
+
+`endif
             drava_sram_256x128 u_sram (
+`ifdef DRAVA_LOW_POWER
+                .clk   (sram_clk),
+`else
                 .clk   (clk),
+`endif
                 .ce    (read_here | write_here),
                 .we    (write_here),
                 .addr  (address),
@@ -93,8 +127,23 @@ module drava_window_store (
     endgenerate
 
     // original bank
+`ifdef DRAVA_LOW_POWER
+    wire original_sram_clk;
+
+    drava_clock_gate u_original_sram_gate (
+        .clk       (clk),
+        .enable    (original_enable | original_write),
+        .scan_en   (scan_en),
+        .gated_clk (original_sram_clk)
+    );
+
+`endif
     drava_sram_256x128 u_original_sram (
+`ifdef DRAVA_LOW_POWER
+        .clk   (original_sram_clk),
+`else
         .clk   (clk),
+`endif
         .ce    (original_enable | original_write),
         .we    (original_write),
         .addr  (original_enable ? original_address : original_head[135:128]),
