@@ -38,6 +38,26 @@ export DRAVA_LANES
 else ifneq ($(DRAVA_LANES),)
 $(error DRAVA_LANES is 4 or unset, not $(DRAVA_LANES))
 endif
+
+# the low-power level: rtl/ with the DRAVA_LOW_POWER define, which adds the clock gates, laid out at 1.0 GHz on the pins
+# of release 1.2 in its own folders
+DRAVA_LOW_POWER ?=
+ifeq ($(DRAVA_LOW_POWER),1)
+ifneq ($(GRADE)$(DRAVA_LANES),)
+$(error the low-power level has the 1.0 GHz grade and eight lanes only)
+endif
+FLOW_BUILD := $(BUILD)/flow_lp
+SYNTH_SOURCES := $(RTL_FILES)
+GRADE_SETTINGS := flow/power_lp.tcl flow/pins_release_1_2.tcl
+DESIGN_NAME := drava_lp
+VIEWS := $(BUILD)/views_lp
+LAYOUT_BUILD := $(FLOW_BUILD)
+LEVEL_TAG := lp
+TARGETS_LIMITS := --max-slvt 0
+export DRAVA_LOW_POWER
+else ifneq ($(DRAVA_LOW_POWER),)
+$(error DRAVA_LOW_POWER is 1 or unset, not $(DRAVA_LOW_POWER))
+endif
 LEVEL_TAG ?= $(GRADE)
 
 # sign-off configuration and limits of the grade
@@ -175,7 +195,7 @@ check-floorplan: $(FLOW_BUILD)/4_place.odb
 early: $(FLOW_BUILD)/4_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_place.def --out $(BUILD)/signoff/early$(if $(LEVEL_TAG),_$(LEVEL_TAG))
 
-# what continuous integration runs, step by step: the common steps first, then the lanes of the three levels, which
+# what continuous integration runs, step by step: the common steps first, then the lanes of the four levels, which
 # share no build folder, side by side
 TEST_COMMON := check-model check-cases check-sources
 TEST_LANE_1000 := ci-signoff synth place flow-reports check-place check-floorplan equivalence early reset-x read-latency \
@@ -186,7 +206,10 @@ TEST_LANE_1200 := grade-bench grade-synth grade-place grade-flow-reports grade-c
 # the four-lane derivative: its bench at four lanes, and its flow through global placement with the same checks
 TEST_LANE_L4 := l4-bench l4-synth l4-place l4-flow-reports l4-check-place l4-check-floorplan l4-equivalence l4-early \
 	l4-reset-x l4-read-latency l4-scan-shift l4-check-targets l4-check-spare-report
-TEST_STEPS := $(TEST_COMMON) $(TEST_LANE_1000) $(TEST_LANE_1200) $(TEST_LANE_L4)
+# the low-power level: its bench with the clock gates, and its flow through global placement with the same checks
+TEST_LANE_LP := lp-bench lp-synth lp-place lp-flow-reports lp-check-place lp-check-floorplan lp-equivalence lp-early \
+	lp-reset-x lp-read-latency lp-scan-shift lp-check-targets
+TEST_STEPS := $(TEST_COMMON) $(TEST_LANE_1000) $(TEST_LANE_1200) $(TEST_LANE_L4) $(TEST_LANE_LP)
 
 test: $(TEST_STEPS)
 
@@ -198,6 +221,10 @@ grade-%:
 l4-%:
 	$(MAKE) --no-print-directory DRAVA_LANES=4 $*
 
+# a step of the low-power level, in its own build folder
+lp-%:
+	$(MAKE) --no-print-directory DRAVA_LOW_POWER=1 $*
+
 print-test-steps:
 	@echo $(TEST_STEPS)
 
@@ -207,6 +234,7 @@ print-test-lanes:
 	@echo $(TEST_LANE_1000)
 	@echo $(TEST_LANE_1200)
 	@echo $(TEST_LANE_L4)
+	@echo $(TEST_LANE_LP)
 
 # layout stream with the kit's layer map and cell layouts, read in place
 KIT ?= $(or $(PLATFORM_DIR),/opt/orfs/flow/platforms/asap7)
@@ -274,10 +302,10 @@ doc/layout.png: $(METAL)/final.def scripts/layout_picture.py
 		> $(METAL)/logs/layout_png.log 2>&1 || (tail -5 $(METAL)/logs/layout_png.log; rm -f $@; false)
 	tail -1 $(METAL)/logs/layout_png.log
 
-# floorplan picture of the 1.2 GHz grade, committed, with its slvt and spare cells marked
-doc/layout_1200.png: $(BUILD)/flow_1200/final.def scripts/layout_picture.py
+# floorplan picture of the 1.2 GHz grade, committed, with its spare cells and the slvt cells of check-targets marked
+doc/layout_1200.png: $(BUILD)/flow_1200/final.def scripts/layout_picture.py scripts/check_targets.py
 	mkdir -p $(BUILD)/flow_1200/logs
-	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="slvt cells=master:*_ASAP7_75t_SL;spare cells=spare_*" \
+	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="slvt cells=check:slvt;spare cells=spare_*" \
 		-r scripts/layout_picture.py > $(BUILD)/flow_1200/logs/layout_png.log 2>&1 || \
 		(tail -5 $(BUILD)/flow_1200/logs/layout_png.log; rm -f $@; false)
 	tail -1 $(BUILD)/flow_1200/logs/layout_png.log
@@ -289,6 +317,14 @@ doc/layout_l4.png: $(BUILD)/flow_l4/final.def scripts/layout_picture.py
 		-r scripts/layout_picture.py > $(BUILD)/flow_l4/logs/layout_png.log 2>&1 || \
 		(tail -5 $(BUILD)/flow_l4/logs/layout_png.log; rm -f $@; false)
 	tail -1 $(BUILD)/flow_l4/logs/layout_png.log
+
+# floorplan picture of the low-power level, committed, with its clock gates and spare cells marked
+doc/layout_lp.png: $(BUILD)/flow_lp/final.def scripts/layout_picture.py
+	mkdir -p $(BUILD)/flow_lp/logs
+	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="clock gates=master:ICG*;spare cells=spare_*" \
+		-r scripts/layout_picture.py > $(BUILD)/flow_lp/logs/layout_png.log 2>&1 || \
+		(tail -5 $(BUILD)/flow_lp/logs/layout_png.log; rm -f $@; false)
+	tail -1 $(BUILD)/flow_lp/logs/layout_png.log
 
 # picture of the routed layout before fill
 $(FLOW_BUILD)/reports/routed.png: $(FLOW_BUILD)/7_eco.def flow/picture.tcl
@@ -334,20 +370,26 @@ reset-x:
 check-targets:
 	$(PYTHON) scripts/check_targets.py $(TARGETS_DEF) $(TARGETS_LIMITS)
 
-# sign-off of the three levels, each with the project's own checks; every step runs, any failure fails, and
+# sign-off of the four levels, each with the project's own checks; every step runs, any failure fails, and
 # SIGNOFF_FLAGS=--release applies the release bars
-# the derivative shares no build folder with the other two, so it runs beside them, its output shown after theirs;
+# the derivative shares no build folder with the other levels, so it runs beside them, its output shown after theirs;
 # the grade follows release 1.2, whose views its pins are compared with
+# the low-power level's layout is built beside release 1.2, and its sign-off, which compares its pins with release 1.2
+# too, runs beside the grade once the derivative is done, so that no more than two sign-off runs share the memory
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-1000 signoff-1200 signoff-l4
+.PHONY: signoff-1000 signoff-1200 signoff-l4 signoff-lp
 signoff:
 	mkdir -p $(BUILD)
 	status=0; \
 	$(MAKE) --no-print-directory DRAVA_LANES=4 signoff-l4 > $(BUILD)/signoff-l4.log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory DRAVA_LOW_POWER=1 final > $(BUILD)/signoff-lp.log 2>&1 & low_power=$$!; \
 	$(MAKE) --no-print-directory signoff-1000 || status=1; \
-	$(MAKE) --no-print-directory GRADE=1200 signoff-1200 || status=1; \
+	$(MAKE) --no-print-directory GRADE=1200 signoff-1200 & grade=$$!; \
 	wait $$derivative || status=1; \
-	cat $(BUILD)/signoff-l4.log; \
+	wait $$low_power || status=1; \
+	$(MAKE) --no-print-directory DRAVA_LOW_POWER=1 signoff-lp >> $(BUILD)/signoff-lp.log 2>&1 || status=1; \
+	wait $$grade || status=1; \
+	cat $(BUILD)/signoff-l4.log $(BUILD)/signoff-lp.log; \
 	exit $$status
 
 # release 1.2, the metal fix on the layout of release 1.1, which is the eco on the layout of release 1.0
@@ -355,7 +397,7 @@ FIX_FLOPS := spare_g28_sdfhx1_0
 FIX_FLOP_NAMES := spare_g28_sdfhx1_0=u_regs.recip_refused_flag$$_DFFE_PP_
 ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control equivalence-metal \
 	release-rtl-equivalence release-rtl-equivalence-control lanes-rtl-equivalence lanes-rtl-equivalence-control \
-	eco-mutants views check-views
+	low-power-rtl-equivalence low-power-rtl-equivalence-control eco-mutants views check-views
 signoff-1000: eco-final metal-final
 	test -z "$(LEVEL_TAG)"
 	status=0; \
@@ -370,15 +412,18 @@ signoff-1000: eco-final metal-final
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-# the 1.2 GHz grade and the four-lane derivative from rtl/, each in its own folder; the grade's pins are compared
-# with the views of release 1.2, which signoff-1000 makes, and the derivative's own checks run at four lanes
+# the 1.2 GHz grade, the four-lane derivative and the low-power level from rtl/, each in its own folder; the pins of
+# the grade and the low-power level are compared with the views of release 1.2, which signoff-1000 makes, and the own
+# checks of the derivative and the low-power level run with their defines
 GRADE_CHECKS := equivalence-final views check-views check-lef-pins
 L4_CHECKS := equivalence-final views check-views reset-x read-latency
-signoff-1200 signoff-l4: final
+LP_CHECKS := equivalence-final views check-views check-lef-pins reset-x read-latency clock-gates clock-gates-control
+LEVEL_CHECKS := $(if $(GRADE),$(GRADE_CHECKS),$(if $(DRAVA_LANES),$(L4_CHECKS),$(LP_CHECKS)))
+signoff-1200 signoff-l4 signoff-lp: final
 	test "$@" = "signoff-$(LEVEL_TAG)"
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_NAME) || status=1; \
-	for check in $(if $(GRADE),$(GRADE_CHECKS),$(L4_CHECKS)); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FLOW_BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(FLOW_BUILD)/final.odb || status=1; \
@@ -512,25 +557,124 @@ port-hold-paths: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/final.odb scripts/port_
 print-port-hold-ports:
 	@echo '$(PORT_HOLD_PORTS)'
 
-# power of the release 1.2 layout by class, its clock gating and the candidates for recovery, from the activity and
-# parasitics of a sign-off run of the same layout
+# power of a final layout by class, its clock gating and the candidates for recovery, from the activity and
+# parasitics of a sign-off run of the same layout; release 1.2 unless another layout folder and run are given
+# the layout is no prerequisite, so that the target never builds anew the layout that the run signed off
 POWER_RUN ?= $(BUILD)/signoff/drava
-POWER_STUDY := $(BUILD)/power_study
+POWER_LAYOUT_DIR ?= $(BUILD)/metal
+POWER_STUDY ?= $(BUILD)/power_study
 .PHONY: power-study
-power-study: $(BUILD)/metal/final.def $(BUILD)/metal/final.v scripts/power_study.tcl scripts/power_study_leaves.tcl \
-		scripts/clock_leaves.tcl scripts/power_study.py scripts/hold_buffers.py flow/corners.tcl flow/settings.tcl
+power-study: scripts/power_study.tcl scripts/power_study_leaves.tcl scripts/clock_leaves.tcl scripts/power_study.py \
+		scripts/hold_buffers.py flow/corners.tcl flow/settings.tcl
 	mkdir -p $(POWER_STUDY)
-	POWER_DEF=$(BUILD)/metal/final.def POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_STUDY) \
+	POWER_DEF=$(POWER_LAYOUT_DIR)/final.def POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_STUDY) \
 		openroad -no_init -exit scripts/power_study.tcl > $(POWER_STUDY)/power_study.log 2>&1 || \
 		(tail -20 $(POWER_STUDY)/power_study.log; false)
 	for corner in SS FF; do \
-		POWER_DEF=$(BUILD)/metal/final.def POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_STUDY) POWER_CORNER=$$corner \
+		POWER_DEF=$(POWER_LAYOUT_DIR)/final.def POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_STUDY) POWER_CORNER=$$corner \
 			openroad -no_init -exit scripts/power_study_leaves.tcl > $(POWER_STUDY)/leaves_$$corner.log 2>&1 || \
 			{ tail -20 $(POWER_STUDY)/leaves_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/hold_buffers.py $(BUILD)/metal/final.v --endpoints $(POWER_STUDY)/hold_endpoints.txt \
+	$(PYTHON) scripts/hold_buffers.py $(POWER_LAYOUT_DIR)/final.v --endpoints $(POWER_STUDY)/hold_endpoints.txt \
 		> $(POWER_STUDY)/hold_buffers.txt || (cat $(POWER_STUDY)/hold_buffers.txt; false)
-	$(PYTHON) scripts/power_study.py --layout $(BUILD)/metal/final.def --netlist $(BUILD)/metal/final.v \
+	$(PYTHON) scripts/power_study.py --layout $(POWER_LAYOUT_DIR)/final.def --netlist $(POWER_LAYOUT_DIR)/final.v \
 		--run $(POWER_RUN) --study $(POWER_STUDY) --hold-endpoints $(POWER_STUDY)/hold_endpoints.txt \
 		> $(POWER_STUDY)/power_study.txt || (cat $(POWER_STUDY)/power_study.txt; false)
-	cat $(POWER_STUDY)/power_study.txt
+	cat $(POWER_STUDY)/power_study.txt $(POWER_STUDY)/gating.txt
+
+# two studies side by side: every class, and each candidate's measured saving beside its estimate
+POWER_BEFORE ?= $(BUILD)/power_study
+POWER_AFTER ?= $(BUILD)/power_study_lp
+.PHONY: power-compare
+power-compare: scripts/power_study_compare.py scripts/power_study.py
+	$(PYTHON) scripts/power_study_compare.py --before $(POWER_BEFORE) --after $(POWER_AFTER) \
+		> $(POWER_AFTER)/compare.txt || (cat $(POWER_AFTER)/compare.txt; false)
+	cat $(POWER_AFTER)/compare.txt
+
+# clock gates of the low-power level, on every run of the bench: each gate's pulses against the access or load
+# that it stands for, edge by edge, and the block's outputs and those loads against release 1.2 from its commit
+GATES ?= $(BUILD)/gates_tb
+GATE_RTL ?= rtl
+GATE_RUNS := $(GATES)/runs
+GATE_COUNT := 29
+GATE_BENCH := tests/clock_gates/gate_loads.sv tests/clock_gates/output_trace.sv tests/clock_gates/clock_gates_tb.sv
+GATE_RELEASE := $(BUILD)/gates_tb/release-1.2
+GATE_CONTROLS := $(sort $(wildcard tests/mutants/lp_*.patch))
+
+# a run is a test of the bench, with .N for a seed other than 1, as in the sign-off bench
+GATE_TESTS := $(TESTS) random.2 backpressure.3
+GATE_RELEASE_LOGS := $(addprefix $(GATE_RELEASE)/,$(addsuffix .log,$(GATE_TESTS)))
+
+$(GATE_RELEASE)/rtl/drava.v:
+	rm -rf $(GATE_RELEASE)
+	mkdir -p $(GATE_RELEASE)
+	git archive $(RELEASE_1_2_COMMIT) rtl | tar -x -C $(GATE_RELEASE)
+
+# release 1.2 knows no define, so none is given
+$(GATE_RELEASE)/%.log: RTL_FILES = $(sort $(wildcard $(GATE_RELEASE)/rtl/*.v))
+$(GATE_RELEASE)/%.log: SIM_DEFINES :=
+$(GATE_RELEASE)/%.log: TB_FILES += tests/clock_gates/gate_loads.sv tests/clock_gates/output_trace.sv
+$(GATE_RELEASE)/%.log: SIM_TOP := output_trace_tb
+$(GATE_RELEASE)/%.log: $(GATE_RELEASE)/rtl/drava.v $(TB_FILES) $(MODEL_FILES) tests/clock_gates/gate_loads.sv \
+		tests/clock_gates/output_trace.sv
+	$(SIM_RUN) +test=$(basename $*) +seed=$(or $(patsubst .%,%,$(suffix $*)),1) +trace=$(GATE_RELEASE)/$*.trace \
+		> $@.part 2>&1 || (tail -20 $@.part; false)
+	tail -1 $@.part | grep -qx 'BENCH PASS'
+	mv $@.part $@
+
+# every run goes on after a failure, so that each is judged by clock-gates
+.PHONY: clock-gates clock-gates-runs clock-gates-control
+clock-gates-runs: RTL_FILES = $(sort $(wildcard $(GATE_RTL)/*.v))
+clock-gates-runs: TB_FILES += $(GATE_BENCH)
+clock-gates-runs: SIM_TOP := clock_gates_tb
+clock-gates-runs:
+	test "$(DRAVA_LOW_POWER)" = 1
+	rm -rf $(GATE_RUNS)
+	mkdir -p $(GATE_RUNS)
+	for run in $(GATE_TESTS); do \
+		case $$run in *.*) seed=$${run#*.};; *) seed=1;; esac; \
+		$(SIM_RUN) +test=$${run%.*} +seed=$$seed +trace=$(GATE_RUNS)/$$run.trace +scopes=$(GATE_RUNS)/$$run.vcd \
+			> $(GATE_RUNS)/$$run.log 2>&1; \
+		echo $$? > $(GATE_RUNS)/$$run.exit; \
+	done
+
+clock-gates: $(GATE_RELEASE_LOGS)
+	$(MAKE) --no-print-directory DRAVA_LOW_POWER=1 clock-gates-runs
+	status=0; \
+	for run in $(GATE_TESTS); do \
+		log=$(GATE_RUNS)/$$run.log; \
+		if [ "$$(cat $(GATE_RUNS)/$$run.exit)" != 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then \
+			echo "$$run: the bench fails"; grep -iE '^error|error:' $$log | head -5; status=1; \
+		fi; \
+		lines=$$(grep -c '^GATE ' $$log); \
+		if [ "$$lines" != $(GATE_COUNT) ]; then echo "$$run: $$lines GATE lines, not $(GATE_COUNT)"; status=1; fi; \
+		awk -v run=$$run '$$1 == "GATE" && ($$4 != $$6 || $$8 == 0) { print run ": " $$0; bad = 1 } END { exit bad }' \
+			$$log || status=1; \
+		$(PYTHON) tests/clock_gates/compare_traces.py $$run $(GATE_RUNS)/$$run.trace $(GATE_RELEASE)/$$run.trace || \
+			status=1; \
+	done; \
+	gates=$$(grep -c '^\$$scope module u_icg ' $(GATE_RUNS)/workload.vcd); \
+	if [ "$$gates" != $(GATE_COUNT) ]; then echo "the design holds $$gates clock gates, not $(GATE_COUNT)"; status=1; fi; \
+	grep '^GATE ' $(GATE_RUNS)/workload.log; \
+	exit $$status
+
+# each fault patch of rtl/ must make clock-gates fail at a gate
+clock-gates-control: $(GATE_RELEASE_LOGS)
+	for patch in $(GATE_CONTROLS); do \
+		name=$$(basename $$patch .patch); \
+		copy=$(GATES)/control/$$name; \
+		rm -rf $$copy; \
+		mkdir -p $$copy; \
+		cp -r rtl $$copy/; \
+		patch -p1 --forward --batch --quiet -d $$copy < $$patch || exit 1; \
+		if diff -rq rtl $$copy/rtl > /dev/null; then echo "$$name: changes nothing"; exit 1; fi; \
+		if $(MAKE) --no-print-directory clock-gates GATE_RTL=$$copy/rtl GATES=$$copy > $$copy/clock_gates.log 2>&1; then \
+			echo "$$name: clock-gates passes"; exit 1; \
+		fi; \
+		rm -f $$copy/runs/*.trace; \
+		grep -q 'first clock gate mismatch' $$copy/runs/*.log || \
+			{ echo "$$name: clock-gates fails, but at no gate"; tail -20 $$copy/clock_gates.log; exit 1; }; \
+		echo "$$name: clock-gates fails"; \
+		grep -h 'first clock gate mismatch' $$copy/runs/workload.log | sed 's/^/    workload: /'; \
+		grep -E '^[a-z_0-9.]+: (GATE|outputs|gate loads)|^  [a-z_0-9]+: gated' $$copy/clock_gates.log | sed 's/^/    /'; \
+	done

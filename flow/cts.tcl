@@ -21,11 +21,49 @@ proc scan_enable_cells {} {
 }
 set scan_enable_before [scan_enable_cells]
 
-# sram clock pins off the net, so that the tree sees registers alone
+# the clock gate that drives a macro's clock pin alone, or nothing where the pin is not behind a gate
+proc sram_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set gate ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+            set gate [$pin getInst]
+        }
+    }
+    set macro [[$iterm getInst] getName]
+    if {$gate eq ""} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] clk] < 0} {
+            error "cts: the clock pin of $macro is neither on clk nor behind a clock gate of its own"
+        }
+        return ""
+    }
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        error "cts: the clock gate [$gate getName] of $macro drives more than the macro's clock pin"
+    }
+    set clock [[$gate findITerm CLK] getNet]
+    if {$clock eq "NULL" || [lsearch -exact [lmap bterm [$clock getBTerms] { $bterm getName }] clk] < 0} {
+        error "cts: the clock gate [$gate getName] of $macro is not clocked by clk itself"
+    }
+    return $gate
+}
+
+# sram clock pins off the net, so that the tree sees registers alone; a macro behind a clock gate of its own keeps
+# the gate's net, and the gate's clock pin comes off instead
 set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set iterm [$inst findITerm clk]
+        set gate [sram_gate $iterm]
+        if {$gate ne ""} {
+            dict set sram_gates $iterm $gate
+            lappend sram_pins $iterm
+            [$gate findITerm CLK] disconnect
+            continue
+        }
         lappend sram_pins $iterm
         $iterm disconnect
     }
@@ -88,8 +126,27 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $leaves] ungated leaf buffers on clk"
 
+# leaf clock buffers above the settings' size sized down to it, before any buffer is copied from a leaf
+if {$clock_leaf_master ne ""} {
+    regexp {^BUFx(\d+)} $clock_leaf_master -> leaf_drive
+    set resized {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^BUFx(\d+)} [[$inst getMaster] getName] -> drive] || $drive <= $leaf_drive} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] in {CLK clk} && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                dict incr resized [[$inst getMaster] getName]
+                replace_cell [$inst getName] $clock_leaf_master
+                break
+            }
+        }
+    }
+    puts "cts: [tcl::mathop::+ 0 {*}[dict values $resized]] leaf clock buffers sized to $clock_leaf_master ($resized)"
+}
+
 # each sram gets a buffer of its own beside the nearest leaf and fed from the same net, so that it is clocked at
-# the depth of the registers around it
+# the depth of the registers around it; a macro behind a gate of its own has the gate there in place of the buffer
 set count 0
 set halo [expr {round($macro_halo * $dbu)}]
 foreach iterm $sram_pins {
@@ -106,23 +163,33 @@ foreach iterm $sram_pins {
             set best $distance
         }
     }
-    set name clock_sram_$count
-    incr count
-    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
+    if {[dict exists $sram_gates $iterm]} {
+        set cell [dict get $sram_gates $iterm]
+        set name "its gate [$cell getName]"
+        [$cell findITerm CLK] connect [[$nearest findITerm A] getNet]
+        [$iterm getNet] setSigType CLOCK
+        if {$sram_gate_master ne ""} {
+            replace_cell [$cell getName] $sram_gate_master
+        }
+    } else {
+        set name clock_sram_$count
+        incr count
+        set cell [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect [[$nearest findITerm A] getNet]
+        [$cell findITerm Y] connect $net
+        $iterm connect $net
+    }
     set box [$macro getBBox]
     if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
         set x [expr {[$box xMax] + $halo}]
     } else {
-        set x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+        set x [expr {[$box xMin] - $halo - [[$cell getMaster] getWidth]}]
     }
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    $cell setLocation $x $pin_y
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
     puts [format "cts: %s clocked by %s beside %s, %.1f um away" [$macro getName] $name [$nearest getName] [expr {$best / double($dbu)}]]
 }
 detailed_placement

@@ -143,6 +143,10 @@ set scan_hold_margin ""
 set hold_repair_misses_only 0
 # input ports' hold paths are repaired on global routes too, unless this is cleared
 set port_hold_global_route 1
+# leaf clock buffers keep the sizes that the tree builder gave them, unless this names a smaller buffer
+set clock_leaf_master ""
+# a clock gate in front of an sram keeps the netlist's cell, unless this names one to size it to
+set sram_gate_master ""
 
 # the clock report takes fewer clk sinks than this as a lost part of the tree
 set clock_sinks_least 10000
@@ -157,10 +161,13 @@ set spare_groups 0
 set slvt_margin 0
 set slvt_budget 0
 
-# a speed grade other than 1.0 GHz, or the four-lane derivative, changes some of the settings above
+# a speed grade other than 1.0 GHz, the four-lane derivative or the low-power level changes some of the settings above
 if {[info exists env(GRADE)] && $env(GRADE) ne ""} {
     source flow/grade_$env(GRADE).tcl
 }
 if {[info exists env(DRAVA_LANES)] && $env(DRAVA_LANES) ne ""} {
     source flow/lanes_$env(DRAVA_LANES).tcl
+}
+if {[info exists env(DRAVA_LOW_POWER)] && $env(DRAVA_LOW_POWER) ne ""} {
+    source flow/power_lp.tcl
 }

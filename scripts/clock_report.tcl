@@ -34,11 +34,52 @@ set srams [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -fi
 if {[llength $sinks] < $clock_sinks_least || [llength $srams] != 9} {
     error "clock report: [llength $sinks] sinks and [llength $srams] sram clock pins, expected over $clock_sinks_least and 9"
 }
+set sink_names [lmap sink $sinks {get_full_name $sink}]
 foreach pin $srams {
-    if {[lsearch -exact [lmap sink $sinks {get_full_name $sink}] [get_full_name $pin]] < 0} {
+    if {[lsearch -exact $sink_names [get_full_name $pin]] < 0} {
         error "clock report: [get_full_name $pin] is not clocked by clk"
     }
 }
+
+# the clock pins that clk reaches in the netlist through buffers and clock gates, each with the number of gates on
+# its way, must be the sinks above, so that no branch behind a gate that timing does not pass drops out of the figures
+set reached {}
+set gates {}
+set nets [list [list [get_nets -of_objects [get_ports clk]] 0]]
+while {[llength $nets]} {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {[string match BUF* $master]} {
+            lappend nets [list [get_nets -of_objects $output] $depth]
+        } elseif {[string match ICG* $master]} {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                dict set gates [get_full_name $cell] [expr {$depth + 1}]
+                lappend nets [list [get_nets -of_objects $output] [expr {$depth + 1}]]
+            }
+        } elseif {[get_property $pin lib_pin_name] in {CLK clk}} {
+            dict set reached [get_full_name $pin] $depth
+        }
+    }
+}
+set timed {}
+foreach name $sink_names {
+    dict set timed $name 1
+}
+set missing [lmap name [dict keys $reached] { expr {[dict exists $timed $name] ? [continue] : $name} }]
+set unreached [lmap name $sink_names { expr {[dict exists $reached $name] ? [continue] : $name} }]
+if {[llength $missing] || [llength $unreached]} {
+    error "clock report: [llength $missing] clock pins behind clk are no timed sinks ([lindex $missing 0]), and\
+        [llength $unreached] sinks lie on no branch of buffers and gates ([lindex $unreached 0])"
+}
+set gated [llength [lsearch -all -not [dict values $reached] 0]]
+set second [llength [lsearch -all -regexp [dict values $reached] {^([2-9]|[1-9][0-9]+)$}]]
+set gated_srams [llength [lmap pin $srams { expr {[dict get $reached [get_full_name $pin]] ? 1 : [continue]} }]]
+puts "clock report: [dict size $reached] sinks on clk, $gated behind [dict size $gates] clock gates ($gated_srams sram\
+    clock pins), $second behind gates of the second level"
 
 # latency of a sink is the midpoint of its early and late arrival, as sign-off takes it
 set failed 0

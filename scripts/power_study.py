@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
 import hashlib
 import json
 import os
@@ -17,6 +18,8 @@ SRAM_ALLOWANCE = {"fakeram_256x128": 4.0, "fakeram7_256x34": 1.5}
 HOLD_NAME = re.compile(r"hold\d+$")
 PORT_BUFFER = re.compile(r"(input|output)\d+$")
 SCAN_BUFFER = re.compile(r"(scan_enable_\w+|scan_out_buffer_\d+)$")
+LANE_AND_BUILDER_GATES = ("u_predictor.u_lane_gate.", "u_builder_gate.")
+NEW_GATE_KINDS = ("SRAM clock gates", "array clock gates", "second-level clock gates")
 NOT_LOGIC = re.compile(r"(FILLER|DECAP|TAPCELL)\w*$")
 SPARE = re.compile(r"spare_g\d+_")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
@@ -27,6 +30,7 @@ SLACK_BINS = [0, 25, 50, 100, 150, 200, 300, 400, 1e9]
 SIZING_SLACK_PS = 150
 SIZING_SHARE = 0.3
 STORAGE_DUTY = 0.25
+SUM_TOLERANCE_MW = 0.0005
 LEAF_TARGET = "BUFx8"
 # hold buffers kept by the fixes of releases 1.4 (scan data inputs of the 1.2 GHz grade, 2,551 before) and 1.5
 SCAN_HOLD_KEPT = 463 / 2551
@@ -252,6 +256,24 @@ def main():
             if is_gate(stage):
                 upstream = stage
 
+    # gates by class: an SRAM's own, those behind another gate, the lane and builder gates, and those of arrays
+    behind_gate = defaultdict(list)
+    for sink, gate in sink_gate.items():
+        if gate:
+            behind_gate[gate].append(sink)
+    gate_kind = {}
+    for name in clock_cells:
+        if not is_gate(name):
+            continue
+        if any(is_macro(sink) for sink in behind_gate[name]):
+            gate_kind[name] = "SRAM clock gates"
+        elif cell_gate.get(name):
+            gate_kind[name] = "second-level clock gates"
+        elif name.startswith(LANE_AND_BUILDER_GATES):
+            gate_kind[name] = "clock gates"
+        else:
+            gate_kind[name] = "array clock gates"
+
     # first registers reached by each gate, as the vt mix counts units
     ending = {name for name in master_of if cells[master_of[name]]["clock"]}
     live = {name for name in ending
@@ -318,6 +340,7 @@ def main():
     classes = defaultdict(lambda: [0.0, 0.0, 0.0, 0])
     logic_units = defaultdict(lambda: [0.0, 0.0, 0.0, 0])
     hold_power = defaultdict(lambda: [0.0, 0.0, 0.0, 0])
+    enable_logic = defaultdict(float)
     register_rows = []
     missing = [name for name in master_of if name not in power]
     if missing:
@@ -337,7 +360,7 @@ def main():
         if is_macro(name):
             add(classes["SRAMs, Liberty"], internal, switching, leakage)
         elif name in clock_cells:
-            kind = "clock gates" if is_gate(name) else "clock buffers, root to leaves"
+            kind = gate_kind[name] if is_gate(name) else "clock buffers, root to leaves"
             add(classes[kind], internal, switching, leakage)
         elif is_register(name):
             if name not in clock_only:
@@ -364,6 +387,10 @@ def main():
             unit = "spare cells and ties" if SPARE.match(name) or master_of[name].startswith("TIE") \
                 else logic_unit(name)
             add(logic_units[unit], internal, switching, leakage)
+            reached = first.get(name, ())
+            if reached and all(is_gate(register) for register in reached):
+                for gate in reached:
+                    enable_logic[gate] += (internal + switching + leakage) / len(reached)
 
     # the sign-off figure: every cell's Liberty power and the specification's allowance of each macro
     macros = [name for name in master_of if is_macro(name)]
@@ -385,12 +412,16 @@ def main():
           f"{len(register_rows)} registers")
 
     # power by class
-    order = ["SRAMs, Liberty", "clock buffers, root to leaves", "clock gates", "register clock pins",
+    order = ["SRAMs, Liberty", "clock buffers, root to leaves", "clock gates", *NEW_GATE_KINDS, "register clock pins",
              "registers, data", "combinational logic", "hold buffers", "port buffers", "scan buffers"]
+    new_gates = [kind for kind in NEW_GATE_KINDS if kind in classes]
     rows = []
     for kind in order:
+        if kind in NEW_GATE_KINDS and kind not in new_gates:
+            continue
         internal, switching, leakage, count = classes[kind]
-        rows.append([kind, count if kind != "register clock pins" else "", f"{mw(internal):.3f}",
+        label = "lane and builder gates" if kind == "clock gates" and new_gates else kind
+        rows.append([label, count if kind != "register clock pins" else "", f"{mw(internal):.3f}",
                      f"{mw(switching):.3f}", f"{mw(internal + switching):.3f}", f"{leakage * 1e6:.1f}"])
     leakage_sum = cell_sum[2]
     rows.append(["leakage, all cells", "", "", "", f"{mw(leakage_sum):.3f}", ""])
@@ -399,9 +430,11 @@ def main():
     table("power by class (mW, dynamic in the total column, leakage in its own row)",
           ["class", "cells", "internal", "switching", "total", "leakage uW"], rows,
           f"sign-off power_mw {signoff_mw:.3f}, this sum {total_mw:.3f}, difference {difference:+.3f} mW")
+    if abs(difference) > SUM_TOLERANCE_MW:
+        fail(f"the classes add up to {total_mw:.6f} mW, not to the sign-off figure {signoff_mw:.6f} mW")
 
     clock_network = sum(sum(classes[kind][:2]) for kind in
-                        ["clock buffers, root to leaves", "clock gates", "register clock pins"])
+                        ["clock buffers, root to leaves", "clock gates", "register clock pins", *new_gates])
     print(f"clock network, dynamic: {mw(clock_network):.3f} mW")
 
     rows = []
@@ -492,6 +525,15 @@ def main():
     # (a loaded bit of random data changes with probability one half), at least the highest bit's share
     gate_cost = statistics.mean(row[0] for row in gate_rows.values()) if gate_rows else 0.0
 
+    # pulses that reach a register through every gate above it, as a share of the first gate's input clock
+    def pulses_through(gate):
+        share = gate_rows[gate][5]
+        parent = cell_gate.get(gate)
+        while parent:
+            share *= gate_rows[parent][5]
+            parent = cell_gate.get(parent)
+        return share
+
     def gating_arrays(members, passed_of):
         groups = defaultdict(list)
         for row in members:
@@ -534,11 +576,14 @@ def main():
         gating_arrays(ungated, lambda row: 1.0), "ungated_arrays.tsv")
     gated_storage, gated_datapath = gating_table(
         "register arrays behind a gate by the estimated saving of a finer gate (mW, duty within the pulses passed)",
-        gating_arrays([row for row in details if row[2]], lambda row: gate_rows[row[2]][5]), "gated_arrays.tsv")
+        gating_arrays([row for row in details if row[2]], lambda row: pulses_through(row[2])), "gated_arrays.tsv")
 
     # srams: enables, and the share of the Liberty power that follows the clock alone
     rows = []
+    sram_clock_power = {}
     sram_clock_saving = 0.0
+    clock_rate = 1e9 / figures["period_clk_ns"]
+    ungated_macros = [name for name in macros if not sink_gate.get(name)]
     sram_net_saving = 0.0
     for name in sorted(macros):
         clock = pin_activity(name, "clk") or (0.0, 0.0)
@@ -546,12 +591,19 @@ def main():
         write = pin_activity(name, "we_in") or (0.0, 0.0)
         energy = macro_clock_energy(master_of[name], liberty_files(text))
         clock_power = clock[0] * energy
+        sram_clock_power[name] = clock_power
         internal, switching, leakage = power[name][1:4]
         clock_driver = driver.get(net_of(name, "clk"), ("", ""))[0]
-        saving = clock_power * (1 - enable[1])
+        # a gated macro's clock already stops on most idle cycles: only the pulses passed beyond the enabled ones count
+        if sink_gate.get(name):
+            pulses = clock[0] / (2 * clock_rate)
+            idle = max(0.0, 1 - enable[1] / pulses) if pulses else 0.0
+        else:
+            idle = 1 - enable[1]
+        saving = clock_power * idle
         sram_clock_saving += saving
         if clock_driver in clock_cells:
-            sram_net_saving += power[clock_driver][2] * (1 - enable[1])
+            sram_net_saving += power[clock_driver][2] * idle
         rows.append([name.replace(".u_macro", ""), master_of[name], f"{enable[1]:.4f}", f"{enable[0] / 1e9:.4f}",
                      f"{write[1]:.4f}", f"{mw(clock_power):.3f}", f"{mw(internal + switching):.3f}",
                      f"{leakage * 1e6:.1f}", f"{SRAM_ALLOWANCE[master_of[name]]:.1f}", f"{mw(saving):.3f}"])
@@ -559,9 +611,10 @@ def main():
           "the clock pin's share, and the clock-pin power of cycles with ce low",
           ["macro", "master", "ce high", "ce toggles", "we high", "clk pin", "dynamic", "leakage uW", "allowance",
            "ce low"], rows)
-    sram_gating = sram_clock_saving + sram_net_saving - gate_cost * len(macros)
+    sram_gating = sram_clock_saving + sram_net_saving - gate_cost * len(ungated_macros)
+    sram_gates_cost = gate_cost * len(ungated_macros)
     print(f"srams: clock-pin power on cycles with ce low {mw(sram_clock_saving):.3f} mW, their clock nets "
-          f"{mw(sram_net_saving):.3f} mW, {len(macros)} gates about {mw(gate_cost * len(macros)):.3f} mW, "
+          f"{mw(sram_net_saving):.3f} mW, {len(ungated_macros)} gates about {mw(sram_gates_cost):.3f} mW, "
           f"so a gate on each macro clock saves {mw(sram_gating):.3f} mW")
 
     # clock tree by level
@@ -697,6 +750,112 @@ def main():
           f"without the SRAM clock gates {signoff_mw - mw(saved - sram_gating):.3f} mW; not counted: "
           f"datapath arrays ungated {mw(ungated_datapath):.3f} mW and gated {mw(gated_datapath):.3f} mW")
 
+    # gating coverage by unit, and every gate with its duty and what it feeds
+    coverage = defaultdict(lambda: [0, 0, 0, 0, 0.0, 0.0, 0.0])
+    for name in register_rows:
+        row = coverage[unit_name(name)]
+        gated = bool(sink_gate.get(name))
+        row[0] += 1
+        row[1] += gated
+        row[4 if gated else 5] += sum(clock_only[name][1:3])
+    for name in macros:
+        row = coverage[unit_name(name)]
+        row[2] += 1
+        row[3] += bool(sink_gate.get(name))
+        row[6] += sram_clock_power[name]
+    below = Counter()
+    for sink, gate in sink_gate.items():
+        if is_gate(sink):
+            continue
+        while gate:
+            below[gate] += 1
+            gate = cell_gate.get(gate)
+    gate_info = {}
+    for name in sorted(gate_kind, key=lambda name: (order.index(gate_kind[name]), name)):
+        registers = [sink for sink in behind_gate[name] if is_register(sink)]
+        srams = [sink for sink in behind_gate[name] if is_macro(sink)]
+        buffers = [cell for cell, upstream in cell_gate.items() if upstream == name and not is_gate(cell)]
+        arrays = Counter(re.sub(r"\[\d+\]", "", register_group(sink)) for sink in registers).most_common()
+        gate_info[name] = {
+            "class": gate_kind[name],
+            "parent": cell_gate.get(name, ""),
+            "registers": len(registers),
+            "srams": len(srams),
+            "sinks_below": below[name],
+            "enable_high": (pin_activity(name, "ENA") or (0.0, 0.0))[1],
+            "duty": (pin_activity(name, "GCLK") or (0.0, 0.0))[0] / (2 * clock_rate),
+            "buffers": len(buffers),
+            "gate_mw": mw(sum(power[name][1:4])),
+            "enable_logic_mw": mw(enable_logic[name]),
+            "buffers_mw": mw(sum(sum(power[cell][1:4]) for cell in buffers)),
+            "clock_pins_mw": mw(sum(sum(clock_only[sink][1:3]) for sink in registers)
+                                + sum(sram_clock_power[sink] for sink in srams)),
+            "arrays": {array: count for array, count in arrays},
+        }
+    gate_classes = {}
+    for kind in ["clock gates", *NEW_GATE_KINDS]:
+        members = [info for info in gate_info.values() if info["class"] == kind]
+        if members:
+            gate_classes[kind] = {key: sum(info[key] for info in members) for key in
+                                  ["registers", "srams", "gate_mw", "enable_logic_mw", "buffers_mw", "clock_pins_mw"]}
+            gate_classes[kind]["gates"] = len(members)
+
+    with open(os.path.join(arguments.study, "gating.txt"), "w") as file, contextlib.redirect_stdout(file):
+        print(f"clock gating of {paths['layout']}, made by scripts/power_study.py from the activity of {arguments.run}")
+        rows = []
+        for unit in sorted(coverage):
+            registers, gated, srams, gated_srams, gated_power, ungated_power, sram_power = coverage[unit]
+            rows.append([unit, registers, gated, f"{100.0 * gated / registers:.1f}" if registers else "", srams or "",
+                         gated_srams if srams else "", f"{mw(gated_power):.3f}", f"{mw(ungated_power):.3f}",
+                         f"{mw(sram_power):.3f}" if srams else ""])
+        totals = [sum(row[column] for row in coverage.values()) for column in range(7)]
+        rows.append(["total", totals[0], totals[1], f"{100.0 * totals[1] / totals[0]:.1f}", totals[2], totals[3],
+                     f"{mw(totals[4]):.3f}", f"{mw(totals[5]):.3f}", f"{mw(totals[6]):.3f}"])
+        table("registers and SRAM clock pins behind a clock gate, by unit, and the power of their clock pins (mW)",
+              ["unit", "registers", "gated", "%", "SRAMs", "gated", "gated clock pins", "ungated clock pins",
+               "SRAM clock pins"], rows)
+        rows = []
+        for name, info in gate_info.items():
+            arrays = list(info["arrays"].items())
+            behind = f"{arrays[0][0]} {arrays[0][1]}" if arrays else ""
+            if len(arrays) > 1:
+                behind += f" and {len(arrays) - 1} more"
+            rows.append([name, info["class"].replace(" clock gates", "").replace("clock gates", "lane, builder"),
+                         info["parent"], info["registers"], info["srams"], info["sinks_below"],
+                         f"{info['enable_high']:.4f}", f"{info['duty']:.4f}", info["buffers"],
+                         f"{info['gate_mw'] * 1e3:.1f}", f"{info['enable_logic_mw'] * 1e3:.1f}",
+                         f"{info['buffers_mw']:.3f}", f"{info['clock_pins_mw']:.3f}", behind])
+        table("clock gates: enable high (static probability of ENA), duty (GCLK pulses a clk cycle), the registers, "
+              "SRAMs and sinks at every level below, and the power of the gate and its own enable logic (uW), of the "
+              "buffers up to the next gates and of the register and SRAM clock pins (mW)",
+              ["gate", "class", "above", "registers", "SRAMs", "below", "enable high", "duty", "buffers", "gate",
+               "enable logic", "buffers mW", "clock pins mW", "registers behind, largest array"], rows)
+        rows = [["lane and builder gates" if kind == "clock gates" and new_gates else kind, values["gates"],
+                 values["registers"], values["srams"], f"{values['gate_mw']:.3f}",
+                 f"{values['enable_logic_mw']:.3f}", f"{values['buffers_mw']:.3f}", f"{values['clock_pins_mw']:.3f}"]
+                for kind, values in gate_classes.items()]
+        table("clock gates by class (mW)", ["class", "gates", "registers", "SRAMs", "gates", "enable logic",
+                                            "buffers behind", "clock pins behind"], rows,
+              "enable logic: cells whose every path ends at gate enables, also counted in the combinational logic")
+
+    # every register and SRAM clock pin with its leaf's power shared among the pins on the leaf's net, for a
+    # comparison of two layouts
+    with open(os.path.join(arguments.study, "clock_sinks.tsv"), "w") as file:
+        file.write("# written by scripts/power_study.py\n")
+        file.write("sink\tkind\tunit\tgate\tgate_class\tclock_pin_w\tdriver\tdriver_kind\tdriver_share_w\n")
+        for name in sorted(register_rows + macros):
+            if is_macro(name):
+                kind, pin_power = "sram", sum(power[name][1:4])
+            else:
+                kind, pin_power = "register", sum(clock_only[name][1:3])
+            net = net_of(name, clock_pin(name))
+            source = driver.get(net, ("", ""))[0] if net else ""
+            share = sum(power[source][1:4]) / len(loads[net]) if source in clock_cells else 0.0
+            gate = sink_gate.get(name) or ""
+            source_kind = gate_kind.get(source, "clock buffer") if source in clock_cells else ""
+            file.write(f"{name}\t{kind}\t{unit_name(name)}\t{gate}\t{gate_kind.get(gate, '')}\t{pin_power:.9e}\t"
+                       f"{source}\t{source_kind}\t{share:.9e}\n")
+
     # summary figures for the candidate table
     summary = {
         "signoff_mw": signoff_mw,
@@ -705,6 +864,7 @@ def main():
         "allowance_mw": allowance_mw,
         "classes_mw": {kind: mw(sum(values[:3])) for kind, values in classes.items()},
         "dynamic_mw": {kind: mw(sum(values[:2])) for kind, values in classes.items()},
+        "class_cells": {kind: values[3] for kind, values in classes.items()},
         "hold_mw": {kind: mw(sum(values[:2])) for kind, values in hold_power.items()},
         "hold_counts": {kind: values[3] for kind, values in hold_power.items()},
         "sram_clock_ce_low_mw": mw(sram_clock_saving),
@@ -717,8 +877,14 @@ def main():
         "sram_gating_mw": mw(sram_gating),
         "leaf_buffers_mw": mw(leaf_saving),
         "candidates_mw": {label: mw(value) for label, value in candidates},
-        "gates": {name: {"enable_high": row[4], "pulses_passed": row[5], "registers": row[1]}
+        "gates": {name: {"enable_high": row[4], "pulses_passed": row[5], "registers": row[1],
+                         **gate_info.get(name, {})}
                   for name, row in gate_rows.items()},
+        "gate_classes": gate_classes,
+        "coverage": {unit: dict(zip(["registers", "gated_registers", "srams", "gated_srams", "gated_clock_pins_mw",
+                                     "ungated_clock_pins_mw", "sram_clock_pins_mw"],
+                                    [*values[:4], *map(mw, values[4:])]))
+                     for unit, values in sorted(coverage.items())},
     }
     with open(os.path.join(arguments.study, "summary.json"), "w") as file:
         json.dump(summary, file, indent=1)
