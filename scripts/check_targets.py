@@ -65,6 +65,32 @@ def read_def(path):
     return units, rows, components
 
 
+def group_of(master):
+    kind = master.get("class", "CORE")
+    if kind.startswith("BLOCK"):
+        return "macro"
+    if kind == "CORE WELLTAP":
+        return "tap"
+    if kind == "CORE SPACER":
+        return "fill"
+    return "logic"
+
+
+# the limit counts standard cells only, so SLVT fill and decap cells that the fill stage places are left out
+def is_slvt(group, master):
+    return group == "logic" and master.endswith("_SL")
+
+
+# instance names of the SLVT cells that the limit counts, for the layout picture
+def slvt_cells(def_file, kit):
+    masters, _ = read_lefs(kit)
+    _, _, components = read_def(def_file)
+    unknown = sorted({master for _, master in components if master not in masters})
+    if unknown:
+        raise ValueError(f"masters in no LEF: {' '.join(unknown)}")
+    return [name for name, master in components if is_slvt(group_of(masters[master]), master)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -109,18 +135,10 @@ def main():
             unknown.add(master)
             continue
         width, height = masters[master]["size"]
-        kind = masters[master].get("class", "CORE")
-        if kind.startswith("BLOCK"):
-            group = "macro"
-        elif kind == "CORE WELLTAP":
-            group = "tap"
-        elif kind == "CORE SPACER":
-            group = "fill"
-        else:
-            group = "logic"
+        group = group_of(masters[master])
         count[group] += 1
         area[group] += width * height
-        if group == "logic" and master.endswith("_SL"):
+        if is_slvt(group, master):
             slvt_count += 1
             slvt_area += width * height
     if unknown:

@@ -2,6 +2,7 @@ import collections
 import fnmatch
 import os
 import re
+import sys
 
 import klayout.db as db
 import klayout.lay as lay
@@ -199,6 +200,32 @@ def attribute_units(cells, nets):
     return unit
 
 
+def is_marked(pattern, name, master, cells):
+    if pattern.startswith("master:"):
+        return fnmatch.fnmatchcase(master, pattern[len("master:"):])
+    if pattern.startswith("check:"):
+        return name in checked_cells(pattern[len("check:"):], cells)
+    return fnmatch.fnmatchcase(name.replace("\\", ""), pattern)
+
+
+# the SLVT cells are taken from the SLVT check, so that the legend gives the count that the limit holds
+def checked_cells(kind, cells):
+    if kind != "slvt":
+        fail(f"no check counts cells of kind {kind}")
+    if kind not in CHECKED:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        from check_targets import slvt_cells
+        try:
+            names = set(slvt_cells(def_file, kit))
+        except ValueError as error:
+            fail(f"SLVT check: {error}")
+        missing = names - set(cells)
+        if missing:
+            fail(f"{len(missing)} SLVT cells of the check are not drawn, {' '.join(sorted(missing)[:5])}")
+        CHECKED[kind] = names
+    return CHECKED[kind]
+
+
 def role_of(name):
     roles = [role for role in MACRO_ROLES if fnmatch.fnmatchcase(name, role[1])]
     return roles[0] if len(roles) == 1 else None
@@ -237,7 +264,8 @@ class Picture:
         view = lay.LayoutView()
         view.set_config("background-color", "#ffffff")
         view.set_config("grid-visible", "false")
-        view.set_config("bitmap-oversampling", "1")
+        # drawn oversampled, because at one sample a pixel the legend's 0 and S read as 8
+        view.set_config("bitmap-oversampling", str(OVERSAMPLING))
         index = view.show_layout(self.layout, False)
         view.max_hier()
         view.clear_layers()
@@ -251,7 +279,7 @@ class Picture:
             node.transparent = transparent
             view.insert_layer(view.end_layers(), node)
         height = round(width * window.height() / window.width())
-        view.save_image_with_options(path, width, height, 0, 1, 0, window, False)
+        view.save_image_with_options(path, width, height, 0, OVERSAMPLING, 0, window, False)
 
 
 def main():
@@ -340,16 +368,17 @@ def main():
 
     # cells marked by name, drawn larger over their unit's colour
     mark_layers = []
+    mark_counts = []
     for label, patterns, colour in MARKS:
         layer = picture.layer(colour)
         marked = [box for name, box in cells.items() if any(
-            fnmatch.fnmatchcase(masters[name], pattern[len("master:"):]) if pattern.startswith("master:")
-            else fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
+            is_marked(pattern, name, masters[name], cells) for pattern in patterns)]
         if not marked:
             fail(f"no cell named like {' '.join(patterns)} to mark as {label}")
         for x1, y1, x2, y2 in marked:
             picture.box(layer, x1 - MARK_GROWTH, y1 - MARK_GROWTH, x2 + MARK_GROWTH, y2 + MARK_GROWTH)
         mark_layers.append((layer, f"{label} ({len(marked):,})"))
+        mark_counts.append((label, len(marked)))
 
     # macros and their labels
     macro_layers = {}
@@ -455,6 +484,8 @@ def main():
 
     for label, _ in groups:
         print(f"layout_picture: {label:36s} {counts[label]:6d} cells")
+    for label, count in mark_counts:
+        print(f"layout_picture: marked {label:28s} {count:6d} cells")
     for (label, side), count in sorted(sides.items()):
         print(f"layout_picture: {label:20s} {side:5s} {count:4d} pins")
     attributed = sum(count for label, count in counts.items() if label != OTHER[0])
@@ -466,10 +497,12 @@ def layer_span(names):
     return names[0] if len(names) == 1 else f"{names[0]}-{names[-1]}"
 
 
-# marks as "label=pattern,pattern;label=pattern", each label in the next colour, a pattern of instance names or,
-# after "master:", of cell names
+# marks as "label=pattern,pattern;label=pattern", each label in the next colour, a pattern of instance names,
+# after "master:" of cell names, or "check:slvt" for the SLVT cells that the SLVT check counts
 MARK_COLOURS = ["#ffd700", "#ff00ff", "#00e5ff"]
 MARK_GROWTH = 0.8
+OVERSAMPLING = 3
+CHECKED = {}
 MARKS = []
 for index, item in enumerate(part for part in globals().get("marks", "").split(";") if part.strip()):
     label, _, patterns = item.partition("=")
