@@ -31,7 +31,14 @@ and rows F1 to F3 are the faults shown. The reviewer recomputed the outline,
 the macro row and keep-out, the pin spans, the read path, the cycle figure,
 the bump points and the clock reach, and found them correct. Rows H1 to H4
 are the faults that the review of release 1.4 found in its bench and
-layouts.
+layouts. Release 1.6 adds the low-power level ``drava_lp``, whose clock gates
+change the clock structure. Its plan (section Power-recovery level of the
+specification) was given with the requirements and the specification to a
+reviewer who had no part in it, before the level's first placement, and rows
+P1 to P10 are the faults shown. The reviewer found the port enables' setup
+and hold, the reset of gated registers, scan through the gates, the
+insertion delay with a gate of the second level, hold at the SRAM pins, IR
+drop and the power arithmetic to hold.
 
 .. list-table::
    :header-rows: 1
@@ -541,3 +548,87 @@ layouts.
      - Further seeds until each layout has at least 161 windows checked, with
        the windows of spare groups and port buffers listed.
      - drc-windows, run R32
+   * - P1
+     - A gate fed from a port valid stands above the tree that the builder
+       grows below it, up to about 120 ps before its registers, not 30 ps,
+       and the plan put 470 ps where about 380 ps remain; the gate's clock
+       pin is 90 to 150 ps from the mean arrival, against sign-off's 30 ps
+       bound at port registers if a gate counted as one.
+     - medium
+     - The plan gives 380 ps (still about 260 ps of slack). The port paths,
+       their registers and the gates' arrivals are read from the level's
+       sign-off run.
+     - sign-off ports and timing of ``drava_lp``, run R35
+   * - P2
+     - The table named whole queues behind push-only gates; gated pointers or
+       counts would repeat a job or a result, a gated scaler valid would
+       repeat an MV, and a gated ``fetching`` would count a conflict that
+       did not happen.
+     - medium
+     - Only the entries stand behind a FIFO gate, and the pointers, counts,
+       valid bits, ``fetching``, ``fetch_conflict`` and the pending bits stay
+       on the free clock; the table lists the registers behind each gate.
+     - clock-gates (backpressure, conflicts, workload against release 1.2)
+   * - P3
+     - Gated scaler stages hold where release 1.2 loaded, and nothing showed
+       that a held value or an SRAM word held between gated edges is never
+       used; an unknown word in release 1.2's simulation does not show it.
+     - medium
+     - Every output of the block is compared on every edge of all 13 bench
+       runs with release 1.2's RTL, and a proof from reset with the SRAM clock
+       pins left out and the scaler stages open was run as an experiment
+       (EQUIVALENT).
+     - clock-gates; the experiment in the specification
+   * - P4
+     - The own checks were not said to take the define, so the four-state
+       reset check and the scan shift would have run on release 1.2's enables.
+     - medium
+     - The define reaches the reset check, the read latency and the scan shift
+       of the level's netlist.
+     - reset-x, read-latency and scan-shift of ``drava_lp``, run R35
+   * - P5
+     - The reset rules contradicted each other: every gate ORed with
+       ``core_reset`` in section Core reset, storage gates closed in reset in
+       the plan, and a queue gate open in reset with its valid high.
+     - low
+     - Only gates in front of registers that reset take ``core_reset``, and
+       the others are closed from the second cycle of a reset on; the table
+       gives each enable.
+     - clock-gates (the reset rule at every edge), reset-x
+   * - P6
+     - The RECIP write decode starts at the fabric side's held address and
+       data, so a gate enabled by it would take an unbounded crossing into a
+       gate enable.
+     - low
+     - The RECIP gate opens on ``core_reset | execute``, both core registers.
+     - sign-off crossings of ``drava_lp``, run R35
+   * - P7
+     - The fallback of a registered enable delays each beat by a cycle, and a
+       job accepted with a beat on the same edge could start before the beat
+       is written.
+     - low
+     - The fallback was dropped; the port enables have hundreds of ps of slack.
+     - sign-off timing of ``drava_lp``, run R35
+   * - P8
+     - The power plan gives gross savings only: the gates' own power, the
+       leaf trial counted twice with the array gates, and no gate behind the
+       lane gate for the row that named it.
+     - low
+     - The plan says so, and the power breakdown measures every row on the
+       new layout.
+     - power breakdown of ``drava_lp``, run R36
+   * - P9
+     - With the RECIP table behind a gate, a spare flop near the register
+       file may find only gated leaf nets, and a fix like release 1.2's would
+       have no free-running clock.
+     - low
+     - The spare report of the level's clock-tree stage gives each group's
+       nearest leaf net; a fix takes a spare near a free leaf.
+     - spare report of ``drava_lp``, run R34
+   * - P10
+     - Sizing down after the last hold repair can shorten a scan hop with 3 ps
+       of margin below zero at FF.
+     - low
+     - Sizing runs on global routes before that stage's hold repair, and the
+       ECO stage repairs hold again on extracted routes.
+     - sign-off hold of ``drava_lp`` at FF, run R35

@@ -292,6 +292,91 @@ stage's report (``build/flow_l4/reports/5_spares.txt``) gives every group's
 place and the leaf nets nearest its flop, each within 20 um of a ``clk``
 leaf net.
 
+Low-power level
+---------------
+
+The level ``drava_lp`` is the RTL of ``rtl/`` with the clock gates of the
+``DRAVA_LOW_POWER`` define, laid out at 1.0 GHz at SS on the outline, ports,
+pin shapes, pin layers and pin order of release 1.2, for an encoder that
+needs the throughput of release 1.2 at less power. ``make DRAVA_LOW_POWER=1
+final`` builds it in ``build/flow_lp`` and ``make DRAVA_LOW_POWER=1 views``
+writes its views into ``build/views_lp``, under the file names of the 1.0 GHz
+views. Its LEF has the outline and the 650 pins of release 1.2 (``make
+DRAVA_LOW_POWER=1 check-lef-pins``), so it drops into the place of release
+1.2. The figures below come from the level's sign-off run and own checks in
+run R35 (``runs/r35_low_power_signoff.rst``).
+
+These are the same as in release 1.2: the ports, registers and behaviour of
+the Drava interface specification, the read latency of seven cycles, the
+cycle figure, the clocks, modes, port budgets and scan ports, the outline,
+pins, macro row and supply pins, and the reset scheme. Every output of the
+block equals that of release 1.2 on every edge of the bench's runs (``make
+DRAVA_LOW_POWER=1 clock-gates``). These differ:
+
+==========================================  ===================  ===================
+Figure                                      Release 1.2          ``drava_lp``
+==========================================  ===================  ===================
+clock gates (ICG cells)                     2                    29, nine of them in
+                                                                 front of the SRAMs
+``clk`` sinks behind a gate                 6,679 of 10,595      9,910 of 10,595
+mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      243.7 / 183.4 /
+                                            136.8 ps             149.8 ps
+largest insertion delay, SS                 245.4 ps             268.3 ps
+skew, SS (clock report)                     28.4 ps              37.5 ps
+SRAM clock pins, SS                         235 to 245 ps        261 to 267 ps
+power, workload at TT (estimate)            78.65 mW             54.11 mW
+IR drop VDD / VSS (estimate)                1.01% / 1.22%        0.82% / 0.63%
+standard cells, of them SLVT                53,134, none         51,312, none
+hold buffers                                4,440                1,947
+spare cells                                 500 unused           510, 34 groups
+==========================================  ===================  ===================
+
+The encoder must balance its tree to the level's mean ``clk`` arrival, 20.8
+ps later at SS than release 1.2's, because the port budgets count from it.
+Most of the tree now stands behind gates: below the two gates of the RTL and
+the 18 gates in front of rarely loaded registers the tree builder grows its
+own subtrees, and each SRAM is clocked through its own gate, which stands
+beside the macro's clock pin in the place of the buffer of release 1.2 and is
+fed from the nearest ungated leaf net. The clock report (``make
+DRAVA_LOW_POWER=1 clock-report CLOCK_LAYOUT=build/flow_lp/final.odb``)
+measured every register and SRAM clock pin, 852 of them behind the gates of
+the second level in the builder:
+
+======  ========  =========  ========  =========  ===========
+Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
+======  ========  =========  ========  =========  ===========
+SS      230.8     243.7      268.3     37.5       261 to 267
+TT      171.2     183.4      207.4     36.2       196 to 207
+FF      137.3     149.8      174.7     37.5       159 to 175
+======  ========  =========  ========  =========  ===========
+
+The sign-off run found +34.5 ps of setup at SS and +3.1 ps of hold at FF,
++169.3 ps of setup in scan shift, and the 1,770 port registers within
+21.9 ps of the mean arrival (the gates are not port registers). Every gate
+is open in scan shift, because its test enable is ``scan_en``, so the shift
+paths see the ungated tree. The scan chains are stitched within one clock
+branch each and cut into seven chains of 1,512 flops on ``clk`` and one of
+88 on ``hclk``, and each shifted 144 pattern bits without error (``make
+DRAVA_LOW_POWER=1 scan-shift SCAN_NETLIST=build/flow_lp/final.v``). The two
+flops of the reset synchronizer and the 34 spare flops stay outside the
+chains. A scan pattern's capture cycle clocks the gated registers only where
+their gate's enable is high, as in functional mode.
+
+The 34 spare groups have the mix and places of release 1.2's, placed by the
+level's clock-tree stage. Since most leaf nets are now gated, the stage's
+report (``build/flow_lp/reports/5_spares.txt``) gives the nearest ungated
+``clk`` leaf net of each group beside the nearest gated one. A metal fix that
+needs a free-running clock takes a spare flop near an ungated leaf net, of
+which some groups have one within 2 um and others only within 47 um.
+
+The power figure rests on the kit's typical SRAM view, which charges 1.345 pJ
+on every clock edge of an SRAM whether it is accessed or not. The SRAM gates
+stop those edges on idle cycles and take the SRAMs' Liberty power from 25.55
+mW to about 8.4 mW. A compiled SRAM whose view charges an idle edge less
+would show a smaller saving, so this saving and the level's figure are
+estimates. The specification's allowance of 4 mW for each 256x128 macro and
+1.5 mW for each 256x34 macro stays in the figure unchanged.
+
 Changes since release 1.1
 -------------------------
 

@@ -1265,9 +1265,11 @@ while the clock is low, with ``SE`` on ``scan_en`` so that every gate is open
 during scan shift. The define adds 27 gates to the two of the RTL, nine in
 front of the SRAMs and 18 in front of 4,074 registers, which makes 29 ICG
 cells in the netlist. The gated registers keep their own load conditions,
-and the enable of each gate is the OR of the load conditions of the
-registers behind it, so a gated register loads on exactly the edges on which
-it loaded before. The scaler stages after the first are the one exception,
+and the enable of each gate covers every load condition of the registers
+behind it, so a gated register loads on exactly the edges on which it loaded
+before. Most enables are the OR of those conditions. The best-of gate opens
+on every finished candidate (``candidate_done``) while its registers load
+only on a better cost, and the RECIP gate on every executed access. The scaler stages after the first are the one exception,
 described below the table.
 
 A gate in front of registers that have a reset has ``core_reset`` in its
@@ -1430,11 +1432,15 @@ SRAM read data between gated edges
 
 An ungated SRAM sees an edge with ``ce_in`` low on every idle cycle, and the
 kit's behavioural model then drives ``rd_out`` unknown, while a gated one
-sees no edge and its ``rd_out`` holds the last word read. The datapath
-captures read data only in the cycle after a read (``c1``), and the capture
-enables are those of release 1.2, so the held word is never taken. An
-unknown word does not prove this on its own, because a condition on an
-unknown value takes its else branch in simulation. The level's clock-gate
+sees no edge and its ``rd_out`` holds the last word read. The collocated lane
+entries load read data only in the cycle after their read. The shuffle's
+capture register and the SATD's register of original samples load on every
+edge of the lane clock, so on an idle cycle they take the bank output too,
+an unknown word in release 1.2 (on 200 and 22,600 edges of the workload) and
+the held word with the gates. No tag that travels with such a word is
+valid, so no result uses it. An unknown word does not prove this on its own,
+because a condition on an unknown value takes its else branch in
+simulation. The level's clock-gate
 check therefore compares every output of the block on every edge of the
 bench's runs with release 1.2's RTL, and an equivalence proof of the gated
 RTL against release 1.2 from reset, with the SRAM clock pins left out of the
@@ -1449,7 +1455,10 @@ each macro: the tree stage takes each gate's clock pin off the net before
 the tree is built, then places the gate beside its macro's clock pin and
 feeds it from the parent net of the nearest ungated leaf buffer, so each SRAM
 is clocked at the depth of the registers around it, one ICG delay in place
-of one buffer delay. The other gates are sinks of the tree builder, which
+of one buffer delay. The tree stage sizes each SRAM gate to ``ICGx8DC``,
+about the drive of the leaf buffer that it replaces, because the ``ICGx1`` of
+the wrapper drives the 25 fF macro clock pin at a 240 ps slew (run R34).
+Clock gates stay LVT, and repair may not size them to their RVT twins. The other gates are sinks of the tree builder, which
 builds a tree below each gate and balances the gated branches against the
 free ones, as it does for the two gates of the RTL. Gates behind the builder
 gate are gates of the second level. The insertion delay bound of 350 ps and
@@ -1463,10 +1472,11 @@ FF and 33.7 ps of skew at SS, before hold is repaired. The stages then take
 the measures of releases 1.4 and 1.5: scan chains within one clock branch,
 scan data inputs repaired with a 3 ps margin, no repair of input-port hold
 on global routes, and a hold repair that pads only ends that miss its margin.
-The route stage then sizes down cells on paths with setup slack, before its
-hold repair, and the ECO stage repairs hold again on the extracted routes,
-so the sizing cannot undo the 3 ps margin of the scan data inputs. No SLVT
-cell is used. The level has at least as many spare cells as release 1.2,
+Sizing down cells on paths with setup slack was planned for the route
+stage, before its hold repair. The repair stage's power recovery gave away
+the slack of the worst paths too (+25.8 to +10.2 ps on global routes), and
+with a setup margin it changed no cell (run R34), so the level sizes down no
+cell beyond what setup repair does. No SLVT cell is used. The level has at least as many spare cells as release 1.2,
 placed by the same stage as the grade's.
 
 Hold and IR drop
@@ -1510,6 +1520,19 @@ The SRAM figures and the saving of the SRAM gates rest on the kit's typical
 view, which charges an idle edge as much as an access, so they are
 estimates. A compiled SRAM's view would charge an idle edge less, and the
 gates would save less on silicon than in the sign-off figure.
+
+Measured figures of the level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of release 1.6 holds 51,312 standard cells in 8,307 um2, 48.5% of
+the core with taps and macros, none of them SLVT, and 1,947 hold buffers. At
+sign-off it met setup at SS by +34.5 ps and hold at FF by +3.1 ps, drew
+54.11 mW on the workload at TT against the limit of 58 mW, and dropped 0.82%
+on VDD and 0.63% on VSS (estimates). Its largest insertion delay is 268.3 ps
+and its skew 37.5 ps at SS, the SRAM clock pins at 261 to 267 ps, all in run
+R35. The workload measured 2,155 cycles a 16x16 CU and the read latency
+check seven cycles, as in release 1.2. Run R36 splits the power by class
+against release 1.2.
 
 Verification
 ------------
@@ -1645,3 +1668,9 @@ as given under Fix of release 1.2.
 Release 1.3 adds the speed grade of 1.2 GHz for the encoder's faster product
 bin, from the RTL of release 1.2, which does not change. The 1.0 GHz layout of
 release 1.2 stays as released and is rebuilt byte for byte.
+
+Release 1.6 adds the low-power level for an encoder that needs the
+throughput of release 1.2 at less power. Its clock gates stand in ``rtl/``
+behind the ``DRAVA_LOW_POWER`` define, kept as a patch in ``eco/1.6``, and
+without the define the RTL is that of release 1.2, so the layouts of
+releases 1.2, 1.3 and 1.5 are rebuilt byte for byte.

@@ -7,9 +7,9 @@ reports (placement estimates, or extraction after routing). Area is
 standard cells, taps and macros over the core. The records beside this
 table give the cause and fix of each decision.
 
-``signoff.csv`` holds the recorded sign-off figures of the three levels
-(``drava``, ``drava_1200`` and ``drava_l4``). ``signoff/drava/``,
-``signoff/drava_1200/`` and ``signoff/drava_l4/`` hold the worst path of each mode, corner and check, and of each pair of launch and
+``signoff.csv`` holds the recorded sign-off figures of the four levels
+(``drava``, ``drava_1200``, ``drava_l4`` and ``drava_lp``). ``signoff/drava/``,
+``signoff/drava_1200/``, ``signoff/drava_l4/`` and ``signoff/drava_lp/`` hold the worst path of each mode, corner and check, and of each pair of launch and
 capture clocks, cut from a sign-off run by ``make timing-excerpts``, with a
 ``summary.txt`` of them. They replace the excerpts that were cut by hand
 until release 1.2, which records R7 to R17 cite.
@@ -324,3 +324,30 @@ until release 1.2, which records R7 to R17 cite.
      - same layouts as R16 and R32
      - r33_release.rst
 
+   * - R34, first layouts of the low-power level
+     - final; ICGx1 SRAM gates at 359 to 380 ps of SRAM clock on placement estimates, then ICGx8DC; power recovery took setup to +7.3 and was left out
+     - +30.5 (extracted, SS)
+     - 0
+     - +3.5 (ECO, FF)
+     - 0
+     - 0
+     - 51,312 cells, 48.5%
+     - r34_low_power_layout.rst
+   * - R35, sign-off of the low-power level
+     - whole sign-off with its own checks; record failed until the level's figures were recorded; 54.11 mW
+     - +34.5 (sign-off, SS)
+     - 0
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - 51,312 cells, 48.5%
+     - r35_low_power_signoff.rst
+   * - R36, power of the low-power level by class
+     - no layout change: the breakdown of R29 on the layouts of R16 and R35, 78.65 to 54.11 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - same layout as R35
+     - r36_low_power_breakdown.rst

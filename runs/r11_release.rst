@@ -19,8 +19,8 @@ failed nothing. The whole summary is in ``signoff/drava_summary.txt``. The
 final DEF had the same SHA-256 as that of R10
 (``c7f37e20fd98d2667a9b604c19152f5cc9ae6fe782deac450e77fc0a94c01354``), and
 every figure of the report equalled R10's except the simulator's run time,
-so the figures of the R10 record, the README and the integration notes hold
-for the release. The worst setup and hold paths were the same, line for
+so the figures of the R10 record and the integration notes hold for the
+release. The worst setup and hold paths were the same, line for
 line, as the excerpts beside this record.
 
 The own checks gave the same results as in R10: both equivalence jobs
@@ -33,4 +33,5 @@ The views' GDS is the flow's final GDS, which the sign-off drc and lvs checks
 found equal to the database.
 
 Commit cce4249 is release 1.0 and carries the annotated tag ``v1.0``. What
-stays open or unchecked is listed in the README and in the R10 record.
+stays open or unchecked is listed in the README, in section Release 1.0 of
+Drava releases and in the R10 record.
