@@ -41,3 +41,17 @@ drava_l4,setup_slack_ns,0.032361
 drava_l4,synth_cells,34776
 drava_l4,timed_endpoints,35037
 drava_l4,wire_length_um,279720
+drava_lp,bench_cu_cycles,2155
+drava_lp,cell_area_um2,8306.78
+drava_lp,core_area_um2,34992
+drava_lp,die_area_um2,38332.6
+drava_lp,excepted_endpoints,3986
+drava_lp,exceptions,16
+drava_lp,hold_slack_ns,0.003132
+drava_lp,max_delays_ns,6
+drava_lp,period_ns,1
+drava_lp,power_mw,54.1124
+drava_lp,setup_slack_ns,0.034505
+drava_lp,synth_cells,46044
+drava_lp,timed_endpoints,44691
+drava_lp,wire_length_um,330580
