@@ -34,7 +34,7 @@ are the faults that the review of release 1.4 found in its bench and
 layouts. Release 1.6 adds the low-power level ``drava_lp``, whose clock gates
 change the clock structure. Its plan (section Power-recovery level of the
 specification) was given with the requirements and the specification to a
-reviewer who had no part in it, before the level's first placement, and rows
+reviewer who had no part in it, before the first placement of the gated RTL, and rows
 P1 to P10 are the faults shown. The reviewer found the port enables' setup
 and hold, the reset of gated registers, scan through the gates, the
 insertion delay with a gate of the second level, hold at the SRAM pins, IR

@@ -317,7 +317,7 @@ the RTL, and six behind the builder gate. Without the define, ``rtl/`` is
 proved equal to release 1.2 from reset with no line excepted (``make
 low-power-rtl-equivalence``), and the layouts of releases 1.2, 1.3 and 1.5
 rebuild byte for byte. The plan of the change was reviewed before the first
-placement (rows P1 to P10 of the design review).
+placement of the gated RTL (rows P1 to P10 of the design review).
 
 ``make DRAVA_LOW_POWER=1 clock-gates`` holds each gate's clock pulses to the
 access or load that it stands for on every edge of 13 bench runs, and every
