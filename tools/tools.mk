@@ -234,36 +234,43 @@ eco-rtl-equivalence: $(BUILD)/eco/src/patched
 eco-rtl-equivalence-control: $(BUILD)/eco/src/patched
 	$(call RELEASE_CONTROL,1.1,$(RELEASE_COMMIT),$(BUILD)/eco/src/rtl,$(EQUIVALENCE_CONTROL))
 
+# the proofs of releases 1.2, 1.4 and 1.6 read rtl/ as it is without the low-power define: a copy with the define's
+# blocks dropped, which must read as rtl/ does without the define, one folder a proof
+RTL_WITHOUT_LOW_POWER = $(BUILD)/without_low_power/$(1)
+COPY_WITHOUT_LOW_POWER = sh tools/eqcheck/without_define.sh DRAVA_LOW_POWER rtl $(call RTL_WITHOUT_LOW_POWER,$(1))
+
 # release 1.2 rtl in rtl/ against release 1.1, and its control, which inverts busy in the STATUS read
 RELEASE_1_2_CONTROL ?= tests/mutants/recip_status_control.patch
 .PHONY: release-rtl-equivalence release-rtl-equivalence-control
 release-rtl-equivalence: $(BUILD)/eco/src/patched
-	$(call RELEASE_PROOF,1.2,$(BUILD)/eco/src/rtl,rtl)
+	$(call COPY_WITHOUT_LOW_POWER,1.2)
+	$(call RELEASE_PROOF,1.2,$(BUILD)/eco/src/rtl,$(call RTL_WITHOUT_LOW_POWER,1.2))
 
 release-rtl-equivalence-control: $(BUILD)/eco/src/patched
-	$(call RELEASE_CONTROL,1.2,$(BUILD)/eco/src/rtl,rtl,$(RELEASE_1_2_CONTROL))
+	$(call COPY_WITHOUT_LOW_POWER,1.2_control)
+	$(call RELEASE_CONTROL,1.2,$(BUILD)/eco/src/rtl,$(call RTL_WITHOUT_LOW_POWER,1.2_control),$(RELEASE_1_2_CONTROL))
 
 # release 1.4 rtl in rtl/, with the lane-count define unset, against release 1.2 from the repository, and its
 # control, which inverts busy in the STATUS read
 RELEASE_1_2_COMMIT ?= 68c4ae2
 .PHONY: lanes-rtl-equivalence lanes-rtl-equivalence-control
 lanes-rtl-equivalence:
-	$(call RELEASE_PROOF,1.4,$(RELEASE_1_2_COMMIT),rtl)
+	$(call COPY_WITHOUT_LOW_POWER,1.4)
+	$(call RELEASE_PROOF,1.4,$(RELEASE_1_2_COMMIT),$(call RTL_WITHOUT_LOW_POWER,1.4))
 
 lanes-rtl-equivalence-control:
-	$(call RELEASE_CONTROL,1.4,$(RELEASE_1_2_COMMIT),rtl,$(RELEASE_1_2_CONTROL))
+	$(call COPY_WITHOUT_LOW_POWER,1.4_control)
+	$(call RELEASE_CONTROL,1.4,$(RELEASE_1_2_COMMIT),$(call RTL_WITHOUT_LOW_POWER,1.4_control),$(RELEASE_1_2_CONTROL))
 
 # release 1.6 rtl in rtl/ without the low-power define against release 1.2 from the repository, and its control
-# the proof reads a copy of rtl/ with the define's blocks dropped, which must read as rtl/ does without the define
-LOW_POWER_RTL := $(BUILD)/low_power_rtl
 .PHONY: low-power-rtl-equivalence low-power-rtl-equivalence-control
 low-power-rtl-equivalence:
-	sh tools/eqcheck/without_define.sh DRAVA_LOW_POWER rtl $(LOW_POWER_RTL)
-	$(call RELEASE_PROOF,1.6,$(RELEASE_1_2_COMMIT),$(LOW_POWER_RTL))
+	$(call COPY_WITHOUT_LOW_POWER,1.6)
+	$(call RELEASE_PROOF,1.6,$(RELEASE_1_2_COMMIT),$(call RTL_WITHOUT_LOW_POWER,1.6))
 
 low-power-rtl-equivalence-control:
-	sh tools/eqcheck/without_define.sh DRAVA_LOW_POWER rtl $(LOW_POWER_RTL)_control
-	$(call RELEASE_CONTROL,1.6,$(RELEASE_1_2_COMMIT),$(LOW_POWER_RTL)_control,$(RELEASE_1_2_CONTROL))
+	$(call COPY_WITHOUT_LOW_POWER,1.6_control)
+	$(call RELEASE_CONTROL,1.6,$(RELEASE_1_2_COMMIT),$(call RTL_WITHOUT_LOW_POWER,1.6_control),$(RELEASE_1_2_CONTROL))
 
 # scan shift on a gate-level netlist, the file list and plusargs follow
 SCAN_SHIFT_SIM = $(SIM) sim --top scan_tb -f
