@@ -28,6 +28,7 @@ Release  Commit   Change                                         Release run  Re
                                                                               ``drava_1200``, FAIL for
                                                                               ``drava_l4``
 1.5      d2dd5fa  derivative signed off, fewer hold buffers      R33          SIGNOFF PASS for the three levels
+1.6      79696df  low-power level ``drava_lp``                   R37          SIGNOFF PASS for the four levels
 =======  =======  =============================================  ===========  =================================
 
 Release 1.0
@@ -338,3 +339,8 @@ setup at SS, hold at FF                     +46.4, +9.9 ps   +34.5, +3.1 ps
 largest insertion delay, skew, SS           245.4, 28.4 ps   268.3, 37.5 ps
 hold buffers                                4,440            1,947
 ==========================================  ===============  ===============
+
+In the release run R37 the four levels were rebuilt with the final DEFs of
+R16, R32 and R35, and the sign-off command gave SIGNOFF PASS for ``drava``,
+``drava_1200``, ``drava_l4`` and ``drava_lp`` with the release bars and
+nothing open, with every own check passing on each.

@@ -351,3 +351,12 @@ until release 1.2, which records R7 to R17 cite.
      - -
      - same layout as R35
      - r36_low_power_breakdown.rst
+   * - R37, release 1.6, clean checkout of commit 79696df
+     - the four levels rebuilt and judged with the release bars, views and every own check; all four signed off (a first run of a8fc8a1 stopped on the release 1.2 and 1.4 proofs)
+     - +46.4, +36.5, +32.3 and +34.5 (sign-off, SS)
+     - 0
+     - +9.9, +0.9, +3.1 and +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - same layouts as R16, R32 and R35
+     - r37_release.rst

@@ -81,4 +81,4 @@ both inside the lane gate's branch. The excerpts are in
 ``runs/signoff/drava_lp/``.
 
 What was not checked: the deck ran on 83 of the 414 DRC windows, as the
-sign-off run draws them; more seeds follow with the release.
+sign-off run draws them; a second seed was drawn with the release (run R37).
