@@ -1007,6 +1007,11 @@ Not checked
 
 * The models were not compared with flat timing of the netlist and SPEF at an
   encoder level, and no level check of the sign-off command has run on them.
+* The block's own sign-off leaves little hold slack at FF for a difference
+  between it and flat timing at the encoder level: +9.9 ps in ``drava``,
+  +0.9 ps in ``drava_1200`` and +3.1 ps in ``drava_l4`` and ``drava_lp``
+  (runs R16, R32 and R35), with the constraints' 8 ps hold uncertainty
+  counted. Flat timing with the block's netlist and SPEF was not run.
 * The models of both modes leave out path exceptions with ``-through`` or
   ``-to``. In the constraints of both modes these are the exceptions between
   ``clk`` and ``hclk`` that bound the crossings inside the block.
