@@ -397,7 +397,7 @@ FIX_FLOPS := spare_g28_sdfhx1_0
 FIX_FLOP_NAMES := spare_g28_sdfhx1_0=u_regs.recip_refused_flag$$_DFFE_PP_
 ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control equivalence-metal \
 	release-rtl-equivalence release-rtl-equivalence-control lanes-rtl-equivalence lanes-rtl-equivalence-control \
-	low-power-rtl-equivalence low-power-rtl-equivalence-control eco-mutants views check-views
+	low-power-rtl-equivalence low-power-rtl-equivalence-control eco-mutants views check-views harness check-harness
 signoff-1000: eco-final metal-final
 	test -z "$(LEVEL_TAG)"
 	status=0; \
@@ -415,9 +415,10 @@ signoff-1000: eco-final metal-final
 # the 1.2 GHz grade, the four-lane derivative and the low-power level from rtl/, each in its own folder; the pins of
 # the grade and the low-power level are compared with the views of release 1.2, which signoff-1000 makes, and the own
 # checks of the derivative and the low-power level run with their defines
-GRADE_CHECKS := equivalence-final views check-views check-lef-pins
-L4_CHECKS := equivalence-final views check-views reset-x read-latency
-LP_CHECKS := equivalence-final views check-views check-lef-pins reset-x read-latency clock-gates clock-gates-control
+GRADE_CHECKS := equivalence-final views check-views harness check-harness check-lef-pins
+L4_CHECKS := equivalence-final views check-views harness check-harness reset-x read-latency
+LP_CHECKS := equivalence-final views check-views harness check-harness check-lef-pins reset-x read-latency clock-gates \
+	clock-gates-control
 LEVEL_CHECKS := $(if $(GRADE),$(GRADE_CHECKS),$(if $(DRAVA_LANES),$(L4_CHECKS),$(LP_CHECKS)))
 signoff-1200 signoff-l4 signoff-lp: final
 	test "$@" = "signoff-$(LEVEL_TAG)"
@@ -678,3 +679,37 @@ clock-gates-control: $(GATE_RELEASE_LOGS)
 		grep -h 'first clock gate mismatch' $$copy/runs/workload.log | sed 's/^/    workload: /'; \
 		grep -E '^[a-z_0-9.]+: (GATE|outputs|gate loads)|^  [a-z_0-9]+: gated' $$copy/clock_gates.log | sed 's/^/    /'; \
 	done
+
+# flat timing of the level's views in an encoder harness of two instances, one corner and mode a session: the block
+# alone first, whose unannotated drivers the harness must match, then the clock wires at SS, the harness with the
+# netlists, whose mean register arrivals the port budgets count from, and last with the timing models
+HARNESS := $(BUILD)/harness/$(DESIGN_NAME)
+HARNESS_SPINE_BUFFER := BUFx24_ASAP7_75t_L
+HARNESS_SESSIONS := $(foreach kind,alone,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(kind)_$(mode)_$(corner)))) \
+	wire_func_SS $(foreach mode,func shift,$(foreach corner,SS TT FF,flat_$(mode)_$(corner))) \
+	model_func_SS model_func_TT model_func_FF model_shift_SS model_shift_FF
+HARNESS_SCRIPTS := scripts/harness.tcl scripts/harness_netlist.py scripts/harness_report.py scripts/harness_func.sdc \
+	scripts/harness_shift.sdc scripts/harness_func_ports.sdc scripts/harness_shift_ports.sdc
+HARNESS_SESSION = HARNESS_KIND=$(1) HARNESS_MODE=$(2) HARNESS_CORNER=$(3) HARNESS_VIEWS=$(4) HARNESS_RUN=$(5) \
+	HARNESS_OUT=$(5)/$(1)_$(2)_$$(echo $(3) | tr A-Z a-z) $(PNR) -exit -log $(5)/logs/$(1)_$(2)_$(3).log \
+	scripts/harness.tcl > /dev/null 2>&1
+
+.PHONY: harness check-harness
+harness: $(VIEW_FILES) $(HARNESS_SCRIPTS)
+	rm -rf $(HARNESS)
+	mkdir -p $(HARNESS)/logs
+	$(PYTHON) scripts/harness_netlist.py $(VIEWS)/drava.v --spine-buffer $(HARNESS_SPINE_BUFFER) > $(HARNESS)/harness.v
+	for session in $(HARNESS_SESSIONS); do \
+		set -- $$(echo $$session | tr _ ' '); \
+		$(call HARNESS_SESSION,$$1,$$2,$$3,$(VIEWS),$(HARNESS)) || \
+			{ echo "harness: session $$session failed"; grep -E '^Error|ERROR' $(HARNESS)/logs/$$session.log; exit 1; }; \
+		! grep -E '$(UNMATCHED_CONSTRAINT)' $(HARNESS)/logs/$$session.log || \
+			{ echo "harness: a constraint of session $$session matches nothing"; exit 1; }; \
+	done
+	$(PYTHON) scripts/harness_report.py $(HARNESS) --level $(DESIGN_NAME) > $(HARNESS)/report.txt; \
+		status=$$?; cat $(HARNESS)/report.txt; exit $$status
+
+# the harness must refuse a missing SPEF or Liberty, an unlinked instance, a SPEF without some nets and an unread
+# report
+check-harness: tests/harness_inputs.sh
+	PYTHON=$(PYTHON) PNR="$(PNR)" sh tests/harness_inputs.sh $(VIEWS) $(HARNESS) $(BUILD)/tests/harness/$(DESIGN_NAME)

@@ -40,6 +40,17 @@ and hold, the reset of gated registers, scan through the gates, the
 insertion delay with a gate of the second level, hold at the SRAM pins, IR
 drop and the power arithmetic to hold.
 
+Release 1.7 times each level flat in an encoder harness (section Flat timing
+in the encoder of the integration notes). The harness script, with its
+constraints and report, was given with the requirements, the specification
+and the integration notes to a reviewer who had no part in it, after trial
+sessions on the four-lane derivative and before the first recorded run, to
+find where it is kinder than an encoder. Rows A1 to A9 are the faults shown.
+The reviewer found the clock wires, the reading of both instances'
+parasitics, the derates, uncertainties, case analysis and crossing
+exceptions, the set of registers that the balance point is taken from and
+the refusal of missing inputs sound.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 30 20
@@ -632,3 +643,76 @@ drop and the power arithmetic to hold.
      - Sizing runs on global routes before that stage's hold repair, and the
        ECO stage repairs hold again on extracted routes.
      - sign-off hold of ``drava_lp`` at FF, run R35
+   * - A1
+     - The encoder's registers on the port paths are clocked at an ideal
+       point with no derate, where the block's own constraints take a derated
+       reference register: the four-lane derivative's ``clk`` inputs read
+       11.35 ps more setup and hold at FF than with the reference register.
+     - high
+     - The budgets count from the mean early and the mean late register
+       arrival, launching late and capturing early for setup and the reverse
+       for hold.
+     - encoder harness, run R38
+   * - A2
+     - The delivered SPEF is kinder than the extraction that sign-off judges:
+       ``drava_1200`` reads 3.10 ps of hold at FF on it and 0.87 ps on
+       sign-off's, at ``u_sequencer.no_temporal_pipe[5]`` (SI), and only the
+       former passes the 1 ps kept above the flat loss.
+     - high
+     - The views' SPEF is extracted from the final DEF as sign-off extracts
+       it, and the timing models are written on it.
+     - encoder harness, runs R38 and R39
+   * - A3
+     - The ``rst_n`` bound to an output grows by the mean arrival that the
+       output delay takes off: ``win_ready`` at FF has 663.9 ps required
+       where the block's constraints give 500 ps.
+     - medium
+     - The bound to each output is the period less the early arrival that
+       its output delay adds back.
+     - encoder harness, run R38
+   * - A4
+     - The balance point is measured in the harness itself, while an
+       encoder balances to the figures of the integration notes, which were
+       taken with the block's own clock driver and lie 2.1 to 3.4 ps before
+       it in the four-lane derivative.
+     - medium
+     - The integration notes give each level's mean register arrival after
+       the pin at the allowed transition, as the harness measures it.
+     - integration notes, run R39
+   * - A5
+     - The model check keeps one difference a group, the largest in size,
+       so a port 5 ps pessimistic hides another 3 ps optimistic.
+     - medium
+     - The report keeps the most optimistic and the most pessimistic port of
+       each group apart, and fails on the optimistic one.
+     - encoder harness, run R38
+   * - A6
+     - A port whose budget matches nothing (``res_rdy`` for ``res_ready``)
+       passes untimed, with a warning only.
+     - medium
+     - A session whose constraints match nothing fails, and so does a port
+       timed by the block alone and not in the harness.
+     - ``make check-harness`` (``untimed_port``)
+   * - A7
+     - The two identical instances differ at some endpoints, by up to 18 ps
+       of setup at ``u_builder.umve1_sum_x[15]`` in the four-lane derivative
+       and 1.76 ps of hold at ``u_builder.recip_saved[2]`` in ``drava_1200``,
+       while the report compares only their worst slacks.
+     - medium
+     - The cause was not found, and it stays listed. The report fails where
+       an endpoint with under 10 ps of hold differs by more than 0.1 ps
+       between the instances or from the block alone, and gives the largest
+       difference of each session.
+     - encoder harness, runs R38 and R39
+   * - A8
+     - The typical timing model is delivered and never compared.
+     - low
+     - A model session at TT was added.
+     - encoder harness, run R38
+   * - A9
+     - The transition at the clock pins is printed and not checked, and a
+       session run again by hand keeps an older summary.
+     - low
+     - The report fails on a transition at SS other than 50 ps within 0.1 ps,
+       and each session empties its folder first.
+     - encoder harness, run R38
