@@ -26,13 +26,12 @@ if {$mode eq "func"} {
     error "views: unknown mode $mode"
 }
 
-# parasitics of the routed layout, extracted in the functional session and read back in the shift one
-if {$mode eq "func"} {
-    source $kit/setRC.tcl
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $views/drava_$corner_name.spef
+# parasitics of the routed layout, extracted from its DEF as sign-off extracts them
+set spef $views/drava_$corner_name.spef
+if {![file isfile $spef]} {
+    error "views: no parasitics $spef"
 }
-read_spef $views/drava_$corner_name.spef
+read_spef $spef
 
 # constraints of the mode without the boundary driver
 # write_timing_model counts the driving cell of the clock port into every arc, so the set_driving_cell lines are
