@@ -3,8 +3,8 @@ design = "design_1200.json"
 
 [files]
 synth = "build/flow_1200/synth/drava.v"
-def = "build/flow_1200/final.def"
-gds = "build/flow_1200/final.gds"
+def = "build/flow_1200/hold_eco/final.def"
+gds = "build/flow_1200/hold_eco/final.gds"
 
 # the functional constraints at the grade's core period
 [[mode]]
