@@ -14,7 +14,7 @@ SYNTH_SOURCES := $(RTL_FILES)
 GRADE_SETTINGS := flow/grade_1200.tcl flow/pins_release_1_2.tcl
 DESIGN_NAME := drava_1200
 VIEWS := $(BUILD)/views_1200
-LAYOUT_BUILD := $(FLOW_BUILD)
+LAYOUT_BUILD := $(FLOW_BUILD)/hold_eco
 export GRADE
 export CORE_PERIOD_PS := 833
 else ifneq ($(GRADE),)
@@ -420,14 +420,14 @@ L4_CHECKS := equivalence-final views check-views harness check-harness reset-x r
 LP_CHECKS := equivalence-final views check-views harness check-harness check-lef-pins reset-x read-latency clock-gates \
 	clock-gates-control
 LEVEL_CHECKS := $(if $(GRADE),$(GRADE_CHECKS),$(if $(DRAVA_LANES),$(L4_CHECKS),$(LP_CHECKS)))
-signoff-1200 signoff-l4 signoff-lp: final
+signoff-1200 signoff-l4 signoff-lp: final $(LAYOUT_BUILD)/final.odb $(LAYOUT_BUILD)/final.gds
 	test "$@" = "signoff-$(LEVEL_TAG)"
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_NAME) || status=1; \
 	for check in $(LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
-	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(FLOW_BUILD)/final.def || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(LAYOUT_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(LAYOUT_BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
@@ -680,31 +680,45 @@ clock-gates-control: $(GATE_RELEASE_LOGS)
 		grep -E '^[a-z_0-9.]+: (GATE|outputs|gate loads)|^  [a-z_0-9]+: gated' $$copy/clock_gates.log | sed 's/^/    /'; \
 	done
 
-# flat timing of the level's views in an encoder harness of two instances, one corner and mode a session: the block
-# alone first, whose unannotated drivers the harness must match, then the clock wires at SS, the harness with the
-# netlists, whose mean register arrivals the port budgets count from, and last with the timing models
+# flat timing of the level's views in an encoder harness of two instances, one corner and mode a session, the corners
+# of a mode side by side: the block alone first, whose unannotated drivers the harness must match, then the clock wires
+# at SS, the harness with the netlists, whose mean register arrivals the port budgets count from, and last with the
+# timing models
 HARNESS := $(BUILD)/harness/$(DESIGN_NAME)
 HARNESS_SPINE_BUFFER := BUFx24_ASAP7_75t_L
-HARNESS_SESSIONS := $(foreach kind,alone,$(foreach mode,func shift,$(foreach corner,SS TT FF,$(kind)_$(mode)_$(corner)))) \
-	wire_func_SS $(foreach mode,func shift,$(foreach corner,SS TT FF,flat_$(mode)_$(corner))) \
-	model_func_SS model_func_TT model_func_FF model_shift_SS model_shift_FF
+HARNESS_GROUPS := alone_func_SS,alone_func_TT,alone_func_FF alone_shift_SS,alone_shift_TT,alone_shift_FF wire_func_SS \
+	flat_func_SS,flat_func_TT,flat_func_FF flat_shift_SS,flat_shift_TT,flat_shift_FF \
+	model_func_SS,model_func_TT,model_func_FF,model_shift_SS,model_shift_FF
 HARNESS_SCRIPTS := scripts/harness.tcl scripts/harness_netlist.py scripts/harness_report.py scripts/harness_func.sdc \
 	scripts/harness_shift.sdc scripts/harness_func_ports.sdc scripts/harness_shift_ports.sdc
+# OpenSTA times the functional sessions, since the layout tool gave the second of two identical instances other
+# delays on some full-adder carry arcs, by up to 20 ps of setup (run R38); the layout tool times scan shift, where
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, and finds the clock wires
+HARNESS_STA ?= sta
+HARNESS_UNMATCHED := STA-0(36[3-7]|471)|^Warning (36[3-7]|471):
+HARNESS_TIMER = $$(if [ $(1) = wire ] || [ $(2) = shift ]; then echo $(PNR) -exit -log /dev/null; \
+	else echo $(HARNESS_STA) -no_init -exit; fi)
 HARNESS_SESSION = HARNESS_KIND=$(1) HARNESS_MODE=$(2) HARNESS_CORNER=$(3) HARNESS_VIEWS=$(4) HARNESS_RUN=$(5) \
-	HARNESS_OUT=$(5)/$(1)_$(2)_$$(echo $(3) | tr A-Z a-z) $(PNR) -exit -log $(5)/logs/$(1)_$(2)_$(3).log \
-	scripts/harness.tcl > /dev/null 2>&1
+	HARNESS_OUT=$(5)/$(1)_$(2)_$$(echo $(3) | tr A-Z a-z) $(call HARNESS_TIMER,$(1),$(2)) scripts/harness.tcl \
+	> $(5)/logs/$(1)_$(2)_$(3).log 2>&1
 
 .PHONY: harness check-harness
 harness: $(VIEW_FILES) $(HARNESS_SCRIPTS)
 	rm -rf $(HARNESS)
 	mkdir -p $(HARNESS)/logs
 	$(PYTHON) scripts/harness_netlist.py $(VIEWS)/drava.v --spine-buffer $(HARNESS_SPINE_BUFFER) > $(HARNESS)/harness.v
-	for session in $(HARNESS_SESSIONS); do \
-		set -- $$(echo $$session | tr _ ' '); \
-		$(call HARNESS_SESSION,$$1,$$2,$$3,$(VIEWS),$(HARNESS)) || \
-			{ echo "harness: session $$session failed"; grep -E '^Error|ERROR' $(HARNESS)/logs/$$session.log; exit 1; }; \
-		! grep -E '$(UNMATCHED_CONSTRAINT)' $(HARNESS)/logs/$$session.log || \
-			{ echo "harness: a constraint of session $$session matches nothing"; exit 1; }; \
+	for group in $(HARNESS_GROUPS); do \
+		for session in $$(echo $$group | tr , ' '); do \
+			(set -- $$(echo $$session | tr _ ' '); $(call HARNESS_SESSION,$$1,$$2,$$3,$(VIEWS),$(HARNESS)); \
+				echo $$? > $(HARNESS)/logs/$$session.exit) & \
+		done; \
+		wait; \
+		for session in $$(echo $$group | tr , ' '); do \
+			[ "$$(cat $(HARNESS)/logs/$$session.exit)" = 0 ] || \
+				{ echo "harness: session $$session failed"; grep -E '^Error|ERROR' $(HARNESS)/logs/$$session.log; exit 1; }; \
+			! awk '/^harness: constraints/{ sdc = 1 } sdc' $(HARNESS)/logs/$$session.log | grep -E '$(HARNESS_UNMATCHED)' || \
+				{ echo "harness: a constraint of session $$session matches nothing"; exit 1; }; \
+		done; \
 	done
 	$(PYTHON) scripts/harness_report.py $(HARNESS) --level $(DESIGN_NAME) > $(HARNESS)/report.txt; \
 		status=$$?; cat $(HARNESS)/report.txt; exit $$status
@@ -712,4 +726,5 @@ harness: $(VIEW_FILES) $(HARNESS_SCRIPTS)
 # the harness must refuse a missing SPEF or Liberty, an unlinked instance, a SPEF without some nets and an unread
 # report
 check-harness: tests/harness_inputs.sh
-	PYTHON=$(PYTHON) PNR="$(PNR)" sh tests/harness_inputs.sh $(VIEWS) $(HARNESS) $(BUILD)/tests/harness/$(DESIGN_NAME)
+	PYTHON=$(PYTHON) STA="$(HARNESS_STA) -no_init -exit" PNR="$(PNR) -exit -log /dev/null" sh tests/harness_inputs.sh \
+		$(VIEWS) $(HARNESS) $(BUILD)/tests/harness/$(DESIGN_NAME)

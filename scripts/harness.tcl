@@ -35,9 +35,29 @@ proc need {path} {
     return $path
 }
 
-# kit libraries of the corner, which fail the session where one is missing
-set corners [list $corner]
-source flow/corners.tcl
+# kit libraries of the corner, with the srams' typical views, which fail the session where one is missing, and the
+# abstracts where the timer links to a layout database
+set layout_timer [expr {[info commands read_lef] ne ""}]
+if {$layout_timer} {
+    read_lef $kit/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $kit/lef/$master.lef
+    }
+}
+define_corners $corner
+set libs $kit/lib/NLDM
+foreach vt $logic_vts {
+    foreach group {INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib} {
+        read_liberty -corner $corner $libs/asap7sc7p5t_[subst $group]
+    }
+}
+foreach master $macro_masters {
+    read_liberty -corner $corner $libs/$master.lib
+}
 file delete -force $out
 file mkdir $out
 
@@ -45,7 +65,9 @@ file mkdir $out
 set netlist [need $views/drava.v]
 if {$kind eq "model"} {
     set model_name [expr {$mode eq "func" ? "drava_$corner_name" : "drava_shift_$corner_name"}]
-    read_lef [need $views/drava.lef]
+    if {$layout_timer} {
+        read_lef [need $views/drava.lef]
+    }
     read_liberty -corner $corner [need $views/$model_name.lib]
     read_verilog [need $run/harness.v]
     link_design drava_harness
@@ -55,16 +77,20 @@ if {$kind eq "model"} {
 } elseif {$kind in {wire flat}} {
     read_verilog $netlist
     read_verilog [need $run/harness.v]
-    link_design -hier drava_harness
+    if {$layout_timer} {
+        link_design -hier drava_harness
+    } else {
+        link_design drava_harness
+    }
 } else {
     error "harness: unknown kind $kind"
 }
 
 # every leaf instance linked to a library cell, and in the harness two instances of the block of one size
+# a timer may make a black box of an unknown cell, which is no instance of the block either
 set unlinked {}
 foreach cell [get_cells -hierarchical *] {
-    if {[get_property $cell is_hierarchical]} continue
-    if {[get_property $cell liberty_cell] eq ""} {
+    if {[get_property $cell liberty_cell] in {"" NULL} && [get_full_name $cell] ni $instances} {
         lappend unlinked [get_full_name $cell]
     }
 }
@@ -145,10 +171,14 @@ proc write_top_spef {path wires} {
 # largest transition at the clock pins of instance u_drava_0, the loads of its clock net inside
 proc clock_loads {clock} {
     global kind
-    set net [expr {$kind eq "model" ? "${clock}_0" : "u_drava_0/$clock"}]
+    if {$kind eq "alone"} {
+        set net [get_nets $clock]
+    } else {
+        set net [get_nets [expr {$kind eq "model" ? "${clock}_0" : "u_drava_0/$clock"}]]
+    }
     set loads {}
-    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-        if {![get_property $pin is_hierarchical]} {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_full_name $pin] ne $clock && ![get_property $pin is_hierarchical]} {
             lappend loads $pin
         }
     }
@@ -165,21 +195,15 @@ proc pin_slew {clock} {
     return $worst
 }
 
-# the instances' own parasitics, then the harness's
-if {$kind eq "alone"} {
-    read_spef [need $views/drava_$corner_name.spef]
-} elseif {$kind in {wire flat}} {
-    foreach instance $instances {
-        read_spef -path $instance [need $views/drava_$corner_name.spef]
-    }
-}
-
 # clock wires: the wire session finds each length that gives the largest allowed transition at the pin at SS,
-# halving the interval until it is within 0.1 ps, and the other sessions take those lengths
+# halving the interval until it is within 0.1 ps, on the instances' parasitics and a harness's own read after them
 set wire_file $run/clock_wires.txt
 if {$kind eq "wire"} {
     if {$corner ne "SS"} {
         error "harness: the clock wires are found at SS"
+    }
+    foreach instance $instances {
+        read_spef -path $instance [need $views/drava_$corner_name.spef]
     }
     set wires {clk 0.0 hclk 0.0}
     set ::clock_tree_built 1
@@ -212,6 +236,8 @@ if {$kind eq "wire"} {
     close $file
     exit
 }
+
+# the harness's parasitics, then the instances' own, which the timer joins at the instance pins in that order only
 if {$kind ne "alone"} {
     set file [open [need $wire_file]]
     set wires [string trim [read $file]]
@@ -219,16 +245,28 @@ if {$kind ne "alone"} {
     write_top_spef $out/harness.spef $wires
     read_spef $out/harness.spef
 }
+if {$kind eq "alone"} {
+    read_spef [need $views/drava_$corner_name.spef]
+} elseif {$kind eq "flat"} {
+    foreach instance $instances {
+        read_spef -path $instance [need $views/drava_$corner_name.spef]
+    }
+}
 
 # every driver annotated but those that the block alone leaves so, the same in each instance
 with_output_to_variable text {
     report_parasitic_annotation -report_unannotated
 }
 set unannotated {}
+set partial 0
 foreach line [split $text "\n"] {
     if {[regexp {^ (\S+)$} $line -> pin]} {
         lappend unannotated $pin
-    } elseif {![regexp {^(Found \d+ (unannotated|partially unannotated) drivers\.)?$} $line]} {
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial]} {
+        if {$partial} {
+            error "harness: $partial drivers not joined to all their loads by parasitics"
+        }
+    } elseif {![regexp {^(Found \d+ unannotated drivers\.)?$} $line]} {
         error "harness: unread line of the annotation report: $line"
     }
 }
@@ -237,7 +275,8 @@ puts $file [join [lsort $unannotated] "\n"]
 close $file
 if {$kind eq "alone"} {
     foreach pin $unannotated {
-        if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter "direction == input"]]} {
+        set net [expr {[string first / $pin] < 0 ? [get_nets -quiet $pin] : [get_nets -quiet -of_objects [get_pins $pin]]}]
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             error "harness: $pin drives loads without parasitics"
         }
     }
@@ -246,8 +285,9 @@ if {$kind eq "alone"} {
         error "harness: [llength $unannotated] drivers without parasitics, [lindex $unannotated 0] first"
     }
 } elseif {$kind eq "flat"} {
+    # the block's own ports are harness nets here, which the harness's parasitics join
     set file [open [need $run/alone_${mode}_$corner_name/unannotated.txt]]
-    set alone [lsort [split [string trim [read $file]] "\n"]]
+    set alone [lsort [lsearch -all -inline [split [string trim [read $file]] "\n"] */*]]
     close $file
     foreach instance $instances {
         set own [lsort [lmap pin $unannotated {
@@ -264,15 +304,12 @@ if {$kind eq "alone"} {
 }
 
 # constraints: the block's own alone, else the harness's, whose port budgets count from the mean register arrival
+puts "harness: constraints"
 set ::clock_tree_built 1
 if {$kind eq "alone"} {
     read_sdc [need [set sdc_$mode]]
 } else {
     read_sdc [need scripts/harness_$mode.sdc]
-}
-if {$kind eq "model"} {
-    set_timing_derate -early 1.0 -cell_delay [get_lib_cells */drava]
-    set_timing_derate -late 1.0 -cell_delay [get_lib_cells */drava]
 }
 
 # clock arrival of every clock sink of instance u_drava_0, or of the block alone, as the midpoint of early and late:
@@ -360,51 +397,49 @@ if {$kind ne "model"} {
 if {$kind ne "model"} {
     set starts [all_registers -clock_pins]
     foreach {check side} {setup max hold min} {
-        with_output_to_variable text {
-            report_checks -path_delay $side -from $starts -format end -group_path_count 1000000 -endpoint_path_count 1 \
-                -digits 3
-        }
-        set file [open $out/internal_$check.txt w]
-        puts $file $text
-        close $file
-        with_output_to_variable text {
-            report_checks -path_delay $side -from $starts -group_path_count 3 -endpoint_path_count 1 -digits 2 \
-                -format full_clock_expanded -fields {slew cap}
-        }
-        set file [open $out/internal_${check}_paths.txt w]
-        puts $file $text
-        close $file
+        report_checks -path_delay $side -from $starts -format end -group_path_count 1000000 -endpoint_path_count 1 \
+            -digits 3 > $out/internal_$check.txt
+        report_checks -path_delay $side -from $starts -group_path_count 3 -endpoint_path_count 1 -digits 2 \
+            -format full_clock_expanded -fields {slew cap} > $out/internal_${check}_paths.txt
     }
 }
 
 # port budgets, then the slack of every port and the worst paths over all
 if {$kind ne "alone"} {
+    puts "harness: constraints"
     read_sdc [need scripts/harness_${mode}_ports.sdc]
 }
+# a port with no timed path, such as an input that the block leaves unread, has no slack
 set file [open $out/ports.txt w]
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in {clk hclk}} continue
-    puts $file [list $name [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]]
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+        report_checks -from $port -path_delay min_max -format end > $out/port_paths.txt
+    } else {
+        report_checks -to $port -path_delay min_max -format end > $out/port_paths.txt
+    }
+    set paths [open $out/port_paths.txt]
+    set timed [regexp {\((MET|VIOLATED)\)} [read $paths]]
+    close $paths
+    if {$timed} {
+        puts $file [list $name $direction [get_property $port slack_max] [get_property $port slack_min]]
+    } else {
+        puts $file [list $name $direction INF INF]
+    }
 }
 close $file
+file delete $out/port_paths.txt
 foreach {check side} {setup max hold min} {
-    with_output_to_variable text {
-        report_checks -path_delay $side -format end -group_path_count 1000000 -endpoint_path_count 1 -digits 3
-    }
-    set file [open $out/all_$check.txt w]
-    puts $file $text
-    close $file
+    report_checks -path_delay $side -format end -group_path_count 1000000 -endpoint_path_count 1 -digits 3 \
+        > $out/all_$check.txt
 }
 
 # the clock pins' transitions and the instances' clock pin arrivals
 set file [open $out/summary.txt w]
 foreach clock {clk hclk} {
-    if {$kind eq "alone"} {
-        set pins [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"]
-    } else {
-        set pins [clock_loads $clock]
-    }
+    set pins [clock_loads $clock]
     set slew 0.0
     set early ""
     set late ""

@@ -11,7 +11,7 @@ NEAR_HOLD = 10.0
 PIN_SLEW = 50.0
 ENDPOINT = re.compile(r"^(\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$")
 SKIPPED = re.compile(r"^((min|max)_delay/(hold|setup) group .*|\s*Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack"
-                     r"|-+|No paths found\.)?$")
+                     r"|-+|No paths found\.|Warning 1010: No common period was found between clocks clk and hclk\.)?$")
 PORT_GROUPS = (
     ("CU job", r"job_"),
     ("collocated fill", r"col_"),

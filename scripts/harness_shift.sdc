@@ -7,7 +7,8 @@ set_clock_uncertainty -setup 30 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 set_propagated_clock [all_clocks]
 
-# on-chip variation
+# on-chip variation, on the timing model's delay arcs too, which are nominal, while its setup and hold arcs carry the
+# block's derates already and take none
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -19,13 +19,16 @@ views_without() {
     cp -r "$run/alone_func_ff" "$run/flat_func_ff" "$out/$1/run/"
 }
 
-# one session that must fail with the message given
+# one session that must fail with the message given, timed as the harness times it: scan shift by the layout tool,
+# the rest by OpenSTA
 refused() {
     case=$1
     expected=$2
-    shift 2
+    timer=$STA
+    [ "$3" = shift ] && timer=$PNR
+    shift 3
     if env HARNESS_VIEWS="$out/$case/views" HARNESS_RUN="$out/$case/run" HARNESS_OUT="$out/$case/run/session" \
-        "$@" $PNR -exit -log "$out/$case/session.log" scripts/harness.tcl > /dev/null 2>&1; then
+        "$@" $timer scripts/harness.tcl > "$out/$case/session.log" 2>&1; then
         echo "harness inputs: $case passed"
         exit 1
     fi
@@ -36,24 +39,24 @@ refused() {
 
 # the parasitics of the fast corner missing
 views_without missing_spef drava_ff.spef
-refused missing_spef "drava_ff.spef is missing" HARNESS_KIND=flat HARNESS_MODE=func HARNESS_CORNER=FF
+refused missing_spef "drava_ff.spef is missing" func HARNESS_KIND=flat HARNESS_MODE=func HARNESS_CORNER=FF
 
 # the fast scan shift model missing
 views_without missing_liberty drava_shift_ff.lib
-refused missing_liberty "drava_shift_ff.lib is missing" HARNESS_KIND=model HARNESS_MODE=shift HARNESS_CORNER=FF
+refused missing_liberty "drava_shift_ff.lib is missing" shift HARNESS_KIND=model HARNESS_MODE=shift HARNESS_CORNER=FF
 
 # one instance of the netlist on a cell that no library holds
 views_without unlinked drava.v
 awk '!done && /^ BUFx2_ASAP7_75t_R / { sub(/BUFx2_ASAP7_75t_R/, "BUFx2_ASAP7_75t_Q"); done = 1 } { print }' \
     "$views/drava.v" > "$out/unlinked/views/drava.v"
-refused unlinked "without a library cell\|BUFx2_ASAP7_75t_Q" HARNESS_KIND=alone HARNESS_MODE=func HARNESS_CORNER=FF
+refused unlinked "without a library cell\|BUFx2_ASAP7_75t_Q" func HARNESS_KIND=alone HARNESS_MODE=func HARNESS_CORNER=FF
 
 # a SPEF that lacks one net with loads
 views_without partial_spef drava_ff.spef
 awk 'skip && /^\*END/ { skip = 0; next } skip { next }
      !done && /^\*D_NET / { count++ } !done && /^\*D_NET / && count == 1000 { skip = 1; done = 1; next } { print }' \
     "$views/drava_ff.spef" > "$out/partial_spef/views/drava_ff.spef"
-refused partial_spef "drives loads without parasitics" HARNESS_KIND=alone HARNESS_MODE=func HARNESS_CORNER=FF
+refused partial_spef "drives loads without parasitics" func HARNESS_KIND=alone HARNESS_MODE=func HARNESS_CORNER=FF
 
 # reports of the harness with a line that the report cannot read, and with a session's summary missing
 mkdir -p "$out/unread_line" "$out/missing_summary"
