@@ -170,6 +170,27 @@ $(POWER_REPORTS)/power_%.txt: $(POWER_LAYOUT) scripts/power_corners.tcl flow/cor
 		scripts/power_corners.tcl
 	cat $@
 
+# hold eco of a level on its routed layout, with the parasitics that sign-off extracts; its final layout then takes the
+# place of the level's own as the one that the level's sign-off, views and checks read
+HOLD_ECO := $(FLOW_BUILD)/hold_eco
+
+$(HOLD_ECO)/0_signoff.spef: $(FLOW_BUILD)/final.def flow/extract.tcl flow/kit.tcl $(FLOW_SETTINGS)
+	mkdir -p $(HOLD_ECO)/logs
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ VIEW_CORNER=FF openroad -no_init -exit flow/extract.tcl > $(HOLD_ECO)/logs/0_extract.log \
+		2>&1 || (tail -5 $(HOLD_ECO)/logs/0_extract.log; rm -f $@; false)
+
+$(HOLD_ECO)/1_hold.odb: $(FLOW_BUILD)/final.odb $(HOLD_ECO)/0_signoff.spef flow/hold_eco.tcl flow/hold.tcl flow/eco_start.tcl \
+		tools/hooks/hold_repair.tcl $(SDC_FUNC)
+	$(PNR_ENV) $(PNR) -exit -log $(HOLD_ECO)/logs/1_hold.log flow/hold_eco.tcl
+
+$(HOLD_ECO)/final.odb: $(HOLD_ECO)/1_hold.odb flow/hold_eco_final.tcl flow/final_steps.tcl $(CONFIG) $(LIMITS)
+	$(PNR) -exit -log $(HOLD_ECO)/logs/final.log flow/hold_eco_final.tcl
+
+$(HOLD_ECO)/final.def $(HOLD_ECO)/final.v $(HOLD_ECO)/final.sdc $(HOLD_ECO)/final.spef: $(HOLD_ECO)/final.odb ;
+
+.PHONY: hold-eco
+hold-eco: $(HOLD_ECO)/final.odb $(HOLD_ECO)/final.gds
+
 .PHONY: synth floorplan pdn scan place flow-reports cts route eco final clock-report
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -198,8 +219,8 @@ ECO_SIM_RUN = $(SIM) sim --x-initial 0 $(MODEL_FILES) $(addprefix $(1)/,$(RTL_FI
 equivalence: $(FLOW_BUILD)/4_place.odb
 	sh tools/eqcheck/prove.sh $(FLOW_BUILD) 4_place $(SYNTH_SOURCES)
 
-equivalence-final: $(FLOW_BUILD)/final.odb
-	sh tools/eqcheck/prove.sh $(FLOW_BUILD) final $(SYNTH_SOURCES)
+equivalence-final: $(LAYOUT_BUILD)/final.odb
+	EQUIVALENCE_STAGES=$(FLOW_BUILD)/synth/stages sh tools/eqcheck/prove.sh $(LAYOUT_BUILD) final $(SYNTH_SOURCES)
 
 # the eco's final netlist against the 1.1 rtl
 .PHONY: equivalence-eco
@@ -294,17 +315,34 @@ VIEW_FILES := $(VIEWS)/drava.lef $(VIEWS)/drava.gds $(VIEWS)/drava.v \
 	$(foreach name,$(VIEW_NAMES),$(VIEWS)/drava_$(name).lib $(VIEWS)/drava_$(name).spef $(VIEWS)/drava_$(name).sdc) \
 	$(foreach name,$(SHIFT_VIEW_NAMES),$(VIEWS)/drava_shift_$(name).lib $(VIEWS)/drava_shift_$(name).sdc)
 
-$(VIEWS)/drava_%.lib: $(LAYOUT_BUILD)/final.odb flow/views.tcl flow/corners.tcl $(FLOW_SETTINGS) $(SDC_FUNC)
+# parasitics from the final DEF by OpenROAD's extraction, which sign-off runs, since the layout tool's own extraction
+# of the same layout read up to 2.2 ps more hold at FF than sign-off did (run R38)
+$(VIEWS)/drava_%.spef: $(LAYOUT_BUILD)/final.def flow/extract.tcl flow/kit.tcl $(FLOW_SETTINGS)
+	mkdir -p $(VIEWS)/logs
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ VIEW_CORNER=$$(echo $* | tr a-z A-Z) openroad -no_init -exit flow/extract.tcl \
+		> $(VIEWS)/logs/extract_$*.log 2>&1 || (tail -5 $(VIEWS)/logs/extract_$*.log; rm -f $@; false)
+
+$(VIEWS)/drava_%.lib: $(LAYOUT_BUILD)/final.odb $(VIEWS)/drava_%.spef flow/views.tcl flow/view_pins.tcl flow/corners.tcl \
+		$(FLOW_SETTINGS) $(SDC_FUNC)
 	mkdir -p $(VIEWS)/logs
 	VIEW_LAYOUT=$(LAYOUT_BUILD)/final.odb VIEW_CORNER=$$(echo $* | tr a-z A-Z) $(PNR) -exit -log $(VIEWS)/logs/views_$*.log flow/views.tcl
+	for pass in extracted lumped; do \
+		VIEW_LAYOUT=$(LAYOUT_BUILD)/final.odb VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_PINS_PASS=$$pass $(PNR) -exit \
+			-log $(VIEWS)/logs/view_pins_$*_$$pass.log flow/view_pins.tcl || exit 1; \
+	done
 
-$(VIEWS)/drava_%.spef $(VIEWS)/drava_%.sdc: $(VIEWS)/drava_%.lib ;
+$(VIEWS)/drava_%.sdc: $(VIEWS)/drava_%.lib ;
 $(VIEWS)/drava.lef: $(VIEWS)/drava_ss.lib ;
 
-# shift mode, on the parasitics that the functional session of the corner wrote beside its model
-$(VIEWS)/drava_shift_%.lib: $(VIEWS)/drava_%.lib flow/views.tcl flow/corners.tcl $(FLOW_SETTINGS) $(SDC_SHIFT)
+# shift mode, on the parasitics of the corner's functional model
+$(VIEWS)/drava_shift_%.lib: $(VIEWS)/drava_%.lib flow/views.tcl flow/view_pins.tcl flow/corners.tcl $(FLOW_SETTINGS) \
+		$(SDC_SHIFT)
 	mkdir -p $(VIEWS)/logs
 	VIEW_LAYOUT=$(LAYOUT_BUILD)/final.odb VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_MODE=shift $(PNR) -exit -log $(VIEWS)/logs/views_shift_$*.log flow/views.tcl
+	for pass in extracted lumped; do \
+		VIEW_LAYOUT=$(LAYOUT_BUILD)/final.odb VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_MODE=shift VIEW_PINS_PASS=$$pass \
+			$(PNR) -exit -log $(VIEWS)/logs/view_pins_shift_$*_$$pass.log flow/view_pins.tcl || exit 1; \
+	done
 
 $(VIEWS)/drava_shift_%.sdc: $(VIEWS)/drava_shift_%.lib ;
 

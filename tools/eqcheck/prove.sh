@@ -20,7 +20,7 @@ gatesyn ref --top drava ${DRAVA_LANES:+-D DRAVA_LANES=$DRAVA_LANES} ${DRAVA_LOW_
 # layout's netlist without the scan outputs
 EQUIVALENCE_LAYOUT="$flow_build/$stage.odb" EQUIVALENCE_NETLIST="$work/in/layout.v" \
     laypnr -exit -log "$work/netlist.log" tools/eqcheck/netlist.tcl
-cp -r "$(realpath "$flow_build")/synth/stages" "$work/in/stages"
+cp -r "$(realpath "${EQUIVALENCE_STAGES:-$flow_build/synth/stages}")" "$work/in/stages"
 
 # a flop that a metal-only fix took from the spares keeps its spare name in the layout, and takes the name of its rtl
 # register in the proof's copy of the netlist, so that the checker pairs the two (EQUIVALENCE_RENAME="cell=register")
