@@ -302,10 +302,13 @@ doc/layout.png: $(METAL)/final.def scripts/layout_picture.py
 		> $(METAL)/logs/layout_png.log 2>&1 || (tail -5 $(METAL)/logs/layout_png.log; rm -f $@; false)
 	tail -1 $(METAL)/logs/layout_png.log
 
-# floorplan picture of the 1.2 GHz grade, committed, with its spare cells and the slvt cells of check-targets marked
-doc/layout_1200.png: $(BUILD)/flow_1200/final.def scripts/layout_picture.py scripts/check_targets.py
+# floorplan picture of the 1.2 GHz grade after its hold eco, committed, with its spare cells, the slvt cells of
+# check-targets and the four buffers of the hold eco marked
+GRADE_ECO_BUFFERS := hold5831,hold5832,hold5833,hold5834
+doc/layout_1200.png: $(BUILD)/flow_1200/hold_eco/final.def scripts/layout_picture.py scripts/check_targets.py
 	mkdir -p $(BUILD)/flow_1200/logs
-	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="slvt cells=check:slvt;spare cells=spare_*" \
+	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ \
+		-rd marks="slvt cells=check:slvt;spare cells=spare_*;buffers of the hold eco=$(GRADE_ECO_BUFFERS)" \
 		-r scripts/layout_picture.py > $(BUILD)/flow_1200/logs/layout_png.log 2>&1 || \
 		(tail -5 $(BUILD)/flow_1200/logs/layout_png.log; rm -f $@; false)
 	tail -1 $(BUILD)/flow_1200/logs/layout_png.log
@@ -425,7 +428,8 @@ signoff-1200 signoff-l4 signoff-lp: final $(LAYOUT_BUILD)/final.odb $(LAYOUT_BUI
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_NAME) || status=1; \
 	for check in $(LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_BUILD)/final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_BUILD)/final.v SCAN_LOG=$(FLOW_BUILD)/logs/3_scan.log \
+		|| status=1; \
 	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(LAYOUT_BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(LAYOUT_BUILD)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
