@@ -699,10 +699,11 @@ the refusal of missing inputs sound.
        and 1.76 ps of hold at ``u_builder.recip_saved[2]`` in ``drava_1200``,
        while the report compares only their worst slacks.
      - medium
-     - The cause was not found, and it stays listed. The report fails where
-       an endpoint with under 10 ps of hold differs by more than 0.1 ps
-       between the instances or from the block alone, and gives the largest
-       difference of each session.
+     - The report fails where the instances' worst slacks differ, or an
+       endpoint with under 10 ps of hold differs by more than 0.1 ps between
+       the instances or from the block alone. It failed in run R38 on the
+       layout tool's delays, and OpenSTA, which gives both instances the same
+       delays, times the functional sessions since.
      - encoder harness, runs R38 and R39
    * - A8
      - The typical timing model is delivered and never compared.

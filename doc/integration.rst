@@ -30,6 +30,12 @@ release 1.2 is unchanged. The sections Speed grade of 1.2 GHz and Four-lane
 derivative give what each shares with release 1.2 and what differs, and every
 other section describes the 1.0 GHz layout of release 1.2.
 
+Release 1.7 times every level flat in a harness of the encoder side (section
+Flat timing in the encoder), writes the SPEF and timing models of every level
+from the extraction that sign-off judges, states how the models are derated,
+and lays the grade out again with four hold buffers. The layouts of the other
+three levels and every LEF are unchanged.
+
 Views
 -----
 
@@ -63,17 +69,29 @@ are written by ``flow/views.tcl``, once for each corner and mode
 ``shift``), in a session that loads only that corner's cell libraries. A model
 written with several corners loaded can take the slow corner's
 clock-to-output into the fast view, which hides hold violations at the top.
-The functional session extracts the routed layout with the kit's rules,
-writes the SPEF, reads it back and then writes the model. The shift session
-of the same corner reads that SPEF. The kit has one set of extraction rules,
-so the three SPEF files hold the same parasitics.
+Since release 1.7 the SPEF is OpenROAD's extraction of the final DEF with the
+kit's rules (``flow/extract.tcl``), which is the extraction that sign-off
+judges, and both sessions of a corner write their model on it. The layout
+tool's own extraction, which earlier releases delivered, read the scan hops'
+hold at FF up to 2.2 ps higher than sign-off (run R38). The kit has one set
+of extraction rules, so the three SPEF files hold the same parasitics.
 
 The models are made from the constraints of their mode
 (``constraints/func.sdc`` or ``constraints/shift.sdc``) without the
 ``set_driving_cell`` lines, because the model writer counts the driving cell
 of the clock port into every arc. The encoder's own drivers take that place.
 The OCV derates of the constraints (5% on cells and wires, 10% on the SRAMs)
-are part of every arc. The port budgets refer to the register nearest the
+are part of the models' setup and hold arcs and of their clock tree paths.
+The clock-to-output and combinational arcs are nominal: the encoder's
+cell-delay derate of 5% early and late must apply to them, as it applies to
+any cell, and no check derate may apply to the model. With that derate every
+port's slack with the model lies within 2 ps on the optimistic side of flat
+timing (run R39), where without it the outputs were up to 30 ps optimistic
+(run R38). Each input pin's capacitance range runs from the lumped load that
+gives the budgets' port driver (``BUFx4_ASAP7_75t_R``) its early delay into
+the extracted port net, for hold, to the whole net, for setup
+(``flow/view_pins.tcl``), because a lumped pin made the driver up to 3.6 ps
+slower than flat timing does. The port budgets refer to the register nearest the
 mean clock arrival at each corner, so the resolved constraints differ between
 corners and are delivered once a corner. The functional models hold
 ``scan_en`` and ``test_mode`` at 0 and the shift models hold them at 1.
@@ -95,6 +113,17 @@ below come from the sign-off run of the release 1.5 layout and its own checks
 in run R32 (``runs/r32_signoff.rst``), or from the run that they name. The
 layouts of releases 1.3 (runs R20 and R22) and 1.4 (R27 and R28) are
 replaced.
+
+Release 1.7 delivers the grade's layout after a hold ECO on the layout of
+releases 1.5 and 1.6 (``make GRADE=1200 hold-eco``, in
+``build/flow_1200/hold_eco``). On sign-off's parasitics the grade's worst
+scan hop had 0.87 ps of hold at FF, less than the 1 ps that the block keeps
+above its loss in flat timing at the encoder. The stage repaired every
+endpoint to 3 ps on those parasitics with four ``BUFx2_ASAP7_75t_R`` on four
+scan hops, moved no cell, and left the pins, outline, spares, clock tree and
+every other figure below as they were, but for 51,226 standard cells and
+1,569 hold buffers (run R39). The views, netlist, SPEF and GDS of release 1.7
+come from that layout, and the LEF is unchanged.
 
 The encoder can put the grade in the place of release 1.2 without other
 change of its floorplan. These are the same as in release 1.2:
@@ -582,7 +611,10 @@ Clocks
 
 ``clk`` enters on the south edge 12.16 um from the south-west corner, where the
 encoder's clock spine ends. ``hclk`` enters on the south edge at x = 75.86 um.
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other. The encoder must deliver each
+clock at its pin with a transition of at most 50 ps (10 to 90%) at SS. The
+block was timed flat with exactly that transition at every level (section
+Flat timing in the encoder).
 
 The clock report on the ECO layout (``make clock-report
 CLOCK_LAYOUT=build/eco/final.odb``, run by ``make signoff`` in R14) measured
@@ -1002,16 +1034,91 @@ database missing from the GDS and no cell that differs between the two. The
 LEF was thus checked against the DEF, and the GDS against the database, of the
 layout that the sign-off run judged.
 
+Flat timing in the encoder
+--------------------------
+
+``make harness`` (``scripts/harness.tcl``, with the level's variables as for
+its views) times each level flat in a harness of the encoder side: two
+instances of the level's delivered netlist, one for each encoder core, each
+with the delivered SPEF read under its instance path. ``clk`` and ``hclk``
+come from the end of the encoder's spine through a ``BUFx24_ASAP7_75t_L`` and
+an M6 wire for each instance, whose length (101 to 111 um) gives 50 ps of
+transition at the pin at SS. Every other port is a harness port with the
+budgets' driver and load and the specification's budget, counted from
+encoder registers clocked at the instance's mean register arrival, late for
+their launch and early for their capture in setup, and the reverse in hold.
+The derates, uncertainties, case analysis and the crossing and reset
+exceptions are those of the block's constraints. The harness also times the
+block alone with its own constraints on the delivered netlist and SPEF, and
+the harness again with the timing models in place of the netlists, and fails
+where a hold or setup slack is negative, where hold at FF is under 1 ps,
+where the two instances or flat and alone disagree near the hold margin, and
+where a model is more than 2 ps optimistic at a port. It leaves out the
+encoder's own logic and wires, for which the budgets stand, and crosstalk.
+OpenSTA times the functional sessions and the layout tool those of scan
+shift (run R39 gives the reasons).
+
+An encoder can time the block flat the same way. It links the netlist with
+its hierarchy kept, reads its own parasitics first and then the block's SPEF
+with ``read_spef -path`` for each instance, which joins the two at the block's
+pins, and loads one corner a session. The block's port nets are part of the
+block's SPEF.
+
+The figures below come from run R39, on the views of release 1.7, in ps.
+Inside the block flat timing equals the block alone on the same SPEF to
+within 0.07 ps at every endpoint, because the encoder's clock up to the
+block's pin is common to launch and capture. The port paths lose to the
+encoder registers' own derate. The block keeps in its own sign-off at FF at
+least that loss plus 1 ps.
+
+==============  ===========  ===========  ================  ==============  ==============
+Level           setup SS,    hold SS,     hold FF, all      sign-off hold   model error,
+                all paths    all paths    paths, flat       FF              largest (1)
+==============  ===========  ===========  ================  ==============  ==============
+``drava``       +46.38       +35.94       +7.42             +9.9            +1.79
+``drava_1200``  +14.13       +15.32       +3.12             +3.2 (2)        +0.62
+``drava_l4``    +30.86       +13.87       +3.06             +3.1            +0.53
+``drava_lp``    +34.51       +11.45       +1.19             +3.1            +0.41
+==============  ===========  ===========  ================  ==============  ==============
+
+(1) the largest amount by which a port's slack with the timing model exceeds
+its slack flat, over both modes and every modelled corner. (2) the sign-off
+run of the grade after its hold ECO, run R40 (+0.9 ps before it).
+
+The worst flat paths are scan hops inside the block, but for ``drava``'s
+original-fill input into ``u_jobs.entries[0][19]`` at FF, ``drava_lp``'s
+fabric scan input into ``u_ahb.phase_address[10]`` at FF in scan shift
+(+4.1 ps at sign-off), and the outputs ``org_ready`` of ``drava_1200``
+(+36.5 ps at sign-off) and ``win_ready`` of ``drava_l4`` in setup at SS.
+
+The clock reaches the registers as follows at SS with the 50 ps transition,
+counted from the pin. An encoder balanced to release 1.2 must move its
+balance point by the difference of a level's mean from ``drava``'s: 5.6 ps
+earlier for ``drava_1200``, 3.2 ps earlier for ``drava_l4`` and 20.9 ps later
+for ``drava_lp``.
+
+==============  ==========  ===========  ==========  ==========
+Level           min (ps)    mean (ps)    max (ps)    skew (ps)
+==============  ==========  ===========  ==========  ==========
+``drava``       220.7       225.7        247.5       26.9
+``drava_1200``  213.4       220.1        240.0       26.7
+``drava_l4``    215.2       222.5        245.5       30.3
+``drava_lp``    234.1       246.6        274.2       40.1
+==============  ==========  ===========  ==========  ==========
+
 Not checked
 -----------
 
-* The models were not compared with flat timing of the netlist and SPEF at an
-  encoder level, and no level check of the sign-off command has run on them.
-* The block's own sign-off leaves little hold slack at FF for a difference
-  between it and flat timing at the encoder level: +9.9 ps in ``drava``,
-  +0.9 ps in ``drava_1200`` and +3.1 ps in ``drava_l4`` and ``drava_lp``
-  (runs R16, R32 and R35), with the constraints' 8 ps hold uncertainty
-  counted. Flat timing with the block's netlist and SPEF was not run.
+* The harness stands for the encoder with budgets, a spine buffer and a
+  wire. No encoder netlist was timed, no level check of the sign-off command
+  has run on the models, and crosstalk was not analysed.
+* The harness's hold at FF over all paths is +1.19 ps in ``drava_lp`` and
+  +3.06 ps to +3.12 ps in ``drava_l4`` and ``drava_1200``, with the 8 ps
+  hold uncertainty counted: all the margin left for an encoder whose clock
+  spreads more between its registers and the balance point than the derate.
+* The timing models at TT in scan shift are not delivered and not compared,
+  and a model's input hold can be up to 15 ps pessimistic at ports with tens
+  of ps of slack.
 * The models of both modes leave out path exceptions with ``-through`` or
   ``-to``. In the constraints of both modes these are the exceptions between
   ``clk`` and ``hclk`` that bound the crossings inside the block.

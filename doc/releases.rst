@@ -29,6 +29,8 @@ Release  Commit   Change                                         Release run  Re
                                                                               ``drava_l4``
 1.5      d2dd5fa  derivative signed off, fewer hold buffers      R33          SIGNOFF PASS for the three levels
 1.6      79696df  low-power level ``drava_lp``                   R37          SIGNOFF PASS for the four levels
+1.7      7db3fa4  flat timing in an encoder harness, views on    R40          SIGNOFF PASS for the four levels;
+                  sign-off's extraction, grade's hold ECO                     one own check failed (below)
 =======  =======  =============================================  ===========  =================================
 
 Release 1.0
@@ -344,3 +346,51 @@ In the release run R37 the four levels were rebuilt with the final DEFs of
 R16, R32 and R35, and the sign-off command gave SIGNOFF PASS for ``drava``,
 ``drava_1200``, ``drava_l4`` and ``drava_lp`` with the release bars and
 nothing open, with every own check passing on each.
+
+Release 1.7
+-----------
+
+Release 1.7 times every level flat in a harness of the encoder side and
+mends what that showed, with no RTL change. ``make harness`` holds two
+instances of a level's delivered netlist with their own parasitics, clocks
+fed through a spine buffer and a wire that gives 50 ps of transition at the
+pins, and the specification's budgets from encoder registers at the mean
+register arrival, and compares the timing models with flat timing port by
+port (section Flat timing in the encoder of the integration notes). The
+harness was reviewed before its first recorded run (rows A1 to A9 of the
+design review), and ``make check-harness`` holds it to refusing a missing
+SPEF or Liberty, an unlinked cell, a partial SPEF, an unread report and a
+port left untimed.
+
+Run R38 found inside the block no loss against the block alone on the same
+parasitics, but three faults. The delivered SPEF came from the layout
+tool's extraction, which read up to 2.2 ps more hold than sign-off's. The
+models' delay arcs are nominal while the notes said every arc carried the
+derates, so read as the notes said they were up to 30 ps optimistic at the
+outputs. And the layout tool gave the second of two identical instances
+other delays on full-adder carry arcs. Run R39 records the fixes: the views
+take OpenROAD's extraction of the final DEF and give the model's input pins
+the capacitance that the port driver sees, the notes state the derate, OpenSTA
+times the harness's functional sessions, and ``drava_1200`` takes a hold ECO
+stage (``make GRADE=1200 hold-eco``) that adds four hold buffers on its
+routed layout of release 1.6. The layouts of releases 1.2 to 1.6 are its
+starting points and rebuild byte for byte.
+
+==============  ===================  ===================  ===================
+Level           flat hold FF, ps     sign-off hold FF     model error, ps
+==============  ===================  ===================  ===================
+``drava``       +7.42                +9.9                 +1.79
+``drava_1200``  +3.12                +0.9, then +3.2      +0.62
+``drava_l4``    +3.06                +3.1                 +0.53
+``drava_lp``    +1.19                +3.1                 +0.41
+==============  ===================  ===================  ===================
+
+In the release run R40 of commit 71e205b the four levels were rebuilt, the
+grade through its hold ECO, with the earlier final DEFs byte for byte, and
+the sign-off command gave SIGNOFF PASS for ``drava``, ``drava_1200``,
+``drava_l4`` and ``drava_lp`` with the release bars and nothing open. Every
+own check passed, the harness among them, but the grade's scan shift check,
+which looked for the scan stage's log beside the hold ECO's netlist. Commit
+7db3fa4 gives it that log, and the check then passed on R40's build. A whole
+release run of commit 7db3fa4 is the item that this release leaves open.
+

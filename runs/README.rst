@@ -360,3 +360,30 @@ until release 1.2, which records R7 to R17 cite.
      - 0
      - same layouts as R16, R32 and R35
      - r37_release.rst
+   * - R38, encoder harness on the views of release 1.6, commit cb98b8d
+     - flat timing of two instances of each level and of their timing models; the SPEF kinder than sign-off's, the models up to 30 ps optimistic at the outputs, the instances unequal in the layout tool
+     - +26.4, +17.3, +26.0 and +30.4 (flat, all paths, SS)
+     - 0
+     - +7.1, +3.1, +3.9 and +1.4 (flat, all paths, FF)
+     - n/a
+     - n/a
+     - same layouts
+     - r38_encoder_harness.rst
+   * - R39, encoder harness after the fixes and the hold ECO of ``drava_1200``, commit 71e205b
+     - views on sign-off's extraction, models with input pin capacitance, OpenSTA for the functional sessions, 4 hold buffers in the grade; every level passes the harness
+     - +46.4, +14.1, +30.9 and +34.5 (flat, all paths, SS)
+     - 0
+     - +7.4, +3.1, +3.1 and +1.2 (flat, all paths, FF)
+     - n/a
+     - 0 (hold ECO)
+     - grade 51,226 cells, the rest unchanged
+     - r39_harness_fixed.rst
+   * - R40, release run of commit 71e205b
+     - the four levels rebuilt and judged with the release bars; SIGNOFF PASS for all four, every own check passing but the grade's scan shift, which looked for its log in the hold ECO's folder (mended in 7db3fa4)
+     - +46.4, +36.5, +32.3 and +34.5 (sign-off, SS)
+     - 0
+     - +9.9, +3.2, +3.1 and +3.1 (sign-off, FF)
+     - 0
+     - 0
+     - grade 51,226 cells, the rest as R37
+     - r40_release.rst

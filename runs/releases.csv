@@ -6,3 +6,4 @@ release,commit,rtl,layout,runs
 1.4,883882f,rtl/ of 1.2 with eco/1.4/lanes_define.patch (DRAVA_LANES=4 for drava_l4),build/metal/final.def and build/flow_1200/final.def and build/flow_l4/final.def,R23 R24 R25 R26 R27 R28
 1.5,d2dd5fa,rtl/ of 1.4 (tb/ with eco/1.5/lanes_wait_tb.patch),build/metal/final.def and build/flow_1200/final.def and build/flow_l4/final.def,R29 R30 R31 R32 R33
 1.6,79696df,rtl/ of 1.5 with eco/1.6/low_power_rtl.patch (DRAVA_LOW_POWER for drava_lp),build/metal/final.def and build/flow_1200/final.def and build/flow_l4/final.def and build/flow_lp/final.def,R34 R35 R36 R37
+1.7,7db3fa4,rtl/ of 1.6 (unchanged),build/metal/final.def and build/flow_1200/hold_eco/final.def and build/flow_l4/final.def and build/flow_lp/final.def,R38 R39 R40
