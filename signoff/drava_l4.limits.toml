@@ -3,7 +3,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 82000
+cells = 41000
 
 [limits]
 ir_drop_pct = 3
