@@ -39,15 +39,12 @@ if [ -n "$control" ]; then
     patch -p1 --forward --batch --quiet -d "$work/candidate" < "$control"
 fi
 
-# the exception edits exactly one line of the candidate, or none where it holds no command
+# the exception edits exactly one line of the candidate for each of its commands
 cp -r "$work/candidate/rtl" "$work/unexcepted/rtl"
 sed -i -f "$exception" "$work/candidate/rtl"/*.v
-excepted=1
-if ! grep -qv '^[[:space:]]*\(#.*\)\?$' "$exception"; then
-    excepted=0
-fi
+excepted=$(grep -cv '^[[:space:]]*\(#.*\)\?$' "$exception" || true)
 if [ "$(diff -r "$work/unexcepted/rtl" "$work/candidate/rtl" | grep -c '^>')" != $excepted ]; then
-    echo "release_rtl.sh: the exception of release $release does not change exactly $excepted line of $candidate" >&2
+    echo "release_rtl.sh: the exception of release $release does not change exactly $excepted lines of $candidate" >&2
     exit 1
 fi
 
