@@ -1,5 +1,5 @@
-# release 1.0, whose layout the later releases change, is built from rtl/ of its own commit, so that its layout is
-# rebuilt as it was signed off, and rtl/ and tb/ hold the newest release
+# every level is laid out from rtl/, which holds the newest release; release 1.0's rtl/ and tb/ are extracted from its
+# commit, since rtl/ and tb/ are that release with the patches of the later ones
 BUILD ?= build
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 RELEASE_1_0 := cce4249
@@ -14,7 +14,7 @@ SYNTH_SOURCES := $(RTL_FILES)
 GRADE_SETTINGS := flow/grade_1200.tcl flow/pins_release_1_2.tcl
 DESIGN_NAME := drava_1200
 VIEWS := $(BUILD)/views_1200
-LAYOUT_BUILD := $(FLOW_BUILD)/hold_eco
+LAYOUT_BUILD := $(FLOW_BUILD)
 export GRADE
 export CORE_PERIOD_PS := 833
 else ifneq ($(GRADE),)
@@ -58,6 +58,11 @@ export DRAVA_LOW_POWER
 else ifneq ($(DRAVA_LOW_POWER),)
 $(error DRAVA_LOW_POWER is 1 or unset, not $(DRAVA_LOW_POWER))
 endif
+# the 1.0 GHz block, from rtl/ on the pins of release 1.2
+FLOW_BUILD ?= $(BUILD)/flow
+SYNTH_SOURCES ?= $(RTL_FILES)
+GRADE_SETTINGS ?= flow/grade_1000.tcl flow/pins_release_1_2.tcl
+LAYOUT_BUILD ?= $(FLOW_BUILD)
 LEVEL_TAG ?= $(GRADE)
 
 # sign-off configuration and limits of the grade
@@ -81,7 +86,7 @@ MODEL_FILES := $(wildcard tb/models/*.v)
 all: flow-reports
 
 # each later release is the one before it with the patches of its folder in eco/
-RELEASES_AFTER := 1.1 1.2 1.4 1.5 1.6
+RELEASES_AFTER := 1.1 1.2 1.4 1.5 1.6 1.8
 
 # the extracted files keep the commit's time, so a build folder made from them stays current
 $(BASE_SOURCE)/extracted:
@@ -92,23 +97,7 @@ $(BASE_SOURCE)/extracted:
 
 $(BASE_RTL_FILES): $(BASE_SOURCE)/extracted ;
 
-# release 1.1 sources, on which its eco runs
-ECO_PATCHES := $(sort $(wildcard eco/1.1/*.patch))
-ECO_SOURCE := $(ECO)/src
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
-ECO_TB_FILES := $(addprefix $(ECO_SOURCE)/,$(TB_FILES))
-
-$(ECO_SOURCE)/patched: $(BASE_SOURCE)/extracted $(ECO_PATCHES)
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(BASE_SOURCE)/rtl $(BASE_SOURCE)/tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 --forward --batch --quiet -d $(ECO_SOURCE) < $$patch || exit 1; done
-	touch $@
-
-$(ECO_RTL_FILES) $(ECO_TB_FILES): $(ECO_SOURCE)/patched ;
-
-.PHONY: eco-source check-sources
-eco-source: $(ECO_SOURCE)/patched
+.PHONY: check-sources
 
 # rtl/ and tb/ must be release 1.0 with every release's patches applied in order; the pending list of tb/ is the
 # sign-off's record of what is open, not a source
@@ -199,16 +188,16 @@ early: $(FLOW_BUILD)/4_place.odb
 # share no build folder, side by side
 TEST_COMMON := check-model check-cases check-sources
 TEST_LANE_1000 := ci-signoff synth place flow-reports check-place check-floorplan equivalence early reset-x read-latency \
-	scan-shift check-targets
+	scan-shift check-targets handshake handshake-control handshake-rtl-equivalence handshake-rtl-equivalence-control
 # the 1.2 GHz grade: its description and bench, and its flow through global placement with the same checks
 TEST_LANE_1200 := grade-bench grade-synth grade-place grade-flow-reports grade-check-place grade-check-floorplan \
 	grade-equivalence grade-early grade-scan-shift grade-check-targets
 # the four-lane derivative: its bench at four lanes, and its flow through global placement with the same checks
 TEST_LANE_L4 := l4-bench l4-synth l4-place l4-flow-reports l4-check-place l4-check-floorplan l4-equivalence l4-early \
-	l4-reset-x l4-read-latency l4-scan-shift l4-check-targets l4-check-spare-report
+	l4-reset-x l4-read-latency l4-scan-shift l4-check-targets l4-check-spare-report l4-handshake l4-handshake-control
 # the low-power level: its bench with the clock gates, and its flow through global placement with the same checks
 TEST_LANE_LP := lp-bench lp-synth lp-place lp-flow-reports lp-check-place lp-check-floorplan lp-equivalence lp-early \
-	lp-reset-x lp-read-latency lp-scan-shift lp-check-targets
+	lp-reset-x lp-read-latency lp-scan-shift lp-check-targets lp-handshake lp-handshake-control
 TEST_STEPS := $(TEST_COMMON) $(TEST_LANE_1000) $(TEST_LANE_1200) $(TEST_LANE_L4) $(TEST_LANE_LP)
 
 test: $(TEST_STEPS)
@@ -243,7 +232,7 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/a
 	$(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x34.lef
 GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# the same for the final layout of release 1.0 in $(FLOW_BUILD) and of its eco in $(ECO)
+# the final layout of a level
 %/final.gds: %/final.def flow/merge_gds.py
 	mkdir -p $*/logs
 	$(KLAYOUT) -zz -rd lyt=$(KIT)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
@@ -251,64 +240,35 @@ GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 		> $*/logs/final_gds.log 2>&1 || (tail -5 $*/logs/final_gds.log; rm -f $@; false)
 	tail -1 $*/logs/final_gds.log
 
-# what the eco changed against release 1.0, counted from the two final layouts
-$(ECO)/reports/changes.txt: $(FLOW_BUILD)/final.def $(ECO)/final.def scripts/eco_changes.py
-	$(PYTHON) scripts/eco_changes.py $(FLOW_BUILD)/final.def $(ECO)/final.def > $@
-
-.PHONY: eco-final
-eco-final: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/reports/changes.txt
-
-# release 1.2: the nets that the metal fix routed, put into its layout, and what the fix changed against release 1.1
-$(METAL)/2_route.def: $(METAL)/1_fix.def $(METAL)/2_route_nets.def scripts/splice_nets.py
-	$(PYTHON) scripts/splice_nets.py $(METAL)/1_fix.def $(METAL)/2_route_nets.def $(METAL)/touched_nets.txt $@
-
-$(METAL)/reports/changes.txt: $(ECO)/final.def $(METAL)/final.def scripts/eco_changes.py
-	$(PYTHON) scripts/eco_changes.py $(ECO)/final.def $(METAL)/final.def > $@
-
-# mask layers of the two streams compared one by one
-$(METAL)/reports/gds_layers.txt: $(ECO)/final.gds $(METAL)/final.gds scripts/gds_layers.py
-	$(KLAYOUT) -zz -rd before=$(ECO)/final.gds -rd after=$(METAL)/final.gds -rd lyp=$(KIT)/KLayout/asap7.lyp \
-		-r scripts/gds_layers.py > $@ 2>&1 || (tail -5 $@; false)
-	tail -1 $@
-
-# the synthesis of rtl/ is the netlist that the sign-off equivalence compares the layout with, so it is built here
-.PHONY: metal-final
-metal-final: $(METAL)/synth/drava.v $(METAL)/final.odb $(METAL)/final.gds $(METAL)/reports/changes.txt $(METAL)/reports/gds_layers.txt
-
 # windows of the die that the sign-off drc runs in DRC_RUNS checked, their output folders in order,
 # and with DRC_DEF the windows that hold cells named like DRC_CELLS in that DEF
 DRC_RUNS ?= $(BUILD)/signoff/drava
 DIE_SIZE ?= 224.64 170.64
 # and with DRC_NETS the windows that the wiring of the nets listed in that file crosses in DRC_ROUTED
 DRC_DEF ?=
-DRC_CELLS ?= eco_* spare_* u_regs.busy_cycles* u_regs.conflict_cycles* u_col_store.fetch*
+DRC_CELLS ?= spare_* crossing_*
 DRC_NETS ?=
-DRC_ROUTED ?= $(METAL)/final.def
+DRC_ROUTED ?= $(LAYOUT_BUILD)/final.def
 .PHONY: drc-windows
 drc-windows:
 	$(KLAYOUT) -zz -rd die="$(DIE_SIZE)" -rd runs="$(DRC_RUNS)" \
 		$(if $(DRC_DEF),-rd def_file=$(DRC_DEF) -rd cells="$(DRC_CELLS)") \
 		$(if $(DRC_NETS),-rd nets_file=$(DRC_NETS) -rd routed_def=$(DRC_ROUTED)) -r scripts/drc_windows.py
 
-# floorplan picture of the newest layout for the readme, committed, with the cells of the 1.1 eco, the spares, and the
-# spares that the 1.2 fix uses marked
-FIX_SPARES := spare_g03_aoi21x1_0 spare_g03_bufx2_0 spare_g03_invx1_0 spare_g03_nor2x1_0 spare_g26_nor2x1_0 \
-	spare_g28_aoi21x1_0 spare_g28_invx1_0 spare_g28_nor2x1_0 spare_g28_nor2x1_1 spare_g28_sdfhx1_0
-LAYOUT_MARKS := eco cells and new registers of 1.1=eco_*,u_regs.busy_cycles*,u_regs.conflict_cycles*,u_col_store.fetch*;\
-	spare cells=spare_*;spare cells of the 1.2 fix=$(FIX_SPARES)
-doc/layout.png: $(METAL)/final.def scripts/layout_picture.py
-	mkdir -p $(METAL)/logs
-	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="$(LAYOUT_MARKS)" -r scripts/layout_picture.py \
-		> $(METAL)/logs/layout_png.log 2>&1 || (tail -5 $(METAL)/logs/layout_png.log; rm -f $@; false)
-	tail -1 $(METAL)/logs/layout_png.log
-
-# floorplan picture of the 1.2 GHz grade after its hold eco, committed, with its spare cells, the slvt cells of
-# check-targets and the four buffers of the hold eco marked
-GRADE_ECO_BUFFERS := hold5831,hold5832,hold5833,hold5834
-doc/layout_1200.png: $(BUILD)/flow_1200/hold_eco/final.def scripts/layout_picture.py scripts/check_targets.py
-	mkdir -p $(BUILD)/flow_1200/logs
+# floorplan picture of the 1.0 GHz block for the readme, committed, with the registers of the crossing's reset and the
+# spare cells marked
+doc/layout.png: $(BUILD)/flow/final.def scripts/layout_picture.py
+	mkdir -p $(BUILD)/flow/logs
 	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ \
-		-rd marks="slvt cells=check:slvt;spare cells=spare_*;buffers of the hold eco=$(GRADE_ECO_BUFFERS)" \
+		-rd marks="registers of the crossing's reset=crossing_*;spare cells=spare_*" \
+		-r scripts/layout_picture.py > $(BUILD)/flow/logs/layout_png.log 2>&1 || \
+		(tail -5 $(BUILD)/flow/logs/layout_png.log; rm -f $@; false)
+	tail -1 $(BUILD)/flow/logs/layout_png.log
+
+# floorplan picture of the 1.2 GHz grade, committed, with its spare cells and the slvt cells of check-targets marked
+doc/layout_1200.png: $(BUILD)/flow_1200/final.def scripts/layout_picture.py scripts/check_targets.py
+	mkdir -p $(BUILD)/flow_1200/logs
+	$(KLAYOUT) -zz -rd def_file=$< -rd kit=$(KIT) -rd out=$@ -rd marks="slvt cells=check:slvt;spare cells=spare_*" \
 		-r scripts/layout_picture.py > $(BUILD)/flow_1200/logs/layout_png.log 2>&1 || \
 		(tail -5 $(BUILD)/flow_1200/logs/layout_png.log; rm -f $@; false)
 	tail -1 $(BUILD)/flow_1200/logs/layout_png.log
@@ -376,9 +336,9 @@ check-targets:
 # sign-off of the four levels, each with the project's own checks; every step runs, any failure fails, and
 # SIGNOFF_FLAGS=--release applies the release bars
 # the derivative shares no build folder with the other levels, so it runs beside them, its output shown after theirs;
-# the grade follows release 1.2, whose views its pins are compared with
-# the low-power level's layout is built beside release 1.2, and its sign-off, which compares its pins with release 1.2
-# too, runs beside the grade once the derivative is done, so that no more than two sign-off runs share the memory
+# the grade and the low-power level follow the 1.0 GHz block, whose layout and views their pins are compared with
+# the low-power level's layout is built beside the 1.0 GHz block, and its sign-off runs beside the grade once the
+# derivative is done, so that no more than two sign-off runs share the memory
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-1000 signoff-1200 signoff-l4 signoff-lp
 signoff:
@@ -395,36 +355,20 @@ signoff:
 	cat $(BUILD)/signoff-l4.log $(BUILD)/signoff-lp.log; \
 	exit $$status
 
-# release 1.2, the metal fix on the layout of release 1.1, which is the eco on the layout of release 1.0
-FIX_FLOPS := spare_g28_sdfhx1_0
-FIX_FLOP_NAMES := spare_g28_sdfhx1_0=u_regs.recip_refused_flag$$_DFFE_PP_
-ECO_CHECKS := equivalence-eco eco-rtl-equivalence eco-rtl-equivalence-control equivalence-metal \
-	release-rtl-equivalence release-rtl-equivalence-control lanes-rtl-equivalence lanes-rtl-equivalence-control \
-	low-power-rtl-equivalence low-power-rtl-equivalence-control eco-mutants views check-views harness check-harness
-signoff-1000: eco-final metal-final
-	test -z "$(LEVEL_TAG)"
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/drava || status=1; \
-	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(METAL)/final.v SCAN_LOG=$(ECO)/logs/1_patch.log \
-		SCAN_OFF_CHAIN=$(FIX_FLOPS) || status=1; \
-	$(MAKE) --no-print-directory reset-x || status=1; \
-	$(MAKE) --no-print-directory read-latency || status=1; \
-	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(METAL)/final.def || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_LAYOUT=$(METAL)/final.odb || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	exit $$status
-
-# the 1.2 GHz grade, the four-lane derivative and the low-power level from rtl/, each in its own folder; the pins of
-# the grade and the low-power level are compared with the views of release 1.2, which signoff-1000 makes, and the own
-# checks of the derivative and the low-power level run with their defines
-GRADE_CHECKS := equivalence-final views check-views harness check-harness check-lef-pins
-L4_CHECKS := equivalence-final views check-views harness check-harness reset-x read-latency
-LP_CHECKS := equivalence-final views check-views harness check-harness check-lef-pins reset-x read-latency clock-gates \
-	clock-gates-control
-LEVEL_CHECKS := $(if $(GRADE),$(GRADE_CHECKS),$(if $(DRAVA_LANES),$(L4_CHECKS),$(LP_CHECKS)))
-signoff-1200 signoff-l4 signoff-lp: final $(LAYOUT_BUILD)/final.odb $(LAYOUT_BUILD)/final.gds
-	test "$@" = "signoff-$(LEVEL_TAG)"
+# each level from rtl/ in its own folder; the pins of the grade and the low-power level are compared with the views of
+# the 1.0 GHz block, which signoff-1000 makes, and every level but the derivative is held to the pins of release 1.2;
+# the own checks of the derivative and the low-power level run with their defines
+HANDSHAKE_CHECKS := handshake handshake-control
+CHECKS_1000 := equivalence-final handshake-rtl-equivalence handshake-rtl-equivalence-control eco-mutants views \
+	check-views harness check-harness check-release-pins reset-x read-latency $(HANDSHAKE_CHECKS)
+GRADE_CHECKS := equivalence-final views check-views harness check-harness check-lef-pins check-release-pins
+L4_CHECKS := equivalence-final views check-views harness check-harness reset-x read-latency $(HANDSHAKE_CHECKS)
+LP_CHECKS := equivalence-final views check-views harness check-harness check-lef-pins check-release-pins reset-x \
+	read-latency clock-gates clock-gates-control $(HANDSHAKE_CHECKS)
+LEVEL_CHECKS := $(if $(GRADE),$(GRADE_CHECKS),$(if $(DRAVA_LANES),$(L4_CHECKS),$(if $(DRAVA_LOW_POWER),$(LP_CHECKS),\
+	$(CHECKS_1000))))
+signoff-1000 signoff-1200 signoff-l4 signoff-lp: final $(LAYOUT_BUILD)/final.odb $(LAYOUT_BUILD)/final.gds
+	test "$@" = "signoff-$(or $(LEVEL_TAG),1000)"
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_NAME) || status=1; \
 	for check in $(LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -435,13 +379,15 @@ signoff-1200 signoff-l4 signoff-lp: final $(LAYOUT_BUILD)/final.odb $(LAYOUT_BUI
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-# pin shapes of the release 1.2 layout, which the grade's floorplan takes, written from its final DEF
-.PHONY: pins-release-1.2
-pins-release-1.2: $(BUILD)/metal/final.def scripts/pins_from_def.py
-	$(PYTHON) scripts/pins_from_def.py $< > flow/pins_release_1_2.tcl
+# pin shapes and die of a level's final layout against the pins of release 1.2, which its floorplan takes, and a
+# moved pin and another die that the comparison must refuse
+.PHONY: check-release-pins
+check-release-pins: $(LAYOUT_BUILD)/final.def scripts/release_pins.sh scripts/pins_from_def.py flow/pins_release_1_2.tcl
+	sh scripts/release_pins.sh $< flow/pins_release_1_2.tcl $(CHECKS)/release_pins
+	sh tests/release_pins.sh $< flow/pins_release_1_2.tcl $(CHECKS)/tests/release_pins
 
-# threshold voltage mix by unit, of the final netlist of the grade or of VT_NETLIST
-VT_NETLIST ?= $(if $(LEVEL_TAG),$(FLOW_BUILD),$(METAL))/final.v
+# threshold voltage mix by unit, of the final netlist of the level or of VT_NETLIST
+VT_NETLIST ?= $(LAYOUT_BUILD)/final.v
 .PHONY: vt-mix check-vt-mix
 vt-mix: $(VT_NETLIST) scripts/vt_mix.py
 	mkdir -p $(dir $(VT_NETLIST))reports
@@ -452,7 +398,7 @@ vt-mix: $(VT_NETLIST) scripts/vt_mix.py
 check-vt-mix:
 	PYTHON=$(PYTHON) sh tests/vt_mix.sh $(BUILD)/tests/vt_mix
 
-# outline and pins of the grade's abstract against those of release 1.2
+# outline and pins of a level's abstract against those of the 1.0 GHz block
 RELEASE_LEF ?= $(BUILD)/views/drava.lef
 .PHONY: check-lef-pins
 check-lef-pins: $(VIEWS)/drava.lef scripts/compare_lef.py
@@ -486,8 +432,41 @@ read-latency:
 	grep -v warning $(LATENCY_LOG)
 	tail -1 $(LATENCY_LOG) | grep -qx 'BENCH PASS'
 
+# register handshake benches on rtl/, and on a copy of rtl/ with the handshake patch taken back, where every run must
+# end BENCH FAIL; a run is the bench's top, its test and the clk period
+HANDSHAKE_LOGS := $(BUILD)/handshake$(if $(LEVEL_TAG),_$(LEVEL_TAG))
+HANDSHAKE_PATCH := eco/1.8/register_handshake_rtl.patch
+HANDSHAKE_COPY := $(HANDSHAKE_LOGS)/unpatched
+HANDSHAKE_RUNS := drava_handshake_tb:short_reset:1.0 drava_handshake_tb:short_reset:0.833 \
+	drava_handshake_force_tb:hresetn_split:1.0 drava_handshake_force_tb:hresetn_split:0.833
+
+# every run on the rtl in folder $(1), its log named with prefix $(2), its last line required to be $(3)
+HANDSHAKE_BENCHES = status=0; \
+	for run in $(HANDSHAKE_RUNS); do \
+		top=$$(echo $$run | cut -d: -f1); test=$$(echo $$run | cut -d: -f2); period=$$(echo $$run | cut -d: -f3); \
+		log=$(HANDSHAKE_LOGS)/$(2)$${test}_$${period}.log; \
+		$(call HANDSHAKE_RUN,$(1),$$top) +test=$$test +period_ns=$$period > $$log 2>&1; \
+		code=$$?; last=$$(tail -1 $$log); \
+		echo "$(2)$$test at $$period ns: $$last (exit $$code)"; \
+		[ "$$last" = "$(3)" ] || status=1; \
+		[ "$(3)" != "BENCH PASS" ] || [ $$code = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: handshake handshake-control
+handshake:
+	mkdir -p $(HANDSHAKE_LOGS)
+	$(call HANDSHAKE_BENCHES,.,,BENCH PASS)
+
+handshake-control: $(HANDSHAKE_PATCH)
+	rm -rf $(HANDSHAKE_COPY)
+	mkdir -p $(HANDSHAKE_COPY)
+	cp -r rtl $(HANDSHAKE_COPY)/
+	patch -R -p1 --batch --quiet -d $(HANDSHAKE_COPY) < $(HANDSHAKE_PATCH)
+	$(call HANDSHAKE_BENCHES,$(HANDSHAKE_COPY),unpatched_,BENCH FAIL)
+
 # hold buffers by the class of endpoint that they feed, in the final netlist of a level or in HOLD_NETLIST
-HOLD_NETLIST ?= $(if $(LEVEL_TAG),$(FLOW_BUILD),$(METAL))/final.v
+HOLD_NETLIST ?= $(LAYOUT_BUILD)/final.v
 .PHONY: hold-buffers check-hold-buffers
 hold-buffers: $(HOLD_NETLIST) scripts/hold_buffers.py
 	mkdir -p $(dir $(HOLD_NETLIST))reports
@@ -563,10 +542,10 @@ print-port-hold-ports:
 	@echo '$(PORT_HOLD_PORTS)'
 
 # power of a final layout by class, its clock gating and the candidates for recovery, from the activity and
-# parasitics of a sign-off run of the same layout; release 1.2 unless another layout folder and run are given
+# parasitics of a sign-off run of the same layout; the 1.0 GHz block unless another layout folder and run are given
 # the layout is no prerequisite, so that the target never builds anew the layout that the run signed off
 POWER_RUN ?= $(BUILD)/signoff/drava
-POWER_LAYOUT_DIR ?= $(BUILD)/metal
+POWER_LAYOUT_DIR ?= $(BUILD)/flow
 POWER_STUDY ?= $(BUILD)/power_study
 .PHONY: power-study
 power-study: scripts/power_study.tcl scripts/power_study_leaves.tcl scripts/clock_leaves.tcl scripts/power_study.py \
@@ -597,32 +576,27 @@ power-compare: scripts/power_study_compare.py scripts/power_study.py
 	cat $(POWER_AFTER)/compare.txt
 
 # clock gates of the low-power level, on every run of the bench: each gate's pulses against the access or load
-# that it stands for, edge by edge, and the block's outputs and those loads against release 1.2 from its commit
+# that it stands for, edge by edge, and the block's outputs and those loads against rtl/ without the define
 GATES ?= $(BUILD)/gates_tb
 GATE_RTL ?= rtl
 GATE_RUNS := $(GATES)/runs
 GATE_COUNT := 29
 GATE_BENCH := tests/clock_gates/gate_loads.sv tests/clock_gates/output_trace.sv tests/clock_gates/clock_gates_tb.sv
-GATE_RELEASE := $(BUILD)/gates_tb/release-1.2
+GATE_UNGATED := $(BUILD)/gates_tb/ungated
 GATE_CONTROLS := $(sort $(wildcard tests/mutants/lp_*.patch))
 
 # a run is a test of the bench, with .N for a seed other than 1, as in the sign-off bench
 GATE_TESTS := $(TESTS) random.2 backpressure.3
-GATE_RELEASE_LOGS := $(addprefix $(GATE_RELEASE)/,$(addsuffix .log,$(GATE_TESTS)))
+GATE_UNGATED_LOGS := $(addprefix $(GATE_UNGATED)/,$(addsuffix .log,$(GATE_TESTS)))
 
-$(GATE_RELEASE)/rtl/drava.v:
-	rm -rf $(GATE_RELEASE)
-	mkdir -p $(GATE_RELEASE)
-	git archive $(RELEASE_1_2_COMMIT) rtl | tar -x -C $(GATE_RELEASE)
-
-# release 1.2 knows no define, so none is given
-$(GATE_RELEASE)/%.log: RTL_FILES = $(sort $(wildcard $(GATE_RELEASE)/rtl/*.v))
-$(GATE_RELEASE)/%.log: SIM_DEFINES :=
-$(GATE_RELEASE)/%.log: TB_FILES += tests/clock_gates/gate_loads.sv tests/clock_gates/output_trace.sv
-$(GATE_RELEASE)/%.log: SIM_TOP := output_trace_tb
-$(GATE_RELEASE)/%.log: $(GATE_RELEASE)/rtl/drava.v $(TB_FILES) $(MODEL_FILES) tests/clock_gates/gate_loads.sv \
+# the 1.0 GHz block, rtl/ without the define, which the controls leave alone
+$(GATE_UNGATED)/%.log: SIM_DEFINES :=
+$(GATE_UNGATED)/%.log: TB_FILES += tests/clock_gates/gate_loads.sv tests/clock_gates/output_trace.sv
+$(GATE_UNGATED)/%.log: SIM_TOP := output_trace_tb
+$(GATE_UNGATED)/%.log: $(RTL_FILES) $(TB_FILES) $(MODEL_FILES) tests/clock_gates/gate_loads.sv \
 		tests/clock_gates/output_trace.sv
-	$(SIM_RUN) +test=$(basename $*) +seed=$(or $(patsubst .%,%,$(suffix $*)),1) +trace=$(GATE_RELEASE)/$*.trace \
+	mkdir -p $(GATE_UNGATED)
+	$(SIM_RUN) +test=$(basename $*) +seed=$(or $(patsubst .%,%,$(suffix $*)),1) +trace=$(GATE_UNGATED)/$*.trace \
 		> $@.part 2>&1 || (tail -20 $@.part; false)
 	tail -1 $@.part | grep -qx 'BENCH PASS'
 	mv $@.part $@
@@ -643,7 +617,7 @@ clock-gates-runs:
 		echo $$? > $(GATE_RUNS)/$$run.exit; \
 	done
 
-clock-gates: $(GATE_RELEASE_LOGS)
+clock-gates: $(GATE_UNGATED_LOGS)
 	$(MAKE) --no-print-directory DRAVA_LOW_POWER=1 clock-gates-runs
 	status=0; \
 	for run in $(GATE_TESTS); do \
@@ -655,7 +629,7 @@ clock-gates: $(GATE_RELEASE_LOGS)
 		if [ "$$lines" != $(GATE_COUNT) ]; then echo "$$run: $$lines GATE lines, not $(GATE_COUNT)"; status=1; fi; \
 		awk -v run=$$run '$$1 == "GATE" && ($$4 != $$6 || $$8 == 0) { print run ": " $$0; bad = 1 } END { exit bad }' \
 			$$log || status=1; \
-		$(PYTHON) tests/clock_gates/compare_traces.py $$run $(GATE_RUNS)/$$run.trace $(GATE_RELEASE)/$$run.trace || \
+		$(PYTHON) tests/clock_gates/compare_traces.py $$run $(GATE_RUNS)/$$run.trace $(GATE_UNGATED)/$$run.trace || \
 			status=1; \
 	done; \
 	gates=$$(grep -c '^\$$scope module u_icg ' $(GATE_RUNS)/workload.vcd); \
@@ -664,7 +638,7 @@ clock-gates: $(GATE_RELEASE_LOGS)
 	exit $$status
 
 # each fault patch of rtl/ must make clock-gates fail at a gate
-clock-gates-control: $(GATE_RELEASE_LOGS)
+clock-gates-control: $(GATE_UNGATED_LOGS)
 	for patch in $(GATE_CONTROLS); do \
 		name=$$(basename $$patch .patch); \
 		copy=$(GATES)/control/$$name; \

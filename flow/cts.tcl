@@ -205,7 +205,7 @@ read_sdc $sdc_func
 report_clock_latency -digits 1
 
 # setup, then hold with a margin at both corners
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 if {$slvt_budget > 0} {
     swap_to_slvt cts $slvt_margin $slvt_budget
 }

@@ -76,7 +76,7 @@ set before [net_keys]
 
 # repair on the extracted routes, logic and pins as they are
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_hold $hold_margin -skip_pin_swap
 detailed_placement
 check_placement

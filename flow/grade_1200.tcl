@@ -22,9 +22,9 @@ set pin_shapes flow/pins_release_1_2.tcl
 # spare groups from this layout on
 set spare_groups 1
 
-# scan data inputs repaired for hold with 3 ps in place of the 15 ps margin of the other endpoints, since sign-off's
-# extraction and reference register read their hold up to 1.3 ps below the flow's
-set scan_hold_margin 3
+# scan data inputs repaired for hold with 5 ps in place of the 15 ps margin of the other endpoints, since sign-off's
+# extraction reads their hold up to 2.2 ps below the flow's (run R38)
+set scan_hold_margin 5
 
 # hold repair pads only the ends that miss its margin, and leaves the input ports' paths alone on global routes,
 # where the capture registers' clock arrives up to 18 ps later than once routed

@@ -15,7 +15,8 @@ estimate_parasitics -placement
 # every port meets a buffer of its own before any logic
 buffer_ports -inputs -outputs
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# setup repair here and in the later stages takes out no buffer, so that no port loses its own
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 if {$slvt_budget > 0} {
     swap_to_slvt place $slvt_margin $slvt_budget
 }

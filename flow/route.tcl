@@ -28,7 +28,7 @@ foreach scene $corners {
 }
 
 # repair on the global routes
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 if {$slvt_budget > 0} {
     swap_to_slvt route $slvt_margin $slvt_budget
 }

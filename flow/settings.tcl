@@ -155,19 +155,20 @@ set clock_sinks_least 10000
 set place_density 0.60
 set place_seed 1
 set setup_margin 0
-# spare groups are added after the clock tree only where the settings ask, because release 1.0 was laid out without them
+# spare groups are added after the clock tree only where a level asks
 set spare_groups 0
 # no slvt cell, unless the speed grade sets a budget and the slack margin that spends it
 set slvt_margin 0
 set slvt_budget 0
 
-# a speed grade other than 1.0 GHz, the four-lane derivative or the low-power level changes some of the settings above
+# each level changes some of the settings above: the 1.2 GHz grade, the four-lane derivative, the low-power level, or
+# else the 1.0 GHz block
 if {[info exists env(GRADE)] && $env(GRADE) ne ""} {
     source flow/grade_$env(GRADE).tcl
-}
-if {[info exists env(DRAVA_LANES)] && $env(DRAVA_LANES) ne ""} {
+} elseif {[info exists env(DRAVA_LANES)] && $env(DRAVA_LANES) ne ""} {
     source flow/lanes_$env(DRAVA_LANES).tcl
-}
-if {[info exists env(DRAVA_LOW_POWER)] && $env(DRAVA_LOW_POWER) ne ""} {
+} elseif {[info exists env(DRAVA_LOW_POWER)] && $env(DRAVA_LOW_POWER) ne ""} {
     source flow/power_lp.tcl
+} else {
+    source flow/grade_1000.tcl
 }

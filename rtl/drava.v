@@ -76,6 +76,22 @@ module drava #(
         core_reset <= ~rst_async_n;
     end
 
+    // the register crossing stays in reset until twelve cycles after the core, 10 ns at 1.2 ghz: three hclk periods for
+    // the fabric side to see the reset, one of them for metastability, and three cycles of the request synchronizer,
+    // so that a request raised before the fabric side saw the reset reaches the core while it still cannot arm
+    reg [3:0] crossing_count;
+    reg       crossing_reset;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            crossing_count <= 4'd0;
+            crossing_reset <= 1'b1;
+        end else if (crossing_reset) begin
+            crossing_count <= crossing_count + 4'd1;
+            crossing_reset <= (crossing_count != 4'd11);
+        end
+    end
+
     // register file and its crossing
     wire        request;
     wire [11:0] request_address;
@@ -106,7 +122,7 @@ module drava #(
         .ahb_hreadyout   (ahb_hreadyout),
         .ahb_hresp       (ahb_hresp),
         .ahb_hrdata      (ahb_hrdata),
-        .core_reset      (core_reset),
+        .core_reset      (crossing_reset),
         .acknowledge     (acknowledge),
         .response_rdata  (response_rdata),
         .response_error  (response_error),
@@ -119,6 +135,7 @@ module drava #(
     drava_regs u_regs (
         .clk             (clk),
         .core_reset      (core_reset),
+        .crossing_reset  (crossing_reset),
 `ifdef DRAVA_LOW_POWER
         .scan_en         (scan_en),
 `endif

@@ -53,11 +53,16 @@ module drava_ahb_slave (
     wire transfer;
     wire size_error;
     wire launch;
+    wire raise;
 
     assign accepting = (state == STATE_IDLE) | (state == STATE_OKAY) | (state == STATE_ERROR_UP);
     assign transfer = accepting & ahb_hsel & ahb_hready & ahb_htrans[1];
     assign size_error = (ahb_hsize != 3'd2);
     assign launch = settled & ~acknowledge_sync;
+
+    // the request rises only at an edge at which the holding registers load, and their load term takes no hresetn,
+    // so a reset asserted between edges can cut a request but never send one with bits of another access
+    assign raise = (state == STATE_LAUNCH) & ~core_in_reset & launch;
 
     // an acknowledge of a request cut short by hresetn can still be on its way, so the first request after reset
     // waits until the acknowledge has stayed low for eight hclk cycles, longer than a full round trip
@@ -85,7 +90,7 @@ module drava_ahb_slave (
                 STATE_LAUNCH: begin
                     if (core_in_reset) begin
                         state <= STATE_ERROR;
-                    end else if (launch) begin
+                    end else if (raise) begin
                         request <= 1'b1;
                         state <= STATE_WAIT;
                     end
@@ -128,9 +133,9 @@ module drava_ahb_slave (
         end
     end
 
-    // holding registers load only when the request is raised
+    // holding registers
     always @(posedge hclk) begin
-        if (hresetn & (state == STATE_LAUNCH) & ~core_in_reset & launch) begin
+        if (raise) begin
             request_address <= phase_address;
             request_write <= phase_write;
             request_wdata <= ahb_hwdata;

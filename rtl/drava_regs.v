@@ -1,6 +1,7 @@
 module drava_regs (
     input             clk,
     input             core_reset,
+    input             crossing_reset,
 `ifdef DRAVA_LOW_POWER
     input             scan_en,
 `endif
@@ -37,7 +38,7 @@ module drava_regs (
     );
 
     always @(posedge clk) begin
-        if (core_reset) begin
+        if (crossing_reset) begin
             armed <= 1'b0;
         end else if (~request_sync) begin
             armed <= 1'b1;

@@ -44,9 +44,6 @@ set classes [list \
 if {[llength $new_registers]} {
     lappend classes "into the new registers" [list -to $new_registers]
 }
-if {[info exists env(FIX_FLOPS)] && $env(FIX_FLOPS) ne ""} {
-    lappend classes "into the flops of the metal fix" [list -to [get_cells $env(FIX_FLOPS)]]
-}
 
 puts [format "path classes: %-36s %10s %10s %10s %10s" "class (ps)" "SS setup" "SS hold" "FF setup" "FF hold"]
 foreach {name ends} $classes {

@@ -63,13 +63,22 @@ reason = "test_mode bypasses the reset synchronizer in scan shift, so the tester
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request", "u_regs.acknowledge", "core_reset"]
-reason = "request and acknowledge levels of the register handshake and the core reset flag, each through a two-flop synchronizer"
+from = ["u_ahb.request", "u_regs.acknowledge", "crossing_reset"]
+reason = "request and acknowledge levels of the register handshake and the crossing's reset flag, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_wdata", "u_regs.response_rdata", "u_regs.response_error"]
 reason = "held stable from before the request or acknowledge is raised until the other side has seen it"
+
+# the register handshake across a core reset of three cycles, a bench of its own since the bench holds twelve runs at
+# most, counted for coverage and mutants
+[[extra_bench]]
+top = "drava_handshake_tb"
+files = ["tb/drava_handshake_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=short_reset"]
+timescale = "1ns/1ps"
 
 # inputs that the specification leaves unread
 [[allow]]

@@ -2,9 +2,9 @@ include = ["signoff/drava.limits.toml", "signoff/common.toml"]
 design = "design.json"
 
 [files]
-synth = "build/metal/synth/drava.v"
-def = "build/metal/final.def"
-gds = "build/metal/final.gds"
+synth = "build/flow/synth/drava.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -93,16 +93,3 @@ sources.VSS = [
     ["M9", 200.82, 152.82], ["M9", 206.82, 152.82], ["M9", 212.82, 152.82],
     ["M9", 200.82, 158.82], ["M9", 206.82, 158.82], ["M9", 212.82, 158.82]
 ]
-
-# release 1.2 is a metal-only fix on the signed-off layout of release 1.1: the flag register and its logic are spare
-# cells of that release, whose pins the fix moves from their tie nets, and only the nets whose pins changed are routed
-# again, on m2 to m4, where their old wires reached m5 at most
-# the new vias to the spares' pins count as m1 shapes here, though they lie inside the pins and the m1 mask stays the
-# same, so v5 and the layers above are the ones kept whole
-# only the flop is excepted: the other spares of the fix keep their places and cells, so no kept item changes at them
-[frozen]
-start = "build/eco/final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "spare_g28_sdfhx1_0 is the spare flop that holds STATUS.RECIP_REFUSED, clocked from the leaf net beside it, so it joins the clock tree"
-except = ["spare_g28_sdfhx1_0"]

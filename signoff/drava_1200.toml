@@ -3,8 +3,8 @@ design = "design_1200.json"
 
 [files]
 synth = "build/flow_1200/synth/drava.v"
-def = "build/flow_1200/hold_eco/final.def"
-gds = "build/flow_1200/hold_eco/final.gds"
+def = "build/flow_1200/final.def"
+gds = "build/flow_1200/final.gds"
 
 # the functional constraints at the grade's core period
 [[mode]]
@@ -97,9 +97,9 @@ sources.VSS = [
     ["M9", 200.82, 158.82], ["M9", 206.82, 158.82], ["M9", 212.82, 158.82]
 ]
 
-# the grade drops into the place of release 1.2 in the encoder, so its ports, pin shapes, pin order and outline are
-# those of the 1.2 layout, while every cell and wire inside is its own
+# the grade drops into the place of the 1.0 GHz block in the encoder, so its ports, pin shapes, pin order and outline
+# are those of that layout, which has the pins of release 1.2, while every cell and wire inside is its own
 [frozen]
-start = "build/metal/final.def"
+start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "pin-compatible with release 1.2, laid out afresh inside the same outline"
+reason = "pin-compatible with the 1.0 GHz block and release 1.2, laid out afresh inside the same outline"

@@ -94,9 +94,9 @@ sources.VSS = [
     ["M9", 200.82, 158.82], ["M9", 206.82, 158.82], ["M9", 212.82, 158.82]
 ]
 
-# the level drops into the place of release 1.2 in the encoder, so its ports, pin shapes, pin order and outline are
-# those of the 1.2 layout, while every cell and wire inside is its own
+# the level drops into the place of the 1.0 GHz block in the encoder, so its ports, pin shapes, pin order and outline
+# are those of that layout, which has the pins of release 1.2, while every cell and wire inside is its own
 [frozen]
-start = "build/metal/final.def"
+start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "pin-compatible with release 1.2, laid out afresh inside the same outline with the clock gates of the low-power level"
+reason = "pin-compatible with the 1.0 GHz block and release 1.2, laid out afresh inside the same outline with the clock gates of the low-power level"

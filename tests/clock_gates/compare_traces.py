@@ -10,7 +10,7 @@ FIELDS = {
     "clk": "job_ready col_ready win_ready org_ready res_valid, res_data, ahb_hreadyout ahb_hresp, ahb_hrdata, scan_out",
     "hclk": "ahb_hreadyout ahb_hresp, ahb_hrdata",
 }
-LABELS = ("gated", "release 1.2")
+LABELS = ("gated", "ungated")
 
 
 def edge_of(line):
