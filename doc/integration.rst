@@ -814,10 +814,12 @@ valids (``job_ready``, ``col_ready``, ``win_ready``, ``org_ready`` and
 ``res_valid``) without a clock, in 207 to 320 ps at SS and 102 to 170 ps at
 FF. These five outputs fall as soon as ``rst_n`` falls.
 
-``hresetn`` must be asserted and released synchronously to ``hclk``, as
-AHB-Lite requires. The block uses it directly as a synchronous reset and
-times it as an AHB input with the 1.25 ns budget, so it has setup and hold
-checks against ``hclk`` in the models. The two resets act independently.
+``hresetn`` may be asserted asynchronously, as AHB-Lite allows, and must be
+released synchronously after a rising edge of ``hclk``, as AHB-Lite requires.
+The block uses it as a synchronous reset. Its release is timed as an AHB
+input with the 1.25 ns budget, so it has setup and hold checks against
+``hclk`` in the models, and an asynchronous assertion need not meet them.
+The two resets act independently.
 
 Scan
 ----

@@ -259,9 +259,11 @@ Every accepted job produces exactly one result, and results leave in the order
 in which their jobs were accepted. The tag is returned unchanged and need not
 be unique. A job starts only when a result slot is free for it, so
 ``res_ready`` can stay low for any time without loss or stall of the datapath.
-The job queue and the result queue have two entries each. The latency from job
-to result is not fixed, and the testbench must not rely on the number of jobs
-accepted while ``res_ready`` is low.
+The job queue and the result queue have two entries each. A result is on
+``res_valid`` from the cycle after the edge at which it entered the result
+queue, or at which the result ahead of it moved, whichever is later. The
+latency from job to result is not fixed, and the testbench must not rely on
+the number of jobs accepted while ``res_ready`` is low.
 
 Data formats
 ------------
@@ -404,7 +406,8 @@ temporal candidate is one 8x8 block for each subblock at that subblock's MV.
 For a block at MV (mvx, mvy), ix = mvx >> 2, iy = mvy >> 2, fx = mvx & 3,
 fy = mvy & 3, x0 = tile_x + bx + ix and y0 = tile_y + by + iy. The block is in
 the tile when x0 - 3 >= 0, x0 + w + 3 <= 127, y0 - 3 >= 0 and
-y0 + h + 3 <= 127, whatever the fraction. A UMVE candidate out of the tile, or
+y0 + h + 3 <= 127, whatever the fraction, where w and h are the size of the
+block, 8 x 8 for a temporal subblock. A UMVE candidate out of the tile, or
 a temporal candidate with any subblock out of the tile, costs ALL_ONES.
 
 The filter rows are
@@ -519,7 +522,8 @@ changes nothing. Outside a core reset every word write to STATUS ends OKAY
 and leaves BUSY as it is. A core reset clears the flag whether or not an
 access is under way. A fabric reset keeps it, like every register.
 
-A word write to 0x104 to 0x1FF that no reset cut leaves the flag at 1 when it
+A word write to 0x104 to 0x1FF that no reset cut, and whose address phase
+starts later than 24 ns after ``rst_n`` rises, leaves the flag at 1 when it
 ends with ERROR, and as it was when it ends OKAY. This holds also when the
 write meets a job's acceptance or the entry of the last unfinished job's
 result, where the response itself is free (see Requests that meet).
@@ -651,15 +655,29 @@ follows. "Free" means that either order can occur and both are correct.
    * - A fill beat accepted after a job was accepted
      - Free. The job reads each word whole, either before or after the beat is
        written. The encoder must not overwrite words that an accepted,
-       unfinished job uses.
+       unfinished job uses. A job uses the window words of rows y0 - 3 to
+       y0 + h + 3 and word columns (x0 - 3) >> 4 to (x0 + w + 3) >> 4 of each
+       block that it filters, the original words that hold its CU and the
+       collocated entries of its present temporal candidates.
    * - An original fill beat while a job is filtering
      - The beat waits for a cycle in which the original store is not read,
        which is one of the seven lead-in rows of each strip or a gap between
        jobs. ``org_ready`` stays low while the original queue is full.
    * - A job waiting to start while a fill queue holds beats
-     - Every fill port holds its ready low while a job waits to start, so the
-       queues drain and the job then starts. A steady stream of beats cannot
-       hold a job off.
+     - A job waits to start from the cycle after the edge at which it is
+       accepted, or at which the block has built every candidate of the job
+       ahead of it, whichever is later, to the edge at which it starts. It
+       starts once the collocated queue has emptied, every block of the job
+       ahead of it has entered the filters, a result slot is free and the
+       window and original queues are empty. ``col_ready`` is low in every
+       cycle after one in which a job waits, whether or not the collocated
+       queue holds beats, so also while the job waits only for a result slot.
+       ``win_ready`` and ``org_ready`` are low only in the cycles in which the
+       job could start but for beats in the window and original queues, and
+       in the cycle in which it starts. The queues therefore drain, and a
+       steady stream of beats cannot hold a job off. The encoder must not
+       hold ``res_ready`` low until a collocated beat is taken, because
+       ``col_ready`` then stays low once a job waits for a result slot.
    * - A LAMBDA or COL_DIST write and a job
      - A job accepted after the write's response uses the new value. A job
        accepted before the write's address phase uses the old value. A job
@@ -702,10 +720,14 @@ Resets
 
 The core reset ``rst_n`` and the fabric reset ``hresetn`` act alone. The core
 reset may be asserted at any time. It must stay low for at least three ``clk``
-cycles with ``clk`` running. The fabric asserts and releases ``hresetn`` as
-AHB-Lite requires. Every ready and every output valid of a valid/ready port is
-low from the moment ``rst_n`` falls, without waiting for a clock edge, so no
-beat moves at an edge while ``rst_n`` is low.
+cycles with ``clk`` running. ``hresetn`` may be asserted asynchronously, as
+AHB-Lite allows, and must be released synchronously after a rising edge of
+``hclk``, as AHB-Lite requires. An assertion between ``hclk`` edges takes
+effect at the next edge. ``hclk`` may stay stopped from power-up with
+``hresetn`` low until a fabric reset. The core works meanwhile with its
+registers at their reset values. Every ready and every output valid of a
+valid/ready port is low from the moment ``rst_n`` falls, without waiting for a
+clock edge, so no beat moves at an edge while ``rst_n`` is low.
 
 Reset in the middle of a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -752,23 +774,25 @@ First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``rst_n`` rises, readies and output valids stay low until after the third
-rising edge of ``clk``, or the fourth when ``rst_n`` rises close to an edge.
-From the first cycle in which a ready is high, that port works normally. A job
-accepted in that cycle gives a bit-exact result with the registers at their
-reset values, unless software wrote them first. A fill beat accepted in that
-cycle is written, and the stores keep what they held before the reset. An AHB
-access whose address phase starts later than 12 ns after ``rst_n`` rises
-completes normally. An earlier one can still end with ERROR and then has no
-effect.
+rising edge of ``clk``, or the fourth when ``rst_n`` rises close to an edge,
+and ``job_ready`` and ``col_ready`` one edge later. From the first cycle in
+which a ready is high, that port works normally. A job accepted in that
+cycle gives a bit-exact result with the registers at their reset values,
+unless software wrote them first. A fill beat accepted in that cycle is
+written, and the stores keep what they held before the reset. An AHB access
+whose address phase starts later than 24 ns after ``rst_n`` rises completes
+normally, with ``hclk`` at 2.5 ns or faster. An earlier one can still end with ERROR and then has no effect,
+unless it is a RECIP write that the core refused because STATUS.BUSY was 1
+(see Refused RECIP writes).
 
 With ``test_mode`` high the reset synchronizer is bypassed. Readies and output
 valids still fall with ``rst_n``, and after ``rst_n`` rises they stay low only
 until after the first rising edge of ``clk``, two edges earlier than with
-``test_mode`` low. Scan shift uses this, and the functional mode keeps
-``test_mode`` low.
+``test_mode`` low, and ``job_ready`` and ``col_ready`` one edge later. Scan
+shift uses this, and the functional mode keeps ``test_mode`` low.
 
 After ``hresetn`` is released, a transfer whose address phase is in the first
-``hclk`` cycle with ``hresetn`` high is taken and completes normally. The first
-register access after a fabric reset has at least eight wait states, because
-the fabric side first waits for the acknowledge to stay low for eight
-``hclk`` cycles.
+``hclk`` cycle with ``hresetn`` high is taken and completes normally. The
+fabric side raises no request until the acknowledge has stayed low for eight
+``hclk`` cycles after the release, so an access that starts within them waits
+for the rest of them.

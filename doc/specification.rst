@@ -68,9 +68,14 @@ the head beat is written in the first cycle in which its bank is not read, in
 acceptance order. The original bank is read in every cycle that produces an
 output row, so original beats are written in the seven lead-in rows of each
 strip or between jobs. A job starts only after every fill beat
-accepted before it has been written. A fill port holds its ready low while a
-job waits to start and that port's queue is not empty, which keeps a steady
-stream of beats from delaying the job.
+accepted before it has been written. ``col_ready`` is low in every cycle
+after one in which a job is queued while the builder is idle, having issued
+the end item of the job before it (``job_waiting``), whether or not the
+collocated queue holds beats. ``win_ready`` and ``org_ready`` are low only in
+the cycles in which the sequencer could take the start but for the window
+and original queues, and in the cycle in which it takes it
+(``job_startable``). This keeps a steady stream of beats from delaying the
+job.
 
 Candidates
 ~~~~~~~~~~
@@ -301,25 +306,48 @@ reset edge reaches data logic, SRAM enables or clock-gate enables, so a reset
 arriving between edges cannot write part of an SRAM word or glitch a gate.
 
 Only the readies and output valids of the valid/ready ports see the
-asynchronous reset. Each is gated with ``rst_async_n`` and with the inverse of
-``core_reset``. The first drops them as soon as ``rst_n`` falls. The second
-keeps them low for the cycle after release in which ``core_reset`` is still
-high, because a beat taken in that cycle would be cleared by the reset.
+asynchronous reset.
+
+===============  =================================================================
+Output           Expression
+===============  =================================================================
+``job_ready``    ``rst_async_n & queue_open``
+``col_ready``    ``rst_async_n & fill_open``
+``win_ready``    ``rst_async_n & window_accept & ~job_startable & ~core_reset``
+``org_ready``    ``rst_async_n & original_accept & ~job_startable & ~core_reset``
+``res_valid``    ``rst_async_n & result_valid``
+===============  =================================================================
+
+The ``rst_async_n`` term drops each of them as soon as ``rst_n`` falls. In the
+cycle after release in which ``core_reset`` is still high a beat would be
+cleared by the reset, so every one of them is also low then. ``win_ready``
+and ``org_ready`` take the inverse of ``core_reset`` for that. ``queue_open``
+and ``fill_open`` are flops that ``core_reset`` clears, and ``result_valid``
+decodes the result queue's count, which it clears too. The two open flags
+load 1 only at the first edge after ``core_reset`` falls, so ``job_ready`` and
+``col_ready`` rise one edge after ``win_ready`` and ``org_ready``.
 
 Every clock gate (``drava_clock_gate``, an ASAP7 ICG cell with ``SE`` on
 ``scan_en``) in front of registers that reset has its enable ORed with
 ``core_reset``, so gated registers reset like the rest even when their lanes
-are idle. A core reset alone drops every
-job, fill beat and result in flight and clears the registers. SRAM contents
-are kept.
+are idle. A core reset alone drops every job, fill beat and result in flight
+and clears the registers. SRAM contents are kept. The register crossing stays
+in reset for 12 cycles more (``crossing_reset``, see Fabric reset and the
+register handshake), and the readies and output valids do not wait for it.
 
 Fabric reset and the register handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fabric releases ``hresetn`` synchronously to ``hclk``, so the hclk domain
-uses it directly as a synchronous reset and serves a transfer in the first
-cycle after release. ``hresetn`` is timed as an AHB input. While it is low,
-``ahb_hreadyout`` is forced high and ``ahb_hresp`` to OKAY.
+The hclk domain uses ``hresetn`` as a synchronous reset and serves a transfer
+in the first cycle after release. AHB-Lite allows the assertion to be
+asynchronous and requires a synchronous release, and the release is timed as
+an AHB input. The request rises only at an ``hclk`` edge at which the holding
+registers load (``raise`` in ``drava_ahb_slave``), and their load term takes
+no ``hresetn``, so an assertion between edges can cut a request but never send
+one with bits of another access. Every other hclk register with a reset takes
+``hresetn`` synchronously, so an assertion between edges resets it at the next
+edge. While ``hresetn`` is low, ``ahb_hreadyout`` is forced high and
+``ahb_hresp`` to OKAY.
 
 All registers sit in the core domain. An AHB access reaches them through one
 four-phase handshake. The fabric side raises a request level, and the core
@@ -337,16 +365,27 @@ Signal                     Crossing       Method
 ``rst_n``                  pin to clk     ``drava_reset_sync``
 request                    hclk to clk    ``drava_sync``
 acknowledge                clk to hclk    ``drava_sync``, not reset
-core in reset              clk to hclk    ``drava_sync`` of ``core_reset``
+core in reset              clk to hclk    ``drava_sync`` of ``crossing_reset``
 address, write data, flag  hclk to clk    held stable while the request is high
 read data, error           clk to hclk    held stable while the acknowledge is high
 =========================  =============  ============================================
 
 After a core reset the core ignores the request until it has sampled it low
 (armed), so a request left from before the reset is never executed late. The
-fabric side watches the synchronized core-reset flag during the whole access.
-An access that starts while the flag is set, or that is waiting when the flag
-rises, ends with ERROR and drops its request.
+armed flag is cleared by ``crossing_reset`` in ``drava``, which rises one
+cycle after ``core_reset`` and falls 12 ``clk`` cycles after it. The same level is the
+core-in-reset flag that the fabric side synchronizes. Twelve cycles are 10 ns
+at 0.833 ns, three ``hclk`` periods for the fabric side to see the reset (one
+of them for metastability) and three cycles of the request synchronizer. A
+request that the fabric side raised before it saw the core reset therefore
+reaches the core while it cannot arm, and is never executed. The fabric side
+watches the synchronized flag during the whole access. An access that starts
+while the flag is set, or that is waiting when the flag rises, ends with
+ERROR and drops its request. The flag falls at the fabric side at most
+16 ``clk`` edges and three ``hclk`` periods after ``rst_n`` rises, 23.5 ns at
+1.0 GHz and 20.8 ns at 1.2 GHz. The count holds for ``hclk`` at 2.5 ns or
+faster. With a slower ``hclk`` a request raised before the fabric side saw the
+reset can reach the core after the crossing has left reset.
 
 After a fabric reset the fabric side raises its first request only once the
 synchronized acknowledge has stayed low for eight consecutive ``hclk`` cycles.
