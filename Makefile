@@ -29,7 +29,9 @@ $(error the four-lane derivative has the 1.0 GHz grade only)
 endif
 FLOW_BUILD := $(BUILD)/flow_l4
 SYNTH_SOURCES := $(RTL_FILES)
-GRADE_SETTINGS := flow/lanes_4.tcl
+GRADE_SETTINGS := flow/lanes_4.tcl flow/pins_l4_release_1_5.tcl
+RELEASE_PINS := flow/pins_l4_release_1_5.tcl
+RELEASE_DIE := 212976 162000
 DESIGN_NAME := drava_l4
 VIEWS := $(BUILD)/views_l4
 LAYOUT_BUILD := $(FLOW_BUILD)
@@ -356,13 +358,14 @@ signoff:
 	exit $$status
 
 # each level from rtl/ in its own folder; the pins of the grade and the low-power level are compared with the views of
-# the 1.0 GHz block, which signoff-1000 makes, and every level but the derivative is held to the pins of release 1.2;
-# the own checks of the derivative and the low-power level run with their defines
+# the 1.0 GHz block, which signoff-1000 makes, every level is held to the pins of its released layout, and the own
+# checks of the derivative and the low-power level run with their defines
 HANDSHAKE_CHECKS := handshake handshake-control
 CHECKS_1000 := equivalence-final handshake-rtl-equivalence handshake-rtl-equivalence-control eco-mutants views \
 	check-views harness check-harness check-release-pins reset-x read-latency $(HANDSHAKE_CHECKS)
 GRADE_CHECKS := equivalence-final views check-views harness check-harness check-lef-pins check-release-pins
-L4_CHECKS := equivalence-final views check-views harness check-harness reset-x read-latency $(HANDSHAKE_CHECKS)
+L4_CHECKS := equivalence-final views check-views harness check-harness check-release-pins reset-x read-latency \
+	$(HANDSHAKE_CHECKS)
 LP_CHECKS := equivalence-final views check-views harness check-harness check-lef-pins check-release-pins reset-x \
 	read-latency clock-gates clock-gates-control $(HANDSHAKE_CHECKS)
 LEVEL_CHECKS := $(if $(GRADE),$(GRADE_CHECKS),$(if $(DRAVA_LANES),$(L4_CHECKS),$(if $(DRAVA_LOW_POWER),$(LP_CHECKS),\
@@ -379,12 +382,15 @@ signoff-1000 signoff-1200 signoff-l4 signoff-lp: final $(LAYOUT_BUILD)/final.odb
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-# pin shapes and die of a level's final layout against the pins of release 1.2, which its floorplan takes, and a
-# moved pin and another die that the comparison must refuse
+# pin shapes and die of a level's final layout against those of the released layout that its floorplan takes the
+# pins of, release 1.2 or the derivative's of releases 1.5 to 1.7, and a moved pin and another die that the comparison
+# must refuse
+RELEASE_PINS ?= flow/pins_release_1_2.tcl
+RELEASE_DIE ?= 224640 170640
 .PHONY: check-release-pins
-check-release-pins: $(LAYOUT_BUILD)/final.def scripts/release_pins.sh scripts/pins_from_def.py flow/pins_release_1_2.tcl
-	sh scripts/release_pins.sh $< flow/pins_release_1_2.tcl $(CHECKS)/release_pins
-	sh tests/release_pins.sh $< flow/pins_release_1_2.tcl $(CHECKS)/tests/release_pins
+check-release-pins: $(LAYOUT_BUILD)/final.def scripts/release_pins.sh scripts/pins_from_def.py $(RELEASE_PINS)
+	sh scripts/release_pins.sh $< $(RELEASE_PINS) $(RELEASE_DIE) $(CHECKS)/release_pins
+	sh tests/release_pins.sh $< $(RELEASE_PINS) $(RELEASE_DIE) $(CHECKS)/tests/release_pins
 
 # threshold voltage mix by unit, of the final netlist of the level or of VT_NETLIST
 VT_NETLIST ?= $(LAYOUT_BUILD)/final.v

@@ -16,6 +16,9 @@ set core_height 153.36
 # the west edge below the collocated banks is 58.93 um long for 196 pins, so the pins stand four m6 tracks apart
 set pin_pitch 0.256
 
+# the pins of the derivative's layout of releases 1.5 to 1.7, so that it keeps its place in the encoder
+set pin_shapes flow/pins_l4_release_1_5.tcl
+
 # spare groups from the first layout, for a fix in metal alone
 set spare_groups 1
 

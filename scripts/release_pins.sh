@@ -1,10 +1,12 @@
 #!/bin/sh
-# pin shapes and die of a final layout against the pins of release 1.2 and its die
+# pin shapes and die of a final layout against the pins and die of the released layout that the level takes its place of
 set -e
 def=$1
 pins=$2
-out=$3
-die="DIEAREA ( 0 0 ) ( 224640 170640 ) ;"
+width=$3
+height=$4
+out=$5
+die="DIEAREA ( 0 0 ) ( $width $height ) ;"
 mkdir -p "$out"
 
 python3 scripts/pins_from_def.py "$def" > "$out/pins.tcl"
@@ -16,7 +18,7 @@ if ! diff "$out/release.txt" "$out/layout.txt" > "$out/pins.diff"; then
     exit 1
 fi
 if ! grep -qxF "$die" "$def"; then
-    echo "release_pins: $def does not have the die of release 1.2"
+    echo "release_pins: $def does not have the die $width x $height"
     exit 1
 fi
-echo "release_pins: the $(grep -c '^    {' "$out/layout.txt") pin shapes and the die of $def are those of release 1.2"
+echo "release_pins: the $(grep -c '^    {' "$out/layout.txt") pin shapes of $def are those of $pins, and its die is $width x $height"
