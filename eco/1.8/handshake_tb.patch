@@ -452,10 +452,10 @@ index 0000000..7d3cbfe
 +    end
 diff --git a/tb/drava_handshake_force_tb.sv b/tb/drava_handshake_force_tb.sv
 new file mode 100644
-index 0000000..7892c59
+index 0000000..bf64f1f
 --- /dev/null
 +++ b/tb/drava_handshake_force_tb.sv
-@@ -0,0 +1,194 @@
+@@ -0,0 +1,218 @@
 +`timescale 1ns/1ps
 +
 +module drava_handshake_force_tb;
@@ -515,14 +515,16 @@ index 0000000..7892c59
 +        #(settled_ps / 1000.0 + 10.0);
 +    endtask
 +
-+    task automatic check_split_register(input logic [11:0] address, inout logic [31:0] model, input string what);
++    task automatic check_split_register(input logic [11:0] address, inout logic [31:0] model, input bit start_now,
++                                        input string what);
 +        logic [31:0] value;
 +        logic [31:0] other;
 +        int response;
++        longint edge_ps;
 +        bit other_allowed;
 +        other = cut_value & register_mask(address);
 +        other_allowed = cut_write && cut_address == address;
-+        ahb_read(address, value, response);
++        ahb_access(1'b0, address, 32'h0, start_now, response, value, edge_ps);
 +        if (response != AHB_OKAY) begin
 +            fail("registers", $sformatf("%s: read of %h ended %s", what, address, response_name(response)));
 +        end else if (value === model || (other_allowed && value === other)) begin
@@ -544,8 +546,10 @@ index 0000000..7892c59
 +    // registers before that edge and the request flop after it. the simulator gives every flop the same hresetn,
 +    // so hresetn is driven low just before the edge, where the holding registers load or not as the rtl makes them,
 +    // and the request is forced high for one hclk period, as the flop that missed the reset holds it. the holding
-+    // registers are never forced, so the same emulation serves any load term that they have.
-+    task automatic cut_access(input bit write, input logic [11:0] address, input logic [31:0] value, input string what);
++    // registers are never forced, so the same emulation serves any load term that they have. hresetn stays low
++    // through low_edges rising edges of hclk, and the request flop takes the reset at the second.
++    task automatic cut_access(input bit write, input logic [11:0] address, input logic [31:0] value,
++                              input int low_edges, input string what);
 +        int response;
 +        logic [31:0] rdata;
 +        longint edge_ps;
@@ -573,24 +577,22 @@ index 0000000..7892c59
 +                force dut.u_ahb.request = 1'b1;
 +                @(posedge hclk);
 +                release dut.u_ahb.request;
-+                @(posedge hclk);
++                repeat (low_edges - 2) @(posedge hclk);
 +                #(ahb_drive_ns);
 +                hresetn = 1'b1;
 +            end
 +        join
 +        expect_true("ahb", response == AHB_ABORTED, $sformatf("%s: ended %s, expected to be cut by hresetn", what,
 +                                                              response_name(response)));
-+
-+        // the cut request can still execute in the core
-+        repeat (20) @(posedge hclk);
 +    endtask
 +
-+    task automatic check_split(input string what);
++    // with start_now the first read is driven at once, in the first hclk cycle after hresetn rises
++    task automatic check_split(input bit start_now, input string what);
 +        logic [31:0] value;
 +        int response;
-+        check_split_register(REG_LAMBDA, model_lambda, what);
-+        check_split_register(REG_COL_DIST, model_dist, what);
-+        check_split_register(SPLIT_ENTRY, model_recip, what);
++        check_split_register(REG_LAMBDA, model_lambda, start_now, what);
++        check_split_register(REG_COL_DIST, model_dist, 1'b0, what);
++        check_split_register(SPLIT_ENTRY, model_recip, 1'b0, what);
 +        ahb_read(REG_STATUS, value, response);
 +        expect_true("registers", response == AHB_OKAY && value === model_status,
 +                    $sformatf("%s: STATUS %h (%s), expected %h", what, value, response_name(response), model_status));
@@ -600,44 +602,66 @@ index 0000000..7892c59
 +    // a write, a core reset and then an access that hresetn cuts
 +    task automatic split_round(input int round, input string written_name, input logic [11:0] written,
 +                               input logic [31:0] value, input string cut_name, input bit write,
-+                               input logic [11:0] address, input logic [31:0] data, output string what);
-+        what = $sformatf("round %0d, %s cut after a %s write and a core reset", round, cut_name, written_name);
++                               input logic [11:0] address, input logic [31:0] data, input int low_edges,
++                               output string what);
++        what = $sformatf("round %0d, %s cut after a %s write and a core reset, hresetn low at %0d edges", round,
++                         cut_name, written_name, low_edges);
 +        split_write(written, value, what);
 +        split_core_reset();
-+        cut_access(write, address, data, what);
++        cut_access(write, address, data, low_edges, what);
++    endtask
++
++    task automatic hresetn_split_round(input int round, input int kind, input int low_edges);
++        logic [31:0] value;
++        string what;
++        @(posedge hclk);
++        hclk_stretch_ps = longint'(bench_random() % HCLK_PERIOD_PS);
++        value = bench_random();
++        case (kind)
++            0: split_round(round, "LAMBDA", REG_LAMBDA, value, "STATUS read", 1'b0, REG_STATUS, 32'h0, low_edges,
++                           what);
++            1: split_round(round, "COL_DIST", REG_COL_DIST, value, "LAMBDA write", 1'b1, REG_LAMBDA, ~value,
++                           low_edges, what);
++            2: split_round(round, "RECIP", SPLIT_ENTRY, value, "COL_DIST read", 1'b0, REG_COL_DIST, 32'h0, low_edges,
++                           what);
++            3: begin
++                int accepted;
++                int response;
++                logic [31:0] rdata;
++                longint edge_ps;
++                what = $sformatf("round %0d, LAMBDA read cut after a refused RECIP write, hresetn low at %0d edges",
++                                 round, low_edges);
++                results.delete();
++                accepted = jobs_accepted;
++                job_data = absent_job(6'(round));
++                job_valid = 1'b1;
++                wait (jobs_accepted != accepted);
++                ahb_access(1'b1, SPLIT_ENTRY, ~value, 1'b0, response, rdata, edge_ps);
++                expect_true("ahb", response == AHB_ERROR, $sformatf("%s: RECIP write in a job ended %s, expected ERROR",
++                                                                    what, response_name(response)));
++                model_status = 32'h0000_0002;
++                wait_result(6'(round), what);
++                cut_access(1'b0, REG_LAMBDA, 32'h0, low_edges, what);
++            end
++            default: split_round(round, "LAMBDA", REG_LAMBDA, value, "RECIP write", 1'b1, SPLIT_ENTRY, ~value,
++                                 low_edges, what);
++        endcase
++
++        // the cut request can still execute in the core
++        if (low_edges > 2) begin
++            repeat (20) @(posedge hclk);
++        end
++        check_split(low_edges == 2, what);
 +    endtask
 +
 +    task automatic test_hresetn_split();
-+        logic [31:0] value;
-+        string what;
 +        for (int round = 0; round < 16; round++) begin
-+            @(posedge hclk);
-+            hclk_stretch_ps = longint'(bench_random() % HCLK_PERIOD_PS);
-+            value = bench_random();
-+            case (round % 4)
-+                0: split_round(round, "LAMBDA", REG_LAMBDA, value, "STATUS read", 1'b0, REG_STATUS, 32'h0, what);
-+                1: split_round(round, "COL_DIST", REG_COL_DIST, value, "LAMBDA write", 1'b1, REG_LAMBDA, ~value, what);
-+                2: split_round(round, "RECIP", SPLIT_ENTRY, value, "COL_DIST read", 1'b0, REG_COL_DIST, 32'h0, what);
-+                default: begin
-+                    int accepted;
-+                    int response;
-+                    logic [31:0] rdata;
-+                    longint edge_ps;
-+                    what = $sformatf("round %0d, LAMBDA read cut after a refused RECIP write", round);
-+                    results.delete();
-+                    accepted = jobs_accepted;
-+                    job_data = absent_job(6'(round));
-+                    job_valid = 1'b1;
-+                    wait (jobs_accepted != accepted);
-+                    ahb_access(1'b1, SPLIT_ENTRY, ~value, 1'b0, response, rdata, edge_ps);
-+                    expect_true("ahb", response == AHB_ERROR, $sformatf("%s: RECIP write in a job ended %s, expected ERROR",
-+                                                                        what, response_name(response)));
-+                    model_status = 32'h0000_0002;
-+                    wait_result(6'(round), what);
-+                    cut_access(1'b0, REG_LAMBDA, 32'h0, what);
-+                end
-+            endcase
-+            check_split(what);
++            hresetn_split_round(round, round % 4, 3);
++        end
++
++        // two edges, the shortest asynchronous hresetn allowed
++        for (int round = 16; round < 26; round++) begin
++            hresetn_split_round(round, round % 5, 2);
 +        end
 +        $display("cut writes executed by the core: %0d of %0d", cut_writes_executed, cut_writes);
 +    endtask
