@@ -51,6 +51,14 @@ parasitics, the derates, uncertainties, case analysis and crossing
 exceptions, the set of registers that the balance point is taken from and
 the refusal of missing inputs sound.
 
+Release 1.8 mends the register handshake across resets (section Fabric reset
+and the register handshake of the specification). The change, with the
+requirements, the interface specification and the specification, was given
+to a reviewer who had no part in it. Rows H1 to H3 are the faults shown. The
+reviewer found the 12 cycles of the crossing's reset sound at both clock
+periods, in back-to-back core resets, in fabric resets around a core reset
+and with ``test_mode`` high, and every synchronizer input a flop output.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 30 20
@@ -717,3 +725,33 @@ the refusal of missing inputs sound.
      - The report fails on a transition at SS other than 50 ps within 0.1 ps,
        and each session empties its folder first.
      - encoder harness, run R38
+   * - H1
+     - ``hresetn`` asserted between ``hclk`` edges and released after the
+       next one: at that edge the request flop can miss the reset that the
+       state machine takes, and the request then stays high, the bus hangs and
+       no core reset clears it.
+     - medium
+     - The interface specification asks an asynchronous assertion to keep
+       ``hresetn`` low through two rising edges of ``hclk``; the second edge
+       clears every flop.
+     - ``make handshake`` (``hresetn_split``, rounds with two edges); one edge
+       hung the bus in a scratch copy, run R42
+   * - H2
+     - The fabric clears ``ahb_hwdata`` with the same asynchronous
+       ``hresetn`` just before the edge at which the request rises: the
+       holding registers load the cleared data and the core writes a value
+       that no access wrote.
+     - medium where the fabric resets its write data asynchronously
+     - ``ahb_hwdata`` must hold through the first ``hclk`` edge after
+       ``hresetn`` falls (interface specification, Resets). A data-phase
+       register and a later request would cost one ``hclk`` on every access
+       and change the wait states, and were not built.
+     - none; a scratch simulation of the reviewer showed the fault
+   * - H3
+     - The specification gave ERROR for every access waiting when the
+       crossing's flag rises, while an acknowledge that reaches the fabric
+       side at the same edge ends the access OKAY.
+     - low
+     - The specification states the OKAY case, which the interface already
+       allows for an access that the core executed before the reset.
+     - none (wording)

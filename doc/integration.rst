@@ -5,44 +5,34 @@ Drava is delivered to the encoder core as a hard macro in ASAP7. The encoder
 places it as one block, connects its signal pins at the die edge on M4 to M7,
 feeds its supplies from the bump array above on the M9 pins, and times it with
 the Liberty models below. Ports, formats and registers are given in the Drava
-interface specification. These notes describe release 1.2, a metal-only fix
-on the routed layout of release 1.1, which is a functional ECO on the routed
-layout of release 1.0. Section Changes since release 1.1 gives what the fix
-changed, with figures from run R16 (``make signoff SIGNOFF_FLAGS=--record`` on
-commit 1f530e3), which built the three layouts, judged the fixed one with the
-sign-off command, wrote the views from it and ran the project's own checks on
-it. The other sections were written for release 1.1 and give figures of run
-R14 (``make signoff`` at commit 96d8e6d) on the ECO's routed database
-(``build/eco/final.odb``), or of the run that they name. R16 found the same
-values for the clock report, the drop, the port budgets to 0.1 ps and the
-pins, and a paragraph says where release 1.2 differs. A figure that neither
-release changed may name run R10, the release 1.0 layout built by ``make
-final`` at commit 3c901ed. Release 1.0 (commit cce4249, run R11) rebuilt that
-layout with the same final DEF and sign-off figures.
+interface specification.
 
-Release 1.3 adds a second speed grade, ``drava_1200``, the same RTL hardened
-with ``clk`` at 1.2 GHz for the encoder's faster product bin, and release 1.4
-lays it out again with spare cells and adds the four-lane derivative
-``drava_l4``. Release 1.5 lays both out again with fewer hold buffers, on
-the same outlines and pins, and signs off the derivative. Their netlists,
-SPEF and timing models change, their LEF does not, and the 1.0 GHz layout of
-release 1.2 is unchanged. The sections Speed grade of 1.2 GHz and Four-lane
-derivative give what each shares with release 1.2 and what differs, and every
-other section describes the 1.0 GHz layout of release 1.2.
+Release 1.8 has four levels, each laid out from ``rtl/`` by the flow:
 
-Release 1.7 times every level flat in a harness of the encoder side (section
-Flat timing in the encoder), writes the SPEF and timing models of every level
-from the extraction that sign-off judges, states how the models are derated,
-and lays the grade out again with four hold buffers. The layouts of the other
-three levels and every LEF are unchanged.
+==============  ================================  =======================================  ===========================
+Level           Layout                            Outline and pins                         Use
+==============  ================================  =======================================  ===========================
+``drava``       ``make final``                    release 1.2                              1.0 GHz, eight lanes
+``drava_1200``  ``make GRADE=1200 final``         release 1.2                              1.2 GHz, faster product bin
+``drava_l4``    ``make DRAVA_LANES=4 final``      releases 1.5 to 1.7, 212.976 x 162.0 um  four lanes, lower cost
+``drava_lp``    ``make DRAVA_LOW_POWER=1 final``  release 1.2                              1.0 GHz with clock gates
+==============  ================================  =======================================  ===========================
+
+The figures come from run R42 (``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commit 5b50d9e), which built the four layouts, judged each
+with the sign-off command, wrote its views and ran the project's own checks
+on it. The sections from Outline on describe ``drava``. The sections of the
+other levels give what each shares with ``drava`` and what differs, and
+section Changes since release 1.7 gives what an encoder integrated with
+release 1.7 must redo.
 
 Views
 -----
 
-``make views`` writes the views into ``build/views`` from the routed database
-of the newest release (``build/metal/final.odb``), and ``make check-views``
-compares them with the layout. ``make signoff`` runs both on the database that its sign-off
-run judges.
+``make views`` writes the views of ``drava`` into ``build/views`` from its
+routed database (``build/flow/final.odb``), and ``make check-views`` compares
+them with the layout. ``make signoff`` runs both on the database that its
+sign-off run judges.
 
 ==========================  ==========================================================
 File                        Content
@@ -69,12 +59,12 @@ are written by ``flow/views.tcl``, once for each corner and mode
 ``shift``), in a session that loads only that corner's cell libraries. A model
 written with several corners loaded can take the slow corner's
 clock-to-output into the fast view, which hides hold violations at the top.
-Since release 1.7 the SPEF is OpenROAD's extraction of the final DEF with the
-kit's rules (``flow/extract.tcl``), which is the extraction that sign-off
-judges, and both sessions of a corner write their model on it. The layout
-tool's own extraction, which earlier releases delivered, read the scan hops'
-hold at FF up to 2.2 ps higher than sign-off (run R38). The kit has one set
-of extraction rules, so the three SPEF files hold the same parasitics.
+The SPEF is OpenROAD's extraction of the final DEF with the kit's rules
+(``flow/extract.tcl``), which is the extraction that sign-off judges, and both
+sessions of a corner write their model on it. The layout tool's own
+extraction reads the scan hops' hold at FF up to 2.2 ps higher than sign-off
+(run R38). The kit has one set of extraction rules, so the three SPEF files
+hold the same parasitics.
 
 The models are made from the constraints of their mode
 (``constraints/func.sdc`` or ``constraints/shift.sdc``) without the
@@ -85,15 +75,17 @@ are part of the models' setup and hold arcs and of their clock tree paths.
 The clock-to-output and combinational arcs are nominal: the encoder's
 cell-delay derate of 5% early and late must apply to them, as it applies to
 any cell, and no check derate may apply to the model. With that derate every
-port's slack with the model lies within 2 ps on the optimistic side of flat
-timing (run R39), where without it the outputs were up to 30 ps optimistic
-(run R38). Each input pin's capacitance range runs from the lumped load that
-gives the budgets' port driver (``BUFx4_ASAP7_75t_R``) its early delay into
-the extracted port net, for hold, to the whole net, for setup
+port's slack with the model lies within 0.72 ps on the optimistic side of
+flat timing at every level (run R42, section Flat timing in the encoder).
+Read without it, the models of run R38 are up to 30 ps optimistic at the
+outputs. Each
+input pin's capacitance range runs from the lumped load that gives the
+budgets' port driver (``BUFx4_ASAP7_75t_R``) its early delay into the
+extracted port net, for hold, to the whole net, for setup
 (``flow/view_pins.tcl``), because a lumped pin made the driver up to 3.6 ps
-slower than flat timing does. The port budgets refer to the register nearest the
-mean clock arrival at each corner, so the resolved constraints differ between
-corners and are delivered once a corner. The functional models hold
+slower than flat timing does. The port budgets refer to the register nearest
+the mean clock arrival at each corner, so the resolved constraints differ
+between corners and are delivered once a corner. The functional models hold
 ``scan_en`` and ``test_mode`` at 0 and the shift models hold them at 1.
 
 The SRAM macros have a typical Liberty view only, which every corner uses.
@@ -102,114 +94,91 @@ Every arc that passes an SRAM is therefore an estimate.
 Speed grade of 1.2 GHz
 ----------------------
 
-The grade ``drava_1200`` is the RTL of release 1.2 laid out afresh with
-``clk`` at 0.833 ns at SS. ``make GRADE=1200 final`` builds it in
-``build/flow_1200`` and ``make GRADE=1200 views`` writes its views into
-``build/views_1200``, under the same file names as the 1.0 GHz views. Release
-1.4 laid the grade out again with spare groups and with the hold repair and
-scan chains of section Hold repair of the specification, and release 1.5
-lays it out again with the port hold repair of that section. The figures
-below come from the sign-off run of the release 1.5 layout and its own checks
-in run R32 (``runs/r32_signoff.rst``), or from the run that they name. The
-layouts of releases 1.3 (runs R20 and R22) and 1.4 (R27 and R28) are
-replaced.
+The grade ``drava_1200`` is the RTL of ``rtl/`` laid out with ``clk`` at
+0.833 ns at SS, with SLVT cells on its slowest paths. ``make GRADE=1200
+final`` builds it in ``build/flow_1200`` and ``make GRADE=1200 views`` writes
+its views into ``build/views_1200``, under the file names of the views of
+``drava``.
 
-Release 1.7 delivers the grade's layout after a hold ECO on the layout of
-releases 1.5 and 1.6 (``make GRADE=1200 hold-eco``, in
-``build/flow_1200/hold_eco``). On sign-off's parasitics the grade's worst
-scan hop had 0.87 ps of hold at FF, less than the 1 ps that the block keeps
-above its loss in flat timing at the encoder. The stage repaired every
-endpoint to 3 ps on those parasitics with four ``BUFx2_ASAP7_75t_R`` on four
-scan hops, moved no cell, and left the pins, outline, spares, clock tree and
-every other figure below as they were, but for 51,226 standard cells and
-1,569 hold buffers (run R39). The views, netlist, SPEF and GDS of release 1.7
-come from that layout, and the LEF is unchanged.
-
-The encoder can put the grade in the place of release 1.2 without other
-change of its floorplan. These are the same as in release 1.2:
+The encoder can put the grade in the place of ``drava`` without other change
+of its floorplan. These are the same as in ``drava``:
 
 * the outline, every pin's layer, shape and place, the pin order and the
-  supply pins: the sign-off frozen check holds the grade's DEF to the release
-  1.2 layout, and ``make GRADE=1200 check-lef-pins`` found the two LEFs equal
-  in outline and in all 650 pins, with no other line of the macro differing
-  (R32),
+  supply pins,
 * the ports, registers and behaviour of the Drava interface specification,
   the throughput and the read latency,
 * the bump positions, the supply grid and the reset scheme,
 * the port budgets, the same absolute delays against the block's mean
-  ``clk`` arrival, and ``hclk`` at 2.5 ns.
+  ``clk`` arrival, and ``hclk`` at 2.5 ns,
+* the number, lengths and inversions of the scan chains, and the count and
+  mix of the spare cells.
+
+The sign-off frozen check holds the grade's ports, pins, pin order and
+outline to the DEF of ``drava``. In R42 ``make GRADE=1200
+check-release-pins`` found its 648 pin shapes and its die to be those of
+release 1.2, and ``make GRADE=1200 check-lef-pins`` found its LEF equal to
+that of ``drava`` in outline and in all 650 pins. The grade's LEF also
+obstructs the SLVT layers (SLVTN and SLVTP) over the whole die, and no other
+line of the macro differs.
 
 These differ, and the encoder must time the grade with its own views:
 
 ==========================================  ===================  ===================
-Figure                                      Release 1.2          ``drava_1200``
+Figure (R42)                                ``drava``            ``drava_1200``
 ==========================================  ===================  ===================
 ``clk`` period                              1.0 ns               0.833 ns
 block's share of a 400 ps input budget      570 ps               403 ps
 block's share of a 450 ps input budget      520 ps               353 ps
 block's share of a 500 ps output budget     470 ps               303 ps
 crossing and ``rst_n`` bounds               1.0 ns               0.833 ns
-``clk`` minimum period in the models, SS    959.4 ps             791.5 ps
-``clk`` minimum period in the models, FF    531.8 ps             443.7 ps
-mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      215.8 / 163.2 /
-                                            136.8 ps             134.3 ps
-largest insertion delay, SS                 245.4 ps             235.4 ps
-skew, SS (clock report)                     28.4 ps              26.7 ps
-power, workload at TT (estimate)            78.65 mW             89.06 mW
-IR drop VDD / VSS (estimate)                1.01% / 1.22%        1.08% / 1.36%
-standard cells, of them SLVT                53,134, none         51,222, 3,000
-hold buffers                                4,440                1,565
-scan chains 0 to 6 / 7                      1,511 or 1,512 / 88  1,512 / 88
-spare cells                                 500 unused           510, 34 groups
+``clk`` minimum period in the models, SS    966.7 ps             792.4 ps
+``clk`` minimum period in the models, FF    535.0 ps             447.0 ps
+mean ``clk`` arrival, SS / TT / FF          235.2 / 177.0 /      224.8 / 170.1 /
+                                            144.6 ps             139.8 ps
+largest insertion delay, SS                 252.2 ps             255.2 ps
+skew, SS (clock report)                     23.1 ps              35.0 ps
+port registers from the mean (limit)        13.9 ps (50 ps)      15.8 ps (41.65 ps)
+power, workload at TT (estimate)            78.33 mW             88.91 mW
+IR drop VDD / VSS (estimate)                1.04% / 1.21%        1.59% / 1.46%
+standard cells, of them SLVT                50,155, none         51,747, 2,478
+hold buffers                                1,484                1,948
 ==========================================  ===================  ===================
+
+The SLVT share, 4.79% of the standard cells, is that of ``make
+check-targets``, which counts every standard cell of the final DEF, clock
+tree, hold buffers and spares included, and leaves out fill, decap and tap
+cells. The hold buffers are counted by ``make hold-buffers`` on each final
+netlist.
 
 The clock report (``make GRADE=1200 clock-report
 CLOCK_LAYOUT=build/flow_1200/final.odb``) measured the grade's ``clk`` tree
-as follows. Its mean arrival is 7.1 ps earlier than release 1.2's at SS, so
-an encoder balanced to release 1.2 must move its balance point to the grade's
-mean when it places the grade.
+as follows. Its mean arrival at SS is 10.4 ps earlier than that of ``drava``,
+so an encoder that places both balances each to its own mean.
 
 ======  ========  =========  ========  =========  ===========
 Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
 ======  ========  =========  ========  =========  ===========
-SS      208.7     215.8      235.4     26.7       229 to 235
-TT      156.7     163.2      179.7     23.1       175 to 180
-FF      127.2     134.3      149.3     22.1       144 to 149
+SS      220.2     224.8      255.2     35.0       240 to 255
+TT      165.6     170.1      195.2     29.6       180 to 195
+FF      133.6     139.8      162.3     28.8       146 to 162
 ======  ========  =========  ========  =========  ===========
 
-The block's share of each port path is smaller at 1.2 GHz. The worst port
-paths by class, from ``make path-classes CLASS_LAYOUT=build/flow_1200/final.odb``
-on the R32 database with its own extraction, are +56.0 ps from the inputs to
-``clk`` registers and +31.5 ps from ``clk`` registers to the outputs at SS,
-and +8.6 ps and +40.4 ps of hold at FF. The sign-off run found +36.5 ps of
-setup at SS and +0.9 ps of hold at FF over all paths, the latter on a scan
-chain hop of the sequencer, the port registers within 18.1 ps of the mean
-arrival, and the ``hclk`` to ``clk`` crossing into the read-data register at
-+69.3 ps in scan shift against its bound of 0.833 ns. The worst input port
-path is +62.2 ps at SS, from ``org_valid`` into the original fill queue,
-where release 1.4 had +6.0 ps from ``win_data[118]`` through six hold
-buffers.
+The sign-off run found +40.1 ps of setup at SS and +4.7 ps of hold at FF
+over all paths, the latter on a scan hop into the result queue
+(``u_predictor.u_cost.u_result_fifo.entries[1][14]``). The ``hclk`` to
+``clk`` crossing into the read-data register has +99.3 ps in scan shift
+against its bound of 0.833 ns.
 
-The grade's scan chains are stitched by its own placement, the flops of each
-clock branch together, so their order and end flops differ from release
-1.2's, and the STATUS.RECIP_REFUSED flop is an ordinary scan flop in one of
-them. Every chain shifted 144 pattern bits
-without error (``make GRADE=1200 scan-shift SCAN_NETLIST=build/flow_1200/final.v``
-in R32). Only the two flops of the reset synchronizer stay outside the
-chains.
-
-=====================  =====  ======  =========
-Chain                  Clock  Flops   Inversion
-=====================  =====  ======  =========
-0 to 6                 clk    1,512   even
-7                      hclk   88      even
-=====================  =====  ======  =========
-
-Since release 1.4 the grade holds 510 spare cells in 34 groups, with the mix
-of section Spare cells, placed by its clock-tree stage by the rule of the
-four-lane derivative below, so that a later fix of the grade can be made in
-metal alone. The stage's report (``build/flow_1200/reports/5_spares.txt``)
-gives every group's place and nearest leaf nets.
+The grade's scan chains are stitched by its own placement, as in every
+level, so their order and end flops are its own, and each shifted 144
+pattern bits without error (``make GRADE=1200 scan-shift
+SCAN_NETLIST=build/flow_1200/final.v`` in R42). Its 34 spare groups are
+placed by its clock-tree stage by the rule of section Spare cells, and the
+stage's report (``build/flow_1200/reports/5_spares.txt``) gives every group's
+place and nearest leaf nets. Eight groups (``spare_g05``, ``spare_g12`` to
+``spare_g14`` and ``spare_g21`` to ``spare_g24``) lie more than 20 um from an
+ungated ``clk`` leaf net, and each of them lies within 15.2 um of a leaf net
+of the lane clock gate.
 
 Four-lane derivative
 --------------------
@@ -219,15 +188,10 @@ lanes (the ``DRAVA_LANES`` define set to 4), laid out at 1.0 GHz at SS in its
 own smaller outline, for the encoder's lower-cost product. ``make
 DRAVA_LANES=4 final`` builds it in ``build/flow_l4`` and ``make DRAVA_LANES=4
 views`` writes its views into ``build/views_l4``, under the file names of the
-1.0 GHz views. Release 1.5 lays it out again with the port hold repair of
-section Hold repair of the specification, on the same outline and pins. The
-figures below come from the derivative's sign-off run and own checks in run
-R32 (``runs/r32_signoff.rst``), or from the run that they name. With the
-testbench's mid-traffic reset wait scaled to the lane count (run R30), the
-sign-off command passed every bench run, gate-level simulation, coverage and
-mutants at four lanes.
+views of ``drava``. In R42 the sign-off command passed every bench run,
+gate-level simulation, coverage and mutants at four lanes.
 
-These are the same as in release 1.2:
+These are the same as in ``drava``:
 
 * the ports, port names, registers and behaviour of the Drava interface
   specification, and the read latency of seven cycles,
@@ -240,28 +204,33 @@ These differ, and the encoder must place and time the derivative with its
 own views:
 
 ==========================================  ===================  ===================
-Figure                                      Release 1.2          ``drava_l4``
+Figure (R42)                                ``drava``            ``drava_l4``
 ==========================================  ===================  ===================
 interpolation lanes                         8                    4
 cycles a 16x16 CU, workload (limit)         2,155 (2,300)        4,295 (4,600)
 die                                         224.64 x 170.64 um   212.976 x 162.0 um
 core, from (4.32, 4.32) um                  216.0 x 162.0 um     204.336 x 153.36 um
 pin spacing within an interface             0.32 um              0.256 um
-mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      219.4 / 163.9 /
-                                            136.8 ps             133.4 ps
-largest insertion delay, SS                 245.4 ps             241.2 ps
-skew, SS (clock report)                     28.4 ps              29.2 ps
-power, workload at TT (estimate)            78.65 mW             70.59 mW
-IR drop VDD / VSS (estimate)                1.01% / 1.22%        1.01% / 1.30%
-standard cells, of them SLVT                53,134, none         39,696, none
-hold buffers                                4,440                1,691
-scan chains 0 to 6 / 7                      1,511 or 1,512 / 88  1,169 or 1,170 / 88
-spare cells                                 500 unused           525, 35 groups
+mean ``clk`` arrival, SS / TT / FF          235.2 / 177.0 /      217.0 / 163.1 /
+                                            144.6 ps             133.5 ps
+largest insertion delay, SS                 252.2 ps             241.4 ps
+skew, SS (clock report)                     23.1 ps              31.8 ps
+port registers from the mean (limit)        13.9 ps (50 ps)      16.5 ps (50 ps)
+power, workload at TT (estimate)            78.33 mW             70.57 mW
+IR drop VDD / VSS (estimate)                1.04% / 1.21%        0.70% / 1.30%
+standard cells, of them SLVT                50,155, none         39,379, none
+hold buffers                                1,484                1,589
+scan chains 0 to 6 / 7                      1,512 or 1,513 / 88  1,169 or 1,170 / 88
+spare cells                                 510, 34 groups       510, 34 groups
 bump pads VDD / VSS, crossings taken        12 / 12, 108 / 108   12 / 12, 108 / 88
 ==========================================  ===================  ===================
 
 The pins lie on the same edges and layers and in the same order as in
-release 1.2, at their own places on the smaller edges:
+``drava``, at their own places on the smaller edges. The outline, the 648 pin
+shapes and the supply pins are those of the derivative's layout of releases
+1.5 to 1.7, to which ``make DRAVA_LANES=4 check-release-pins`` holds the
+final DEF and its die, so the derivative takes the place in the encoder that
+it had. The spans are those of the final DEF and the LEF of R42:
 
 =============  =======================================  =====  ==============================
 Edge           Interface                                Pins   Span and layer
@@ -286,240 +255,175 @@ inside it, 88 points in all. The drop figures hold only with the bumps there.
 
 The clock report (``make DRAVA_LANES=4 clock-report
 CLOCK_LAYOUT=build/flow_l4/final.odb``) measured the derivative's ``clk``
-tree as follows. Its mean arrival at SS is 3.5 ps earlier than release 1.2's.
+tree as follows. Its mean arrival at SS is 18.2 ps earlier than that of
+``drava``.
 
 ======  ========  =========  ========  =========  ===========
 Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
 ======  ========  =========  ========  =========  ===========
-SS      212.0     219.4      241.2     29.2       236 to 241
-TT      157.4     163.9      181.8     24.3       176 to 182
-FF      125.6     133.4      150.0     24.4       143 to 150
+SS      209.6     217.0      241.4     31.8       233 to 241
+TT      157.2     163.1      181.9     24.7       175 to 182
+FF      126.8     133.5      151.5     24.7       142 to 152
 ======  ========  =========  ========  =========  ===========
 
-The sign-off run found +32.3 ps of setup at SS and +3.1 ps of hold at FF
-over all paths, +150.9 ps of setup in scan shift, and the port registers
-within 18.1 ps of the mean arrival. The derivative's scan chains are stitched
-within one clock branch each (the ungated tree and the subtrees of the two
-clock gates), cut into seven chains of equal length on ``clk``. Every chain
-shifted 144 pattern bits without error (``make DRAVA_LANES=4 scan-shift
+The sign-off run found +38.8 ps of setup at SS and +3.3 ps of hold at FF over
+all paths, the latter on a scan hop in the sequencer
+(``u_predictor.u_sequencer.original_select_pipe[4]``), and +156.8 ps of setup
+in scan shift. The derivative's scan chains are stitched within one clock
+branch each (the ungated tree and the subtrees of the two clock gates), cut
+into seven chains of equal length on ``clk``. Every chain shifted 144 pattern
+bits without error (``make DRAVA_LANES=4 scan-shift
 SCAN_NETLIST=build/flow_l4/final.v``). Only the two flops of the reset
-synchronizer and the 35 spare flops stay outside the chains.
+synchronizer and the 34 spare flops stay outside the chains.
 
 =====================  =====  ======  =========
 Chain                  Clock  Flops   Inversion
 =====================  =====  ======  =========
-0 to 5                 clk    1,169   odd
-6                      clk    1,170   even
+0                      clk    1,169   odd
+1 to 6                 clk    1,170   even
 7                      hclk   88      even
 =====================  =====  ======  =========
 
-The derivative's 35 spare groups have the mix of section Spare cells, and
+The derivative's 34 spare groups have the mix of section Spare cells, and
 were placed by its clock-tree stage: one in each tile of an 8 x 6 cut of the
 core whose centre lies on a row outside the macro row within 20 um of a
-``clk`` leaf pin (25 groups), and ten more beside the control logic. The
+``clk`` leaf pin (24 groups), and ten more beside the control logic. The
 stage's report (``build/flow_l4/reports/5_spares.txt``) gives every group's
-place and the leaf nets nearest its flop, each within 20 um of a ``clk``
-leaf net.
+place and the leaf nets nearest its flop. Every flop lies within 15.9 um of a
+``clk`` leaf net, and three groups (``spare_g21`` to ``spare_g23``) lie more
+than 20 um from an ungated one.
 
 Low-power level
 ---------------
 
 The level ``drava_lp`` is the RTL of ``rtl/`` with the clock gates of the
 ``DRAVA_LOW_POWER`` define, laid out at 1.0 GHz at SS on the outline, ports,
-pin shapes, pin layers and pin order of release 1.2, for an encoder that
-needs the throughput of release 1.2 at less power. ``make DRAVA_LOW_POWER=1
-final`` builds it in ``build/flow_lp`` and ``make DRAVA_LOW_POWER=1 views``
-writes its views into ``build/views_lp``, under the file names of the 1.0 GHz
-views. Its LEF has the outline and the 650 pins of release 1.2 (``make
-DRAVA_LOW_POWER=1 check-lef-pins``), so it drops into the place of release
-1.2. The figures below come from the level's sign-off run and own checks in
-run R35 (``runs/r35_low_power_signoff.rst``).
+pin shapes, pin layers and pin order of ``drava``, for an encoder that needs
+the throughput of ``drava`` at less power. ``make DRAVA_LOW_POWER=1 final``
+builds it in ``build/flow_lp`` and ``make DRAVA_LOW_POWER=1 views`` writes
+its views into ``build/views_lp``, under the file names of the views of
+``drava``. In R42 its LEF was byte-identical to that of ``drava`` (``make
+DRAVA_LOW_POWER=1 check-lef-pins``), the sign-off frozen check held its
+ports, pins, pin order and outline to the DEF of ``drava``, and ``make
+DRAVA_LOW_POWER=1 check-release-pins`` found its 648 pin shapes and its die
+to be those of release 1.2. It drops into the place of ``drava``.
 
-These are the same as in release 1.2: the ports, registers and behaviour of
-the Drava interface specification, the read latency of seven cycles, the
-cycle figure, the clocks, modes, port budgets and scan ports, the outline,
-pins, macro row and supply pins, and the reset scheme. Every output of the
-block equals that of release 1.2 on every edge of the bench's runs (``make
-DRAVA_LOW_POWER=1 clock-gates``). These differ:
+These are the same as in ``drava``: the ports, registers and behaviour of the
+Drava interface specification, the read latency of seven cycles, the cycle
+figure, the clocks, modes, port budgets and scan ports, the outline, pins,
+macro row and supply pins, the reset scheme, and the number, lengths and
+inversions of the scan chains. Every output of the block equals that of
+``rtl/`` without the define on every edge of the bench's 13 runs (``make
+DRAVA_LOW_POWER=1 clock-gates`` in R42). These differ:
 
 ==========================================  ===================  ===================
-Figure                                      Release 1.2          ``drava_lp``
+Figure (R42)                                ``drava``            ``drava_lp``
 ==========================================  ===================  ===================
 clock gates (ICG cells)                     2                    29, nine of them in
                                                                  front of the SRAMs
-``clk`` sinks behind a gate                 6,679 of 10,595      9,910 of 10,595
-mean ``clk`` arrival, SS / TT / FF          222.9 / 167.4 /      243.7 / 183.4 /
-                                            136.8 ps             149.8 ps
-largest insertion delay, SS                 245.4 ps             268.3 ps
-skew, SS (clock report)                     28.4 ps              37.5 ps
-SRAM clock pins, SS                         235 to 245 ps        261 to 267 ps
-power, workload at TT (estimate)            78.65 mW             54.11 mW
-IR drop VDD / VSS (estimate)                1.01% / 1.22%        0.82% / 0.63%
-standard cells, of them SLVT                53,134, none         51,312, none
-hold buffers                                4,440                1,947
-spare cells                                 500 unused           510, 34 groups
+``clk`` sinks behind a gate                 6,679 of 10,600      9,910 of 10,600
+mean ``clk`` arrival, SS / TT / FF          235.2 / 177.0 /      234.8 / 175.8 /
+                                            144.6 ps             143.3 ps
+largest insertion delay, SS                 252.2 ps             280.4 ps
+skew, SS (clock report)                     23.1 ps              56.4 ps
+SRAM clock pins, SS                         243 to 252 ps        267 to 279 ps
+port registers from the mean (limit)        13.9 ps (50 ps)      43.9 ps (50 ps)
+power, workload at TT (estimate)            78.33 mW             54.16 mW
+SRAMs' Liberty power (estimate)             25.55 mW             8.39 mW
+IR drop VDD / VSS (estimate)                1.04% / 1.21%        0.71% / 0.87%
+standard cells, of them SLVT                50,155, none         51,016, none
+hold buffers                                1,484                2,104
 ==========================================  ===================  ===================
 
-The encoder must balance its tree to the level's mean ``clk`` arrival, 20.8
-ps later at SS than release 1.2's, because the port budgets count from it.
-Most of the tree now stands behind gates: below the two gates of the RTL and
-the 18 gates in front of rarely loaded registers the tree builder grows its
-own subtrees, and each SRAM is clocked through its own gate, which stands
-beside the macro's clock pin in the place of the buffer of release 1.2 and is
-fed from the nearest ungated leaf net. The clock report (``make
-DRAVA_LOW_POWER=1 clock-report CLOCK_LAYOUT=build/flow_lp/final.odb``)
-measured every register and SRAM clock pin, 852 of them behind the gates of
-the second level in the builder:
+The encoder must balance its tree to the level's mean ``clk`` arrival, 0.4 ps
+earlier at SS than that of ``drava``, because the port budgets count from it.
+The 1,770 port registers lie within 43.9 ps of that mean at SS, the widest
+spread of the four levels, against the sign-off bound of 50 ps (the gates are
+not port registers). Most of the tree stands behind gates: below the two
+gates of the RTL and the 18 gates in front of rarely loaded registers the
+tree builder grows its own subtrees, and each SRAM is clocked through its own
+gate, which stands beside the macro's clock pin in the place of the SRAM's
+clock buffer of ``drava`` and is fed from the nearest ungated leaf net. The
+clock report (``make DRAVA_LOW_POWER=1 clock-report
+CLOCK_LAYOUT=build/flow_lp/final.odb``) measured every register and SRAM
+clock pin, 852 of them behind the gates of the second level in the builder:
 
 ======  ========  =========  ========  =========  ===========
 Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
 ======  ========  =========  ========  =========  ===========
-SS      230.8     243.7      268.3     37.5       261 to 267
-TT      171.2     183.4      207.4     36.2       196 to 207
-FF      137.3     149.8      174.7     37.5       159 to 175
+SS      224.0     234.8      280.4     56.4       267 to 279
+TT      166.8     175.8      208.9     42.1       197 to 209
+FF      134.3     143.3      170.2     35.9       158 to 170
 ======  ========  =========  ========  =========  ===========
 
-The sign-off run found +34.5 ps of setup at SS and +3.1 ps of hold at FF,
-+169.3 ps of setup in scan shift, and the 1,770 port registers within
-21.9 ps of the mean arrival (the gates are not port registers). Every gate
-is open in scan shift, because its test enable is ``scan_en``, so the shift
-paths see the ungated tree. The scan chains are stitched within one clock
-branch each and cut into seven chains of 1,512 flops on ``clk`` and one of
-88 on ``hclk``, and each shifted 144 pattern bits without error (``make
-DRAVA_LOW_POWER=1 scan-shift SCAN_NETLIST=build/flow_lp/final.v``). The two
-flops of the reset synchronizer and the 34 spare flops stay outside the
-chains. A scan pattern's capture cycle clocks the gated registers only where
-their gate's enable is high, as in functional mode.
+The sign-off run found +35.4 ps of setup at SS and +4.6 ps of hold at FF, and
++147.8 ps of setup in scan shift. Every gate is open in scan shift, because
+its test enable is ``scan_en``, so the shift paths see the ungated tree. The
+scan chains are stitched within one clock branch each and cut into seven
+chains on ``clk`` and one of 88 flops on ``hclk``, with the lengths and
+inversions of section Scan, and each shifted 144 pattern bits without error
+(``make DRAVA_LOW_POWER=1 scan-shift SCAN_NETLIST=build/flow_lp/final.v``).
+The two flops of the reset synchronizer and the 34 spare flops stay outside
+the chains. A scan pattern's capture cycle clocks the gated registers only
+where their gate's enable is high, as in functional mode.
 
-The 34 spare groups have the mix and places of release 1.2's, placed by the
-level's clock-tree stage. Since most leaf nets are now gated, the stage's
-report (``build/flow_lp/reports/5_spares.txt``) gives the nearest ungated
-``clk`` leaf net of each group beside the nearest gated one. A metal fix that
-needs a free-running clock takes a spare flop near an ungated leaf net, of
-which some groups have one within 2 um and others only within 47 um.
+The 34 spare groups have the mix and placement rule of section Spare cells,
+placed by the level's clock-tree stage. Since most leaf nets are gated, the
+stage's report (``build/flow_lp/reports/5_spares.txt``) gives the nearest
+ungated ``clk`` leaf net of each group beside the nearest gated one. Every
+spare flop lies within 15.3 um of one of the two. A metal fix that needs a
+free-running clock takes a spare flop near an ungated leaf net, which 26
+groups have within 20 um and the other eight only 25.9 to 88.7 um away.
 
 The power figure rests on the kit's typical SRAM view, which charges 1.345 pJ
 on every clock edge of an SRAM whether it is accessed or not. The SRAM gates
 stop those edges on idle cycles and take the SRAMs' Liberty power from 25.55
-mW to about 8.4 mW. A compiled SRAM whose view charges an idle edge less
+mW to 8.39 mW (R42). A compiled SRAM whose view charges an idle edge less
 would show a smaller saving, so this saving and the level's figure are
 estimates. The specification's allowance of 4 mW for each 256x128 macro and
 1.5 mW for each 256x34 macro stays in the figure unchanged.
 
-Changes since release 1.1
+Changes since release 1.7
 -------------------------
 
-Release 1.2 adds STATUS[1] RECIP_REFUSED, a sticky flag of RECIP writes that
-the block refused while a job was open, cleared by writing 1 to it. The
-Drava interface specification defines it in its Registers section. The
-firmware reads it after loading a table, because the fabric bridge posts
-writes and hides their ERROR. Nothing else in the function changed.
+Release 1.8 mends the register crossing after resets (Drava specification,
+section Fabric reset and the register handshake) and lays every level out
+again from ``rtl/``. An encoder integrated with release 1.7 finds the
+following:
 
-The fix is made in the metal layers alone with ten spare cells of release
-1.1, listed in the specification's section Fix of release 1.2: the spare flop
-of ``spare_g28`` holds the flag, and gates of ``spare_g03``, ``spare_g26`` and
-``spare_g28`` form its next state and its read path. No cell was added,
-removed, moved or resized, and 21 nets were routed again on M2 to M4 (the
-frozen check of R16). The mask layers V1 to V4 and M2 to M5 changed, and
-every base layer, M1, V5 to V9 and M6 to M9 are the same as in release 1.1.
+* Nothing changes at the pins of any level. ``drava``, ``drava_1200`` and
+  ``drava_lp`` keep the ports, pin shapes, pin order, outline and supply pins
+  of release 1.2, and ``drava_l4`` those of its layout of releases 1.5 to
+  1.7.
+* Every level has a new layout, so its GDS, netlist, SPEF, timing models and
+  constraints are new and must be read again together, with its LEF.
+* The clock arrivals are new, and the encoder must move each level's balance
+  point to its mean (table below).
+* The register crossing stays in reset for 12 ``clk`` cycles after the core,
+  so an AHB access completes normally only when its address phase starts
+  later than 24 ns after ``rst_n`` rises, with ``hclk`` at 2.5 ns or faster
+  (section Resets).
+* ``hresetn`` may be asserted asynchronously. Such an assertion must keep
+  ``hresetn`` low through at least two rising edges of ``hclk``, with
+  ``ahb_hwdata`` held through the first of them (section Resets).
+* The scan chains of every level have a new order and new lengths, so scan
+  patterns must be generated again. In ``drava`` the flop of
+  STATUS.RECIP_REFUSED is an ordinary scan flop and all 510 spare cells are
+  free.
 
-============================================  =========================================================
-View                                          Release 1.2 against release 1.1
-============================================  =========================================================
-``drava.gds``                                 new, V1 to V4 and M2 to M5 changed
-``drava.lef``                                 byte-identical to the LEF of release 1.1
-``drava.v``                                   new, ten spare cells connected, nets named
-                                              ``u_regs.recip_refused_*``
-``drava_CORNER.spef``                         new, 21 nets changed
-``drava_*.lib``                               new, the same 2,470 timing tables, values moved by at most
-                                              0.07 ps
-``drava_CORNER.sdc``, ``drava_shift_*.sdc``   new, the clk reference register of the port budgets moved
-``rtl/``                                      new in the views, the RTL of release 1.2
-============================================  =========================================================
+==============  ===================  =================  =================
+Level           mean ``clk`` at SS   from release 1.7   from release 1.2
+                (R42)                                   (222.9 ps)
+==============  ===================  =================  =================
+``drava``       235.2 ps             +12.3 (222.9) ps   +12.3 ps
+``drava_1200``  224.8 ps             +9.0 (215.8) ps    +1.9 ps
+``drava_l4``    217.0 ps             -2.4 (219.4) ps    -5.9 ps
+``drava_lp``    234.8 ps             -8.9 (243.7) ps    +11.9 ps
+==============  ===================  =================  =================
 
-The encoder must take the GDS, netlist, parasitics, models and constraints of
-release 1.2 together. The outline, pins, pin order and supply pins are those
-of release 1.1, and the LEF written from the 1.2 database in R17 equals, byte
-for byte, the one written from the 1.1 database. The models were compared at every corner and mode with models
-written by ``flow/views.tcl`` from the 1.1 database (``build/eco/final.odb``)
-in R16. The port budgets refer to the register nearest the mean ``clk``
-arrival, and the one more sink moved that register at each corner (at SS from
-``u_predictor.g_lane[2].u_vfilter.tap1[0]`` to ``u_builder.umve1_sum_x[7]``),
-while the budgets moved by less than 0.1 ps.
-
-The flag's flop keeps its spare instance name, ``spare_g28_sdfhx1_0``, because
-a metal-only fix cannot rename a cell. Its output net is
-``u_regs.recip_refused_flag_n`` and it pairs with the register
-``u_regs.recip_refused_flag`` of the RTL. It is clocked from
-``clknet_leaf_75_clk`` and stays outside the scan chains. Flat timing of the
-netlist sees it as a register of ``clk`` and times it, and the other 33 spare
-flops still as registers without a clock.
-
-Changes since release 1.0
--------------------------
-
-Release 1.1 adds two read-only statistics registers, BUSY_CYCLES at offset
-0x010 and CONFLICT_CYCLES at 0x014. The Drava interface specification defines
-them in its Registers section. The release also adds 510 spare cells in 34
-groups for later metal-only fixes, which are listed under Spare cells below.
-The read mux of the register file was built anew for the two registers, and
-the 543 gates of the old one were removed.
-
-The block's outline, signal pins, pin order and supply pins are those of
-release 1.0, and the LEF is byte-identical to the LEF of release 1.0. The
-frozen check of the sign-off command compared the R14 layout with the final
-DEF of release 1.0. It found no change of ports, pins, pin order, outline,
-placement or clock tree except at the cells that it was told to pass over,
-which are the new registers, the spare cells and the 543 removed gates. No
-cell of release 1.0 moved or changed size. The ECO stage's own count
-(``build/eco/reports/changes.txt``, fill cells left out) gives 1,524 cells
-added, the spares among them, and 543 removed. The frozen check counts 1,490
-added, 34 fewer, which is the number of the spares' ``TIEHIx1`` cells, whose
-outputs are open.
-
-===================================  ===========  ===========
-Figure                               Release 1.0  Release 1.1
-===================================  ===========  ===========
-placed standard cells                52,153       53,134
-standard cell area (um2)             8,344        8,465
-utilization                          48.61%       48.95%
-``clk`` sinks in the clock report    10,528       10,594
-flops in the scan chains             10,605       10,671
-===================================  ===========  ===========
-
-The release 1.0 column is from runs R10 and R11, which built the same layout.
-The release 1.1 column is from R14, with the cell count and utilization from
-``make check-targets`` on ``build/eco/final.def`` and the cell area from the
-sign-off report.
-
-The netlist, the parasitics, the GDS and the timing models are new, and the
-encoder must take all of them together with the unchanged LEF. The 1.0 models
-were written again from the release 1.0 layout and give the figures that
-these notes quoted from R10. Compared with them at 20 ps transitions and a
-10 fF load, each of the five 1.1 models has the same 648 pins and the same
-1,235 arcs as its 1.0 model, and only the values of the arcs moved. The table
-gives the change from 1.0 to 1.1 in the functional model at SS, over every
-setup, hold and clock-to-output time of each interface.
-
-==========================================  =============  =============  ============
-Ports                                       Setup (ps)     Hold (ps)      Output (ps)
-==========================================  =============  =============  ============
-job inputs, ``job_ready``                   -1.6 to +7.0   -5.9 to +8.9   +0.3 to +2.3
-collocated inputs, ``col_ready``            -0.1           +0.1 to +0.2   +0.1 to +0.3
-window inputs, ``win_ready``                -0.1           +0.1 to +0.2   +0.2 to +2.9
-original inputs, ``org_ready``              -0.1           +0.1 to +0.2   +0.2 to +3.0
-``res_ready``, ``res_valid``, ``res_data``  -1.3 to -0.3   +0.4           +0.5 to +4.8
-AHB with ``hresetn``                        -0.5 to 0.0    0.0 to +0.5    -0.7 to +2.8
-``scan_in[6:0]``, ``scan_out[6:0]``         -7.3 to +20.8  -23.2 to +6.8  +0.1 to +8.3
-``scan_in[7]``, ``scan_out[7]``             0.0            0.0            +0.7 to +0.8
-==========================================  =============  =============  ============
-
-The arcs from ``rst_n`` grew by 0.1 to 0.2 ps, or by 4.2 to 4.7 ps to
-``res_valid``. The minimum period of ``hclk`` grew by 2.7 ps, and the clock
-tree paths of ``clk`` by 0.1 to 0.2 ps. The inputs of scan chains 4 to 6
-moved most, up to 23.2 ps on ``scan_in[5]``, and these chains now begin at
-flops of the new registers. At FF every change is smaller, at most 13.7 ps,
-and the shift models changed as the functional ones did.
+The means are those of the clock report, with the mean of release 1.7 in
+parentheses. A positive difference is later, and the encoder moves the
+level's balance point later by it.
 
 Outline
 -------
@@ -550,9 +454,9 @@ south edges. Pins on the north and south edges are on M5 or M7, and pins on
 the east and west edges on M4 or M6. Each pin shape is the router's own,
 0.024 to 0.032 um wide and 0.069 to 0.084 um deep, so the encoder's wire must
 meet it at the edge on the same layer. Pins stand 0.32 um apart. Spans are the
-pin centres along the edge. The spans and shapes were read on the release 1.0
-layout in run R10, and they hold for release 1.1, whose LEF is the same. In
-R14 the check of the views found 278 pins on the north edge, 108 on the
+pin centres along the edge. The spans and shapes are those of the final DEF
+of R42, whose 648 pin shapes ``make check-release-pins`` holds to release
+1.2. The check of the views found 278 pins on the north edge, 108 on the
 south, 66 on the east and 196 on the west, with ``clk``, ``rst_n`` and
 ``hclk`` where the table places them.
 
@@ -616,34 +520,34 @@ clock at its pin with a transition of at most 50 ps (10 to 90%) at SS. The
 block was timed flat with exactly that transition at every level (section
 Flat timing in the encoder).
 
-The clock report on the ECO layout (``make clock-report
-CLOCK_LAYOUT=build/eco/final.odb``, run by ``make signoff`` in R14) measured
-the latency of ``clk`` from its pin to all 10,594 rising-edge sinks, the nine
-SRAM clock pins and the new registers among them. On the layout of release
-1.2 (R16) it found 10,595 sinks, the flag's flop among them, and the same
-figures. The latency of a sink is
-the midpoint of its early and late arrival.
+The clock report (``make clock-report CLOCK_LAYOUT=build/flow/final.odb``,
+run by ``make signoff`` in R42) measured the latency of ``clk`` from its pin
+to all 10,600 rising-edge sinks, the nine SRAM clock pins among them. The
+latency of a sink is the midpoint of its early and late arrival. The report
+extracts the layout with the layout tool, and on sign-off's extraction the
+harness reads the arrivals a few ps otherwise (section Flat timing in the
+encoder).
 
 ======  ========  =========  ========  =========  ===========
 Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  SRAMs (ps)
 ======  ========  =========  ========  =========  ===========
-SS      217.0     222.9      245.4     28.4       235 to 245
-TT      161.3     167.4      185.7     24.4       175 to 186
-FF      129.3     136.8      152.9     23.5       143 to 153
+SS      229.1     235.2      252.2     23.1       243 to 252
+TT      169.6     177.0      189.7     20.1       181 to 190
+FF      136.1     144.6      154.8     18.7       147 to 155
 ======  ========  =========  ========  =========  ===========
 
 The specification's limits are 350 ps of insertion delay and 80 ps of skew at
 every corner. The models carry the insertion delay as a clock tree path from
 the clock pin, for the encoder's tree to balance against. At a 20 ps
-transition on ``clk`` the late path is 246 ps (rise) at SS and 155 ps at FF,
+transition on ``clk`` the late path is 254 ps (rise) at SS and 159 ps at FF,
 and on ``hclk`` 59 ps at SS and 39 ps at FF (``drava_ss.lib``,
 ``drava_ff.lib``). The models also give the block's own minimum period.
 
 =====  ===========  ===========  ===========
 Clock  SS (ps)      TT (ps)      FF (ps)
 =====  ===========  ===========  ===========
-clk    959.4        681.1        531.8
-hclk   590.7        405.2        302.5
+clk    966.7        686.8        535.0
+hclk   630.7        432.5        323.9
 =====  ===========  ===========  ===========
 
 Port budgets
@@ -653,17 +557,18 @@ The port budgets of the interface specification count from the mean clock
 arrival at the block's registers, not from the clock pin. The block was closed
 with each input delay and output delay set against the register nearest that
 mean (``at_mean_arrival`` in the functional constraints). At SS that mean is
-about 223 ps after the ``clk`` pin (222.9 ps in the clock report above, whose
+about 235 ps after the ``clk`` pin (235.2 ps in the clock report above, whose
 sinks include the nine SRAM clock pins). The encoder's registers on a port
 path must therefore be clocked close to the block's mean arrival. The
 sign-off bound on the spread of port registers around the mean is 5% of the
-period or 30 ps.
+period, 50 ps at 1.0 GHz, and the 1,769 port registers of ``clk`` lie within
+13.9 ps of it (R42).
 
 The models give every setup, hold and clock-to-output time from the clock pin,
 with the block's insertion delay included. The table lists the worst values of
-each interface, read from the models at 20 ps transitions and a 10 fF load.
-Setup is the largest, hold the largest and clock-to-output the range over the
-interface's outputs.
+each interface, read from the models of R42 at 20 ps transitions and a 10 fF
+load. Setup is the largest, hold the largest and clock-to-output the range
+over the interface's outputs.
 
 .. list-table::
    :header-rows: 1
@@ -680,67 +585,67 @@ interface's outputs.
    * - job inputs, ``job_ready``
      - clk
      - 165
-     - 142
-     - 79
-     - 103
-     - 425 to 483
-     - 237 to 268
+     - 163
+     - 71
+     - 113
+     - 473 to 485
+     - 264 to 272
    * - collocated inputs, ``col_ready``
      - clk
-     - 127
-     - 139
-     - 50
-     - 102
-     - 394 to 515
-     - 226 to 289
+     - 165
+     - 157
+     - 63
+     - 111
+     - 502 to 513
+     - 285 to 293
    * - window inputs, ``win_ready``
      - clk
-     - 151
-     - 129
-     - 62
-     - 94
-     - 475 to 576
-     - 270 to 325
+     - 136
+     - 174
+     - 61
+     - 115
+     - 549 to 578
+     - 313 to 329
    * - original inputs, ``org_ready``
      - clk
-     - 215
-     - 156
-     - 87
-     - 106
-     - 439 to 580
-     - 254 to 322
+     - 143
+     - 175
+     - 56
+     - 118
+     - 572 to 574
+     - 325
    * - ``res_ready``, ``res_valid``, ``res_data``
      - clk
-     - 136
-     - 47
-     - 47
-     - 54
-     - 372 to 519
-     - 210 to 294
+     - 61
+     - 125
+     - 9
+     - 91
+     - 461 to 575
+     - 258 to 327
    * - AHB with ``hresetn``
      - hclk
-     - 283
-     - -12
-     - 137
-     - 6
-     - 216 to 369
-     - 117 to 192
+     - 257
+     - -10
+     - 118
+     - 7
+     - 289 to 367
+     - 150 to 192
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - clk
-     - -26
-     - 158
-     - -36
-     - 102
-     - 330 to 424
-     - 196 to 247
+     - -7
+     - 200
+     - -27
+     - 127
+     - 380 to 510
+     - 223 to 295
    * - ``scan_in[7]``, ``scan_out[7]``
      - hclk
-     - 61
-     - -12
-     - 24
-     - 3
-     - 208 to 220
-     - 118 to 122
+     - 37
+     - 14
+     - 10
+     - 16
+     - 168 to 170
+     - 97 to 98
 
 Apart from the clocks, the inputs without arcs are ``scan_en`` and
 ``test_mode``, held at 0 in the functional mode, and the 35 unread inputs
@@ -778,28 +683,27 @@ counted from the bump points on M9 to the cell rails (21 mV at the typical
 block. The drop of the encoder's grid and bumps above M9 adds to the block's
 own and must be budgeted at the encoder level.
 
-Sign-off's drop analysis in R14 fed the block at those bump points at the
-typical corner and 0.70 V, with the activity of the workload run, 78.7 mW in
-all. Each SRAM drew its Liberty power and, on top of that, 4 mW for each
-``fakeram_256x128`` and 1.5 mW for each ``fakeram7_256x34`` (51.6 mW for the
-nine SRAMs). These SRAM power and IR figures are estimates, because the SRAM
-views are typical only. The worst drops on both rails are the same as in
-R10.
+Sign-off's drop analysis in R42 fed the block at those bump points, 108 for
+each rail, at the typical corner and 0.70 V, with the activity of the
+workload run, 78.33 mW in all. Each SRAM drew its Liberty power and, on top
+of that, 4 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeram7_256x34`` (51.55 mW for the nine SRAMs). These SRAM power and IR
+figures are estimates, because the SRAM views are typical only.
 
 =====  ================  =================  ===============================
 Rail   Worst drop (mV)   Share of 0.70 V    Place
 =====  ================  =================  ===============================
-VDD    7.04              1.01%              north end of the channel
+VDD    7.29              1.04%              north end of the channel
                                             between window banks 0 and 2
-                                            (76.36, 166.05 um)
-VSS    8.51              1.22%              collocated bank 0, at the west
+                                            (76.90, 166.05 um)
+VSS    8.50              1.21%              collocated bank 0, at the west
                                             edge (8.79, 145.10 um)
 =====  ================  =================  ===============================
 
-The final stage of the ECO has its own analysis (``build/eco/logs/final.log``
-in R14). It runs at the same corner, supply and bump points with 0.2
-transitions a cycle on every net but the clocks, which gives 85.2 mW in all.
-It read 10.9 mV (1.56%) on VDD and 9.43 mV (1.35%) on VSS for the same
+The final stage of the flow has its own analysis (``build/flow/logs/final.log``
+in R42). It runs at the same corner, supply and bump points with 0.2
+transitions a cycle on every net but the clocks, which gives 84.6 mW in all.
+It read 12.2 mV (1.75%) on VDD and 10.7 mV (1.53%) on VSS for the same
 layout. These figures are estimates too.
 
 Resets
@@ -809,17 +713,27 @@ Resets
 stay low for at least three ``clk`` cycles with ``clk`` running. Its release
 passes a two-stage synchronizer, and its spread into the block is bounded to
 one core period. In the models ``rst_n`` has a setup check against ``clk``
-(16 ps at SS) and no hold check, and it reaches the five readies and output
+(-18.4 ps at SS) and no hold check, and it reaches the five readies and output
 valids (``job_ready``, ``col_ready``, ``win_ready``, ``org_ready`` and
-``res_valid``) without a clock, in 207 to 320 ps at SS and 102 to 170 ps at
+``res_valid``) without a clock, in 207 to 307 ps at SS and 108 to 169 ps at
 FF. These five outputs fall as soon as ``rst_n`` falls.
+
+After ``rst_n`` rises, the register crossing stays in reset for 12 ``clk``
+cycles more than the core. An AHB access whose address phase starts later
+than 24 ns after ``rst_n`` rises completes normally, with ``hclk`` at 2.5 ns
+or faster. An earlier one can end with ERROR, as section First cycle after a
+reset of the Drava interface specification gives.
 
 ``hresetn`` may be asserted asynchronously, as AHB-Lite allows, and must be
 released synchronously after a rising edge of ``hclk``, as AHB-Lite requires.
-The block uses it as a synchronous reset. Its release is timed as an AHB
-input with the 1.25 ns budget, so it has setup and hold checks against
-``hclk`` in the models, and an asynchronous assertion need not meet them.
-The two resets act independently.
+The block uses it as a synchronous reset. An asynchronous assertion must keep
+``hresetn`` low through at least two rising edges of ``hclk``, because the
+flops of the fabric side can take the first edge differently, and a request
+flop that misses it would stay raised for good. ``ahb_hwdata`` must hold its
+value through the first of those edges, because a request that rises at that
+edge carries it. The release is timed as an AHB input with the 1.25 ns
+budget, so it has setup and hold checks against ``hclk`` in the models, which
+an asynchronous assertion need not meet. The two resets act independently.
 
 Scan
 ----
@@ -835,135 +749,114 @@ hold requirement.
 The encoder times its scan ports in shift with ``drava_shift_ss.lib`` and
 ``drava_shift_ff.lib``, and a flat run with the netlist takes
 ``drava_shift_ss.sdc`` or ``drava_shift_ff.sdc``. The shift models differ from
-the functional models of the same corner in 260 of 1,235 arcs at SS and in 232
+the functional models of the same corner in 22 of 1,235 arcs at SS and in 25
 at FF, so each mode must be timed with its own models. The table gives the
 largest setup and hold time of the scan inputs and the range of
 clock-to-output times of the scan outputs, at 20 ps transitions and a 10 fF
-load, as ``make check-views`` read them from the shift models.
+load, as ``make check-views`` read them from the shift models of R42.
 
 =====================================  =====  ========  ========  ========  ========  ==============  ==============
 Ports                                  Clock  Setup SS  Hold SS   Setup FF  Hold FF   Output SS       Output FF
                                               (ps)      (ps)      (ps)      (ps)      (ps)            (ps)
 =====================================  =====  ========  ========  ========  ========  ==============  ==============
-``scan_in[6:0]``, ``scan_out[6:0]``    clk    -25.8     158.4     -36.5     102.3     351.1 to 424.2  206.7 to 247.3
-``scan_in[7]``, ``scan_out[7]``        hclk   61.4      -11.8     23.8      2.6       213.7 to 220.0  120.6 to 121.8
+``scan_in[6:0]``, ``scan_out[6:0]``    clk    -7.1      199.9     -26.7     127.5     380.1 to 510.2  223.3 to 294.9
+``scan_in[7]``, ``scan_out[7]``        hclk   37.2      14.3      10.3      15.9      167.6 to 169.7  96.7 to 97.9
 =====================================  =====  ========  ========  ========  ========  ==============  ==============
 
-The chains were traced and shifted on the delivered netlist
-(``make scan-shift SCAN_NETLIST=build/eco/final.v
-SCAN_LOG=build/eco/logs/1_patch.log`` in R14, on the file delivered as
-``drava.v``). Every chain shifted 144 pattern bits without error. An odd chain
-inverts, so its ``scan_out`` gives the complement of the bit shifted in. The
-ECO stitched the 66 new flops into chains 0 to 6, nine or ten to a chain,
-which changed their lengths and the inversion of chains 0, 2, 4 and 6.
+The chains are stitched by placement within one clock branch each (the
+ungated tree and the subtrees of the lane and builder clock gates). They
+were traced and shifted on the delivered netlist (``make scan-shift
+SCAN_NETLIST=build/flow/final.v SCAN_LOG=build/flow/logs/3_scan.log`` in
+R42, on the file delivered as ``drava.v``). Every chain shifted 144 pattern
+bits without error. An odd chain inverts, so its ``scan_out`` gives the
+complement of the bit shifted in.
 
 =====================  =====  ======  =========
 Chain                  Clock  Flops   Inversion
 =====================  =====  ======  =========
-0                      clk    1,511   odd
-1 to 6                 clk    1,512   even
+0 and 3                clk    1,512   even
+1, 2 and 4 to 6        clk    1,513   odd
 7                      hclk   88      even
 =====================  =====  ======  =========
 
 The two flops of the reset synchronizer and the 34 spare flops, whose scan
-enable is tied low, are the only flops outside the chains. In release 1.2
-one of those spare flops, ``spare_g28_sdfhx1_0``, holds STATUS.RECIP_REFUSED
-and is clocked, with its scan enable still tied low, so it stays outside the
-chains, and the chains keep the lengths and inversions above (R16, ``make
-scan-shift`` on ``build/metal/final.v``, which names the flop).
+enable and clock are tied low, are the only flops outside the chains. The
+flop of STATUS.RECIP_REFUSED is an ordinary scan flop in one of them.
 
 Spare cells
 -----------
 
-Release 1.1 holds 510 spare cells in 34 groups, so that a later fix can be
-made in the metal layers alone. Each group has two ``INVx1``, a ``BUFx2`` and a
-``BUFx4``, two ``NAND2x1`` and two ``NOR2x1``, one each of ``AOI21x1``,
-``OAI21x1``, ``XOR2x1``, ``AO22x1`` (the 2:1 mux) and ``SDFHx1``, a ``TIELOx1``
-that holds every input of the group low, and a ``TIEHIx1`` with its output
-open. The specification's section on spare cells gives the plan. A spare is
-named after its group, cell and index (``spare_g07_nand2x1_1``), and the tie
-net of a group is ``spare_gNN_low``. The spares have no function and add no
-arc to the models. The netlist contains them, and flat timing of the netlist
-sees the 34 spare flops as registers without a clock. They are outside the
-scan chains, and the scan shift check (``make scan-shift``) lists them apart
-from the chains because a tie cell holds their scan enable low. Any other scan
-flop off the chains fails that check, unless the check is given its name as a
-flop that a fix clocked.
+Every level holds 510 spare cells in 34 groups of 15, so that a later fix can
+be made in the metal layers alone. Each group has two ``INVx1``, a ``BUFx2``
+and a ``BUFx4``, two ``NAND2x1`` and two ``NOR2x1``, one each of ``AOI21x1``,
+``OAI21x1``, ``XOR2x1``, ``AO22x1`` (the 2:1 mux) and ``SDFHx1``, a
+``TIELOx1`` that holds every input of the group low, and a ``TIEHIx1`` with
+its output open. The specification's section on spare cells gives the plan. A
+spare is named after its group, cell and index (``spare_g07_nand2x1_1``), and
+the tie net of a group is ``spare_gNN_low``. The spares have no function and
+add no arc to the models. The netlist contains them, and flat timing of the
+netlist sees the spare flops as registers without a clock. They are outside
+the scan chains, and the scan shift check (``make scan-shift``) lists them
+apart from the chains because a tie cell holds their scan enable and clock
+low. Any other scan flop off the chains fails that check, unless the check is
+given its name as a flop that a fix clocked. Every spare is unused.
 
-Release 1.2 used ten spares, and 500 remain. The groups ``spare_g00`` to
-``spare_g02``, ``spare_g04`` to ``spare_g25`` and ``spare_g27`` and
-``spare_g29`` to ``spare_g33`` are whole. The three groups that the fix used
-keep these cells free:
+The clock-tree stage of each level places the groups. The core is cut into
+tiles, eight across and six high, and a tile whose centre lies on a row
+outside the macro row within 20 um of a ``clk`` leaf pin gets a group at its
+centre (25 groups, 24 in ``drava_l4``). The control logic gets groups of its
+own: one in ``u_ahb``, three each in ``u_regs`` and ``u_builder``, and one
+each in ``u_predictor.u_sequencer`` and ``u_predictor.u_cost`` (two in the
+sequencer of ``drava_l4``).
 
-=============  ===================================================  =============================================
-Group          Used by the fix of release 1.2                       Still free
-=============  ===================================================  =============================================
-``spare_g03``  ``bufx2_0``, ``invx1_0``, ``nor2x1_0``,              ``invx1_1``, ``bufx4_0``, ``nand2x1_0``,
-               ``aoi21x1_0``                                        ``nand2x1_1``, ``nor2x1_1``, ``oai21x1_0``,
-                                                                    ``xor2x1_0``, ``ao22x1_0``, ``sdfhx1_0``
-``spare_g26``  ``nor2x1_0``                                         every other cell
-``spare_g28``  ``sdfhx1_0``, ``invx1_0``, ``nor2x1_0``,             ``invx1_1``, ``bufx2_0``, ``bufx4_0``,
-               ``nor2x1_1``, ``aoi21x1_0``                          ``nand2x1_0``, ``nand2x1_1``, ``oai21x1_0``,
-                                                                    ``xor2x1_0``, ``ao22x1_0``
-=============  ===================================================  =============================================
-
-The tie cells of the three groups still hold every input that the fix left
-alone. The tie net of ``spare_g27`` climbs to M6 and that of ``spare_g03`` to
-M5, so a later fix that must leave those layers whole takes its cells from
-other groups.
-
-The table lists every group with the rule that placed it (a tile of 27 um by
-its column and row from the south-west corner, or the module that it serves),
-the centre of its cells in die coordinates, the farthest cell from that centre
-(spread) and the leaf clock nets nearest to its flop's clock pin. Spread and
-distances are in x plus y. An ungated
-``clk`` leaf net reaches the clock pin through buffers alone. A gated one lies
-below the lane clock gate (``_011382_``) or the builder clock gate
-(``_011383_``). The table is the report of the spare stage in R14
-(``build/eco/reports/2_spares.txt``), which placed the groups on the patched
-layout. Six groups (``spare_g03``, ``spare_g10``, ``spare_g26`` to
-``spare_g28`` and ``spare_g32``) stand a little apart from where the same
-stage placed them on the release 1.0 layout before the patch (commit
-c8c5ef9). ``spare_g03`` spreads 16.1 um, the most of any group, where it
-spread 1.4 um on the 1.0 layout.
+The table lists every group of ``drava`` with the rule that placed it (a
+tile by its column and row from the south-west corner, or the module that it
+serves), the centre of its cells in die coordinates, the farthest cell from
+that centre (spread) and the leaf clock nets nearest to its flop's clock pin.
+Spread and distances are in x plus y. An ungated ``clk`` leaf net reaches the
+clock pin through buffers alone. A gated one lies below the lane clock gate
+(``_011454_``) or the builder clock gate (``_011455_``). The table is the
+report of the spare stage in R42 (``build/flow/reports/5_spares.txt``), and
+the reports of the other levels lie in their own build folders. No group
+spreads more than 1.9 um.
 
 =========  =======================  ======  ======  =====  ===========  ==================  =============  ========================  =============  ==================  =============
 Group      Rule                     x (um)  y (um)  Cells  Spread (um)  clk leaf net        Distance (um)  Gated clk leaf net        Distance (um)  hclk leaf net       Distance (um)
 =========  =======================  ======  ======  =====  ===========  ==================  =============  ========================  =============  ==================  =============
-spare_g00  tile 0 0                 17.78   17.99   15     0.9          clknet_leaf_16_clk  9.9            clknet_leaf_15__011383_   8.8            clknet_leaf_0_hclk  70.5
-spare_g01  tile 1 0                 44.85   17.56   15     1.7          clknet_leaf_55_clk  8.0            clknet_leaf_27__011383_   0.5            clknet_leaf_0_hclk  44.8
-spare_g02  tile 2 0                 71.64   17.83   15     1.5          clknet_leaf_42_clk  1.3            clknet_leaf_31__011383_   2.0            clknet_leaf_0_hclk  16.2
-spare_g03  tile 3 0                 100.30  17.61   15     16.1         clknet_leaf_31_clk  0.6            clknet_leaf_54__011382_   20.1           clknet_leaf_2_hclk  5.7
-spare_g04  tile 4 0                 125.77  17.86   15     2.4          clknet_leaf_66_clk  1.4            clknet_leaf_76__011382_   1.3            clknet_leaf_2_hclk  33.4
-spare_g05  tile 5 0                 152.73  17.65   15     2.7          clknet_leaf_57_clk  14.1           clknet_leaf_81__011382_   0.3            clknet_leaf_2_hclk  57.6
-spare_g06  tile 6 0                 179.83  18.06   15     3.3          clknet_leaf_58_clk  16.6           clknet_leaf_124__011382_  0.6            clknet_leaf_2_hclk  91.0
-spare_g07  tile 7 0                 206.78  17.99   15     0.9          clknet_leaf_59_clk  6.5            clknet_leaf_130__011382_  6.9            clknet_leaf_2_hclk  114.4
-spare_g08  tile 0 1                 18.24   45.19   15     1.3          clknet_leaf_20_clk  1.1            clknet_leaf_5__011383_    0.5            clknet_leaf_0_hclk  98.9
-spare_g09  tile 1 1                 44.72   44.92   15     1.9          clknet_leaf_55_clk  3.4            clknet_leaf_21__011383_   0.4            clknet_leaf_0_hclk  69.1
-spare_g10  tile 2 1                 71.73   44.95   15     1.7          clknet_leaf_56_clk  1.2            clknet_leaf_9__011382_    0.6            clknet_leaf_0_hclk  43.3
-spare_g11  tile 3 1                 98.78   44.95   15     1.0          clknet_leaf_41_clk  3.0            clknet_leaf_16__011382_   2.1            clknet_leaf_2_hclk  37.0
-spare_g12  tile 4 1                 125.79  44.95   15     1.5          clknet_leaf_78_clk  10.4           clknet_leaf_46__011382_   0.9            clknet_leaf_2_hclk  61.6
-spare_g13  tile 5 1                 152.88  44.92   15     1.7          clknet_leaf_57_clk  19.5           clknet_leaf_57__011382_   0.6            clknet_leaf_2_hclk  87.2
-spare_g14  tile 6 1                 179.65  45.03   15     1.6          clknet_leaf_58_clk  11.9           clknet_leaf_114__011382_  1.0            clknet_leaf_2_hclk  115.7
-spare_g15  tile 7 1                 206.78  44.99   15     0.9          clknet_leaf_62_clk  11.2           clknet_leaf_130__011382_  12.2           clknet_leaf_2_hclk  141.4
-spare_g16  tile 0 2                 18.27   72.06   15     8.8          clknet_leaf_3_clk   2.8            clknet_leaf_11__011383_   6.8            clknet_leaf_0_hclk  120.3
-spare_g17  tile 1 2                 44.69   71.97   15     3.5          clknet_leaf_25_clk  2.7            clknet_leaf_0__011382_    4.4            clknet_leaf_0_hclk  99.3
-spare_g18  tile 2 2                 71.82   71.94   15     0.9          clknet_leaf_52_clk  6.8            clknet_leaf_1__011382_    1.2            clknet_leaf_0_hclk  70.5
-spare_g19  tile 3 2                 98.78   72.08   15     1.7          clknet_leaf_41_clk  12.7           clknet_leaf_21__011382_   1.0            clknet_leaf_2_hclk  62.7
-spare_g20  tile 4 2                 125.69  71.83   15     3.6          clknet_leaf_41_clk  9.6            clknet_leaf_28__011382_   0.4            clknet_leaf_2_hclk  83.8
-spare_g21  tile 5 2                 152.39  71.78   15     8.0          clknet_leaf_65_clk  32.7           clknet_leaf_63__011382_   1.2            clknet_leaf_2_hclk  106.1
-spare_g22  tile 6 2                 179.92  72.14   15     2.6          clknet_leaf_58_clk  36.0           clknet_leaf_117__011382_  1.0            clknet_leaf_2_hclk  141.0
-spare_g23  tile 7 2                 206.78  71.99   15     0.9          clknet_leaf_62_clk  38.2           clknet_leaf_112__011382_  10.7           clknet_leaf_2_hclk  168.4
-spare_g24  tile 6 3                 179.33  99.19   15     3.5          clknet_leaf_87_clk  58.2           clknet_leaf_104__011382_  0.4            clknet_leaf_2_hclk  169.8
-spare_g25  u_ahb                    87.20   6.65    15     1.4          clknet_leaf_29_clk  3.9            clknet_leaf_31__011383_   15.6           clknet_leaf_1_hclk  1.3
-spare_g26  u_regs                   83.63   22.69   15     5.8          clknet_leaf_44_clk  0.4            clknet_leaf_31__011383_   6.3            clknet_leaf_0_hclk  17.8
-spare_g27  u_regs                   97.11   26.43   15     6.3          clknet_leaf_73_clk  0.9            clknet_leaf_16__011382_   12.4           clknet_leaf_1_hclk  22.7
-spare_g28  u_regs                   109.34  22.22   15     3.1          clknet_leaf_75_clk  0.6            clknet_leaf_54__011382_   9.2            clknet_leaf_2_hclk  23.7
-spare_g29  u_builder                18.78   49.44   15     1.3          clknet_leaf_11_clk  1.0            clknet_leaf_4__011383_    1.6            clknet_leaf_0_hclk  100.2
-spare_g30  u_builder                36.87   48.32   15     2.2          clknet_leaf_12_clk  5.0            clknet_leaf_0__011383_    0.3            clknet_leaf_0_hclk  80.7
-spare_g31  u_builder                59.02   37.48   15     1.5          clknet_leaf_55_clk  2.2            clknet_leaf_20__011383_   0.8            clknet_leaf_0_hclk  49.8
-spare_g32  u_predictor.u_sequencer  61.18   52.03   15     4.7          clknet_leaf_53_clk  1.6            clknet_leaf_23__011383_   0.6            clknet_leaf_0_hclk  60.1
-spare_g33  u_predictor.u_cost       207.30  27.46   15     4.7          clknet_leaf_62_clk  0.9            clknet_leaf_130__011382_  6.1            clknet_leaf_2_hclk  129.3
+spare_g00  tile 0 0                 17.87   18.01   15     0.9          clknet_leaf_74_clk  9.5            clknet_leaf_14__011455_   4.8            clknet_leaf_0_hclk  72.4
+spare_g01  tile 1 0                 44.94   17.88   15     1.2          clknet_leaf_74_clk  18.7           clknet_leaf_39__011455_   1.2            clknet_leaf_0_hclk  46.4
+spare_g02  tile 2 0                 72.07   17.85   15     1.3          clknet_leaf_31_clk  0.7            clknet_leaf_47__011455_   12.4           clknet_leaf_0_hclk  19.3
+spare_g03  tile 3 0                 98.79   17.99   15     1.3          clknet_leaf_60_clk  0.8            clknet_leaf_58__011455_   3.6            clknet_leaf_2_hclk  9.2
+spare_g04  tile 4 0                 125.86  18.03   15     1.4          clknet_leaf_63_clk  13.6           clknet_leaf_48__011454_   1.0            clknet_leaf_3_hclk  29.7
+spare_g05  tile 5 0                 152.77  18.12   15     1.2          clknet_leaf_66_clk  9.2            clknet_leaf_67__011454_   1.0            clknet_leaf_3_hclk  56.8
+spare_g06  tile 6 0                 179.70  18.01   15     1.4          clknet_leaf_66_clk  15.7           clknet_leaf_98__011454_   1.4            clknet_leaf_3_hclk  82.9
+spare_g07  tile 7 0                 206.84  18.01   15     0.9          clknet_leaf_69_clk  3.2            clknet_leaf_98__011454_   23.8           clknet_leaf_3_hclk  109.4
+spare_g08  tile 0 1                 17.94   44.88   15     1.1          clknet_leaf_78_clk  2.9            clknet_leaf_6__011455_    1.2            clknet_leaf_0_hclk  99.0
+spare_g09  tile 1 1                 44.90   44.87   15     1.3          clknet_leaf_4_clk   6.4            clknet_leaf_32__011455_   0.5            clknet_leaf_0_hclk  71.5
+spare_g10  tile 2 1                 71.76   45.12   15     1.3          clknet_leaf_2_clk   0.2            clknet_leaf_55__011455_   12.3           clknet_leaf_0_hclk  44.9
+spare_g11  tile 3 1                 98.71   44.97   15     1.3          clknet_leaf_19_clk  4.5            clknet_leaf_1__011454_    0.4            clknet_leaf_2_hclk  35.6
+spare_g12  tile 4 1                 126.03  45.19   15     1.4          clknet_leaf_14_clk  18.0           clknet_leaf_22__011454_   0.7            clknet_leaf_3_hclk  57.0
+spare_g13  tile 5 1                 152.97  45.17   15     1.2          clknet_leaf_66_clk  22.2           clknet_leaf_94__011454_   0.9            clknet_leaf_3_hclk  83.6
+spare_g14  tile 6 1                 179.68  45.03   15     1.4          clknet_leaf_67_clk  22.8           clknet_leaf_88__011454_   0.5            clknet_leaf_3_hclk  109.9
+spare_g15  tile 7 1                 206.84  45.01   15     0.9          clknet_leaf_72_clk  11.9           clknet_leaf_106__011454_  12.4           clknet_leaf_3_hclk  136.4
+spare_g16  tile 0 2                 17.86   72.14   15     1.1          clknet_leaf_41_clk  0.3            clknet_leaf_4__011455_    7.2            clknet_leaf_0_hclk  127.4
+spare_g17  tile 1 2                 44.94   71.95   15     1.2          clknet_leaf_42_clk  1.7            clknet_leaf_30__011455_   12.6           clknet_leaf_0_hclk  100.3
+spare_g18  tile 2 2                 71.90   71.90   15     0.9          clknet_leaf_7_clk   7.1            clknet_leaf_10__011454_   17.9           clknet_leaf_0_hclk  72.7
+spare_g19  tile 3 2                 99.01   71.97   15     1.2          clknet_leaf_14_clk  9.1            clknet_leaf_12__011454_   0.5            clknet_leaf_2_hclk  63.2
+spare_g20  tile 4 2                 125.86  71.88   15     1.1          clknet_leaf_14_clk  1.5            clknet_leaf_30__011454_   1.3            clknet_leaf_3_hclk  82.5
+spare_g21  tile 5 2                 152.87  72.08   15     1.2          clknet_leaf_50_clk  24.8           clknet_leaf_64__011454_   1.1            clknet_leaf_3_hclk  110.3
+spare_g22  tile 6 2                 179.73  72.12   15     1.5          clknet_leaf_67_clk  49.0           clknet_leaf_111__011454_  0.4            clknet_leaf_3_hclk  137.7
+spare_g23  tile 7 2                 206.84  72.01   15     0.9          clknet_leaf_72_clk  38.8           clknet_leaf_112__011454_  11.8           clknet_leaf_3_hclk  163.5
+spare_g24  tile 6 3                 180.09  99.15   15     1.9          clknet_leaf_50_clk  51.8           clknet_leaf_81__011454_   0.8            clknet_leaf_3_hclk  164.3
+spare_g25  u_ahb                    93.00   6.62    15     0.9          clknet_leaf_25_clk  4.7            clknet_leaf_58__011455_   10.8           clknet_leaf_2_hclk  3.3
+spare_g26  u_regs                   69.83   25.66   15     1.3          clknet_leaf_34_clk  1.0            clknet_leaf_47__011455_   5.4            clknet_leaf_0_hclk  29.1
+spare_g27  u_regs                   82.02   27.98   15     1.1          clknet_leaf_33_clk  1.2            clknet_leaf_47__011455_   5.6            clknet_leaf_0_hclk  20.5
+spare_g28  u_regs                   95.68   22.47   15     1.1          clknet_leaf_22_clk  1.7            clknet_leaf_58__011455_   0.8            clknet_leaf_2_hclk  13.4
+spare_g29  u_builder                19.67   52.50   15     1.4          clknet_leaf_81_clk  5.1            clknet_leaf_5__011455_    1.9            clknet_leaf_0_hclk  106.2
+spare_g30  u_builder                37.53   48.97   15     0.8          clknet_leaf_80_clk  4.2            clknet_leaf_26__011455_   0.9            clknet_leaf_0_hclk  83.2
+spare_g31  u_builder                56.20   37.56   15     1.3          clknet_leaf_4_clk   2.2            clknet_leaf_56__011455_   0.4            clknet_leaf_0_hclk  54.9
+spare_g32  u_predictor.u_sequencer  63.50   52.73   15     1.3          clknet_leaf_6_clk   0.8            clknet_leaf_49__011455_   6.2            clknet_leaf_0_hclk  60.9
+spare_g33  u_predictor.u_cost       208.75  27.75   15     1.4          clknet_leaf_68_clk  1.1            clknet_leaf_103__011454_  25.3           clknet_leaf_3_hclk  121.1
 =========  =======================  ======  ======  =====  ===========  ==================  =============  ========================  =============  ==================  =============
 
 A metal-only fix takes spares from a group near the logic that it changes. It
@@ -971,14 +864,15 @@ clears their dont_touch and that of the group's tie net, moves the inputs
 that it uses from the tie net to their new nets, and leaves the rest on the
 tie. A high level comes from the group's ``TIEHIx1``. A spare flop is clocked
 from the ungated ``clk`` leaf net of its row in the table, which lies within
-20 um of it in every group but ``spare_g21`` to ``spare_g24``. Those four stand
-over the filter lanes, and a fix in lane logic clocks their flops from the
-gated net. SE and SI stay on the tie, so the flop stays out of the scan
-chains. The wires of the changed nets are routed again, and no cell moves, so
-the fix changes V1 and the metal layers above it only. The block's outline,
-pins and supply pins stay as they are unless the fix changes a port, and the
-encoder then takes new timing models, netlist, parasitics and GDS with the
-same LEF.
+20 um of it in every group but ``spare_g13``, ``spare_g14`` and ``spare_g21``
+to ``spare_g24``. Those six lie within 12 um of a leaf net of the lane clock
+gate, and a fix in lane logic clocks their flops from that net. The group in
+``u_ahb`` lies 3.3 um from a leaf net of ``hclk``. SE and SI stay on the tie,
+so the flop stays out of the scan chains. The wires of the changed nets are
+routed again, and no cell moves, so the fix changes V1 and the metal layers
+above it only. The block's outline, pins and supply pins stay as they are
+unless the fix changes a port, and the encoder then takes new timing models,
+netlist, parasitics and GDS with the same LEF.
 
 Checks of the views
 -------------------
@@ -986,9 +880,7 @@ Checks of the views
 ``make check-views`` (``scripts/check_views.py``) compares the LEF with the
 layout's DEF, reads each model with OpenSTA, and reads each SDC of the views in
 OpenSTA with the delivered netlist and the SPEF of its corner. It passed in
-run R14 on the views that ``make signoff`` wrote from the ECO layout, with
-the figures below, and in R16 and R17 on the views of the fixed layout. They
-are the same as in R10.
+run R42 on the views of every level, with the figures below.
 
 * The LEF has the die size, every one of the 650 ports as a pin of the same
   direction, layer and shape as in the DEF, on the die edge of its layer's
@@ -999,8 +891,9 @@ are the same as in R10.
   Every output has a clock-to-output arc from its clock, and 497 inputs have
   setup and hold checks against theirs. Each shift model differs from the
   functional model of its corner.
-* At a 10 fF load every clock-to-output time of the fast model is 0.51 to
-  0.59 times that of the slow model, in both modes.
+* At a 10 fF load every clock-to-output time of the fast model is 0.50 to
+  0.61 times that of the slow model in ``drava``, in both modes, and 0.49 to
+  0.62 times over the four levels.
 * Each of the five SDC files reads without a warning or an error, so every
   port, pin, cell and library cell that it names exists. An object that
   matches nothing gives a warning such as STA-0363 to STA-0367 or STA-0471,
@@ -1026,15 +919,14 @@ once renamed, for having the functional arcs. After the check,
 ``make check-views`` runs ``tests/view_constraints.sh``, which expects the
 constraint check to refuse a copy of ``drava_ss.sdc`` without the maximum
 output delay of ``res_valid``, and a copy of ``drava_shift_ff.sdc`` with
-``get_ports {scan_enable}``, each for that reason.
+``get_ports {scan_enable}``, each for that reason. Both were refused in R42.
 
-In runs R14 and R16 the sign-off command also compared the GDS
-(``final.gds``, delivered as ``drava.gds``) with the routed
-database in its drc and lvs checks
-(items ``gds/wires`` and ``gds/cells``). Both found no wire, via or pin of the
-database missing from the GDS and no cell that differs between the two. The
-LEF was thus checked against the DEF, and the GDS against the database, of the
-layout that the sign-off run judged.
+In R42 the sign-off command also compared the GDS of every level
+(``final.gds``, delivered as ``drava.gds``) with the routed database in its
+drc and lvs checks (items ``gds/wires`` and ``gds/cells``). Both found no
+wire, via or pin of the database missing from the GDS and no cell that
+differs between the two. The LEF was thus checked against the DEF, and the
+GDS against the database, of the layout that the sign-off run judged.
 
 Flat timing in the encoder
 --------------------------
@@ -1066,46 +958,47 @@ with ``read_spef -path`` for each instance, which joins the two at the block's
 pins, and loads one corner a session. The block's port nets are part of the
 block's SPEF.
 
-The figures below come from run R39, on the views of release 1.7, in ps.
-Inside the block flat timing equals the block alone on the same SPEF to
-within 0.07 ps at every endpoint, because the encoder's clock up to the
-block's pin is common to launch and capture. The port paths lose to the
-encoder registers' own derate. The block keeps in its own sign-off at FF at
-least that loss plus 1 ps.
+The figures below come from the harness reports of run R42
+(``build/harness/LEVEL/report.txt``), in ps, each the worst over both modes.
+Inside the block, hold flat lies at most 0.06 ps below that of the block
+alone on the same SPEF at any endpoint, and the worst setup agrees to
+0.01 ps, because the encoder's clock up to the block's pin is common to
+launch and capture. The port paths lose to the
+encoder registers' own derate, and ``make check-harness`` passed on every
+level.
 
 ==============  ===========  ===========  ================  ==============  ==============
 Level           setup SS,    hold SS,     hold FF, all      sign-off hold   model error,
                 all paths    all paths    paths, flat       FF              largest (1)
 ==============  ===========  ===========  ================  ==============  ==============
-``drava``       +46.38       +35.94       +7.42             +9.9            +1.79
-``drava_1200``  +14.13       +15.32       +3.12             +3.2 (2)        +0.62
-``drava_l4``    +30.86       +13.87       +3.06             +3.1            +0.53
-``drava_lp``    +34.51       +11.45       +1.19             +3.1            +0.41
+``drava``       +33.35       +19.29       +1.48             +4.8            +0.42
+``drava_1200``  +11.47       +18.59       +3.31             +4.7            +0.32
+``drava_l4``    +38.80       +12.61       +2.72             +3.3            +0.72
+``drava_lp``    +35.41       +17.19       +2.21             +4.6            +0.38
 ==============  ===========  ===========  ================  ==============  ==============
 
 (1) the largest amount by which a port's slack with the timing model exceeds
-its slack flat, over both modes and every modelled corner. (2) the sign-off
-run of the grade after its hold ECO, run R40 (+0.9 ps before it).
+its slack flat, over both modes and every modelled corner.
 
-The worst flat paths are scan hops inside the block, but for ``drava``'s
-original-fill input into ``u_jobs.entries[0][19]`` at FF, ``drava_lp``'s
-fabric scan input into ``u_ahb.phase_address[10]`` at FF in scan shift
-(+4.1 ps at sign-off), and the outputs ``org_ready`` of ``drava_1200``
-(+36.5 ps at sign-off) and ``win_ready`` of ``drava_l4`` in setup at SS.
+The worst flat hold path at FF of every level runs from a scan input into
+the first flop of its chain (``scan_in[2]`` of ``drava``, ``scan_in[5]`` of
+``drava_1200``, ``scan_in[6]`` of ``drava_l4`` and ``scan_in[0]`` of
+``drava_lp``). The worst flat setup path at SS lies inside the block, but in
+``drava_1200``, where it is the output ``org_ready`` (+51.1 ps at sign-off).
 
-The clock reaches the registers as follows at SS with the 50 ps transition,
-counted from the pin. An encoder balanced to release 1.2 must move its
-balance point by the difference of a level's mean from ``drava``'s: 5.6 ps
-earlier for ``drava_1200``, 3.2 ps earlier for ``drava_l4`` and 20.9 ps later
-for ``drava_lp``.
+The clock reaches the registers as follows at SS with the 50 ps transition
+and sign-off's parasitics, counted from the pin, which the spine buffer and
+wire reach 37.0 ps after the spine end. The means of ``drava_1200``,
+``drava_l4`` and ``drava_lp`` lie 12.3 ps, 17.7 ps and 4.3 ps before that of
+``drava``.
 
 ==============  ==========  ===========  ==========  ==========
 Level           min (ps)    mean (ps)    max (ps)    skew (ps)
 ==============  ==========  ===========  ==========  ==========
-``drava``       220.7       225.7        247.5       26.9
-``drava_1200``  213.4       220.1        240.0       26.7
-``drava_l4``    215.2       222.5        245.5       30.3
-``drava_lp``    234.1       246.6        274.2       40.1
+``drava``       232.6       238.7        256.7       24.2
+``drava_1200``  222.1       226.4        257.2       35.1
+``drava_l4``    214.4       221.0        245.0       30.6
+``drava_lp``    223.8       234.4        280.2       56.4
 ==============  ==========  ===========  ==========  ==========
 
 Not checked
@@ -1114,10 +1007,11 @@ Not checked
 * The harness stands for the encoder with budgets, a spine buffer and a
   wire. No encoder netlist was timed, no level check of the sign-off command
   has run on the models, and crosstalk was not analysed.
-* The harness's hold at FF over all paths is +1.19 ps in ``drava_lp`` and
-  +3.06 ps to +3.12 ps in ``drava_l4`` and ``drava_1200``, with the 8 ps
-  hold uncertainty counted: all the margin left for an encoder whose clock
-  spreads more between its registers and the balance point than the derate.
+* The harness's hold at FF over all paths is +1.48 ps in ``drava``, +2.21 ps
+  in ``drava_lp``, +2.72 ps in ``drava_l4`` and +3.31 ps in ``drava_1200``,
+  each on a scan input and with the 8 ps hold uncertainty
+  counted. That is all the margin left for an encoder whose clock spreads
+  more between its registers and the balance point than the derate.
 * The timing models at TT in scan shift are not delivered and not compared,
   and a model's input hold can be up to 15 ps pessimistic at ports with tens
   of ps of slack.
@@ -1130,18 +1024,17 @@ Not checked
   specification, and it does not time the block with them.
 * Every arc through an SRAM rests on its typical view, and the three SPEF
   files come from one set of extraction rules.
-* The sign-off drc check of R14 ran the deck on 83 of the die's 414 windows,
-  not on the whole die. On the release 1.0 layout, eight more runs of other
-  seeds on the GDS of R10 checked 246 windows, all clean. The run record
-  "R10: sign-off of the closed layout" maps the windows covered.
-* The sign-off rtl check of R16 leaves 3 of 33,000 compare points
-  (``u_predictor.g_lane[2].u_vfilter.negative[18]``,
-  ``u_predictor.g_lane[4].u_vfilter.negative[16]`` and
-  ``u_predictor.g_lane[6].u_vfilter.negative[17]``) to 20,000 random cycles
-  instead of a proof. The project's own equivalence job on the fixed layout
-  (``make equivalence-metal``) proved every output of its final netlist equal
-  to ``rtl/`` with the registers unpaired and ``scan_en`` held at 0.
+* The sign-off drc check of R42 ran the deck on 83 of the die's 414 windows
+  of ``drava``, ``drava_1200`` and ``drava_lp``, and on 75 of the 374 of
+  ``drava_l4``, not on the whole die.
+* The sign-off rtl check of ``drava`` in R42 leaves 3 of 33,015 compare
+  points (``u_predictor.g_lane[0].u_vfilter.negative[18]``,
+  ``u_predictor.g_lane[1].u_vfilter.negative[18]`` and
+  ``u_predictor.g_lane[2].u_vfilter.negative[18]``) to 20,000 random cycles
+  instead of a proof. The project's own equivalence job (``make
+  equivalence-final``) proved every output of its final netlist equal to
+  ``rtl/`` with the registers unpaired and ``scan_en`` held at 0.
 * The drop of the encoder's own grid and bumps was not analysed, and the
   block's figures above assume its bumps at the listed positions.
-* The ``area`` of the models (16,806.2 um2 at SS) is the area of the block's
+* The ``area`` of the models (16,568.4 um2 at SS) is the area of the block's
   cells, not of its outline, which only the LEF gives.

@@ -722,8 +722,9 @@ The core reset ``rst_n`` and the fabric reset ``hresetn`` act alone. The core
 reset may be asserted at any time. It must stay low for at least three ``clk``
 cycles with ``clk`` running. ``hresetn`` may be asserted asynchronously, as
 AHB-Lite allows, and must be released synchronously after a rising edge of
-``hclk``, as AHB-Lite requires. An assertion between ``hclk`` edges takes
-effect at the next edge. ``hclk`` may stay stopped from power-up with
+``hclk``, as AHB-Lite requires. An asynchronous assertion must keep
+``hresetn`` low through at least two rising edges of ``hclk``, and
+``ahb_hwdata`` must hold its value through the first of them. ``hclk`` may stay stopped from power-up with
 ``hresetn`` low until a fabric reset. The core works meanwhile with its
 registers at their reset values. Every ready and every output valid of a
 valid/ready port is low from the moment ``rst_n`` falls, without waiting for a

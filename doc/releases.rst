@@ -15,7 +15,10 @@ SIGNOFF_FLAGS=--release``, which rebuilds every layout that the release
 holds, runs the sign-off command with the release bars on each level and
 runs the project's own checks. The ECO of release 1.1 and the fix of release
 1.2 each start only from the final DEF of the release before them, whose
-checksum is in their folder of ``eco/``.
+checksum is in their folder of ``eco/``. Release 1.8 lays out every level
+again from ``rtl/``, so the layouts of releases 1.0 to 1.7, their ECO stages
+and the commands given with those releases below run at commit 7db3fa4,
+whose Makefile holds their recipes.
 
 =======  =======  =============================================  ===========  =================================
 Release  Commit   Change                                         Release run  Result of the release run
@@ -31,6 +34,8 @@ Release  Commit   Change                                         Release run  Re
 1.6      79696df  low-power level ``drava_lp``                   R37          SIGNOFF PASS for the four levels
 1.7      7db3fa4  flat timing in an encoder harness, views on    R40          SIGNOFF PASS for the four levels;
                   sign-off's extraction, grade's hold ECO                     one own check failed (below)
+1.8      5b50d9e  register handshake across resets, every        R42          SIGNOFF PASS for the four levels
+                  level laid out again
 =======  =======  =============================================  ===========  =================================
 
 Release 1.0
@@ -393,4 +398,66 @@ own check passed, the harness among them, but the grade's scan shift check,
 which looked for the scan stage's log beside the hold ECO's netlist. Commit
 7db3fa4 gives it that log, and the check then passed on R40's build. A whole
 release run of commit 7db3fa4 is the item that this release leaves open.
+
+Release 1.8
+-----------
+
+Release 1.8 mends two faults of the register handshake between ``hclk`` and
+``clk`` (``eco/1.8/``) and lays out every level again from its RTL.
+
+* A write whose address phase fell in a core reset of three cycles executed
+  after the reset. The fabric side raised its request up to three ``hclk``
+  periods after the core reset rose, and the core armed before that request
+  reached it. The register crossing now stays in reset until 12 ``clk``
+  cycles after the core (``crossing_reset``), which covers the fabric side's
+  synchronizer with a period of metastability and the request synchronizer
+  at 1.2 GHz. An access completes normally when its address phase starts
+  later than 24 ns after ``rst_n`` rises, with ``hclk`` at 2.5 ns or faster.
+* An ``hresetn`` asserted between ``hclk`` edges could send a request with
+  the bits of an earlier access, because the holding registers took
+  ``hresetn`` as a term of their load apart from the request flop. The
+  request now rises only at an edge at which the holding registers load, and
+  their load takes no ``hresetn``.
+
+``make handshake`` runs ``tb/drava_handshake_tb.sv``, a sweep of writes
+around short core resets at 1.0 and 0.833 ns with LAMBDA, a RECIP entry and
+STATUS read back, and ``tb/drava_handshake_force_tb.sv``, which forces the
+request flop high for the ``hclk`` period after ``hresetn`` falls just before
+its edge. ``make handshake-control`` runs both on ``rtl/`` with the release
+1.8 patch taken back, where every run fails. ``make
+handshake-rtl-equivalence`` proves ``rtl/`` equal to the RTL of release 1.7
+from reset, with the crossing's reset and the load term taken back, and its
+control is found.
+
+The 1.0 GHz block is a layout of its own from ``rtl/`` in ``build/flow``, on
+the pins of release 1.2 (``make check-release-pins``), with spare groups,
+chains by clock branch and the hold repair of the later levels. Every level
+repairs its scan data inputs for hold with 5 ps, since sign-off's extraction
+reads their hold up to 2.2 ps below the flow's (run R38), and the grade needs
+no hold ECO. Setup repair takes out no buffer, so that every port keeps a
+buffer of its own. The derivative takes the pin shapes of its layout of
+releases 1.5 to 1.7, since its new layout in run R41, the release run of
+commit d28f4fa, had placed four pin groups elsewhere along their edges, and
+``make check-release-pins`` holds every level to the pins and die of its
+released layout. The review of the change (rows H1 to H3 of the design review)
+asks an asynchronous ``hresetn`` to cover two ``hclk`` edges and
+``ahb_hwdata`` to hold through the first. The interface specification, the
+specification and the integration notes state eight rules that they had left
+open or misstated, among them the readies after a core reset, the wait states
+after a fabric reset and which fill readies fall while a job waits.
+
+In the release run R42 of commit 5b50d9e the four levels were built from a
+clean checkout, and the sign-off command gave SIGNOFF PASS for ``drava``,
+``drava_1200``, ``drava_l4`` and ``drava_lp`` with the release bars and
+nothing open. Every own check passed on each.
+
+==============  =====================  ====================  ==========================
+Level           setup SS, release 1.7  hold FF, sign-off     hold FF, flat in the
+                and 1.8 (ps)           1.7 and 1.8 (ps)      harness, 1.7 and 1.8 (ps)
+==============  =====================  ====================  ==========================
+``drava``       +46.4, +33.4           +9.9, +4.8            +7.42, +1.48
+``drava_1200``  +36.5, +40.1           +3.2, +4.7            +3.12, +3.31
+``drava_l4``    +32.3, +38.8           +3.1, +3.3            +3.06, +2.72
+``drava_lp``    +34.5, +35.4           +3.1, +4.6            +1.19, +2.21
+==============  =====================  ====================  ==========================
 

@@ -241,9 +241,6 @@ BUSY_CYCLES      0x010   ``u_regs.busy_cycles``         ``u_regs.busy``, that is
 CONFLICT_CYCLES  0x014   ``u_regs.conflict_cycles``     ``u_col_store.fetch_conflict``
 ===============  ======  =============================  ==================================
 
-The layout ECO of release 1.1 finds these registers and the two flags of
-``drava_col_store`` by their names.
-
 Refused-write flag
 ~~~~~~~~~~~~~~~~~~
 
@@ -345,9 +342,13 @@ an AHB input. The request rises only at an ``hclk`` edge at which the holding
 registers load (``raise`` in ``drava_ahb_slave``), and their load term takes
 no ``hresetn``, so an assertion between edges can cut a request but never send
 one with bits of another access. Every other hclk register with a reset takes
-``hresetn`` synchronously, so an assertion between edges resets it at the next
-edge. While ``hresetn`` is low, ``ahb_hreadyout`` is forced high and
-``ahb_hresp`` to OKAY.
+``hresetn`` synchronously. At an edge close to an asynchronous assertion the
+fabric side's flops can see the reset differently, and a request flop that
+missed it while the state machine took it would stay raised for good, so the
+interface specification asks for two edges with ``hresetn`` low. The request
+that rises at such an edge carries the write data of that edge, which
+``ahb_hwdata`` must hold. While ``hresetn`` is low, ``ahb_hreadyout`` is
+forced high and ``ahb_hresp`` to OKAY.
 
 All registers sit in the core domain. An AHB access reaches them through one
 four-phase handshake. The fabric side raises a request level, and the core
@@ -373,15 +374,17 @@ read data, error           clk to hclk    held stable while the acknowledge is h
 After a core reset the core ignores the request until it has sampled it low
 (armed), so a request left from before the reset is never executed late. The
 armed flag is cleared by ``crossing_reset`` in ``drava``, which rises one
-cycle after ``core_reset`` and falls 12 ``clk`` cycles after it. The same level is the
-core-in-reset flag that the fabric side synchronizes. Twelve cycles are 10 ns
-at 0.833 ns, three ``hclk`` periods for the fabric side to see the reset (one
-of them for metastability) and three cycles of the request synchronizer. A
-request that the fabric side raised before it saw the core reset therefore
-reaches the core while it cannot arm, and is never executed. The fabric side
-watches the synchronized flag during the whole access. An access that starts
-while the flag is set, or that is waiting when the flag rises, ends with
-ERROR and drops its request. The flag falls at the fabric side at most
+cycle after ``core_reset`` and falls 12 ``clk`` cycles after it. The same
+level is the core-in-reset flag that the fabric side synchronizes. Twelve
+cycles are 10 ns at 0.833 ns, three ``hclk`` periods for the fabric side to
+see the reset (one of them for metastability) and three cycles of the request
+synchronizer. A request that the fabric side raised before it saw the core
+reset therefore reaches the core while it cannot arm, and is never executed.
+The fabric side watches the synchronized flag during the whole access. An
+access that starts while the flag is set, or that is waiting when the flag
+rises, ends with ERROR and drops its request, but where the acknowledge
+reaches the fabric side at the same edge as the flag, which ends OKAY as a
+core reset after the execution does. The flag falls at the fabric side at most
 16 ``clk`` edges and three ``hclk`` periods after ``rst_n`` rises, 23.5 ns at
 1.0 GHz and 20.8 ns at 1.2 GHz. The count holds for ``hclk`` at 2.5 ns or
 faster. With a slower ``hclk`` a request raised before the fabric side saw the
@@ -394,23 +397,25 @@ through the fabric reset. The hold-off covers a request cut short by the
 reset. The core can still execute such a request a few ``clk`` cycles after it
 falls, and its acknowledge reaches the synchronizer output at most about four
 ``hclk`` cycles after the release edge when the reset lasts one ``hclk``
-cycle. Any acknowledge seen during the hold-off restarts the count. A fabric reset alone leaves
-the core running, and an access already handed to the core completes whole or
-not at all.
+cycle. Any acknowledge seen during the hold-off restarts the count. A fabric
+reset alone leaves the core running, and an access already handed to the core
+completes whole or not at all.
 
 Scan
 ~~~~
 
 Scan is full. Every flop except the two of the reset synchronizer is replaced
 by an ``SDFH`` scan flop after the floorplan and stitched by location after the
-first global placement. Seven chains run on ``clk`` (``scan_in[6:0]``,
-``scan_out[6:0]``) and one on ``hclk`` (``scan_in[7]``, ``scan_out[7]``), so no
-chain crosses a domain. The clk chains hold about 1,700 flops each and the
-hclk chain under 100 (estimates). Release 1.2 keeps one more flop outside the
-chains, the spare flop that holds STATUS.RECIP_REFUSED, because its scan
-enable stays on the tie (see Clock of a spare flop). ``test_mode`` makes
-``rst_async_n`` follow ``rst_n`` directly, and ``scan_en`` opens every clock
-gate. The scan ports stand in the RTL with ``scan_out`` tied low.
+first global placement, the flops of each clock branch together (see Hold
+repair). Seven chains run on ``clk`` (``scan_in[6:0]``, ``scan_out[6:0]``) and
+one on ``hclk`` (``scan_in[7]``, ``scan_out[7]``), so no chain crosses a domain.
+The clk chains hold 1,512 or 1,513 flops each at eight lanes and 1,169 or
+1,170 at four, and the hclk chain 88 (run R42). The spare flops, one in each
+spare group, are the only other flops outside the chains, because their scan
+enable and clock stay on their group's tie (see Spare cells).
+``test_mode`` makes ``rst_async_n`` follow ``rst_n`` directly, and ``scan_en``
+opens every clock gate. The scan ports stand in the RTL with ``scan_out`` tied
+low.
 
 Floorplan
 ---------
@@ -446,9 +451,9 @@ A 4:3 core of that area is 216.6 um wide and 162.4 um high. Rounded to the
 and to whole groups of eight 0.27 um rows, the frozen core is 216.0 x
 162.0 um (34,992 um2, 46.2%). The die adds 4.32 um on every side and is
 224.64 x 170.64 um. The core's lower-left corner is at (4.32, 4.32) um. After
-clock tree, repair and routing the cells, taps and macros take about 49% of
-the core, fill aside. Utilization is low because the centre is
-wire-dominated.
+clock tree, repair and routing the cells, taps and macros take about 48% of
+the core, fill aside (48.3% in the 1.0 GHz layout of run R42). Utilization is
+low because the centre is wire-dominated.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -563,6 +568,11 @@ to its pins, in the order of the settings (west to east, south to north), and
 the pin placer puts the group inside that share at a spacing of 0.32 um.
 Unread inputs stand in their buses like the other bits. Pins on the north and
 south edges are on M5 or M7, and on the east and west edges on M4 or M6.
+The 1.0 GHz block, the grade and the low-power level take the pin shapes of
+the release 1.2 layout, which this rule placed, one for one, and the
+derivative those of its layout of releases 1.5 to 1.7 (see Floorplan of the
+derivative), because the pin placer spreads each interface by the netlist
+that it sees and moved 312 pins of the grade by up to 7.4 um (run R19).
 Signals route on M2 to M7, and M1 holds the cells' pins and the rails. M1 to
 M4 are blocked over the macros, and M5 to M7 cross them. M8 and M9 carry power
 only.
@@ -610,7 +620,10 @@ only.
 
 The block has 648 signal pins. The floorplan check holds every group to its
 edge and layers, and fails a group whose bits are out of order or split by
-another pin.
+another pin. Every port meets a buffer of its own before any logic, and setup
+repair takes out no buffer, so that no port loses its own. In the grade,
+buffer removal takes the buffer of ``res_ready``, which the sign-off
+electrical check refuses.
 
 Power grid
 ----------
@@ -711,22 +724,23 @@ port paths must be clocked close to that mean (the sign-off bound for ASAP7 is
 Spare cells
 -----------
 
-Release 1.1 adds spare cells to the routed layout of release 1.0, so that a
-later fix can be made in the metal layers alone. They stand in groups of 15
-cells, spread over the core and denser beside the control logic. Every input
-of a group is tied low by the group's own ``TIELOx1``, the outputs are open,
-and every spare cell and tie net is marked dont_touch. The spares fill free
-sites, and no cell of the layout moves for them. The spread and distances
-below were measured by the spare stage in the run that the integration notes
-name for their table of spare groups.
+Every level carries spare cells, so that a later fix can be made in the metal
+layers alone. They stand in groups of 15 cells, spread over the core and
+denser beside the control logic. The clock-tree stage adds them after its
+hold repair, before routing, so the router lays its wires around them. Every
+input of a group is tied low by the group's own ``TIELOx1``, the outputs are
+open, and every spare cell and tie net is marked dont_touch. The stage writes
+a report of every group's place, spread and nearest leaf clock nets, and the
+integration notes give that of the 1.0 GHz block.
 
 Count and mix
 ~~~~~~~~~~~~~
 
-The spares are planned at about 1% of the 52,153 placed standard cells of
-release 1.0 (taps, fill and macros aside), which is 522 cells or 35 groups of
-15. The placement rule below gives 34 groups, 510 cells or 0.98%. They take
-55 um2, which raises the utilization from 48.61% to 48.76%.
+The spares are planned at about 1% of the some 52,000 placed standard cells of
+the block (taps, fill and macros aside), about 35 groups of 15. The placement
+rule below gives 34 groups and 510 cells at both lane counts. The 510 spares
+of the 1.0 GHz layout are 1.0% of its 50,155 standard cells and take 55 um2,
+which raises the utilization of its placement from 48.2% to 48.4% (run R42).
 
 ================  =====  ================================================================
 Cell              Count  Use in a fix
@@ -755,40 +769,43 @@ cells that synthesis and the repair steps already use.
 Placement
 ~~~~~~~~~
 
-The core is cut into tiles, eight across and six high, from its
-lower-left corner, which are 27 um square in the outline of release 1.0. A
+The core is cut into tiles, eight across and six high, from its lower-left
+corner. They are 27 um square at eight lanes and 25.54 x 25.56 um at four. A
 tile whose centre lies on a row, outside the macro row and within 20 um, in x
-plus y, of a pin of a ``clk`` leaf net gets a group at its centre. A tile
-farther from every leaf net holds no register that a fix could change, and
-its flop could not be clocked (see Clock of a spare flop). The macro row is the box of the nine macros with
-their 2 um halos, from (2.32, 79.888) to (156.508, 168.32) um, so it takes in
-the channels, whose rows are full of capture and address registers. The
-north-east keep-out has no rows. This gives 25 groups, 24 in the three tile
-rows south of the macro row and one east of it. Every site of such a tile lies
-within 27 um, in x plus y, of its centre.
+plus y, of a pin of a ``clk`` leaf net, gated or not, gets a group at its
+centre. A tile farther from every leaf net holds no register that a fix could
+change, and its flop could not be clocked (see Clock of a spare flop). The
+macro row is the box of the nine macros with their 2 um halos, from (2.32,
+79.888) to (156.508, 168.32) um at eight lanes, so it takes in the channels,
+whose rows are full of capture and address registers. The north-east keep-out
+has no rows. This gives 25 groups at eight lanes, 24 in the three tile rows
+south of the macro row and one east of it. At four lanes the tile in the east
+of the third row has no ``clk`` leaf pin within reach, so the tiles give 24
+groups. Every site of such a tile lies within 27 um, in x plus y, of its
+centre.
 
 The control logic gets groups of its own. Its registers keep their module's
 name in the flat netlist, so the names locate the module. Each module gets one
 group for every 400 of its named cells or part of that, at the medians of equal
-slices of those cells taken in order of x. A median in the macro row would be
-moved 2 um south of it.
+slices of those cells taken in order of x. A median in the macro row is moved
+2 um south of it. The table gives the named cells of the 1.0 GHz block in run
+R42. At four lanes the sequencer has 402 named cells and two groups.
 
 =============================  ===========  ======
 Module                         Named cells  Groups
 =============================  ===========  ======
 ``u_ahb``                      88           1
-``u_regs``                     989          3
+``u_regs``                     1,054        3
 ``u_builder``                  902          3
 ``u_predictor.u_sequencer``    391          1
 ``u_predictor.u_cost``         298          1
 =============================  ===========  ======
 
-The cells of a group are set at its centre and legalised into the nearest
-free sites with every other cell locked. ``XOR2x1`` and ``SDFHx1`` have pins on
-M2, which can touch a wire that the router laid over the gap they fill. Such a
-spare is legalised again away from that place until no spare touches a routed
-wire. In run R14 a group spreads up to 16.1 um from its centre (spare_g03,
-beside the register file, where the ECO cells took the free sites first).
+The cells of a group are set at its centre and legalized by the detailed
+placer into free sites around it, which moves no cell of the 1.0 GHz layout,
+spare or other, by more than 1.9 um (run R42). The stage then checks the mix
+of every group and the count of spares, a legal placement, no spare in the
+macro row and the clock reach of every spare flop.
 
 Clock of a spare flop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -796,16 +813,29 @@ Clock of a spare flop
 The spare flop has CLK, D, SE and SI on the tie, so it never toggles. A fix
 clocks it from a leaf net of ``clk``, which the router can reach in metal. The
 flop of every group lies within 20 um, in x plus y, of a pin of a leaf net of
-``clk``. The ungated leaf nets (``clknet_leaf_N_clk``, 108 of them) reach the
-clock pin through buffers alone, so a flop on one of them is clocked in every
-cycle. Thirty groups lie within 20 um of such a net. The four groups over the
-filter lanes (``spare_g21`` to ``spare_g24``) lie 33 to 58 um from the nearest
-ungated leaf net and within 11 um of a leaf net of the lane clock gate
-(``clknet_leaf_N__011382_``), which clocks only while that gate is open, as the
-lane registers are. A fix in lane logic can use that net, and a fix elsewhere
-takes the flop of another group. The group near the AHB slave lies 1.3 um from
-a leaf net of ``hclk``. The integration notes list the nearest nets of every
-group.
+``clk``. An ungated leaf net reaches the clock pin through buffers alone, so a
+flop on it is clocked in every cycle. A gated one lies below a clock gate and
+clocks only while that gate is open, as the registers behind it do. A fix in
+logic behind a gate can use that gate's net, and a fix that needs a free
+clock takes the flop of a group near an ungated net.
+
+In the 1.0 GHz layout 28 groups lie within 20 um of one of the 99 ungated
+leaf nets. The six groups in the east of the core (``spare_g13``,
+``spare_g14`` and ``spare_g21`` to ``spare_g24``) lie 22.2 to 51.8 um from the
+nearest ungated leaf net and within 11.8 um of a leaf net of the lane clock
+gate. The group of ``u_ahb`` lies 3.3 um from a leaf net of ``hclk``. Every
+level has the same rule and its own distances, as the spare reports of run
+R42 give them (distances in x plus y).
+
+==============  ======  =====  ====================  ======================  ===========
+Level           Groups  Cells  Groups within 20 um   Farthest flop from      Largest
+                               of an ungated net     a ``clk`` leaf net      spread
+==============  ======  =====  ====================  ======================  ===========
+``drava``       34      510    28                    11.9 um                 1.9 um
+``drava_1200``  34      510    26                    15.2 um                 2.0 um
+``drava_l4``    34      510    31                    15.9 um                 1.6 um
+``drava_lp``    34      510    26                    15.3 um                 2.0 um
+==============  ======  =====  ====================  ======================  ===========
 
 The fix moves CLK from the tie net to the leaf net, whose wires are then laid
 again with the new pin. That pin loads one leaf buffer, so the clock report is
@@ -834,101 +864,25 @@ that the new wires or the removed wires of a touched net reach. M1 and the
 layers below belong to the cells and rails and stay as they are, because a
 via from M1 lands inside the pin that it joins.
 
-Fix of release 1.2
-~~~~~~~~~~~~~~~~~~
-
-Release 1.2 implements STATUS.RECIP_REFUSED with ten spares of three groups
-beside the register file, ``spare_g03``, ``spare_g26`` and ``spare_g28``, and
-taps nets of release 1.1 for the terms of the RTL. The groups and the tapped
-nets were chosen among those whose wires reach M5 at most, so that routing
-them again leaves V5 and the layers above as they were. ``spare_g27`` lies
-nearer the read mux, but its tie net climbs to M6. The flop's QN is the
-inverted flag, so the next state is built in NOR and AOI gates from inverted
-inputs. ``flow/metal_fix.tcl`` lists every connection.
-
-=======================  ===========================================  ============================================
-Spare cell               Function                                     Inputs
-=======================  ===========================================  ============================================
-``spare_g28_sdfhx1_0``   flag register, QN = NOT flag                 D from ``spare_g03_nor2x1_0``, CLK on
-                                                                      ``clknet_leaf_75_clk``, SE and SI on the tie
-``spare_g28_invx1_0``    flag                                         QN
-``spare_g28_nor2x1_0``   set = busy AND write_recip                   ``eco_net7544`` (NOT busy, buffered) and
-                                                                      ``_013578_`` (NOT write_recip), a term of
-                                                                      the ``response_error`` input
-``spare_g03_bufx2_0``    select_status, buffered                      ``eco_012936``, the decode of address bits
-                                                                      11:2 all zero
-``spare_g26_nor2x1_0``   execute AND request_write AND                ``_013484_`` (NOT (execute AND
-                         request_wdata[1]                             request_write)) and ``_001024_`` (QN of
-                                                                      ``u_ahb.request_wdata[1]``)
-``spare_g28_aoi21x1_0``  hold = flag AND NOT clear                    the gate above, select_status and QN
-``spare_g28_nor2x1_1``   NOT (set OR hold)                            set and hold
-``spare_g03_nor2x1_0``   next = (set OR hold) AND NOT core_reset      ``eco_net7620`` (``core_reset``, buffered)
-                                                                      and the gate above
-``spare_g03_invx1_0``    NOT b                                        ``eco_012988`` (b)
-``spare_g03_aoi21x1_0``  b AND NOT (select_status AND flag)           select_status, flag and NOT b, driving
-                                                                      pin B of ``eco_053324`` in place of b
-=======================  ===========================================  ============================================
-
-The read-data register ``u_regs.response_rdata[1]`` loads NOT (t1 AND t2) in
-an execute cycle, where t1 and t2 are the two halves of its read mux and both
-are 1 for a STATUS read in release 1.1. t1 is the AND of five terms
-(``eco_053324``), and the flag clears its term b, whose net is routed on M3
-and below. The path from the held request address through t1 had about 75 ps
-more slack than the one through t2, so the flag's gates fit into that slack
-and the bounded crossing into the register keeps its worst path, which runs
-into bit 0. Both select_status loads hang on one spare buffer, because the
-net also feeds the read mux of bit 0.
-
-The flop keeps its spare name, since a metal-only fix cannot rename a cell,
-and the nets of the fix are named ``u_regs.recip_refused_*``, with the flop's
-output on ``u_regs.recip_refused_flag_n``. The sign-off equivalence checks
-pair the flop with ``u_regs.recip_refused_flag`` of the RTL, and the
-project's own proof gives it that name in its copy of the netlist. Its clock
-pin joins the ungated leaf net 0.6 um away, which is routed on M3 and below.
-
-The flop stays outside the scan chains, as the plan under Clock of a spare
-flop gives, so the chains keep their lengths and inversions and the views'
-figures of them. Scan can neither load nor unload the flop. The five gates of
-its next state (17 pins, 34 stuck-at faults) and its two loads (about 10
-faults) are then tested only by patterns of two or more capture cycles, about
-44 of the block's some 426,000 stuck-at faults (2 for each of the 213,093 pin
-connections of the 1.2 netlist), or 0.01% (an estimate, no pattern
-generation was run). Putting it into a chain would have cost two more nets
-to route and one flop more in one chain.
-
-The 21 nets whose pins changed are routed again on M2 to M4, in a scratch
-session from the DEF of the fixed netlist in which every other net is held as
-special wiring, shape by shape, so that the router cannot move it.
-``scripts/splice_nets.py`` puts their new wiring into the layout, and the
-final stage runs the shared final steps, whose fill adds no cell. The fix
-changes V1 to V4 and M2 to M5, where the old wires of three touched nets
-reached, and the M1 mask stays the same, because each new via from M1 lies
-inside the pin that it joins.
-
 Speed grade of 1.2 GHz
 ----------------------
 
-The grade ``drava_1200`` is the RTL of release 1.2 hardened with ``clk`` at
+The grade ``drava_1200`` is the RTL of ``rtl/`` hardened with ``clk`` at
 0.833 ns (1.2 GHz) at SS, for the encoder's faster product bin. ``hclk`` stays
 at 2.5 ns and scan shift at 10 ns, and every other target of this
 specification holds unchanged. The grade has the outline, ports, pin shapes,
-pin layers and pin order of release 1.2, so it takes the same place in the
-encoder. Its floorplan, power grid, scan, clock tree and the other flow
-stages are the ones of release 1.0, run from ``rtl/`` with the grade's
-settings in a build folder of its own. The settings set the period, the SLVT
-budget below and the pins, and nothing else. The floorplan takes the pin
-shapes of the release 1.2 layout one for one, because the pin placer of the
-floorplan spreads each interface by the netlist that it sees and moved 312
-pins of the grade by up to 7.4 um (run R19).
+pin layers and pin order of release 1.2, as the 1.0 GHz block has (see Pins),
+so it takes the same place in the encoder. Its floorplan, power grid, scan,
+clock tree, spare groups and the other flow stages are those of the 1.0 GHz
+block, run from ``rtl/`` with the grade's settings in a build folder of its
+own. The settings add the period and the SLVT budget below to those of the
+1.0 GHz block, and nothing else.
 
-The grade differs from release 1.2 where a new layout must. Its scan chains
-are stitched by its own placement, each clock branch apart (see Hold repair),
-so chain order, the flops at the chain ends and the chain lengths (seven of
-1,512 flops on ``clk`` and one of 88 on ``hclk``, the STATUS.RECIP_REFUSED
-flop among them) are its own, and the integration notes state them. Its clock
-tree is its own, with its own insertion delays. Since release 1.4 the grade
-carries spare groups placed in its clock-tree stage, as the derivative does,
-so a later fix of the grade can be made in metal alone.
+The grade differs from the 1.0 GHz block where a layout of its own must. Its
+scan chains are stitched by its own placement, so chain order and the flops
+at the chain ends are its own, while the chains have the lengths of Scan.
+Its clock tree, insertion delays and the places of its spare groups are its
+own. The integration notes state them.
 
 Budgets at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -963,14 +917,14 @@ at 1.0 GHz. The repair inserts buffers of the Vts that it may use (RVT and
 LVT, never SLVT) on the data side of each failing endpoint. The SLVT swaps of
 a stage come before its hold repair, so the repair sees the faster cells.
 
-The IR-drop limit is 3% a rail, as before. At 1.2 GHz the cell power rises
+The IR-drop limit is 3% a rail. At 1.2 GHz the cell power rises
 with the clock while the SRAM allowance of the specification stays at 4 mW
 and 1.5 mW a macro. About 27 mW besides that allowance at 1.0 GHz gives about
 33 mW, so the block draws about 85 mW in place of 79 mW (estimates), and the
-drop of 1.22% at 1.0 GHz grows to about 1.3%. These are plan figures. Run R20
-measured 89.0 mW and a drop of 1.07% on VDD and 1.36% on VSS at sign-off, and
+drop of 1.22% at 1.0 GHz grows to about 1.3%. These are plan figures. Run R42
+measured 88.91 mW and a drop of 1.59% on VDD and 1.46% on VSS at sign-off, and
 the flow's own drop analysis, which counts 0.2 transitions a cycle on every
-net, read 2.03% on VDD and 1.70% on VSS (estimates).
+net, read 2.29% on VDD and 1.99% on VSS (estimates).
 
 SLVT plan
 ~~~~~~~~~
@@ -993,36 +947,28 @@ their Vt. The budget is 5.6% of some 53,000 placed cells, well inside the 25%
 of the specification. The margin of 30 ps, 3.6% of the period, covers the
 loss from placement to the clock tree seen in run R18 (-7.4 to -13.7 ps)
 with room for the difference between the flow's extraction and the
-sign-off's. A few paths stay below it with nothing left to swap (6 after the
-clock tree in run R20), most of them at ports.
+sign-off's. A few paths stay below it with nothing left to swap (4 after the
+clock tree in run R42), most of them at ports.
 
-The layout of run R20 holds 2,809 SLVT cells, 5.2% of its 53,790 standard
-cells, in these cones (``scripts/vt_mix.py``, a gate counted with the
-registers that its output reaches first).
+The layout of run R42 holds 2,478 SLVT cells, 4.8% of its 51,747 standard
+cells, so the budget is not spent. They stand in these cones
+(``scripts/vt_mix.py`` on the final netlist, a gate counted with the registers
+that its output reaches first).
 
 =============================================  ==========  ==========
 Cone                                           SLVT cells  Share
 =============================================  ==========  ==========
-vertical filter tap adders (``u_vfilter``)     1,307       9.6%
-SATD (``u_satd``)                              760         13.3%
-horizontal filter (``u_hfilter``)              296         5.9%
-builder and its item queue                     99          2.2%
-collocated store                               79          2.0%
-scaler                                         71          2.1%
-cost and result queue                          52          3.7%
-window and original fill queues                75          1.6%
-paths to output ports                          43          15.8%
-other units                                    27          0.2%
+vertical filter tap adders (``u_vfilter``)     1,178       9.0%
+SATD (``u_satd``)                              794         15.2%
+horizontal filter (``u_hfilter``)              192         4.0%
+builder and its item queue                     63          1.5%
+collocated store                               49          1.3%
+scaler                                         91          2.8%
+cost and result queue                          65          5.1%
+window and original fill queues                5           0.1%
+paths to output ports                          33          12.9%
+other units                                    8           0.1%
 =============================================  ==========  ==========
-
-The SLVT cells leak 18.1 uW of the 54.4 uW of the standard cells at TT, and
-11.6 of 31.9 uW at FF, against 1,160 uW of the nine SRAMs' typical view at
-every corner (estimates at 0.2 transitions a cycle, run R20).
-
-The grade's layouts of releases 1.4 and 1.5 (runs R27 and R32), with their
-scan chains stitched by clock branch, spend the whole budget: 3,000 SLVT
-cells, 5.7% of 52,373 and 5.9% of 51,222 standard cells. Those of release
-1.4 leak 19.3 uW at TT (estimate).
 
 Exceptions at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1064,23 +1010,22 @@ Four-lane derivative
 The derivative ``drava_l4`` is the RTL of ``rtl/`` with four interpolation
 lanes, hardened at 1.0 GHz at SS for a lower-cost encoder product that needs
 about half the interpolation throughput. The ``DRAVA_LANES`` define sets the
-lane count for the RTL, the testbench, synthesis, the equivalence jobs and
-the project's own checks. With the define unset, ``LANES`` is 8 and every file
-is that of release 1.2. Every target of this specification holds for the
-derivative, except that the cycle figure of a 16x16 CU is 4,600 (2,300 x 8 /
-4) and the outline is its own, fixed by the rule of Area and outline at the
-derivative's first synthesis. Ports, port names, clocks, modes, budgets, scan,
-clock gating, the power grid and the flow stages are those of the 1.0 GHz
-layout, run from ``rtl/`` with the derivative's settings in a build folder of
-its own.
+lane count for the RTL, the testbench, synthesis, the equivalence jobs and the
+project's own checks. With the define unset, ``LANES`` is 8. Every target of
+this specification holds for the derivative, except that the cycle figure of a
+16x16 CU is 4,600 (2,300 x 8 / 4) and the outline is its own, fixed by the
+rule of Area and outline at the derivative's first synthesis. Ports, port
+names, clocks, modes, budgets, scan, clock gating, the power grid and the flow
+stages are those of the 1.0 GHz layout, run from ``rtl/`` with the
+derivative's settings in a build folder of its own.
 
 Units and registers
 ~~~~~~~~~~~~~~~~~~~
 
 The lane count changes the filter lanes, SATD, shuffle and sequencer. The
 other units are the same at both lane counts. The counts are the registers
-that synthesis keeps, from the synthesis of ``rtl/`` at eight lanes and the
-derivative's first synthesis.
+that synthesis keeps, from the synthesis of ``rtl/`` at both lane counts in
+run R42, the two flops of the reset synchronizer aside.
 
 =====================================  =========  =========  ==============================================
 Unit                                   8 lanes    4 lanes    Change at four lanes
@@ -1098,11 +1043,12 @@ scaler                                 444        444
 job queue                              324        324
 cost and best-of                       298        298
 AHB slave                              88         88
-top (reset)                            4          4
-total                                  10,672     8,272
+top (resets, job queue count)          9          9
+total                                  10,677     8,277
 =====================================  =========  =========  ==============================================
 
-Synthesis gives 45,378 cells at eight lanes and 34,785 at four.
+Synthesis of ``rtl/`` gives 45,021 standard cells at 1.0 GHz, 45,892 at 1.2 GHz,
+34,554 at four lanes and 45,489 with the ``DRAVA_LOW_POWER`` define (run R42).
 
 Read path at four lanes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1181,8 +1127,10 @@ covers every point beyond that line in steps of eight rows: 33 steps and
 Pins stay on the same edges, in the same order and on the same layers as in
 release 1.2. The west edge below the collocated banks is 58.93 um long, too
 short for 196 pins at the 0.32 um spacing of Pins, so the pins of the
-derivative stand 0.256 um apart, four M6 tracks. The spans below are those
-of the floorplan.
+derivative stand 0.256 um apart, four M6 tracks. The derivative takes the
+648 pin shapes of its layout of releases 1.5 to 1.7, one for one, and the
+project's release pin check holds its final DEF to them and to that die.
+The spans below are those of the layout of run R42.
 
 =============  =======================================  =====  ==============================
 Edge           Interface                                Pins   Span and layer
@@ -1207,40 +1155,31 @@ specification is the same 26 mW, and the standard cells draw about three
 quarters of the eight-lane figure (estimate), so the drop is expected below
 that of the 1.0 GHz layout.
 
-The derivative carries spare cells from its first layout, in the groups, mix
-and tiles of Spare cells, where the tiles of the smaller core are 25.54 x
-25.56 um. Its layout holds 35 groups, 25 on tiles and 10 beside the control
-logic, 525 cells. The clock-tree stage adds them after its hold repair, legalizes them,
-and checks them as the spare stage of release 1.1 does (mix and count, none
-in the macro row, every spare flop within 20 um of a ``clk`` leaf net), so
-that the placement checks see no register with a tied clock. Every input is
-tied low and every spare is marked dont_touch.
+The spare groups follow Spare cells on the smaller core. The layout holds 34
+groups and 510 cells, 24 groups on tiles of 25.54 x 25.56 um and 10 beside
+the control logic, two of them in the sequencer.
 
 Hold repair
 ~~~~~~~~~~~
 
-In the layouts of releases 1.2 and 1.3, 2,536 and 2,551 hold buffers feed the
-scan data inputs of ``clk`` flops, more than half of the 4,440 and 4,501 hold
-buffers (``scripts/hold_buffers.py``). Each of these inputs is fed by its chain
+Every level repairs hold by the rules of this section. In the layouts of
+releases 1.2 and 1.3, 2,536 and 2,551 hold buffers feed the scan data inputs
+of ``clk`` flops, more than half of the 4,440 and 4,501 hold buffers
+(``scripts/hold_buffers.py``). Each of these inputs is fed by its chain
 neighbour, a median 1.9 um away. At FF the neighbour's clock-to-QN and wire
 give about 27 to 31 ps, while the repair asks 6.9 ps of hold time, 8 ps of
 uncertainty and the repair's 15 ps margin, about 30 ps, so 2,210 of the 2,426
 such endpoints of release 1.2 would meet hold without any buffer at sign-off's
 bar. The margin guards against the long wires that placement and global route
-estimate, and a chain hop is too short for that. The derivative and the 1.2 GHz
-grade therefore repair the scan data inputs without the margin, after the
-other endpoints have been repaired with it, in the clock-tree, route and ECO
-stages. A further 959 buffers of release 1.2 sit on chain hops between flops
-of different clock branches (the ungated tree and the two clock gates), whose
-median skew is 14.7 ps. The derivative and the grade therefore stitch the
-flops of each branch together, each branch in strips of about a chain's
-length, and cut the whole order into seven chains of equal length, so that a
-chain passes from one branch to another only at a cut or a branch's end. The
-1.0 GHz layout of release 1.2 keeps its repair and its chains.
-
-The two changes took the grade's hold buffers from 4,501 to 2,716 and the
-derivative's from 4,619, laid out without them, to 2,308, of which 463 and
-259 remain on scan data inputs (runs R24 and R25).
+estimate, and a chain hop is too short for that. The scan data inputs are
+therefore repaired with a margin of their own, after the other endpoints have
+been repaired with 15 ps, in the clock-tree, route and ECO stages. A further
+959 buffers of release 1.2 sit on chain hops between flops of different clock
+branches (the ungated tree and the two clock gates), whose median skew is 14.7
+ps. The flops of each branch are therefore stitched together, each branch in
+strips of about a chain's length, and the whole order is cut into seven chains
+of equal length, so that a chain passes from one branch to another only at a
+cut or a branch's end.
 
 An input port's hold check at FF counts from the early clock arrival of the
 reference register, and the capture registers of the fill ports, the window
@@ -1252,26 +1191,33 @@ multiplexer give about 30, so one hold buffer serves most fill ports. Release
 path. The route stage's global-route estimate puts these registers' clock up
 to 18 ps later than it is once routed, and its repair added buffers that
 routing made needless, and the repair pads by default ends that already meet
-its margin. Since release 1.5 the grade and the derivative therefore repair
-no input port's hold path on global routes, only in the clock-tree stage and
-on the extracted routes of the ECO stage, and every hold repair pads only the
-ends that miss its margin. The scan data inputs get a margin of 3 ps, since
-sign-off's extraction and reference register read their hold up to 1.3 ps
-below the flow's. This took the grade's hold buffers from 2,716 to 1,565, 715
-of them behind input ports, and the derivative's from 2,308 to 1,691, 640
-behind input ports (run R31). The 1.0 GHz layout keeps its repair.
+its margin. No input port's hold path is therefore repaired on global routes,
+only in the clock-tree stage and on the extracted routes of the ECO stage,
+and every hold repair pads only the ends that miss its margin. The scan data
+inputs get a margin of 5 ps, since sign-off's extraction reads their hold up
+to 2.2 ps below the flow's (run R38).
+
+The layouts of run R42 hold these hold buffers, counted on each final
+netlist.
+
+==============  ============  ===================  ==================
+Level           Hold buffers  On scan data inputs  Behind input ports
+==============  ============  ===================  ==================
+``drava``       1,484         111                  525
+``drava_1200``  1,948         61                   618
+``drava_l4``    1,589         45                   575
+``drava_lp``    2,104         49                   671
+==============  ============  ===================  ==================
 
 Measured figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The workload measured 4,295 cycles a 16x16 CU against 4,600, and the read
-latency check seven cycles. The layout of release 1.5 holds 39,696 standard
-cells in 6,343 um2, 47.9% of the core with taps and macros, met setup at SS
-by +32.3 ps and hold at FF by +3.1 ps at sign-off, and has 241.2 ps of
-largest insertion delay and 29.2 ps of skew at SS. The sign-off drop is
-1.01% on VDD and 1.30% on VSS with 70.6 mW of workload power at TT
-(estimates), run R32. Run R26 compares the layout of release 1.4 with
-release 1.2 unit by unit.
+latency check seven cycles. The layout of run R42 holds 39,379 standard cells
+in 6,317 um2, 47.8% of the core with taps and macros, met setup at SS by
++38.8 ps and hold at FF by +3.3 ps at sign-off, and has 241.4 ps of largest
+insertion delay and 31.8 ps of skew at SS. The sign-off drop is 0.70% on VDD
+and 1.30% on VSS with 70.57 mW of workload power at TT (estimates).
 
 Power-recovery level
 --------------------
@@ -1284,10 +1230,7 @@ the cycle figure and read latency of the RTL. The ``DRAVA_LOW_POWER`` define
 adds the clock gates below to ``rtl/``, and synthesis, the testbench, the
 equivalence jobs, the layout and the project's own checks (the four-state
 reset check, the read latency and the scan shift through every chain) take
-it from the build. Without it the RTL is
-that of release 1.2, which an equivalence proof from reset holds with no
-line excepted, and the layouts of releases 1.2, 1.3 and 1.5 rebuild as they
-were.
+it from the build. Without it the RTL is that of the other levels.
 
 Run R29 found where the power goes. The kit's SRAM view charges 1.345 pJ on
 every clock edge whether ``ce_in`` is high or not, so the nine SRAM clock pins
@@ -1316,7 +1259,7 @@ enable, as the two gates of the RTL have. A gate in front of an SRAM or of
 storage without a reset has no reset term. Each such enable is qualified by
 a register that the reset clears (a valid, a queue count or the flop of an
 access), so the gate is closed from the second cycle of a reset on. In the first cycle it passes only the edge on which
-release 1.2 loads the storage or accesses the SRAM anyway.
+the RTL without the define loads the storage or accesses the SRAM anyway.
 
 The FIFO gates belong to ``drava_fifo``. Its parameter ``ENTRY_GATE`` and its
 port ``scan_en`` exist only under the define, and every instance sets the
@@ -1408,12 +1351,12 @@ would be a crossing that the constraints do not bound.
      - ``tag_stage4`` (34), and ``scaled`` in ``u_x`` and ``u_y`` (32)
      - ``valid_stage[2]``
 
-In release 1.2 the scaler stages after the first load on every cycle. Behind
-their gates they load only in the cycle after the stage before has held a
-valid item, and hold their value otherwise. Nothing reads them except under
-``out_valid``, which travels with them, so whenever ``out_valid`` is high the
-scaler's outputs are those of release 1.2 and the block's outputs stay bit
-for bit the same.
+Without the define the scaler stages after the first load on every cycle.
+Behind their gates they load only in the cycle after the stage before has
+held a valid item, and hold their value otherwise. Nothing reads them except
+under ``out_valid``, which travels with them, so whenever ``out_valid`` is high
+the scaler's outputs are those of the ungated RTL and the block's outputs stay
+bit for bit the same.
 
 The arrays below stay on the free clock.
 
@@ -1470,53 +1413,54 @@ SRAM read data between gated edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An ungated SRAM sees an edge with ``ce_in`` low on every idle cycle, and the
-kit's behavioural model then drives ``rd_out`` unknown, while a gated one
-sees no edge and its ``rd_out`` holds the last word read. The collocated lane
+kit's behavioural model then drives ``rd_out`` unknown, while a gated one sees
+no edge and its ``rd_out`` holds the last word read. The collocated lane
 entries load read data only in the cycle after their read. The shuffle's
 capture register and the SATD's register of original samples load on every
-edge of the lane clock, so on an idle cycle they take the bank output too,
-an unknown word in release 1.2 (on 200 and 22,600 edges of the workload) and
-the held word with the gates. No tag that travels with such a word is
-valid, so no result uses it. An unknown word does not prove this on its own,
-because a condition on an unknown value takes its else branch in
-simulation. The level's clock-gate
-check therefore compares every output of the block on every edge of the
-bench's runs with release 1.2's RTL, and an equivalence proof of the gated
-RTL against release 1.2 from reset, with the SRAM clock pins left out of the
-comparison and the scaler stages held open, found no difference at any
-output (an experiment, not one of the make targets).
+edge of the lane clock, so on an idle cycle they take the bank output too, an
+unknown word without the define (on 200 and 22,600 edges of the workload in
+release 1.2) and the held word with the gates. No tag that travels with such a
+word is valid, so no result uses it. An unknown word does not prove this on
+its own, because a condition on an unknown value takes its else branch in
+simulation. The level's clock-gate check therefore compares every output of
+the block on every edge of the bench's runs with the RTL without the define,
+and an equivalence proof of the gated RTL of release 1.6 against release 1.2
+from reset, with the SRAM clock pins left out of the comparison and the scaler
+stages held open, found no difference at any output (an experiment, not one of
+the make targets).
 
 Clock tree with gates
 ~~~~~~~~~~~~~~~~~~~~~
 
-The SRAM gates take the place of the buffer that release 1.2 puts beside
-each macro: the tree stage takes each gate's clock pin off the net before
-the tree is built, then places the gate beside its macro's clock pin and
-feeds it from the parent net of the nearest ungated leaf buffer, so each SRAM
-is clocked at the depth of the registers around it, one ICG delay in place
-of one buffer delay. The tree stage sizes each SRAM gate to ``ICGx8DC``,
-about the drive of the leaf buffer that it replaces, because the ``ICGx1`` of
-the wrapper drives the 25 fF macro clock pin at a 240 ps slew (run R34).
-Clock gates stay LVT, and repair may not size them to their RVT twins. The other gates are sinks of the tree builder, which
-builds a tree below each gate and balances the gated branches against the
-free ones, as it does for the two gates of the RTL. Gates behind the builder
-gate are gates of the second level. The insertion delay bound of 350 ps and
-the skew bound of 80 ps hold for every sink, SRAM clock pins included, and
-the project's clock report measures them over every register and SRAM clock
-pin of the gated branches.
+The SRAM gates take the place of the buffer that the ungated levels put beside
+each macro: the tree stage takes each gate's clock pin off the net before the
+tree is built, then places the gate beside its macro's clock pin and feeds it
+from the parent net of the nearest ungated leaf buffer, so each SRAM is
+clocked at the depth of the registers around it, one ICG delay in place of one
+buffer delay. The tree stage sizes each SRAM gate to ``ICGx8DC``, about the
+drive of the leaf buffer that it replaces, because the ``ICGx1`` of the
+wrapper drives the 25 fF macro clock pin at a 240 ps slew (run R34). Clock
+gates stay LVT, and repair may not size them to their RVT twins. The other
+gates are sinks of the tree builder, which builds a tree below each gate and
+balances the gated branches against the free ones, as it does for the two
+gates of the RTL. Gates behind the builder gate are gates of the second level.
+The insertion delay bound of 350 ps and the skew bound of 80 ps hold for every
+sink, SRAM clock pins included, and the project's clock report measures them
+over every register and SRAM clock pin of the gated branches.
 
 After the tree is built, the leaf buffers larger than ``BUFx8`` are sized to
 ``BUFx8``, which run R29 timed on the release 1.2 tree at +8.6 ps of hold at
 FF and 33.7 ps of skew at SS, before hold is repaired. The stages then take
-the measures of releases 1.4 and 1.5: scan chains within one clock branch,
-scan data inputs repaired with a 3 ps margin, no repair of input-port hold
-on global routes, and a hold repair that pads only ends that miss its margin.
+the measures of Hold repair, as every level does: scan chains within one
+clock branch, scan data inputs repaired with a 5 ps margin, no repair of
+input-port hold on global routes, and a hold repair that pads only ends that
+miss its margin.
 Sizing down cells on paths with setup slack was planned for the route
 stage, before its hold repair. The repair stage's power recovery gave away
 the slack of the worst paths too (+25.8 to +10.2 ps on global routes), and
 with a setup margin it changed no cell (run R34), so the level sizes down no
-cell beyond what setup repair does. No SLVT cell is used. The level has at least as many spare cells as release 1.2,
-placed by the same stage as the grade's.
+cell beyond what setup repair does. No SLVT cell is used. The level has the
+34 spare groups of Spare cells, placed by the same stage as at every level.
 
 Hold and IR drop
 ~~~~~~~~~~~~~~~~
@@ -1526,8 +1470,8 @@ leaf of a free branch, unless the tree builder balances the branch. The
 hold checks at FF of paths from free registers into gated ones and from
 gated registers into free ones therefore move by up to the gate delay in
 each direction, and the hold repair covers them. The SRAM's input pins see
-their clock one ICG delay later than the buffer of release 1.2 gave, which
-adds about 10 ps to their hold requirement at FF (estimate). Lower power
+their clock one ICG delay later than the buffer of the ungated levels gives,
+which adds about 10 ps to their hold requirement at FF (estimate). Lower power
 lowers the static drop of the grid, which is unchanged.
 
 Power plan
@@ -1563,15 +1507,14 @@ gates would save less on silicon than in the sign-off figure.
 Measured figures of the level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout of release 1.6 holds 51,312 standard cells in 8,307 um2, 48.5% of
-the core with taps and macros, none of them SLVT, and 1,947 hold buffers. At
-sign-off it met setup at SS by +34.5 ps and hold at FF by +3.1 ps, drew
-54.11 mW on the workload at TT against the limit of 58 mW, and dropped 0.82%
-on VDD and 0.63% on VSS (estimates). Its largest insertion delay is 268.3 ps
-and its skew 37.5 ps at SS, the SRAM clock pins at 261 to 267 ps, all in run
-R35. The workload measured 2,155 cycles a 16x16 CU and the read latency
-check seven cycles, as in release 1.2. Run R36 splits the power by class
-against release 1.2.
+The layout of run R42 holds 51,016 standard cells in 8,304 um2, 48.5% of the
+core with taps and macros, none of them SLVT, and 2,104 hold buffers. At
+sign-off it met setup at SS by +35.4 ps and hold at FF by +4.6 ps, drew
+54.16 mW on the workload at TT against the limit of 58 mW, and dropped 0.71%
+on VDD and 0.87% on VSS (estimates). Its largest insertion delay is 280.4 ps
+and its skew 56.4 ps at SS, the SRAM clock pins at 267 to 279 ps. The
+workload measured 2,155 cycles a 16x16 CU and the read latency check seven
+cycles, as at the other eight-lane levels.
 
 Verification
 ------------
@@ -1656,9 +1599,8 @@ and DRC and LVS. The project's own scripts cover the rest:
 * the read latency from the c0 bank address register to the horizontal
   filter output, measured on the RTL on data checked against a hand sum,
 * in the spare stage, the mix of every group and the count of spares, a legal
-  placement in which no other cell moved or went, no spare in the macro row
-  or touching a routed wire, and every spare flop within 20 um of a leaf net
-  of ``clk``.
+  placement, no spare in the macro row, and every spare flop within 20 um of a
+  leaf net of ``clk``.
 
 The testbench compares BUSY_CYCLES exactly only where the interface
 specification makes it known at the ports, once every result is taken with
@@ -1700,16 +1642,22 @@ sees the ERROR of a RECIP write that the block refused because STATUS.BUSY was
 1, and it asks for a sticky flag that it can read after loading a table.
 Release 1.2 adds STATUS.RECIP_REFUSED for it, as given under Refused-write
 flag. Nothing else in the RTL changes. The change is kept as a patch of the
-release 1.1 RTL and testbench in ``eco/1.2``, and ``rtl/`` and ``tb/`` hold the
-result. The layout change uses ten spare cells and the metal layers alone,
-as given under Fix of release 1.2.
+release 1.1 RTL and testbench in ``eco/1.2``. Its layout change uses ten spare
+cells of release 1.1 and the metal layers alone.
 
 Release 1.3 adds the speed grade of 1.2 GHz for the encoder's faster product
-bin, from the RTL of release 1.2, which does not change. The 1.0 GHz layout of
-release 1.2 stays as released and is rebuilt byte for byte.
+bin and changes neither the RTL nor the 1.0 GHz layout.
 
 Release 1.6 adds the low-power level for an encoder that needs the
-throughput of release 1.2 at less power. Its clock gates stand in ``rtl/``
-behind the ``DRAVA_LOW_POWER`` define, kept as a patch in ``eco/1.6``, and
-without the define the RTL is that of release 1.2, so the layouts of
-releases 1.2, 1.3 and 1.5 are rebuilt byte for byte.
+throughput of the 1.0 GHz block at less power. Its clock gates stand in
+``rtl/`` behind the ``DRAVA_LOW_POWER`` define, kept as a patch in
+``eco/1.6``, and change nothing without the define.
+
+Release 1.8 holds the register crossing in reset until 12 ``clk`` cycles after
+the core and raises the request only where the holding registers load (see
+Fabric reset and the register handshake), a change kept as a patch in
+``eco/1.8``. Every level is laid out again from ``rtl/``, the 1.0 GHz block on
+the pin shapes of release 1.2 with the spare groups of Spare cells and the
+hold repair of Hold repair, and the derivative on the pin shapes of its
+layout of releases 1.5 to 1.7. The stages of releases 1.0 to 1.7 run at
+commit 7db3fa4.

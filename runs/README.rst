@@ -387,3 +387,21 @@ until release 1.2, which records R7 to R17 cite.
      - 0
      - grade 51,226 cells, the rest as R37
      - r40_release.rst
+   * - R41, release 1.8: every level laid out again from the mended RTL, and the release run of commit d28f4fa
+     - the four levels built from a clean checkout and signed off with the release bars, SIGNOFF PASS for all four; stopped during the own checks, since the derivative's pins had moved along their edges
+     - +33.4, +40.1, +33.7 and +35.4 (sign-off, SS)
+     - 0
+     - +4.8, +4.7, +4.8 and +4.6 (sign-off, FF)
+     - 0
+     - 0
+     - 50,155, 51,747, 39,320 and 51,016 cells
+     - r41_release.rst
+   * - R42, release run of commit 5b50d9e: the derivative on its pins of releases 1.5 to 1.7
+     - the four levels built from a clean checkout and judged with the release bars; SIGNOFF PASS for all four, every own check passing
+     - +33.4, +40.1, +38.8 and +35.4 (sign-off, SS)
+     - 0
+     - +4.8, +4.7, +3.3 and +4.6 (sign-off, FF)
+     - 0
+     - 0
+     - 50,155, 51,747, 39,379 and 51,016 cells
+     - r42_release.rst

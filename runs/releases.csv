@@ -7,3 +7,4 @@ release,commit,rtl,layout,runs
 1.5,d2dd5fa,rtl/ of 1.4 (tb/ with eco/1.5/lanes_wait_tb.patch),build/metal/final.def and build/flow_1200/final.def and build/flow_l4/final.def,R29 R30 R31 R32 R33
 1.6,79696df,rtl/ of 1.5 with eco/1.6/low_power_rtl.patch (DRAVA_LOW_POWER for drava_lp),build/metal/final.def and build/flow_1200/final.def and build/flow_l4/final.def and build/flow_lp/final.def,R34 R35 R36 R37
 1.7,7db3fa4,rtl/ of 1.6 (unchanged),build/metal/final.def and build/flow_1200/hold_eco/final.def and build/flow_l4/final.def and build/flow_lp/final.def,R38 R39 R40
+1.8,5b50d9e,rtl/ of 1.7 with eco/1.8/register_handshake_rtl.patch (tb/ with eco/1.8/handshake_tb.patch),build/flow/final.def and build/flow_1200/final.def and build/flow_l4/final.def and build/flow_lp/final.def,R41 R42
